@@ -1,0 +1,120 @@
+// Shared constants of the pixel binning core.
+`ifndef PBC_NORM_UNITS
+`define PBC_NORM_UNITS 8
+`endif
+
+package pbc_pkg;
+
+  // BUILD OPTIONS
+  localparam int NORM_UNITS = `PBC_NORM_UNITS;
+
+  // GEOMETRY
+  localparam int SLICES = 4;
+  localparam int TILE_BITS = 1024;
+  localparam int SLICE_BITS = 256;
+  localparam int LANES = 32;
+  localparam int VALUE_WIDTH = 12;
+  localparam int TAG_WIDTH = 16;
+  localparam int TILES_PER_GATE = 64;
+  localparam int GATES_PER_SUBFRAME = 32;
+  localparam int SCAN_CHAINS = 24;
+
+  // BINNING MODES
+  localparam logic [2:0] MODE_2X2 = 3'd0;
+  localparam logic [2:0] MODE_4X4 = 3'd1;
+  localparam logic [2:0] MODE_8X4 = 3'd2;
+  localparam logic [2:0] MODE_8X8 = 3'd3;
+  localparam logic [2:0] MODE_8X16 = 3'd4;
+
+  // COMMAND OPCODES
+  localparam logic [3:0] OP_NOP = 4'd0;
+  localparam logic [3:0] OP_REG_WRITE = 4'd1;
+  localparam logic [3:0] OP_REG_READ = 4'd2;
+  localparam logic [3:0] OP_MEM_WRITE = 4'd3;
+  localparam logic [3:0] OP_MEM_READ = 4'd4;
+
+  // COMMAND FIELDS
+  localparam int CMD_OPCODE_LSB = 0;
+  localparam int CMD_MEMORY_LSB = 4;
+  localparam int CMD_TAG_LSB = 8;
+  localparam int CMD_ADDRESS_LSB = 16;
+  localparam int CMD_DATA_LSB = 32;
+  localparam int REPLY_ERROR_BIT = 28;
+
+  // MEMORY NUMBERS
+  localparam int MAP_MACROS = 4;
+  localparam int AMBIENT_MACROS = 8;
+  localparam logic [3:0] MEMORY_LAST = 4'd11;
+  localparam logic [7:0] MAP_PAGE1_BASE = 8'd64;
+  localparam logic [7:0] BIN_TABLE_BASE = 8'd128;
+
+  // REGISTER ADDRESSES
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_AMBIENT_GATE = 8'h02;
+  localparam logic [7:0] REG_FRAME_LENGTH = 8'h03;
+  localparam logic [7:0] REG_HOT_LIMIT = 8'h04;
+  localparam logic [7:0] REG_GAIN_SET0 = 8'h08;
+  localparam logic [7:0] REG_OFFSET_SET0 = 8'h0C;
+  localparam logic [7:0] REG_GAIN_TABLE1 = 8'h20;
+  localparam logic [7:0] REG_STATUS = 8'h40;
+  localparam logic [7:0] REG_BIST_RESULT = 8'h41;
+  localparam logic [7:0] REG_HOT_BIN = 8'h42;
+  localparam logic [7:0] REG_HISTOGRAM0 = 8'h50;
+  localparam logic [7:0] REG_HISTOGRAM16 = 8'h60;
+
+  // RESET VALUES
+  localparam logic [31:0] ID_VALUE = 32'h5042_0000 | 32'(NORM_UNITS);
+  localparam logic [11:0] GAIN_RESET = 12'd256;
+  localparam logic [4:0] SHIFT_RESET = 5'd7;
+  localparam logic [13:0] HOT_LIMIT_RESET = 14'd82;
+
+  // SETTINGS BROADCAST
+  localparam int CFG_ADDRESS_WIDTH = 6;
+  localparam int CFG_DATA_WIDTH = 17;
+  localparam logic [5:0] CFG_TABLE_BASE = 6'd0;
+  localparam logic [5:0] CFG_GAIN_BASE = 6'd32;
+  localparam logic [5:0] CFG_OFFSET_BASE = 6'd36;
+
+  // Reset value of TABLE[k], k = 1 to 32
+  function automatic logic [11:0] gain_table_reset(input int k);
+    int quotient;
+    quotient = 4096 / k;
+    if (quotient > 4095) begin
+      quotient = 4095;
+    end
+    return 12'(quotient);
+  endfunction
+
+  // Units a tile needs in each slice
+  function automatic int units_for_mode(input logic [2:0] mode);
+    case (mode)
+      MODE_2X2: return 8;
+      MODE_4X4: return 2;
+      MODE_8X4: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Slots a tile occupies
+  function automatic int slots_for_mode(input logic [2:0] mode);
+    int units;
+    units = units_for_mode(mode);
+    if (units <= NORM_UNITS) begin
+      return 1;
+    end
+    return (units + NORM_UNITS - 1) / NORM_UNITS;
+  endfunction
+
+  // Macropixels per tile
+  function automatic int macropixels_for_mode(input logic [2:0] mode);
+    case (mode)
+      MODE_2X2: return 32;
+      MODE_4X4: return 8;
+      MODE_8X4: return 4;
+      MODE_8X8: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+endpackage
