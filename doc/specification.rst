@@ -1,0 +1,325 @@
+Moorhen-PBC specification
+=========================
+
+Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash lidar receiver. It sits between the array readout and the histogram bank. Every cycle it can take one tile of 8 rows by 16 columns of 8-bit photon counts, mask disabled pixels, flag saturated ones, bin the tile into macropixels, normalize each macropixel and send it to the histogram bank on 32 lanes of 12 bits. Alongside, it accumulates ambient counts for every pixel, builds a histogram of them once per frame and writes the next frame's enable map, masking hot and ambient-saturated pixels.
+
+The block is built in sky130hd at 110.592 MHz. Its ports, registers, packet formats and memory maps are given in the Moorhen-PBC interface note, which is part of this specification. This note gives the structure, the clocking, the floorplan and the budgets, and derives the main sizes and margins.
+
+Clock and rates
+---------------
+
+A laser subframe is 32 range gates of 64 tiles, so 2,048 tiles, and 54,000 subframes per second at one tile per cycle set the clock:
+
+    54,000 x 2,048 = 110.592 MHz, a period of 9.042 ns
+
+There is one functional clock ``clk``, from the readout, and no asynchronous domain. MBIST runs at the same clock. Scan shift runs at 25 MHz (40 ns). Timing is closed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 0.27 ns setup and 0.05 ns hold uncertainty, 5% on-chip variation on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Every SRAM figure therefore rests on a typical-only model and is an estimate.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Held pins
+     - Timed paths
+   * - ``func``
+     - 9.042 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_start`` = 0
+     - functional paths and clock gates
+   * - ``mbist``
+     - 9.042 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - functional paths and the BIST engine and collars at speed
+   * - ``shift``
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - scan chains, reset taken from the pin
+
+Every mode has the full scan netlist and the clock gates in it.
+
+Structure
+---------
+
+The top ``pbc`` holds four instances of one hardened partition, ``pbc_slice`` (``u_slice0`` to ``u_slice3``, slice 0 on the left), twelve SRAM macros and the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Module
+     - Job
+   * - ingress
+     - top
+     - ``pbc_ingress``
+     - handshake, tile, gate, subframe and frame counters, throttling, the slot records
+   * - configuration and status
+     - top
+     - ``pbc_config``
+     - command decode, registers, settings broadcast, replies
+   * - map control
+     - top
+     - ``pbc_map_control``
+     - enable-map prefetch, bin-table words, pages and swap
+   * - memories
+     - top
+     - ``pbc_memories``
+     - the twelve wrappers and their port multiplexers
+   * - ambient accumulator
+     - top
+     - ``pbc_ambient``
+     - read-modify-write of the accumulators in the ambient gate
+   * - map builder
+     - top
+     - ``pbc_builder``
+     - histogram, hot bin, next map page, clears
+   * - join
+     - top
+     - ``pbc_join``
+     - 8x8 and 8x16 sums, two normalization units
+   * - packer
+     - top
+     - ``pbc_packer``
+     - beats, tags, replies
+   * - MBIST
+     - top
+     - ``pbc_mbist``
+     - March C- engine; the collars are in the wrappers
+   * - input and mask
+     - slice
+     - ``pbc_slice_input``
+     - input register, mask, saturation flags, 2x2 sums, statistics tap
+   * - adder tree
+     - slice
+     - ``pbc_adder_tree``
+     - 4x4 and 8x4 sums and enabled counts
+   * - normalization
+     - slice
+     - ``pbc_norm_unit``
+     - ``NORM_UNITS`` units of offset, gain and shift
+   * - settings
+     - slice
+     - ``pbc_slice_settings``
+     - pending and active settings
+   * - feedthrough
+     - slice
+     - ``pbc_feedthrough``
+     - registers lanes 8s to 8s+7 on their way to the pins
+
+SRAMs, clock gates and the reset synchronizer sit behind the wrappers ``pbc_sram256``, ``pbc_sram512``, ``pbc_clock_gate`` and ``pbc_reset_sync``.
+
+The sizing parameter is ``NORM_UNITS`` of ``pbc_slice``, from 2 to 8, set once as the module default through the package ``pbc_pkg``. The top reads the same constant for its throttling, so the two cannot disagree.
+
+Pipeline and latency
+--------------------
+
+Every accepted beat and every extra cycle of a throttled tile is a slot, and every unit processes slots in order at a fixed depth. Depth d is the rising edge d cycles after the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Plain bins (slice)
+     - Joined bins (top)
+     - Memories and control
+   * - 0
+     - input register
+     - input register
+     - tile control, mask from the prefetch queue
+   * - 1
+     - mask, 2x2 sums, statistics tap
+     - as plain
+     - command decoded, register writes, M port 0 and A port 1 addresses
+   * - 2
+     - 4x4 and 8x4 sums
+     - 8x4 sums
+     - M and A macros sample
+   * - 3
+     - normalization stage A
+     - join register
+     - read-data flops
+   * - 4
+     - stage B
+     - stage A
+     - accumulator write or command address for A port 0
+   * - 5
+     - stage C
+     - stage B
+     - A macros sample port 0
+   * - 6
+     - slice output register
+     - stage C
+     - reply complete
+   * - 7
+     - packer
+     - packer
+     -
+   * - 8
+     - feedthrough register
+     - feedthrough register
+     -
+
+The pins are sampled at depth 9, so a macropixel that leaves at once has a latency of 9 cycles and the packer may hold a beat for 3 more. With ``NORM_UNITS`` = 2, a 2x2 tile takes 4 slots and its last group is 3 slots late, so it reaches the pins at cycle 12 and its beat can wait no longer. A beat opened by group g therefore gets a budget of 3 - g cycles. Replies leave exactly at cycle 9.
+
+Settings are applied per stage: each stage that reads a setting loads its active copy when the first tile of a new subframe reaches it. A tile thus keeps the settings it entered with, however long it stays in the pipeline.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the two-stage synchronizer ``pbc_reset_sync``. The minimum reset is 2 rising edges with the clock running. Assertion clears every control register at once, so any length clears the state, and 2 edges give the synchronizer's two flops a clock with the reset applied, which clears them for a clean release. The datapath registers have no reset. Their contents are never used without a valid bit, and every valid bit is reset.
+
+No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` is a register that is 0 in reset, and stays 0 until the first bin-table and map words are fetched after release. ``bist_start`` is ignored in reset. The outputs are registers that are 0 in reset. In ``shift`` mode ``test_mode`` takes the reset straight from the pin, so the tester controls it.
+
+Memories
+--------
+
+All twelve macros are dual-port sky130_sram macros (port 0 read and write, port 1 read). M0 to M3 are sky130_sram_1kbyte_1rw1r_32x256_8 and A0 to A7 are sky130_sram_2kbyte_1rw1r_32x512_8. Their read data comes after the falling edge and goes straight into the wrapper's first flop, which loads only in the cycle after a read. The BIST collar is a multiplexer on the macro inputs after the functional input registers, so the read path has no BIST logic and the write path gains one multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Users, by priority
+     - Depth at which the macro samples
+   * - M port 1
+     - map prefetch
+     - ahead of the tile
+   * - M port 0
+     - command access and bin-table read (one slot each); builder map writes in free cycles
+     - 2
+   * - A port 1
+     - ambient read; builder reads (never in an ambient gate)
+     - 2
+   * - A port 0
+     - ambient write and command access (one slot each); builder clears in free cycles
+     - 5
+
+Because slot-owned accesses of one port happen at one depth, two slots never meet on a port. The builder looks three cycles ahead at the slots in flight and only issues reads whose writes fall in free cycles. A command write to an accumulator is forwarded to an ambient read of the same word issued in the three following slots.
+
+Map build timing
+----------------
+
+The build reads each of the 512 words of the eight accumulator macros twice (histogram, then map and clears), about 1,030 to 1,200 cycles in all. It starts once the frame's last ambient write has landed. The next ambient gate of the same index comes 2,048 - 64 = 1,984 cycles later at full rate, so the build ends before it. A new ``AMBIENT_GATE`` is applied only when no build is running or pending, because a lower index could otherwise bring the next gate forward into the build.
+
+The frame length sets how many samples each pixel gets, from 1 (8 subframes) to 256 (2,048 subframes). A pixel whose every sample is 255 reaches 255 x samples, at most 65,280, so the 16-bit accumulator cannot saturate in a legal frame. The builder therefore disables a pixel at 255 x samples (every sample saturated), and also at 65,535, which only a command can preload.
+
+MBIST
+-----
+
+March C- has 10 operations per word. Two passes over 512 words take 2 x 10 x 512 = 10,240 cycles, and the run waits for the pipeline to drain first (at most 12 cycles). All twelve macros run in parallel, and the 256-word macros idle for the upper half of each element. A run ends at most 10,400 cycles after the request.
+
+Scan
+----
+
+Scan uses 24 chains of at most 1,000 flops. Each partition has 4 chains (at most 4,000 flops) and the top has 8 (at most 8,000 flops). No chain crosses a partition boundary. The scan ports stand in the RTL of both levels with their outputs tied low, and the flops are replaced and stitched by location in the layout. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is ``scan_en``.
+
+Port budgets
+------------
+
+The top's port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 9.042 ns
+   * - ``pix_*`` in
+     - 3.6 ns
+     - 9.042 - 3.6 - 0.27 = 5.17 ns less setup
+   * - ``pix_ready``
+     - 3.6 ns
+     - 5.17 ns
+   * - ``mp_*``
+     - 4.1 ns
+     - 9.042 - 4.1 - 0.27 = 4.67 ns
+   * - ``scan_*``, ``test_*``, ``bist_*``
+     - 4.5 ns
+     - 4.27 ns (35.23 ns in shift)
+
+The partition's budgets follow from the top's. A pin path gives up about 0.4 ns to the top's port buffer and the wire to the slice edge, which lies right above the pin band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice
+     - Reason
+   * - ``pix_data``
+     - 4.0 ns in
+     - 3.6 ns at the pin plus 0.4 ns of buffer and wire
+   * - ``tile_load``
+     - 4.2 ns in
+     - ``pix_valid`` pin, the AND with ``pix_ready``, buffers
+   * - tile control, ``cfg_*``
+     - 2.5 ns in
+     - top register, wire of up to 600 um
+   * - ``lane_*``
+     - 3.5 ns in
+     - packer register and its emit gating
+   * - ``mp_*``
+     - 4.5 ns out
+     - 4.1 ns at the pin plus 0.4 ns of buffer and wire
+   * - ``norm_*``, ``raw_*``, ``tap_data``
+     - 4.5 ns out
+     - join adders and packer multiplexers at the top
+   * - ``cmd_word``
+     - 5.5 ns out
+     - command decode at the top
+   * - test pins
+     - 4.5 ns
+     - as at the top
+
+Floorplan
+---------
+
+Every wide pin sits on the bottom edge under the four slices, and the macros fill the area above them. The outline is banded, bottom up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - pin band
+     - the top's port buffers
+   * - partitions
+     - four slices side by side, channels of at most 25 um
+   * - channel A
+     - ingress, join, packer, feedthrough feeds, the read edge of row 1 and the accumulator adders
+   * - macro row 1
+     - A0 M0 A2 A4 M2 A6, mirrored so that the read edge faces the slices
+   * - channel B
+     - the main edges of both rows (address registers, collars, write data), map control
+   * - macro row 2
+     - A1 M1 A3 A5 M3 A7, unmirrored, so that the main edge faces down
+   * - top strip
+     - the read edge of row 2, the MBIST engine, scan and BIST pins
+
+Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its accumulators. The macro rows alone are 4 x 683.1 + 2 x 479.78 = 3,692 um wide, which sets the die's width near 3.8 mm. The height follows from the partitions at 60% utilization, the channel heights that the top's cells need at 55%, and the two macro rows of 416.54 um. With the planned cell counts that is about 3.8 by 1.5 mm (5.7 mm2, inside 7 mm2, aspect about 2.5:1). The exact outline is derived from the first synthesis in the floorplan scripts, and the utilization is measured at every floorplan.
+
+Vertical wires cross a macro row only in the gaps between macros, on met2 and met4, because the macros block met1 to met4 and met5 runs horizontally. The nets that cross each row are counted and the gaps sized from a global route. The packed output climbs down through the slices as their feedthrough.
+
+The partitions route on met1 to met4 with power straps and pins on met4. The top routes on met1 to met5 with power on met4 and met5, and its met5 straps cross the partitions and join their met4 straps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - cells
+     - about 20,000 per partition with ``NORM_UNITS`` = 8, about 28,000 at the top
+   * - flops
+     - at most 4,000 per partition and 8,000 at the top (the scan chains)
+   * - utilization
+     - 60% in the partitions, 55% at the top over the area left by macros and halos
+   * - IR drop
+     - 3% per rail, shared as 2% at the top and 1% in a partition, since their drops add; 5 mW per macro at full access on top of its Liberty power
+   * - throughput
+     - one tile per cycle in 2x2 with 8 units, 2,048 cycles per subframe
+   * - latency
+     - 12 cycles from acceptance to the pins, 9 without waiting
