@@ -1,0 +1,13 @@
+# SYNTHESIS AND LAYOUT PROGRAMS
+SYNTH := gatesyn
+PNR := laypnr
+
+# Versions enter every stamp, so a new release rebuilds what it made.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -n 1) $(shell $(PNR) -version 2>/dev/null | head -n 1)
+
+# synthesize(LOG): the synthesis script, driven by the SYNTH_* variables
+synthesize = mkdir -p $(dir $(1)) && $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+SYNTH_SCRIPTS := tools/synth.tcl
+
+# layout(SCRIPT,LOG): one layout stage
+layout = mkdir -p $(dir $(2)) && $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
