@@ -1,0 +1,128 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early early FORCE
+
+THREADS ?= 4
+export THREADS
+BUILD := build
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+export LIB_SLOW := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_TYPICAL := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export LIB_FAST := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+include tools/tools.mk
+
+# STAGES
+# Each stage target is a stamp holding one hash of the stage's settings and of the content of its
+# inputs. The stage runs again only when that hash changes, whatever the files' dates say.
+# run_stage(COMMAND,SETTINGS,INPUTS)
+define run_stage
+@hash=$$(flow/common/stamp.sh "$(TOOL_VERSIONS) $(2)" $(3)) && \
+if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+    echo "$@: inputs unchanged"; \
+else \
+    rm -f $@ && mkdir -p $(@D) && echo "$@: running" && { $(1); } && echo "$$hash" > $@; \
+fi
+endef
+
+# RTL
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call rtl_files,pbc_slice)
+TOP_RTL := $(call rtl_files,pbc)
+
+all: slice-place
+
+# MACRO VIEWS
+# Run-time copies of the SRAM views: Liberty without the address pins' 0.04 ns slew limit, which no
+# cell meets, and LEF with a gate area on every input, so that antenna repair protects those pins.
+KIT := $(BUILD)/kit
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
+
+kit: $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(KIT)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib flow/common/macro_views.tcl
+	@mkdir -p $(@D)
+	tclsh flow/common/macro_views.tcl liberty $< $@
+
+$(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef flow/common/macro_views.tcl
+	@mkdir -p $(@D)
+	tclsh flow/common/macro_views.tcl lef $< $@
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SETTINGS = $(SYNTH_TOP) $(SYNTH_BLACKBOXES) $(DONT_USE_CELLS)
+
+synth: synth-slice synth-top
+synth-slice: $(SYNTH_DIR)/pbc_slice.stamp
+synth-top: $(SYNTH_DIR)/pbc.stamp
+
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_TOP := pbc_slice
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_FILES := $(SLICE_RTL)
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_SDC := constraints/pbc_slice.sdc
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_BLACKBOXES :=
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_MACRO_LIBS :=
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc_slice.v
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc_slice.counts
+$(SYNTH_DIR)/pbc_slice.stamp: FORCE
+	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc_slice.log),$(SYNTH_SETTINGS),$(SLICE_RTL) designs/pbc_slice.json $(SYNTH_SCRIPTS) $(SYNTH_SDC) $(SIGNOFF_SDC) $(KIT_FILES))
+
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_TOP := pbc
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_FILES := $(TOP_RTL)
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_SDC := constraints/pbc.sdc
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_BLACKBOXES := pbc_slice
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc.v
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc.counts
+$(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) FORCE
+	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(SYNTH_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SRAM_LIBS))
+
+# PARTITION LAYOUT
+SLICE_DIR := $(BUILD)/pbc_slice
+SLICE_COMMON := flow/common/setup.tcl constraints/pbc_slice.sdc $(SIGNOFF_SDC) $(KIT_FILES)
+SLICE_STAGES := floorplan place groute
+$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL := pbc_slice
+$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL_DIR := $(SLICE_DIR)
+$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export FLOW_SDC := constraints/pbc_slice.sdc
+$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export MACRO_LEFS :=
+$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export MACRO_LIBS :=
+
+slice-floorplan: $(SLICE_DIR)/floorplan.stamp
+slice-place: $(SLICE_DIR)/place.stamp
+slice-groute: $(SLICE_DIR)/groute.stamp
+slice-views: $(SLICE_DIR)/views.stamp
+
+$(SLICE_DIR)/floorplan.stamp: export NETLIST := $(SYNTH_DIR)/pbc_slice.v
+$(SLICE_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc_slice.stamp FORCE
+	$(call run_stage,$(call layout,flow/pbc_slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log),,$(NETLIST) $(SLICE_COMMON) flow/common/pins.tcl flow/common/scan.tcl $(wildcard flow/pbc_slice/floorplan.tcl flow/pbc_slice/pins.tcl flow/pbc_slice/pdn.tcl))
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
+	$(call run_stage,$(call layout,flow/pbc_slice/place.tcl,$(SLICE_DIR)/logs/place.log),,$(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) flow/common/scan.tcl flow/pbc_slice/place.tcl)
+
+$(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call run_stage,$(call layout,flow/pbc_slice/groute.tcl,$(SLICE_DIR)/logs/groute.log),,$(SLICE_DIR)/place.odb $(SLICE_COMMON) flow/pbc_slice/groute.tcl)
+
+# Each corner's timing view comes from a session of its own, so that no corner lends another its delays.
+SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),CORNER=$(corner) $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/place.odb $(SLICE_COMMON) flow/common/views.tcl flow/common/macro_views.tcl)
+
+# EARLY SIGN-OFF
+slice-early: $(SLICE_DIR)/place.stamp
+	signoff run signoff/pbc_slice.toml --early $(SLICE_DIR)/place.def
+
+early: slice-early
+
+-include flow/pbc.mk

@@ -1,0 +1,18 @@
+#!/bin/sh
+# Usage: stamp.sh SETTINGS INPUT...
+# Prints one hash of SETTINGS and of the content of every INPUT, for the stamp of a stage.
+settings=$1
+shift
+for input in "$@"; do
+    if [ ! -f "$input" ]; then
+        echo "stamp.sh: missing input $input" >&2
+        exit 1
+    fi
+done
+{
+    printf '%s\n' "$settings"
+    for input in "$@"; do
+        printf '%s ' "$input"
+        sha256sum < "$input"
+    done
+} | sha256sum | cut -d ' ' -f 1

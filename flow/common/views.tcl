@@ -1,0 +1,39 @@
+source flow/common/setup.tcl
+
+# One corner a session: with several loaded, a view can take another corner's delays.
+set corner $::env(CORNER)
+set views $level_dir/views
+file mkdir $views
+set kind [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+read_libraries $kind
+read_db $level_dir/place.odb
+
+# TIMING VIEW
+# The constraints go in without their set_driving_cell lines, which would add the slow library's
+# port driver to every arc of the view.
+set in [open $::env(FLOW_SDC)]
+set lines [split [read $in] \n]
+close $in
+set out [open $views/$level.views.sdc w]
+foreach line $lines {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $out $line
+    }
+}
+close $out
+read_sdc $views/$level.views.sdc
+source $::env(PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# ABSTRACT
+# The slice routes on met1 to met4 everywhere, so the abstract blocks those layers over the whole
+# outline, also while the slice is only placed.
+if {$kind eq "slow"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach name {met1 met2 met3 met4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    write_abstract_lef -bloat_occupied_layers $views/$level.abstract.lef
+}

@@ -1,0 +1,28 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+open_stage floorplan
+
+# FIRST PLACEMENT
+# Only to find where the flops go, so that the chains follow them
+set density 0.68
+global_placement -density $density
+
+# SCAN CHAINS
+stitch_scan_chains 4 scan_in scan_out
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
+save_def place
