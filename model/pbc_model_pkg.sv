@@ -10,48 +10,187 @@ package pbc_model_pkg;
     logic        sof;
   } pbc_macropixel_t;
 
+  // TIMING BOUNDS
+  localparam longint BUILD_START_DELAY = 5;   // last ambient write lands this long after acceptance
+  localparam longint BUILD_SHORTEST = 1030;
+  localparam longint BUILD_LONGEST = 1200;
+  localparam int PREFETCH_SPAN = 16;          // tiles that may use stale words after an early pix_sof
+
+  // REGISTER ADDRESSES
+  localparam int ADDRESS_ID = 'h00;
+  localparam int ADDRESS_CONTROL = 'h01;
+  localparam int ADDRESS_AMBIENT_GATE = 'h02;
+  localparam int ADDRESS_FRAME_LENGTH = 'h03;
+  localparam int ADDRESS_HOT_LIMIT = 'h04;
+  localparam int ADDRESS_GAIN_SET = 'h08;
+  localparam int ADDRESS_OFFSET_SET = 'h0C;
+  localparam int ADDRESS_GAIN_TABLE = 'h20;
+  localparam int ADDRESS_STATUS = 'h40;
+  localparam int ADDRESS_BIST_RESULT = 'h41;
+  localparam int ADDRESS_HOT_BIN = 'h42;
+  localparam int ADDRESS_HISTOGRAM = 'h50;
+
+  localparam logic [31:0] GAIN_SET_RESET = 32'h0007_0100;
+  localparam logic [31:0] GAIN_SET_FIELDS = 32'h001F_0FFF;
+
   class pbc_model;
 
-    int         norm_units;
-    bit         ambiguity_seen;
-    string      ambiguity_text;
+    // CONFIGURATION
+    int norm_units;
+
+    // REGISTERS
+    bit          bin_table_valid;
+    logic [4:0]  ambient_gate_pending;
+    logic [4:0]  ambient_gate_active;
+    logic [7:0]  frame_length_pending;
+    logic [7:0]  frame_length_active;
+    logic [13:0] hot_limit;
+    logic [31:0] gain_set_pending[4];
+    logic [31:0] gain_set_active[4];
+    logic [7:0]  offset_pending[4];
+    logic [7:0]  offset_active[4];
+    logic [11:0] table_pending[33];           // index 1 to 32
+    logic [11:0] table_active[33];
+    logic [11:0] bist_result;
+    bit          bist_done;
+    logic [4:0]  hot_bin;
+    logic [13:0] histogram[17];
+
+    // PAGE STATE
+    bit map_valid;
+    bit active_page;
+    bit swap_pending;
+    bit page_unsure;                          // BIST ended with page 1 active
+    bit histogram_unsure;                     // BIST may have cut a build short
+
+    // COUNTERS
+    int next_gate;
+    int next_tile;
+    bit frame_started;
+    int subframe_index;
+    bit phase_written[8];
+    bit ambient_partial;
+
+    // PREFETCH AFTER AN EARLY PIX_SOF
+    int stale_count;
+    int stale_gate;
+    int stale_tile;
+
+    // MEMORIES
     logic [31:0] map_memory[4][256];
+    bit          map_known[4][256];
     logic [31:0] accumulator_memory[8][512];
+    bit          accumulator_known[8][512];
+
+    // MAP BUILD
+    bit          build_active;
+    longint      build_trigger;
+    longint      build_start;
+    bit          build_page;
+    logic [31:0] build_words[4][64];
+    logic [13:0] build_histogram[17];
+    logic [4:0]  build_hot_bin;
+
+    // BOOKKEEPING
+    longint      last_beat_cycle;
+    logic [63:0] reply_mask;
+    bit          ambiguity_seen;
+    string       ambiguity_text;
 
     function new(int norm_units);
       this.norm_units = norm_units;
+      ambiguity_seen = 0;
+      ambiguity_text = "";
+      last_beat_cycle = 0;
+      reply_mask = '1;
       reset();
       memory_word_unknown();
     endfunction
 
+    // RESET AND BIST
+
     function void reset();
+      bin_table_valid = 0;
+      ambient_gate_pending = '0;
+      ambient_gate_active = '0;
+      frame_length_pending = '0;
+      frame_length_active = '0;
+      hot_limit = 14'd82;
+      for (int set = 0; set < 4; set++) begin
+        gain_set_pending[set] = GAIN_SET_RESET;
+        gain_set_active[set] = GAIN_SET_RESET;
+        offset_pending[set] = '0;
+        offset_active[set] = '0;
+      end
+      table_pending[0] = '0;
+      table_active[0] = '0;
+      for (int k = 1; k <= 32; k++) begin
+        table_pending[k] = (k == 1) ? 12'd4095 : 12'(4096 / k);
+        table_active[k] = table_pending[k];
+      end
+      bist_result = '0;
+      bist_done = 0;
+      hot_bin = '0;
+      foreach (histogram[b])
+        histogram[b] = '0;
+      active_page = 0;
+      page_unsure = 0;
+      histogram_unsure = 0;
+      clear_state();
     endfunction
 
     function void bist_end(longint cycle);
+      if (build_active) begin
+        // The request came at or after the last accepted beat.
+        if (build_start + BUILD_LONGEST <= last_beat_cycle)
+          apply_build();
+        else
+          histogram_unsure = 1;
+      end
+      if (active_page)
+        page_unsure = 1;
+      bin_table_valid = 0;
+      bist_done = 1;
+      clear_state();
+    endfunction
+
+    function void set_bist_result(logic [11:0] result);
+      bist_result = result;
     endfunction
 
     function void memory_word_unknown();
-      foreach (map_memory[m, w])
+      foreach (map_memory[m, w]) begin
         map_memory[m][w] = 'x;
-      foreach (accumulator_memory[m, w])
+        map_known[m][w] = 0;
+      end
+      foreach (accumulator_memory[m, w]) begin
         accumulator_memory[m][w] = 'x;
+        accumulator_known[m][w] = 0;
+      end
     endfunction
 
-    function void command(logic [63:0] cmd, longint cycle, output logic [63:0] reply);
-      reply = '0;
+    // State that both reset and the end of BIST clear.
+    function void clear_state();
+      map_valid = 0;
+      swap_pending = 0;
+      next_gate = 0;
+      next_tile = 0;
+      frame_started = 0;
+      subframe_index = 0;
+      foreach (phase_written[p])
+        phase_written[p] = 0;
+      ambient_partial = 0;
+      stale_count = 0;
+      stale_gate = 0;
+      stale_tile = 0;
+      build_active = 0;
     endfunction
 
-    function void tile(logic [1023:0] pixels, bit sof, longint cycle, ref pbc_macropixel_t expected[$]);
-    endfunction
+    // AMBIGUITY
 
-    function int tile_slots(logic [1023:0] pixels, bit sof);
-      return 1;
-    endfunction
-
-    function logic [31:0] memory(int macro, int word);
-      if (macro < 4)
-        return map_memory[macro][word];
-      return accumulator_memory[macro - 4][word];
+    function void note_ambiguity(string text);
+      ambiguity_seen = 1;
+      ambiguity_text = text;
     endfunction
 
     function bit ambiguous();
@@ -60,6 +199,608 @@ package pbc_model_pkg;
 
     function string last_ambiguity();
       return ambiguity_text;
+    endfunction
+
+    function void clear_ambiguity();
+      ambiguity_seen = 0;
+      ambiguity_text = "";
+    endfunction
+
+    // MAP BUILD TIMING
+
+    // 0: no build, 1: build certainly pending or running, 2: build may have ended
+    function int build_phase(longint cycle);
+      if (!build_active)
+        return 0;
+      if (cycle < build_start + BUILD_SHORTEST)
+        return 1;
+      if (cycle <= build_start + BUILD_LONGEST)
+        return 2;
+      return 0;
+    endfunction
+
+    function bit build_window(output longint earliest, output longint latest);
+      earliest = build_start + BUILD_SHORTEST;
+      latest = build_start + BUILD_LONGEST;
+      return build_active;
+    endfunction
+
+    function void advance(longint cycle);
+      if (build_active && cycle > build_start + BUILD_LONGEST)
+        apply_build();
+    endfunction
+
+    function void start_build(longint cycle);
+      int          samples_limit;
+      int          bin_count[17];
+      int          above;
+      logic [15:0] value;
+      int          bin;
+      int          column;
+      int          slice;
+      bit          enabled;
+      bit          unknown_seen;
+
+      unknown_seen = 0;
+      if (swap_pending)
+        note_ambiguity($sformatf("map build at cycle %0d starts while the previous swap is still pending", cycle));
+      build_active = 1;
+      build_trigger = cycle;
+      build_start = cycle + BUILD_START_DELAY;
+      build_page = !active_page;
+      samples_limit = 255 * (int'(frame_length_active) + 1);
+
+      // Histogram
+      foreach (bin_count[b])
+        bin_count[b] = 0;
+      for (int m = 0; m < 8; m++)
+        for (int w = 0; w < 512; w++) begin
+          if (!unknown_seen && (!accumulator_known[m][w] || $isunknown(accumulator_memory[m][w]))) begin
+            note_ambiguity($sformatf("map build at cycle %0d reads unknown accumulator A%0d word %0d", cycle, m, w));
+            unknown_seen = 1;
+          end
+          for (int half = 0; half < 2; half++) begin
+            value = accumulator_memory[m][w][16*half +: 16];
+            bin_count[bin_of(value)]++;
+          end
+        end
+      foreach (build_histogram[b])
+        build_histogram[b] = 14'(bin_count[b]);
+
+      // Hot bin
+      build_hot_bin = 5'd17;
+      for (int h = 16; h >= 1; h--) begin
+        above = 0;
+        for (int b = h; b <= 16; b++)
+          above += bin_count[b];
+        if (above <= int'(hot_limit))
+          build_hot_bin = 5'(h);
+      end
+
+      // Next page
+      foreach (build_words[s, t])
+        build_words[s][t] = '0;
+      for (int m = 0; m < 8; m++)
+        for (int w = 0; w < 512; w++)
+          for (int half = 0; half < 2; half++) begin
+            value = accumulator_memory[m][w][16*half +: 16];
+            bin = bin_of(value);
+            enabled = !(bin >= int'(build_hot_bin) || int'(value) >= samples_limit || value == 16'hFFFF);
+            column = 2 * m + half;
+            slice = column / 4;
+            build_words[slice][w % 64][8 * (column % 4) + w / 64] = enabled;
+          end
+    endfunction
+
+    function void apply_build();
+      for (int s = 0; s < 4; s++)
+        for (int t = 0; t < 64; t++) begin
+          map_memory[s][64 * build_page + t] = build_words[s][t];
+          map_known[s][64 * build_page + t] = 1;
+        end
+      foreach (accumulator_memory[m, w]) begin
+        accumulator_memory[m][w] = '0;
+        accumulator_known[m][w] = 1;
+      end
+      foreach (histogram[b])
+        histogram[b] = build_histogram[b];
+      hot_bin = build_hot_bin;
+      histogram_unsure = 0;
+      swap_pending = 1;
+      build_active = 0;
+    endfunction
+
+    static function int bin_of(logic [15:0] value);
+      for (int b = 16; b >= 1; b--)
+        if (value[b-1])
+          return b;
+      return 0;
+    endfunction
+
+    // COMMANDS
+
+    function void command(logic [63:0] cmd, longint cycle, output logic [63:0] reply);
+      logic [3:0]  opcode;
+      logic [3:0]  memory_field;
+      logic [31:0] data;
+      bit          error;
+      int          word;
+
+      advance(cycle);
+      last_beat_cycle = cycle;
+      opcode = cmd[3:0];
+      memory_field = cmd[7:4];
+      data = '0;
+      error = 0;
+      reply_mask = '1;
+
+      case (opcode)
+        4'd0: ;
+        4'd1: begin
+          register_write(int'(cmd[23:16]), cmd[63:32], cycle);
+          data = cmd[63:32];
+        end
+        4'd2:
+          data = register_read(int'(cmd[23:16]), cycle);
+        4'd3, 4'd4: begin
+          word = (memory_field < 4) ? int'(cmd[23:16]) : int'(cmd[24:16]);
+          if (memory_field >= 12)
+            error = 1;
+          else if (opcode == 4'd3) begin
+            memory_write(int'(memory_field), word, cmd[63:32], cycle);
+            data = cmd[63:32];
+          end else
+            data = memory_read(int'(memory_field), word, cycle);
+        end
+        default:
+          error = 1;
+      endcase
+
+      reply = {data, 3'b000, error, 3'b000, cmd[24:16], cmd[15:8], memory_field, opcode};
+    endfunction
+
+    // Bits of the last reply that the model knows; the rest come from unknown memory words.
+    function logic [63:0] last_reply_mask();
+      return reply_mask;
+    endfunction
+
+    function void register_write(int address, logic [31:0] data, longint cycle);
+      case (address)
+        ADDRESS_CONTROL:
+          bin_table_valid = data[0];
+        ADDRESS_AMBIENT_GATE:
+          ambient_gate_pending = data[4:0];
+        ADDRESS_FRAME_LENGTH:
+          frame_length_pending = data[7:0];
+        ADDRESS_HOT_LIMIT: begin
+          if (build_active && cycle > build_trigger)
+            note_ambiguity($sformatf("HOT_LIMIT written at cycle %0d during the map build started at %0d", cycle, build_start));
+          hot_limit = data[13:0];
+        end
+        default: begin
+          if (address >= ADDRESS_GAIN_SET && address < ADDRESS_GAIN_SET + 4)
+            gain_set_pending[address - ADDRESS_GAIN_SET] = data & GAIN_SET_FIELDS;
+          else if (address >= ADDRESS_OFFSET_SET && address < ADDRESS_OFFSET_SET + 4)
+            offset_pending[address - ADDRESS_OFFSET_SET] = data[7:0];
+          else if (address >= ADDRESS_GAIN_TABLE && address < ADDRESS_GAIN_TABLE + 32)
+            table_pending[address - ADDRESS_GAIN_TABLE + 1] = data[11:0];
+        end
+      endcase
+    endfunction
+
+    function logic [31:0] register_read(int address, longint cycle);
+      case (address)
+        ADDRESS_ID:
+          return 32'h5042_0000 | 32'(norm_units);
+        ADDRESS_CONTROL:
+          return {31'b0, bin_table_valid};
+        ADDRESS_AMBIENT_GATE:
+          return {27'b0, ambient_gate_pending};
+        ADDRESS_FRAME_LENGTH:
+          return {24'b0, frame_length_pending};
+        ADDRESS_HOT_LIMIT:
+          return {18'b0, hot_limit};
+        ADDRESS_STATUS:
+          return status(cycle);
+        ADDRESS_BIST_RESULT:
+          return {20'b0, bist_result};
+        ADDRESS_HOT_BIN: begin
+          histogram_access(cycle, "HOT_BIN");
+          return {27'b0, hot_bin};
+        end
+        default: begin
+          if (address >= ADDRESS_GAIN_SET && address < ADDRESS_GAIN_SET + 4)
+            return gain_set_pending[address - ADDRESS_GAIN_SET];
+          if (address >= ADDRESS_OFFSET_SET && address < ADDRESS_OFFSET_SET + 4)
+            return {24'b0, offset_pending[address - ADDRESS_OFFSET_SET]};
+          if (address >= ADDRESS_GAIN_TABLE && address < ADDRESS_GAIN_TABLE + 32)
+            return {20'b0, table_pending[address - ADDRESS_GAIN_TABLE + 1]};
+          if (address >= ADDRESS_HISTOGRAM && address <= ADDRESS_HISTOGRAM + 16) begin
+            histogram_access(cycle, "HISTOGRAM");
+            return {18'b0, histogram[address - ADDRESS_HISTOGRAM]};
+          end
+          return '0;
+        end
+      endcase
+    endfunction
+
+    function void histogram_access(longint cycle, string name);
+      if (build_active && cycle > build_trigger)
+        note_ambiguity($sformatf("%s read at cycle %0d during the map build started at %0d", name, cycle, build_start));
+      else if (histogram_unsure)
+        note_ambiguity($sformatf("%s read at cycle %0d after BIST may have cut a map build short", name, cycle));
+    endfunction
+
+    function logic [31:0] status(longint cycle);
+      logic [31:0] value;
+      bit          busy;
+
+      if (build_phase(cycle) == 2)
+        note_ambiguity($sformatf("STATUS read at cycle %0d while the map build may be ending (%0d to %0d)",
+                                 cycle, build_start + BUILD_SHORTEST, build_start + BUILD_LONGEST));
+      if (page_unsure)
+        note_ambiguity($sformatf("STATUS read at cycle %0d: active page after BIST is open", cycle));
+      busy = build_active;
+      value = '0;
+      value[0] = map_valid;
+      value[1] = active_page;
+      value[2] = swap_pending;
+      value[3] = busy;
+      value[4] = 0;
+      value[5] = bist_done;
+      value[6] = bist_done && (bist_result != 0);
+      value[12:8] = ambient_gate_active;
+      value[23:16] = frame_length_active;
+      return value;
+    endfunction
+
+    // MEMORY ACCESS
+
+    function void memory_check(int macro, int word, longint cycle, string kind);
+      if (macro >= 4) begin
+        if (build_active && cycle > build_trigger)
+          note_ambiguity($sformatf("accumulator %s of A%0d word %0d at cycle %0d during the map build started at %0d",
+                                   kind, macro - 4, word, cycle, build_start));
+      end else if (word < 128) begin
+        if (build_active && cycle >= build_start && (word / 64) == int'(build_page))
+          note_ambiguity($sformatf("%s of M%0d word %0d at cycle %0d in the page the map build writes",
+                                   kind, macro, word, cycle));
+        if (page_unsure)
+          note_ambiguity($sformatf("%s of M%0d word %0d at cycle %0d: active page after BIST is open",
+                                   kind, macro, word, cycle));
+      end
+    endfunction
+
+    function void memory_write(int macro, int word, logic [31:0] data, longint cycle);
+      memory_check(macro, word, cycle, "write");
+      if (macro < 4) begin
+        map_memory[macro][word] = data;
+        map_known[macro][word] = 1;
+      end else begin
+        accumulator_memory[macro - 4][word] = data;
+        accumulator_known[macro - 4][word] = 1;
+      end
+    endfunction
+
+    function logic [31:0] memory_read(int macro, int word, longint cycle);
+      memory_check(macro, word, cycle, "read");
+      if (!memory_known(macro, word))
+        reply_mask[63:32] = '0;
+      return memory(macro, word);
+    endfunction
+
+    function logic [31:0] memory(int macro, int word);
+      if (macro < 4)
+        return map_known[macro][word % 256] ? map_memory[macro][word % 256] : 'x;
+      return accumulator_known[macro - 4][word % 512] ? accumulator_memory[macro - 4][word % 512] : 'x;
+    endfunction
+
+    function bit memory_known(int macro, int word);
+      if (macro < 4)
+        return map_known[macro][word % 256];
+      return accumulator_known[macro - 4][word % 512];
+    endfunction
+
+    // TILE DECODE
+
+    // Bin-table entry of a position after the valid flag and the default rule.
+    function logic [7:0] entry_of(int gate, int tile, output bit known);
+      int          entry_index;
+      int          macro;
+      int          word;
+      logic [7:0]  entry;
+
+      known = 1;
+      if (!bin_table_valid)
+        return 8'h00;
+      entry_index = 64 * gate + tile;
+      macro = (entry_index % 16) / 4;
+      word = 128 + entry_index / 16;
+      entry = map_memory[macro][word][8 * (entry_index % 4) +: 8];
+      if (!map_known[macro][word] || $isunknown(entry)) begin
+        known = 0;
+        return 8'h00;
+      end
+      if (entry[2:0] > 3'd4)
+        return 8'h00;
+      return {1'b0, entry[6:0]};
+    endfunction
+
+    // Enables of one tile, slice s at [32s +: 32].
+    function logic [127:0] mask_of(int tile, output bit known);
+      logic [127:0] mask;
+      int           word;
+
+      known = 1;
+      if (!map_valid)
+        return '1;
+      word = 64 * active_page + tile;
+      for (int s = 0; s < 4; s++) begin
+        mask[32*s +: 32] = map_memory[s][word];
+        if (!map_known[s][word] || $isunknown(map_memory[s][word]))
+          known = 0;
+      end
+      if (!known)
+        return '1;
+      return mask;
+    endfunction
+
+    static function int units_of(logic [2:0] mode);
+      case (mode)
+        3'd0: return 8;
+        3'd1: return 2;
+        3'd2: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function int tile_slots(logic [1023:0] pixels, bit sof);
+      int   gate;
+      int   tile;
+      bit   known;
+      logic [7:0] entry;
+      int   units;
+
+      gate = sof ? 0 : next_gate;
+      tile = sof ? 0 : next_tile;
+      entry = entry_of(gate, tile, known);
+      units = units_of(entry[2:0]);
+      if (units <= norm_units)
+        return 1;
+      return (units + norm_units - 1) / norm_units;
+    endfunction
+
+    // SUBFRAME START
+
+    function void start_subframe(longint cycle);
+      int  phase;
+      bit  new_frame;
+
+      phase = build_phase(cycle);
+      if (phase == 2)
+        note_ambiguity($sformatf("pix_sof tile at cycle %0d while the map build may be ending (%0d to %0d)",
+                                 cycle, build_start + BUILD_SHORTEST, build_start + BUILD_LONGEST));
+      if (ambient_partial)
+        note_ambiguity($sformatf("pix_sof tile at cycle %0d cuts short the first ambient gate of a phase", cycle));
+      ambient_partial = 0;
+
+      // Frame and frame length
+      new_frame = !frame_started || subframe_index == 8 * (int'(frame_length_active) + 1) - 1;
+      if (new_frame) begin
+        if (build_active && frame_length_pending != frame_length_active)
+          note_ambiguity($sformatf("FRAME_LENGTH changes at cycle %0d during the map build started at %0d",
+                                   cycle, build_start));
+        frame_length_active = frame_length_pending;
+        subframe_index = 0;
+        frame_started = 1;
+      end else
+        subframe_index++;
+
+      // Datapath settings
+      gain_set_active = gain_set_pending;
+      offset_active = offset_pending;
+      table_active = table_pending;
+
+      // Ambient gate, held while a build runs or is pending
+      if (ambient_gate_pending != ambient_gate_active) begin
+        if (phase == 2)
+          note_ambiguity($sformatf("AMBIENT_GATE apply at cycle %0d while the map build may be ending", cycle));
+        if (phase == 0)
+          ambient_gate_active = ambient_gate_pending;
+      end
+
+      // Page swap
+      if (swap_pending) begin
+        active_page = !active_page;
+        map_valid = 1;
+        swap_pending = 0;
+      end
+    endfunction
+
+    // TILES
+
+    function void tile(logic [1023:0] pixels, bit sof, longint cycle, ref pbc_macropixel_t expected[$]);
+      int               gate;
+      int               tile_index;
+      logic [7:0]       entry;
+      logic [127:0]     mask;
+      bit               entry_known;
+      bit               mask_known;
+
+      advance(cycle);
+      last_beat_cycle = cycle;
+
+      // Position, and the prefetch stream when pix_sof comes early
+      if (sof) begin
+        if (next_gate != 0 || next_tile != 0 || stale_count > 0) begin
+          if (stale_count == 0) begin
+            stale_gate = next_gate;
+            stale_tile = next_tile;
+          end
+          stale_count = PREFETCH_SPAN;
+        end
+        start_subframe(cycle);
+        gate = 0;
+        tile_index = 0;
+      end else begin
+        gate = next_gate;
+        tile_index = next_tile;
+      end
+
+      entry = entry_of(gate, tile_index, entry_known);
+      if (!entry_known)
+        note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) takes an unknown bin-table entry",
+                                 cycle, gate, tile_index));
+      mask = mask_of(tile_index, mask_known);
+      if (!mask_known)
+        note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) takes an unknown map word",
+                                 cycle, gate, tile_index));
+      if (stale_count > 0) begin
+        check_stale(gate, tile_index, entry, mask, cycle);
+        stale_count--;
+        stale_tile++;
+        if (stale_tile == 64) begin
+          stale_tile = 0;
+          stale_gate = (stale_gate + 1) % 32;
+        end
+      end
+
+      macropixels(pixels, sof, gate, tile_index, entry, mask, expected);
+      ambient(pixels, gate, tile_index, cycle);
+
+      next_tile = tile_index + 1;
+      next_gate = gate;
+      if (next_tile == 64) begin
+        next_tile = 0;
+        next_gate = (gate + 1) % 32;
+      end
+    endfunction
+
+    function void check_stale(int gate, int tile_index, logic [7:0] entry, logic [127:0] mask, longint cycle);
+      logic [7:0]   stale_entry;
+      logic [127:0] stale_mask;
+      bit           known;
+
+      stale_entry = entry_of(stale_gate, stale_tile, known);
+      stale_mask = mask_of(stale_tile, known);
+      if (stale_entry != entry || stale_mask != mask)
+        note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) may take the words fetched for gate %0d tile %0d after an early pix_sof",
+                                 cycle, gate, tile_index, stale_gate, stale_tile));
+    endfunction
+
+    function void macropixels(logic [1023:0] pixels, bit sof, int gate, int tile_index,
+                              logic [7:0] entry, logic [127:0] mask, ref pbc_macropixel_t expected[$]);
+      logic [2:0]      mode;
+      int              rows;
+      int              columns;
+      int              count;
+      int              row_groups;
+      pbc_macropixel_t macropixel;
+      int              sum;
+      int              enabled;
+      bit              saturated;
+      int              row;
+      int              column;
+      logic [7:0]      pixel;
+
+      mode = entry[2:0];
+      case (mode)
+        3'd0: begin rows = 2; columns = 2; end
+        3'd1: begin rows = 4; columns = 4; end
+        3'd2: begin rows = 8; columns = 4; end
+        3'd3: begin rows = 8; columns = 8; end
+        default: begin rows = 8; columns = 16; end
+      endcase
+      row_groups = 8 / rows;
+      count = 128 / (rows * columns);
+
+      for (int j = 0; j < count; j++) begin
+        sum = 0;
+        enabled = 0;
+        saturated = 0;
+        for (int r = 0; r < rows; r++)
+          for (int c = 0; c < columns; c++) begin
+            row = rows * (j % row_groups) + r;
+            column = columns * (j / row_groups) + c;
+            if (mask[32 * (column / 4) + 8 * (column % 4) + row]) begin
+              pixel = pixels[8 * (8 * column + row) +: 8];
+              sum += int'(pixel);
+              enabled++;
+              if (pixel == 8'hFF)
+                saturated = 1;
+            end
+          end
+        macropixel.gate = 5'(gate);
+        macropixel.tile = 6'(tile_index);
+        macropixel.mode = mode;
+        macropixel.index = 5'(j);
+        macropixel.value = normalize(sum, enabled, rows * columns, int'(entry[4:3]), int'(entry[6:5]));
+        macropixel.sat = saturated;
+        macropixel.sof = sof;
+        expected.push_back(macropixel);
+      end
+    endfunction
+
+    function logic [11:0] normalize(int sum, int enabled, int size, int gain_set, int offset_set);
+      longint difference;
+      int     table_index;
+      longint gain;
+      longint value;
+
+      if (enabled == 0)
+        return '0;
+      difference = longint'(sum) - longint'(enabled) * longint'(offset_active[offset_set]);
+      if (difference < 0)
+        difference = 0;
+      table_index = (32 * enabled + size - 1) / size;
+      gain = (longint'(gain_set_active[gain_set][11:0]) * longint'(table_active[table_index])) >>> 8;
+      value = (difference * gain) >>> gain_set_active[gain_set][20:16];
+      if (value > 4095)
+        value = 4095;
+      return 12'(value);
+    endfunction
+
+    // AMBIENT STATISTICS
+
+    function void ambient(logic [1023:0] pixels, int gate, int tile_index, longint cycle);
+      int          phase;
+      int          word;
+      logic [15:0] sum;
+      logic [7:0]  pixel;
+      int          total;
+
+      if (gate != int'(ambient_gate_active))
+        return;
+      if (build_active && cycle > build_trigger)
+        note_ambiguity($sformatf("ambient tile at cycle %0d during the map build started at %0d", cycle, build_start));
+      phase = subframe_index % 8;
+      word = 64 * phase + tile_index;
+
+      for (int m = 0; m < 8; m++) begin
+        for (int half = 0; half < 2; half++) begin
+          pixel = pixels[8 * (8 * (2 * m + half) + phase) +: 8];
+          if (!phase_written[phase])
+            sum = 16'(pixel);
+          else begin
+            total = int'(accumulator_memory[m][word][16*half +: 16]) + int'(pixel);
+            sum = (total > 65535) ? 16'hFFFF : 16'(total);
+          end
+          accumulator_memory[m][word][16*half +: 16] = sum;
+        end
+        if (!phase_written[phase])
+          accumulator_known[m][word] = 1;
+      end
+
+      if (tile_index == 63) begin
+        phase_written[phase] = 1;
+        ambient_partial = 0;
+        if (frame_started && subframe_index == 8 * (int'(frame_length_active) + 1) - 1) begin
+          if (build_active)
+            note_ambiguity($sformatf("frame end at cycle %0d while the map build started at %0d runs", cycle, build_start));
+          start_build(cycle);
+        end
+      end else if (!phase_written[phase])
+        ambient_partial = 1;
     endfunction
 
   endclass
