@@ -10,7 +10,8 @@ foreach view $::env(SYNTH_MACRO_LIBS) {
 }
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-set_dont_use $::env(DONT_USE_CELLS)
+# Scan flops come in with the layout's scan swap.
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*]
 
 # REGISTERS
 # Every register of the source keeps its name and value, so that scan, equivalence and the
@@ -34,4 +35,8 @@ synthesize
 report_results
 report_cell_usage
 write_netlist $netlist
-write_cell_counts -netlist $netlist -top $top {*}[concat {*}[lmap view $::env(SYNTH_MACRO_LIBS) {list -macro_lib $view}]] $::env(SYNTH_COUNTS)
+set macro_options {}
+foreach view $::env(SYNTH_MACRO_LIBS) {
+    lappend macro_options -macro_lib $view
+}
+write_cell_counts -netlist $netlist -top $top {*}$macro_options $::env(SYNTH_COUNTS)
