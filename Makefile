@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early early FORCE
+.PHONY: all ci synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early early FORCE
 
 THREADS ?= 4
 export THREADS
@@ -125,4 +125,11 @@ slice-early: $(SLICE_DIR)/place.stamp
 
 early: slice-early
 
+# CONTINUOUS INTEGRATION
+# The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
+# own make file adds its stages to CI_TARGETS.
+CI_TARGETS := slice-groute slice-views slice-early
+
 -include flow/pbc.mk
+
+ci: $(CI_TARGETS)
