@@ -75,6 +75,8 @@ package pbc_model_pkg;
     int stale_count;
     int stale_gate;
     int stale_tile;
+    bit stale_map_valid;
+    bit stale_page;
 
     // MEMORIES
     logic [31:0] map_memory[4][256];
@@ -92,7 +94,7 @@ package pbc_model_pkg;
     logic [4:0]  build_hot_bin;
 
     // BOOKKEEPING
-    longint      last_beat_cycle;
+    longint      last_event_cycle;
     logic [63:0] reply_mask;
     bit          ambiguity_seen;
     string       ambiguity_text;
@@ -101,7 +103,7 @@ package pbc_model_pkg;
       this.norm_units = norm_units;
       ambiguity_seen = 0;
       ambiguity_text = "";
-      last_beat_cycle = 0;
+      last_event_cycle = 0;
       reply_mask = '1;
       reset();
       memory_word_unknown();
@@ -142,11 +144,12 @@ package pbc_model_pkg;
     function void bist_end(longint cycle);
       if (build_active) begin
         // The request came at or after the last accepted beat.
-        if (build_start + BUILD_LONGEST <= last_beat_cycle)
+        if (build_start + BUILD_LONGEST <= last_event_cycle)
           apply_build();
         else
           histogram_unsure = 1;
       end
+      last_event_cycle = cycle;
       if (active_page)
         page_unsure = 1;
       bin_table_valid = 0;
@@ -183,6 +186,8 @@ package pbc_model_pkg;
       stale_count = 0;
       stale_gate = 0;
       stale_tile = 0;
+      stale_map_valid = 0;
+      stale_page = 0;
       build_active = 0;
     endfunction
 
@@ -327,7 +332,7 @@ package pbc_model_pkg;
       int          word;
 
       advance(cycle);
-      last_beat_cycle = cycle;
+      last_event_cycle = cycle;
       opcode = cmd[3:0];
       memory_field = cmd[7:4];
       data = '0;
@@ -527,14 +532,14 @@ package pbc_model_pkg;
     endfunction
 
     // Enables of one tile, slice s at [32s +: 32].
-    function logic [127:0] mask_of(int tile, output bit known);
+    function logic [127:0] mask_of(int tile, bit valid, bit page, output bit known);
       logic [127:0] mask;
       int           word;
 
       known = 1;
-      if (!map_valid)
+      if (!valid)
         return '1;
-      word = 64 * active_page + tile;
+      word = 64 * page + tile;
       for (int s = 0; s < 4; s++) begin
         mask[32*s +: 32] = map_memory[s][word];
         if (!map_known[s][word] || $isunknown(map_memory[s][word]))
@@ -628,14 +633,17 @@ package pbc_model_pkg;
       bit               mask_known;
 
       advance(cycle);
-      last_beat_cycle = cycle;
+      last_event_cycle = cycle;
 
       // Position, and the prefetch stream when pix_sof comes early
       if (sof) begin
+        // Words fetched ahead for the old position come from the page in use before this tile.
         if (next_gate != 0 || next_tile != 0 || stale_count > 0) begin
           if (stale_count == 0) begin
             stale_gate = next_gate;
             stale_tile = next_tile;
+            stale_map_valid = map_valid;
+            stale_page = active_page;
           end
           stale_count = PREFETCH_SPAN;
         end
@@ -651,7 +659,7 @@ package pbc_model_pkg;
       if (!entry_known)
         note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) takes an unknown bin-table entry",
                                  cycle, gate, tile_index));
-      mask = mask_of(tile_index, mask_known);
+      mask = mask_of(tile_index, map_valid, active_page, mask_known);
       if (!mask_known)
         note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) takes an unknown map word",
                                  cycle, gate, tile_index));
@@ -682,7 +690,7 @@ package pbc_model_pkg;
       bit           known;
 
       stale_entry = entry_of(stale_gate, stale_tile, known);
-      stale_mask = mask_of(stale_tile, known);
+      stale_mask = mask_of(stale_tile, stale_map_valid, stale_page, known);
       if (stale_entry != entry || stale_mask != mask)
         note_ambiguity($sformatf("tile at cycle %0d (gate %0d tile %0d) may take the words fetched for gate %0d tile %0d after an early pix_sof",
                                  cycle, gate, tile_index, stale_gate, stale_tile));
