@@ -1,0 +1,164 @@
+// March C- engine that tests the twelve macros in parallel through their collars.
+module pbc_mbist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bist_start,
+  input  logic        pipe_idle,
+  input  logic [11:0] macro_fail,
+
+  // STATUS
+  output logic        bist_hold,
+  output logic        bist_running,
+  output logic        bist_done,
+  output logic        bist_fail,
+  output logic        bist_clear,
+
+  // COLLAR DRIVE
+  output logic        collar_enable,
+  output logic        collar_request,
+  output logic        collar_write,
+  output logic        collar_port1,
+  output logic [8:0]  collar_address,
+  output logic        collar_data,
+  output logic        collar_fail_clear
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DRAIN,
+    MARCH,
+    FLUSH
+  } state_t;
+
+  localparam logic [8:0] LAST_WORD = 9'd511;
+
+  state_t     state;
+  logic       pass;                    // 0: port 0 reads, 1: port 1 reads
+  logic [2:0] element;
+  logic [8:0] address;
+  logic       second;                  // write half of a read-write element
+  logic [1:0] flush_count;
+
+  // CLOCK GATE
+  logic gate_enable;
+  logic engine_clock;
+
+  assign gate_enable = bist_start | (state != IDLE) | bist_clear;
+
+  pbc_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clock(engine_clock)
+  );
+
+  // ELEMENT DECODE
+  logic single;
+  logic descending;
+  logic next_descending;
+  logic last_address;
+  logic address_done;
+
+  assign single = (element == 3'd0) | (element == 3'd5);
+  assign descending = (element == 3'd3) | (element == 3'd4);
+  assign next_descending = (element == 3'd2) | (element == 3'd3);
+  assign last_address = descending ? (address == 9'd0) : (address == LAST_WORD);
+  assign address_done = single | second;
+
+  // SEQUENCE
+  always_ff @(posedge engine_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pass <= 1'b0;
+      element <= 3'd0;
+      address <= 9'd0;
+      second <= 1'b0;
+      flush_count <= 2'd0;
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_clear <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (bist_start) begin
+            state <= DRAIN;
+            bist_done <= 1'b0;
+            bist_fail <= 1'b0;
+          end
+        end
+
+        DRAIN: begin
+          if (pipe_idle) begin
+            state <= MARCH;
+            pass <= 1'b0;
+            element <= 3'd0;
+            address <= 9'd0;
+            second <= 1'b0;
+          end
+        end
+
+        MARCH: begin
+          if (!address_done) begin
+            second <= 1'b1;
+          end else begin
+            second <= 1'b0;
+            if (!last_address) begin
+              address <= descending ? address - 9'd1 : address + 9'd1;
+            end else if (element != 3'd5) begin
+              element <= element + 3'd1;
+              address <= next_descending ? LAST_WORD : 9'd0;
+            end else if (!pass) begin
+              pass <= 1'b1;
+              element <= 3'd0;
+              address <= 9'd0;
+            end else begin
+              state <= FLUSH;
+              flush_count <= 2'd0;
+            end
+          end
+        end
+
+        FLUSH: begin
+          // The last compare lands in the wrappers four edges after the last operation.
+          flush_count <= flush_count + 2'd1;
+          if (flush_count == 2'd3) begin
+            state <= IDLE;
+            bist_done <= 1'b1;
+            bist_fail <= |macro_fail;
+            bist_clear <= 1'b1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // STATUS
+  assign bist_running = state != IDLE;
+  assign bist_hold = bist_start | bist_running;
+
+  // COLLAR DRIVE
+  assign collar_enable = (state == MARCH) | (state == FLUSH);
+  assign collar_request = state == MARCH;
+  assign collar_write = (element == 3'd0) | second;
+  assign collar_port1 = pass;
+  assign collar_address = address;
+  assign collar_fail_clear = state == DRAIN;
+
+  // Reads expect what the previous element wrote, writes store its complement
+  always_comb begin
+    case (element)
+      3'd1: collar_data = second;
+      3'd2: collar_data = ~second;
+      3'd3: collar_data = second;
+      3'd4: collar_data = ~second;
+      default: collar_data = 1'b0;
+    endcase
+  end
+
+endmodule
