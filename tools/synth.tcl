@@ -35,8 +35,9 @@ synthesize
 report_results
 report_cell_usage
 write_netlist $netlist
-set macro_options {}
-foreach view $::env(SYNTH_MACRO_LIBS) {
-    lappend macro_options -macro_lib $view
+
+# CELL COUNTS
+# A black box has no cell to count, so a level with one keeps only the usage table of the log.
+if {![llength $::env(SYNTH_BLACKBOXES)]} {
+    write_cell_counts -netlist $netlist -top $top $::env(SYNTH_COUNTS)
 }
-write_cell_counts -netlist $netlist -top $top {*}$macro_options $::env(SYNTH_COUNTS)
