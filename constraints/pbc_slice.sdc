@@ -18,6 +18,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports mp_*]
 
+# SLEW
+# The same limit as at the top, which times the slice flat.
+set_max_transition 1.0 [current_design]
+
 # BUDGETS
 # Port delays count from the mean clock arrival at the slice's registers. Each outside delay is the top's
 # pin budget plus the top's own logic and wire up to the slice edge:
