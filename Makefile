@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early early FORCE
+.PHONY: all ci synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early top-synth-early early FORCE
 
 THREADS ?= 4
 export THREADS
@@ -123,12 +123,16 @@ $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
 slice-early: $(SLICE_DIR)/place.stamp
 	signoff run signoff/pbc_slice.toml --early $(SLICE_DIR)/place.def
 
+# The top's netlist, until its own flow places it
+top-synth-early: $(SYNTH_DIR)/pbc.stamp $(SLICE_DIR)/views.stamp $(SRAM_LEFS)
+	signoff run signoff/pbc.toml --early $(SYNTH_DIR)/pbc.v
+
 early: slice-early
 
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
 # own make file adds its stages to CI_TARGETS.
-CI_TARGETS := slice-groute slice-views slice-early
+CI_TARGETS := slice-groute slice-views slice-early top-synth-early
 
 -include flow/pbc.mk
 
