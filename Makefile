@@ -20,6 +20,8 @@ export LIB_FAST := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW)
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
+SLICE_SDC := constraints/pbc_slice.sdc constraints/pbc_slice_clock.sdc constraints/pbc_slice_ports.sdc
+TOP_SDC := constraints/pbc.sdc constraints/pbc_clock.sdc constraints/pbc_ports.sdc
 
 include tools/tools.mk
 
@@ -77,7 +79,7 @@ $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_MACRO_LIBS :=
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc_slice.v
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc_slice.counts
 $(SYNTH_DIR)/pbc_slice.stamp: FORCE
-	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc_slice.log),$(SYNTH_SETTINGS),$(SLICE_RTL) designs/pbc_slice.json $(SYNTH_SCRIPTS) $(SYNTH_SDC) $(SIGNOFF_SDC) $(KIT_FILES))
+	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc_slice.log),$(SYNTH_SETTINGS),$(SLICE_RTL) designs/pbc_slice.json $(SYNTH_SCRIPTS) $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES))
 
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_TOP := pbc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_FILES := $(TOP_RTL)
@@ -87,11 +89,11 @@ $(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS)
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc.v
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc.counts
 $(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) FORCE
-	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(SYNTH_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SRAM_LIBS))
+	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(TOP_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SRAM_LIBS))
 
 # PARTITION LAYOUT
 SLICE_DIR := $(BUILD)/pbc_slice
-SLICE_COMMON := flow/common/setup.tcl constraints/pbc_slice.sdc $(SIGNOFF_SDC) $(KIT_FILES)
+SLICE_COMMON := flow/common/setup.tcl $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES)
 SLICE_STAGES := floorplan place groute
 $(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL := pbc_slice
 $(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL_DIR := $(SLICE_DIR)

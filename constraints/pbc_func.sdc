@@ -1,4 +1,4 @@
-source constraints/pbc.sdc
+source constraints/pbc_clock.sdc
 
 # FUNCTIONAL MODE
 # Scan shift is off and the flops take their functional data.
@@ -7,3 +7,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # No memory test is started, so the collars pass the functional accesses.
 set_case_analysis 0 [get_ports bist_start]
+
+source constraints/pbc_ports.sdc

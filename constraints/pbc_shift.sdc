@@ -1,9 +1,11 @@
 # Scan shift runs at 25 MHz.
 set clk_period 40.0
-source constraints/pbc.sdc
+source constraints/pbc_clock.sdc
 
 # SCAN SHIFT MODE
 # Every scan flop takes its scan input, so only the chains are timed.
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds the reset pin inactive, and every register's reset follows the pin.
 set_case_analysis 1 [get_ports test_mode]
+
+source constraints/pbc_ports.sdc

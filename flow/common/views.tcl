@@ -10,16 +10,24 @@ read_db $level_dir/place.odb
 
 # TIMING VIEW
 # The constraints go in without their set_driving_cell lines, which would add the slow library's
-# port driver to every arc of the view.
-set in [open $::env(FLOW_SDC)]
-set lines [split [read $in] \n]
-close $in
-set out [open $views/$level.views.sdc w]
-foreach line $lines {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
-        puts $out $line
+# port driver to every arc of the view. The project's own files that they source are copied in place.
+proc flat_constraints {file} {
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    set kept {}
+    foreach line $lines {
+        set words [string trim $line]
+        if {[regexp {^source (constraints/\S+)$} $words -> sourced]} {
+            lappend kept {*}[flat_constraints $sourced]
+        } elseif {![string match "set_driving_cell *" $words]} {
+            lappend kept $line
+        }
     }
+    return $kept
 }
+set out [open $views/$level.views.sdc w]
+puts $out [join [flat_constraints $::env(FLOW_SDC)] \n]
 close $out
 read_sdc $views/$level.views.sdc
 source $::env(PLATFORM)/setRC.tcl
