@@ -1,4 +1,3 @@
-# Usage: tclsh macro_views.tcl liberty|lef INPUT OUTPUT
 lassign $argv kind input output
 set in [open $input]
 set lines [split [read $in] \n]

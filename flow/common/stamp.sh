@@ -1,6 +1,4 @@
 #!/bin/sh
-# Usage: stamp.sh SETTINGS INPUT...
-# Prints one hash of SETTINGS and of the content of every INPUT, for the stamp of a stage.
 settings=$1
 shift
 for input in "$@"; do
@@ -9,6 +7,8 @@ for input in "$@"; do
         exit 1
     fi
 done
+
+# One hash of the settings and of the content of every input
 {
     printf '%s\n' "$settings"
     for input in "$@"; do
