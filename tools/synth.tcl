@@ -3,7 +3,8 @@ set netlist $::env(SYNTH_NETLIST)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# The slow corner comes first because it sets the units. Macro views follow it.
+# The slow corner comes first because it sets the units. Macro views follow it, those of
+# hardened blocks too, which stay black boxes with real timing at their pins.
 read_liberty $::env(LIB_SLOW)
 foreach view $::env(SYNTH_MACRO_LIBS) {
     read_liberty $view
@@ -35,9 +36,4 @@ synthesize
 report_results
 report_cell_usage
 write_netlist $netlist
-
-# CELL COUNTS
-# A black box has no cell to count, so a level with one keeps only the usage table of the log.
-if {![llength $::env(SYNTH_BLACKBOXES)]} {
-    write_cell_counts -netlist $netlist -top $top $::env(SYNTH_COUNTS)
-}
+write_cell_counts -netlist $netlist -top $top $::env(SYNTH_COUNTS)
