@@ -5,6 +5,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SLICE_DIR := $(BUILD)/pbc_slice
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -64,7 +66,6 @@ $(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef flow/common/macro_views.tcl
 	tclsh flow/common/macro_views.tcl lef $< $@
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
 SYNTH_SETTINGS = $(SYNTH_TOP) $(SYNTH_BLACKBOXES) $(DONT_USE_CELLS)
 
 synth: synth-slice synth-top
@@ -85,14 +86,13 @@ $(SYNTH_DIR)/pbc.stamp: export SYNTH_TOP := pbc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_FILES := $(TOP_RTL)
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_SDC := constraints/pbc.sdc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_BLACKBOXES := pbc_slice
-$(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_DIR)/views/pbc_slice_ss_100C_1v60.lib
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc.v
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc.counts
-$(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) FORCE
-	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(TOP_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SRAM_LIBS))
+$(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) $(SLICE_DIR)/views.stamp FORCE
+	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(TOP_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SYNTH_MACRO_LIBS))
 
 # PARTITION LAYOUT
-SLICE_DIR := $(BUILD)/pbc_slice
 SLICE_COMMON := flow/common/setup.tcl $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES)
 SLICE_STAGES := floorplan place groute
 $(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL := pbc_slice

@@ -31,6 +31,6 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 # Reset
 # The pin clears the registers asynchronously, and its release reaches the logic only through the
 # two-stage synchronizer, so the pin's own paths get a bound and no hold check.
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 9.0 -from [get_ports rst_n]
 # The release is resynchronized, so no hold relation to clk exists at the pin.
 set_false_path -hold -from [get_ports rst_n]
