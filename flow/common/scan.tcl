@@ -114,8 +114,10 @@ proc signal_net {iterm name} {
 # SCAN STITCHING
 # After a first global placement the scan flops are ordered along a path that snakes through bands
 # of the core, left to right and back, and the path is cut into chains of equal length. Chain k runs
-# from port in_port[k] to out_port[k], whose net a buffer drives from the last flop.
-proc stitch_scan_chains {chain_count in_port out_port {exclude {}} {band_height 20.0}} {
+# from port in_port[first_port + k] to out_port[first_port + k], whose net a buffer drives from the
+# last flop. No chain ends on a flop named by end_exclude (a synchronizer's first stage): such a flop
+# changes places with the one before it.
+proc stitch_scan_chains {chain_count in_port out_port {exclude {}} {band_height 20.0} {first_port 0} {end_exclude {}}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set band [expr {int($band_height * $units)}]
@@ -145,10 +147,17 @@ proc stitch_scan_chains {chain_count in_port out_port {exclude {}} {band_height 
     set first 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set last [expr {($chain + 1) * $total / $chain_count}]
-        set from [$block findBTerm "$in_port\[$chain\]"]
+        set end [expr {$last - 1}]
+        foreach pattern $end_exclude {
+            if {[string match $pattern [[lindex $ordered $end 2] getName]]} {
+                set ordered [lreplace $ordered $end-1 $end [lindex $ordered $end] [lindex $ordered $end-1]]
+            }
+        }
+        set port [expr {$first_port + $chain}]
+        set from [$block findBTerm "$in_port\[$port\]"]
         set previous [$from getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "$in_port\[$chain\]"]
+            set previous [odb::dbNet_create $block "$in_port\[$port\]"]
             $from connect $previous
         }
         for {set index $first} {$index < $last} {incr index} {
@@ -157,17 +166,17 @@ proc stitch_scan_chains {chain_count in_port out_port {exclude {}} {band_height 
             set previous [signal_net [$inst findITerm Q] "[$inst getName]_scan_q"]
         }
 
-        set to [$block findBTerm "$out_port\[$chain\]"]
+        set to [$block findBTerm "$out_port\[$port\]"]
         free_output_port $to
-        set output [odb::dbNet_create $block "$out_port\[$chain\]"]
+        set output [odb::dbNet_create $block "$out_port\[$port\]"]
         $to connect $output
-        set driver [odb::dbInst_create $block $buffer "${out_port}_buffer_$chain"]
+        set driver [odb::dbInst_create $block $buffer "${out_port}_buffer_$port"]
         [$driver findITerm A] connect $previous
         [$driver findITerm X] connect $output
         lassign [[lindex $ordered [expr {$last - 1}] 2] getLocation] x y
         $driver setLocation $x $y
         $driver setPlacementStatus PLACED
-        puts "scan chain $chain: [expr {$last - $first}] flops"
+        puts "scan chain $port: [expr {$last - $first}] flops"
         set first $last
     }
     global_connect
