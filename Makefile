@@ -108,7 +108,7 @@ slice-views: $(SLICE_DIR)/views.stamp
 
 $(SLICE_DIR)/floorplan.stamp: export NETLIST := $(SYNTH_DIR)/pbc_slice.v
 $(SLICE_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc_slice.stamp FORCE
-	$(call run_stage,$(call layout,flow/pbc_slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log),,$(NETLIST) $(SLICE_COMMON) flow/common/pins.tcl flow/common/scan.tcl $(wildcard flow/pbc_slice/floorplan.tcl flow/pbc_slice/pins.tcl flow/pbc_slice/pdn.tcl))
+	$(call run_stage,$(call layout,flow/pbc_slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log),,$(NETLIST) $(SLICE_COMMON) flow/common/pins.tcl flow/common/scan.tcl flow/pbc_slice/floorplan.tcl flow/pbc_slice/pins.tcl flow/pbc_slice/pdn.tcl)
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc_slice/place.tcl,$(SLICE_DIR)/logs/place.log),,$(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) flow/common/scan.tcl flow/pbc_slice/place.tcl)
@@ -119,7 +119,7 @@ $(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/place.stamp FORCE
 # Each corner's timing view comes from a session of its own, so that no corner lends another its delays.
 SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
-	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/place.odb $(SLICE_COMMON) flow/common/views.tcl flow/common/macro_views.tcl)
+	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/place.odb $(SLICE_COMMON) $(LIB_TYPICAL) $(LIB_FAST) flow/common/views.tcl flow/common/macro_views.tcl)
 
 # EARLY SIGN-OFF
 slice-early: $(SLICE_DIR)/place.stamp
