@@ -116,10 +116,12 @@ $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
 $(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/place.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc_slice/groute.tcl,$(SLICE_DIR)/logs/groute.log),,$(SLICE_DIR)/place.odb $(SLICE_COMMON) flow/pbc_slice/groute.tcl)
 
-# Each corner's timing view comes from a session of its own, so that no corner lends another its delays.
+# Each corner's timing view comes from a session of its own, so that no corner lends another its
+# delays. The views are taken from the globally routed layout, with its routes' parasitics.
 SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
-	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/place.odb $(SLICE_COMMON) $(LIB_TYPICAL) $(LIB_FAST) flow/common/views.tcl flow/common/macro_views.tcl)
+$(SLICE_DIR)/views.stamp: export VIEWS_STAGE := groute
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/groute.stamp FORCE
+	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/groute.odb $(SLICE_COMMON) $(LIB_TYPICAL) $(LIB_FAST) flow/common/views.tcl flow/common/macro_views.tcl)
 
 # EARLY SIGN-OFF
 slice-early: $(SLICE_DIR)/place.stamp

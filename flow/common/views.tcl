@@ -6,7 +6,7 @@ set views $level_dir/views
 file mkdir $views
 set kind [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 read_libraries $kind
-read_db $level_dir/place.odb
+read_db $level_dir/$::env(VIEWS_STAGE).odb
 
 # TIMING VIEW
 # The constraints go in without their set_driving_cell lines, which would add the slow library's
@@ -31,7 +31,7 @@ puts $out [join [flat_constraints $::env(FLOW_SDC)] \n]
 close $out
 read_sdc $views/$level.views.sdc
 source $::env(PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # ABSTRACT
