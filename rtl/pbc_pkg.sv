@@ -8,17 +8,6 @@ package pbc_pkg;
   // BUILD OPTIONS
   localparam int NORM_UNITS = `PBC_NORM_UNITS;
 
-  // GEOMETRY
-  localparam int SLICES = 4;
-  localparam int TILE_BITS = 1024;
-  localparam int SLICE_BITS = 256;
-  localparam int LANES = 32;
-  localparam int VALUE_WIDTH = 12;
-  localparam int TAG_WIDTH = 16;
-  localparam int TILES_PER_GATE = 64;
-  localparam int GATES_PER_SUBFRAME = 32;
-  localparam int SCAN_CHAINS = 24;
-
   // BINNING MODES
   localparam logic [2:0] MODE_2X2 = 3'd0;
   localparam logic [2:0] MODE_4X4 = 3'd1;
@@ -27,7 +16,6 @@ package pbc_pkg;
   localparam logic [2:0] MODE_8X16 = 3'd4;
 
   // COMMAND OPCODES
-  localparam logic [3:0] OP_NOP = 4'd0;
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
   localparam logic [3:0] OP_REG_READ = 4'd2;
   localparam logic [3:0] OP_MEM_WRITE = 4'd3;
@@ -39,14 +27,11 @@ package pbc_pkg;
   localparam int CMD_TAG_LSB = 8;
   localparam int CMD_ADDRESS_LSB = 16;
   localparam int CMD_DATA_LSB = 32;
-  localparam int REPLY_ERROR_BIT = 28;
 
   // MEMORY NUMBERS
   localparam int MAP_MACROS = 4;
   localparam int AMBIENT_MACROS = 8;
   localparam logic [3:0] MEMORY_LAST = 4'd11;
-  localparam logic [7:0] MAP_PAGE1_BASE = 8'd64;
-  localparam logic [7:0] BIN_TABLE_BASE = 8'd128;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] REG_ID = 8'h00;
@@ -76,6 +61,39 @@ package pbc_pkg;
   localparam logic [5:0] CFG_GAIN_BASE = 6'd32;
   localparam logic [5:0] CFG_OFFSET_BASE = 6'd36;
 
+  // THROTTLING
+  localparam int SLOTS_2X2 = (8 + NORM_UNITS - 1) / NORM_UNITS;
+
+  // DECODED BIN-TABLE ENTRY
+  typedef struct packed {
+    logic [2:0] mode;
+    logic [1:0] gain_set;
+    logic [1:0] offset_set;
+  } entry_t;
+
+  // SLOT RECORD
+  typedef struct packed {
+    logic command;
+    logic [1:0] group;       // slot of a throttled tile
+    logic last_group;        // last slot of its tile
+    logic sof;
+    logic [4:0] gate;
+    logic [5:0] tile;
+    entry_t entry;
+  } slot_t;
+
+  // Bin-table entry with the default rule
+  function automatic entry_t decode_entry(input logic [6:0] raw, input logic table_valid);
+    entry_t entry;
+    entry = '0;
+    if (table_valid && raw[2:0] <= MODE_8X16) begin
+      entry.mode = raw[2:0];
+      entry.gain_set = raw[4:3];
+      entry.offset_set = raw[6:5];
+    end
+    return entry;
+  endfunction
+
   // Reset value of TABLE[k], k = 1 to 32
   function automatic logic [11:0] gain_table_reset(input int k);
     int quotient;
@@ -84,37 +102,6 @@ package pbc_pkg;
       quotient = 4095;
     end
     return 12'(quotient);
-  endfunction
-
-  // Units a tile needs in each slice
-  function automatic int units_for_mode(input logic [2:0] mode);
-    case (mode)
-      MODE_2X2: return 8;
-      MODE_4X4: return 2;
-      MODE_8X4: return 1;
-      default: return 0;
-    endcase
-  endfunction
-
-  // Slots a tile occupies
-  function automatic int slots_for_mode(input logic [2:0] mode);
-    int units;
-    units = units_for_mode(mode);
-    if (units <= NORM_UNITS) begin
-      return 1;
-    end
-    return (units + NORM_UNITS - 1) / NORM_UNITS;
-  endfunction
-
-  // Macropixels per tile
-  function automatic int macropixels_for_mode(input logic [2:0] mode);
-    case (mode)
-      MODE_2X2: return 32;
-      MODE_4X4: return 8;
-      MODE_8X4: return 4;
-      MODE_8X8: return 2;
-      default: return 1;
-    endcase
   endfunction
 
 endpackage
