@@ -319,18 +319,20 @@ module pbc_config
   // REGISTER READ
   logic [31:0] status;
   logic [31:0] read_data;
-  logic [4:0] histogram_index;
 
   assign status = {8'b0, frame_length_active, 3'b0, ambient_gate_active, 1'b0, bist_fail, bist_done,
                    bist_running, build_busy, swap_pending, active_page, map_valid};
-  assign histogram_index = 5'(register_address - REG_HISTOGRAM0);
 
   always_comb begin
     read_data = '0;
     if (settings_register) begin
       read_data = settings_read;
     end else if (register_address >= REG_HISTOGRAM0 && register_address <= REG_HISTOGRAM16) begin
-      read_data = {18'b0, histogram[14*histogram_index +: 14]};
+      for (int b = 0; b < 17; b++) begin
+        if (register_address == REG_HISTOGRAM0 + 8'(b)) begin
+          read_data = {18'b0, histogram[14*b +: 14]};
+        end
+      end
     end else begin
       case (register_address)
         REG_ID: read_data = ID_VALUE;

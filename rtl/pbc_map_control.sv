@@ -186,9 +186,10 @@ module pbc_map_control
   assign wrap_after = flush ? 1'b0 : accept_tile ? head_position[11] : current_wrap;
 
   // Words of the next subframe fetched from the old page are dropped when the swap becomes pending
-  function automatic logic killed(input logic wrap);
-    return flush || (build_done && wrap != wrap_after);
-  endfunction
+  logic [1:0] killed;
+
+  assign killed[0] = flush || (build_done && wrap_after);
+  assign killed[1] = flush || (build_done && !wrap_after);
 
   assign occupancy = issue_position - head_position;
   assign issue_next_subframe = issue_position[11] != current_wrap;
@@ -199,7 +200,7 @@ module pbc_map_control
   assign map_read = !bist_hold && occupancy < 12'(DEPTH) && !(build_done && issue_next_subframe);
   assign map_read_address = {1'b0, issue_page, issue_position[5:0]};
 
-  assign arrival = fetch_valid[2] && map_read_valid && !killed(fetch[2].wrap);
+  assign arrival = fetch_valid[2] && map_read_valid && !killed[fetch[2].wrap];
   assign arrival_word = patch_late(map_read_data, {1'b0, fetch[2].address}, history_valid, history, current_valid,
                              current_write);
 
@@ -230,12 +231,12 @@ module pbc_map_control
       end
       current_wrap <= wrap_after;
 
-      fetch_valid[0] <= map_read && !killed(issue_position[11]);
-      fetch_valid[1] <= fetch_valid[0] && !killed(fetch[0].wrap);
-      fetch_valid[2] <= fetch_valid[1] && !killed(fetch[1].wrap);
+      fetch_valid[0] <= map_read && !killed[issue_position[11]];
+      fetch_valid[1] <= fetch_valid[0] && !killed[fetch[0].wrap];
+      fetch_valid[2] <= fetch_valid[1] && !killed[fetch[1].wrap];
 
       for (int j = 0; j < DEPTH; j++) begin
-        if (killed(slot_wrap[j]) || (accept_tile && head_slot == 3'(j))) begin
+        if (killed[slot_wrap[j]] || (accept_tile && head_slot == 3'(j))) begin
           slot_valid[j] <= 1'b0;
         end else if (arrival && fetch[2].slot == 3'(j)) begin
           slot_valid[j] <= 1'b1;
@@ -252,8 +253,9 @@ module pbc_map_control
     fetch[1] <= fetch[0];
     fetch[2] <= fetch[1];
 
+    // The valid bits drop killed words, so the data side ignores the kill
     for (int j = 0; j < DEPTH; j++) begin
-      if (arrival && fetch[2].slot == 3'(j)) begin
+      if (fetch_valid[2] && fetch[2].slot == 3'(j)) begin
         slot_word[j] <= arrival_word;
         slot_address[j] <= fetch[2].address;
         slot_enabled[j] <= fetch[2].enabled;

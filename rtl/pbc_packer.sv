@@ -52,6 +52,7 @@ module pbc_packer
       logic [1:0] position;
       logic placed_new;
       logic placed_merge;
+      logic joined_unit;
       int slice;
       int unit;
 
@@ -61,6 +62,7 @@ module pbc_packer
       position = 2'd0;
       placed_new = 1'b0;
       placed_merge = 1'b0;
+      joined_unit = 1'b0;
       slice = 0;
       unit = 0;
 
@@ -85,7 +87,7 @@ module pbc_packer
           placed_merge = lane < 16 && position == merge_position;
         end
         MODE_8X8: begin
-          unit = lane % 2;
+          joined_unit = 1'(lane % 2);
           position = 2'(lane / 2);
           placed_new = lane < 2;
           placed_merge = lane < 8 && position == merge_position;
@@ -98,9 +100,9 @@ module pbc_packer
       endcase
 
       if (slot6.entry.mode == MODE_8X8 || slot6.entry.mode == MODE_8X16) begin
-        source_valid = join_valid[unit];
-        source_sat = join_sat[unit];
-        source_value = join_value[12*unit +: 12];
+        source_valid = join_valid[joined_unit];
+        source_sat = join_sat[joined_unit];
+        source_value = joined_unit ? join_value[23:12] : join_value[11:0];
       end else begin
         source_valid = norm_valid[NORM_UNITS*slice + unit];
         source_sat = norm_sat[NORM_UNITS*slice + unit];
