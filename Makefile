@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-views slice-early top-synth-early early FORCE
+.PHONY: all ci synth synth-slice synth-top kit slice-floorplan slice-place slice-groute slice-cts slice-repair \
+    slice-route slice-final slice-gds slice-views slice-clocks slice-eco slice-feeds slice-image slice-early slice-signoff \
+    signoff top-synth-early early FORCE
 
 THREADS ?= 4
 export THREADS
@@ -21,6 +23,12 @@ export LIB_TYPICAL := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export LIB_FAST := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW)
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+KLAYOUT_TECH := $(PLATFORM)/sky130hd.lyt
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export RC_RULES_SLOW := $(RC_RULES).max.calibre
+export RC_RULES_TYPICAL := $(RC_RULES).nom.calibre
+export RC_RULES_FAST := $(RC_RULES).min.calibre
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 SLICE_SDC := constraints/pbc_slice.sdc constraints/pbc_slice_clock.sdc constraints/pbc_slice_ports.sdc
 TOP_SDC := constraints/pbc.sdc constraints/pbc_clock.sdc constraints/pbc_ports.sdc
@@ -94,17 +102,25 @@ $(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) $(SLICE_DIR)/views.stamp FORCE
 
 # PARTITION LAYOUT
 SLICE_COMMON := flow/common/setup.tcl $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES)
-SLICE_STAGES := floorplan place groute
-$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL := pbc_slice
-$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export LEVEL_DIR := $(SLICE_DIR)
-$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export FLOW_SDC := constraints/pbc_slice.sdc
-$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export MACRO_LEFS :=
-$(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp: export MACRO_LIBS :=
+SLICE_STAGES := floorplan place groute cts cts_repair route_global route_detail route_repair final
+SLICE_SESSIONS := $(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp $(SLICE_DIR)/clocks.stamp $(SLICE_DIR)/eco.stamp
+$(SLICE_SESSIONS): export LEVEL := pbc_slice
+$(SLICE_SESSIONS): export LEVEL_DIR := $(SLICE_DIR)
+$(SLICE_SESSIONS): export FLOW_SDC := constraints/pbc_slice.sdc
+$(SLICE_SESSIONS): export MACRO_LEFS :=
+$(SLICE_SESSIONS): export MACRO_LIBS :=
 
 slice-floorplan: $(SLICE_DIR)/floorplan.stamp
 slice-place: $(SLICE_DIR)/place.stamp
 slice-groute: $(SLICE_DIR)/groute.stamp
+slice-cts: $(SLICE_DIR)/cts.stamp
+slice-repair: $(SLICE_DIR)/cts_repair.stamp
+slice-route: $(SLICE_DIR)/route_detail.stamp
+slice-final: $(SLICE_DIR)/final.stamp
+slice-gds: $(SLICE_DIR)/gds.stamp
 slice-views: $(SLICE_DIR)/views.stamp
+slice-clocks: $(SLICE_DIR)/clocks.stamp
+slice-eco: $(SLICE_DIR)/eco.stamp
 
 $(SLICE_DIR)/floorplan.stamp: export NETLIST := $(SYNTH_DIR)/pbc_slice.v
 $(SLICE_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc_slice.stamp FORCE
@@ -113,15 +129,62 @@ $(SLICE_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc_slice.stamp FORCE
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc_slice/place.tcl,$(SLICE_DIR)/logs/place.log),,$(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) flow/common/scan.tcl flow/pbc_slice/place.tcl)
 
+# Global route of the placement, before the tree: a first look at congestion
 $(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/place.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc_slice/groute.tcl,$(SLICE_DIR)/logs/groute.log),,$(SLICE_DIR)/place.odb $(SLICE_COMMON) flow/pbc_slice/groute.tcl)
 
+BACK_END_COMMON := flow/common/corners.tcl flow/common/routed_edit.tcl $(LIB_FAST) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+
+# slice_stage(STAGE,INPUT STAGE,EXTRA INPUTS): a back-end stage that opens the database of the stage before
+define slice_stage
+$(SLICE_DIR)/$(1).stamp: $(SLICE_DIR)/$(2).stamp FORCE
+	$$(call run_stage,$$(call layout,flow/pbc_slice/$(1).tcl,$(SLICE_DIR)/logs/$(1).log),,$(SLICE_DIR)/$(2).odb $(SLICE_COMMON) flow/pbc_slice/$(1).tcl $(3))
+endef
+$(eval $(call slice_stage,cts,place,flow/common/clock_report.tcl))
+$(eval $(call slice_stage,cts_repair,cts,flow/common/corners.tcl $(LIB_FAST)))
+$(eval $(call slice_stage,route_global,cts_repair,flow/common/corners.tcl $(LIB_FAST)))
+$(eval $(call slice_stage,route_detail,route_global,flow/common/routed_edit.tcl))
+$(eval $(call slice_stage,route_repair,route_detail,$(BACK_END_COMMON)))
+$(eval $(call slice_stage,final,route_repair,$(BACK_END_COMMON)))
+
+# GDS of the final layout, with the cells' drawn layouts merged in by the open layout viewer
+slice_gds = klayout -zz -r flow/common/gds.py -rd technology=$(KLAYOUT_TECH) -rd def_file=$(SLICE_DIR)/final.def \
+    -rd gds_file=$(SLICE_DIR)/final.gds -rd lefs="$(TECH_LEF) $(CELL_LEF)" -rd gds_libraries="$(CELL_GDS)" \
+    > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(SLICE_DIR)/logs/gds.log; exit 1; }
+$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.stamp FORCE
+	$(call run_stage,$(slice_gds),,$(SLICE_DIR)/final.def flow/common/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS))
+
 # Each corner's timing view comes from a session of its own, so that no corner lends another its
-# delays. The views are taken from the globally routed layout, with its routes' parasitics.
+# delays. The views are taken from the final layout with extracted wires.
 SLICE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(SLICE_DIR)/views.stamp: export VIEWS_STAGE := groute
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/groute.stamp FORCE
-	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/groute.odb $(SLICE_COMMON) $(LIB_TYPICAL) $(LIB_FAST) flow/common/views.tcl flow/common/macro_views.tcl)
+$(SLICE_DIR)/views.stamp: export VIEWS_STAGE := final
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/final.stamp FORCE
+	$(call run_stage,$(foreach corner,$(SLICE_CORNERS),export CORNER=$(corner) && $(call layout,flow/common/views.tcl,$(SLICE_DIR)/logs/views_$(corner).log) &&) tclsh flow/common/macro_views.tcl lef $(SLICE_DIR)/views/pbc_slice.abstract.lef $(SLICE_DIR)/views/pbc_slice.lef,$(SLICE_CORNERS),$(SLICE_DIR)/final.odb $(SLICE_COMMON) $(LIB_TYPICAL) $(LIB_FAST) $(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST) flow/common/views.tcl flow/common/macro_views.tcl)
+
+# Clock tree of the final layout in every mode at every corner: latency, skew and the slew of each
+# tree pin, which fails the target where one is over the constraints' limit.
+SLICE_MODES := func mbist shift
+$(SLICE_DIR)/clocks.stamp: export CHECK_STAGE := final
+$(SLICE_DIR)/clocks.stamp: $(SLICE_DIR)/final.stamp FORCE
+	$(call run_stage,$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SLICE_CORNERS),export MODE=$(mode) CORNER=$(corner) && $(call layout,flow/common/clock_check.tcl,$(SLICE_DIR)/logs/clocks_$(mode)_$(corner).log) &&)) cat $(SLICE_DIR)/reports/clocks_*.rpt > $(SLICE_DIR)/reports/clocks.rpt,$(SLICE_MODES) $(SLICE_CORNERS),$(SLICE_DIR)/final.odb $(SLICE_COMMON) $(SLICE_MODES:%=constraints/pbc_slice_%.sdc) $(LIB_TYPICAL) $(LIB_FAST) $(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST) flow/common/clock_check.tcl flow/common/clock_report.tcl)
+
+# ECO on the routed database: ECO_EDITS names a Tcl file of netlist edits, or is empty for a timing
+# repair alone. It writes eco.odb, eco.def and eco.v beside the final layout.
+ECO_EDITS ?=
+$(SLICE_DIR)/eco.stamp: export ECO_EDITS := $(ECO_EDITS)
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/final.stamp FORCE
+	$(call run_stage,$(call layout,flow/pbc_slice/eco.tcl,$(SLICE_DIR)/logs/eco.log),$(ECO_EDITS),$(SLICE_DIR)/final.odb $(SLICE_COMMON) $(BACK_END_COMMON) flow/pbc_slice/eco.tcl $(ECO_EDITS))
+
+# Supply feed points for the IR-drop check, printed as the [power] sources of the sign-off configuration
+slice-feeds: $(SLICE_DIR)/final.stamp
+	@FEEDS_DEF=$(SLICE_DIR)/final.def $(PNR) -exit -no_init -no_splash flow/pbc_slice/supply_feeds.tcl 2>&1 | grep -E '^(sources|    |\])'
+
+# Picture of the routed slice, drawn by the open viewer from the final DEF
+slice-image: doc/images/pbc_slice.png
+doc/images/pbc_slice.png: $(SLICE_DIR)/final.stamp flow/pbc_slice/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(SLICE_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/pbc_slice/image.tcl > $(SLICE_DIR)/logs/image.log 2>&1 || { tail -n 30 $(SLICE_DIR)/logs/image.log; exit 1; }
 
 # EARLY SIGN-OFF
 slice-early: $(SLICE_DIR)/place.stamp
@@ -133,11 +196,19 @@ top-synth-early: $(SYNTH_DIR)/pbc.stamp $(SLICE_DIR)/views.stamp $(SRAM_LEFS)
 
 early: slice-early
 
+# SIGN-OFF
+# The whole sign-off run of each level, and the project's own checks of its layout
+SIGNOFF_OUT := $(BUILD)/signoff
+slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
+	signoff run signoff/pbc_slice.toml --out $(SIGNOFF_OUT)/pbc_slice
+
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
 # own make file adds its stages to CI_TARGETS.
-CI_TARGETS := slice-groute slice-views slice-early top-synth-early
+CI_TARGETS := slice-groute slice-route slice-views slice-early top-synth-early
+SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
 
 ci: $(CI_TARGETS)
+signoff: $(SIGNOFF_TARGETS)

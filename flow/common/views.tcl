@@ -29,9 +29,13 @@ proc flat_constraints {file} {
 set out [open $views/$level.views.sdc w]
 puts $out [join [flat_constraints $::env(FLOW_SDC)] \n]
 close $out
+
+# The layout has its clock tree, so its arcs carry the tree's delays.
+set ::clock_tree_built 1
 read_sdc $views/$level.views.sdc
-source $::env(PLATFORM)/setRC.tcl
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $kind])
+write_spef $views/${level}_$corner.spef
+read_spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # ABSTRACT

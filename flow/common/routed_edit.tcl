@@ -1,0 +1,106 @@
+# EDITS OF A ROUTED LAYOUT
+# Timing repair or netlist edits on a routed database. Each corner is timed on its own extraction,
+# the edited cells alone are legalized, and only the nets whose pins changed or moved are routed
+# again.
+
+# Max rules for the slow corner, min rules for the fast one
+proc extract_corners {name} {
+    foreach {corner rules} [list slow $::env(RC_RULES_SLOW) fast $::env(RC_RULES_FAST)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::level_dir/${name}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::level_dir/${name}_$corner.spef
+    }
+}
+
+proc instance_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+
+proc begin_routed_edit {} {
+    remove_fillers
+    set ::routed_edit_before [instance_states]
+    global_route -start_incremental
+}
+
+proc end_routed_edit {report} {
+    set block [ord::get_db_block]
+
+    # Unchanged cells are locked while the new and resized ones are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::routed_edit_before $name]} continue
+        lassign [dict get $::routed_edit_before $name] master location orient status
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            if {$status in {PLACED LOCKED}} {
+                $inst setPlacementStatus LOCKED
+                lappend locked [list $inst $status]
+            }
+        }
+    }
+    detailed_placement
+    foreach entry $locked {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement
+
+    # Nets of every new, moved or resized cell, and of removed ones, lose their wires.
+    set after [instance_states]
+    set touched {}
+    dict for {name state} $after {
+        if {[dict exists $::routed_edit_before $name] && [lrange [dict get $::routed_edit_before $name] 0 2] eq [lrange $state 0 2]} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach name [dict keys $::routed_edit_before] {
+        if {![dict exists $after $name]} {
+            puts "routed edit: $name removed"
+        }
+    }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "routed edit: [dict size $touched] nets touched, $rewired routed again"
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer met1 \
+        -top_routing_layer met4 \
+        -output_drc $report \
+        -verbose 1
+}
+
+# Fails on any violation that the detailed router left in its report, and on signal nets with
+# more than one pin and no wire.
+proc check_route {report} {
+    if {[file size $report] > 0} {
+        error "the detailed route left violations: $report"
+    }
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] nets without wires: [lrange $open 0 9]"
+    }
+    puts "route: no violation, every net with two pins or more has wires"
+}
