@@ -253,6 +253,20 @@ for {set round 1} {$round <= 4} {incr round} {
 foreach inst [concat [dict values $slices] $row1 $row2] {
     $inst setPlacementStatus FIRM
 }
+
+# MACROS OF EACH SLICE
+# Horizontal distance from each slice to its map macro and its two ambient macros
+foreach index {0 1 2 3} {
+    set slice_box [[dict get $slices $index] getBBox]
+    set farthest 0.0
+    foreach inst [list [dict get $ambient [expr {2 * $index}]] [dict get $ambient [expr {2 * $index + 1}]] [dict get $maps $index]] {
+        set box [$inst getBBox]
+        set apart [expr {max(0, max([$box xMin] - [$slice_box xMax], [$slice_box xMin] - [$box xMax])) / double($dbu)}]
+        set farthest [expr {max($farthest, $apart)}]
+    }
+    puts [format "slice %d: its macros lie at most %.0f um beside it (half a slice is %.0f um)" \
+        $index $farthest [expr {$slice_width / 2}]]
+}
 source $::env(PLATFORM)/make_tracks.tcl
 
 report_top_utilization floorplan
