@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns, setup at ss_100C_1v60 and hold at ff_n40C_1v95, on extracted wires unless the stage says otherwise. Overflow counts global-route edges over their adjusted capacity. Area is the cell area with taps and without filler cells, and the core utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `pbc_slice_route_timing <pbc_slice_route_timing.rst>`_, first route
+     - detailed route
+     - -0.178
+     - -5.7
+     - 0.093
+     - 2,105
+     - 0
+     - 191,396 um2 (69.8%)
+   * - `pbc_slice_route_timing <pbc_slice_route_timing.rst>`_, margins and routed repair
+     - final
+     - 0.223
+     - 0
+     - 0.121
+     - 0
+     - 0
+     - 195,794 um2 (71.4%)
+   * - `pbc_slice_signoff <pbc_slice_signoff.rst>`_, first whole run
+     - sign-off
+     - 0.406
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 195,794 um2 (71.4%)
+   * - `pbc_slice_signoff <pbc_slice_signoff.rst>`_, port buffers
+     - sign-off
+     - 0.408
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 194,843 um2 (71.1%)
