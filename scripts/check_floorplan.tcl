@@ -48,10 +48,10 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set box [$inst getBBox]
-        set blocked_area [expr {$blocked_area + [um [$box dx]] * [um [$box dy]]}]
+        set blocked_area [expr {$blocked_area + [um [$box getDX]] * [um [$box getDY]]}]
         set inst_halo [$inst getHalo]
         if {$inst_halo ne "NULL"} {
-            set blocked_area [expr {$blocked_area + 2.0 * [um [$inst_halo xMin]] * [um [$box dy]] + 2.0 * [um [$inst_halo yMin]] * [um [$box dx]]}]
+            set blocked_area [expr {$blocked_area + 2.0 * [um [$inst_halo xMin]] * [um [$box getDY]] + 2.0 * [um [$inst_halo yMin]] * [um [$box getDX]]}]
         }
         continue
     }
@@ -146,7 +146,7 @@ proc follow {net out_name} {
     set frontier [list $net]
     set flops {}
     set port 0
-    for {set hop 0} {$hop < 12 && [llength $frontier]} {incr hop} {
+    for {set hop 0} {$hop < 40 && [llength $frontier]} {incr hop} {
         set next {}
         foreach current $frontier {
             foreach bterm [$current getBTerms] {
@@ -158,7 +158,7 @@ proc follow {net out_name} {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SCD"} {
                     lappend flops $inst
-                } elseif {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }
@@ -175,7 +175,7 @@ set lengths {}
 set broken {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match "sky130_fd_sc_hd__sdf*" [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} { incr scan_flops }
 }
 for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -205,6 +205,67 @@ set longest [tcl::mathfunc::max 0 {*}$lengths]
 set total [tcl::mathop::+ 0 {*}$lengths]
 result "scan chains" [expr {[llength $broken] == 0 && [llength $lengths] == $chain_count && $longest <= $max_chain && $total == $scan_flops}] \
     "$chain_count chains of [join $lengths {, }] flops (at most $max_chain), $total of $scan_flops scan flops on chains, broken: [join $broken { }]"
+
+# PARTITION CHAINS
+# At the top, chains 4s to 4s+3 pass through slice s and nothing else.
+if {$level eq "pbc"} {
+    proc reaches {net inst_name pin} {
+        set frontier [list $net]
+        for {set hop 0} {$hop < 40 && [llength $frontier]} {incr hop} {
+            set next {}
+            foreach current $frontier {
+                foreach iterm [$current getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$inst getName] eq $inst_name && [[$iterm getMTerm] getName] eq $pin} { return 1 }
+                    if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                        foreach out [$inst getITerms] {
+                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+        return 0
+    }
+    set wrong {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set slice "u_slice[expr {$chain / 4}]"
+        set local [expr {$chain % 4}]
+        set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set out_iterm [[$block findInst $slice] findITerm "scan_out\[$local\]"]
+        set out_ok 0
+        if {$out_iterm ne "NULL" && [$out_iterm getNet] ne "NULL"} {
+            set out_ok [expr {[lsearch [lmap b [[$out_iterm getNet] getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0}]
+            if {!$out_ok} {
+                # through output buffers
+                set out_ok 0
+                set frontier [list [$out_iterm getNet]]
+                for {set hop 0} {$hop < 40 && [llength $frontier] && !$out_ok} {incr hop} {
+                    set next {}
+                    foreach current $frontier {
+                        foreach bterm [$current getBTerms] {
+                            if {[$bterm getName] eq "scan_out\[$chain\]"} { set out_ok 1 }
+                        }
+                        foreach iterm [$current getITerms] {
+                            set inst [$iterm getInst]
+                            if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                                foreach out [$inst getITerms] {
+                                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                                }
+                            }
+                        }
+                    }
+                    set frontier $next
+                }
+            }
+        }
+        if {$in_net eq "NULL" || ![reaches $in_net $slice "scan_in\[$local\]"] || !$out_ok} {
+            lappend wrong $chain
+        }
+    }
+    result "partition chains" [expr {[llength $wrong] == 0}] "16 chains through their own slice, wrong: [join $wrong { }]"
+}
 
 # PARTITIONS AND MACROS
 if {$level eq "pbc"} {
@@ -245,23 +306,20 @@ if {$level eq "pbc"} {
     result "macro orientation" [expr {$sram_count == 12 && [llength $wrong] == 0}] \
         "$sram_count SRAMs, facing the wrong way: [join $wrong {, }]"
 
-    # Keep-outs: no standard cell inside a macro's halo
-    set intruders 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} continue
-        set halo [$inst getHalo]
-        if {$halo eq "NULL"} { incr intruders 1000; continue }
-    }
+    # Keep-outs: every SRAM has a halo, and no standard cell lies inside one
     set macros {}
+    set bare 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            set halo [$inst getHalo]
-            if {$halo eq "NULL"} continue
-            lappend macros [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        if {![string match "sky130_sram_*" [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        if {$halo eq "NULL"} {
+            incr bare
+            continue
         }
+        lappend macros [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
     }
+    set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         set box [$inst getBBox]
@@ -273,7 +331,7 @@ if {$level eq "pbc"} {
             }
         }
     }
-    result "macro keep-outs" [expr {$intruders == 0}] "[llength $macros] halos, $intruders cells inside a halo or macros without one"
+    result "macro keep-outs" [expr {$intruders == 0 && $bare == 0}] "[llength $macros] halos, $bare SRAMs without one, $intruders cells inside a halo"
 }
 
 # ROUTING LAYERS
