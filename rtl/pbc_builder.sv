@@ -1,5 +1,7 @@
-// Frame map builder: accumulator histogram, hot bin, next map page and clears.
-module pbc_builder (
+// Map build sequencer: passes, reads and clears for the columns, histogram sums and hot bin.
+module pbc_builder
+  import pbc_memory_pkg::*;
+(
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
@@ -7,22 +9,14 @@ module pbc_builder (
   input  logic [7:0]     build_frame_length,
   input  logic [13:0]    hot_limit,
   input  logic           next_page,
-  input  logic [2:0]     command_in_flight,
-  input  logic           bin_read_in_flight,
+  input  logic [2:1]     command_in_flight,
+  input  logic           port_busy,          // M port 0 is taken at the next edge
   input  logic           ambient_busy,
   input  logic           abandon,
 
-  // A PORTS
-  input  logic [255:0]   read_data,          // port 1 data flops
-  output logic           read_request,
-  output logic [8:0]     read_address,
-  output logic           clear_request,
-  output logic [8:0]     clear_address,
-
-  // M PORT 0
-  output logic           map_write_request,
-  output logic [7:0]     map_write_address,
-  output logic [127:0]   map_write_data,
+  // COLUMNS
+  output build_bus_t     build,
+  input  logic [4*12-1:0] histogram_count,   // column s at [12s +: 12]
 
   // RESULTS
   output logic           build_busy,
@@ -31,28 +25,33 @@ module pbc_builder (
   output logic [17*14-1:0] histogram
 );
 
-  localparam int COLUMNS = 16;
-  localparam int BITS = 16;
+  localparam int COLUMNS = 4;
+  localparam int BINS = 17;
 
   typedef enum logic [2:0] {
     IDLE,
     HISTOGRAM,
-    SETTLE,
+    COUNT,
+    SUMS,
     MAP,
-    FINISH
+    FINISH,
+    RESULTS
   } state_t;
 
-  state_t     state;
-  logic [8:0] index;
-  logic       build_page;
+  state_t      state;
+  logic [8:0]  index;
+  logic        build_page;
   logic [15:0] saturation_limit;
   logic [13:0] build_hot_limit;
+  logic [4:0]  build_hot_bin;
+  logic        column_enable;
+  logic        histogram_clear;
 
   // CLOCK GATE
   logic gate_enable;
   logic build_clock;
 
-  assign gate_enable = build_start | (state != IDLE) | build_done;
+  assign gate_enable = build_start | (state != IDLE) | build_done | column_enable;
 
   pbc_clock_gate u_gate (
     .clk(clk),
@@ -63,14 +62,13 @@ module pbc_builder (
 
   // ISSUE
   // A read issued in cycle i reaches the macros at edge i+2, and its clear
-  // reaches the A port 0 registers at edge i+2 as well. Slots three and two
-  // deep in cycle i own those edges, so the slot records are sampled one
-  // cycle early.
+  // reaches them at edge i+3. Slots three and two deep in cycle i own those
+  // edges, so the slot records are sampled one cycle early.
   logic command_at_depth2;
   logic command_at_depth3;
   logic read_free;
   logic clear_free;
-  logic holding_valid;
+  logic holding;
   logic issue;
   logic last_index;
 
@@ -92,18 +90,16 @@ module pbc_builder (
     case (state)
       HISTOGRAM: issue = read_free;
       // The last row of a tile waits until the previous map word has gone.
-      MAP: issue = read_free & clear_free & ((index[2:0] != 3'd7) | ~holding_valid);
+      MAP: issue = read_free & clear_free & ((index[2:0] != 3'd7) | ~holding);
       default: issue = 1'b0;
     endcase
   end
 
-  assign read_request = issue;
-  assign read_address = (state == MAP) ? {index[2:0], index[8:3]} : index;
-
   // READ PIPELINE
-  logic       valid1;
-  logic       valid2;
-  logic       valid3;
+  // Stage 3 is the cycle in which the columns' port 1 data flops hold the word.
+  logic       count1;
+  logic       count2;
+  logic       count3;
   logic       map1;
   logic       map2;
   logic       map3;
@@ -115,52 +111,120 @@ module pbc_builder (
   logic [2:0] row3;
   logic [5:0] tile2;
   logic [5:0] tile3;
+  logic       kill;
+
+  // The sums run to their end, so that the histogram registers never hold a
+  // mix of two builds.
+  assign kill = abandon & (state != SUMS) & (state != RESULTS);
 
   always_ff @(posedge build_clock or negedge rst_n) begin
     if (!rst_n) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-    end else if (abandon) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
+      count1 <= 1'b0;
+      count2 <= 1'b0;
+      count3 <= 1'b0;
+      map1 <= 1'b0;
+      map2 <= 1'b0;
+      map3 <= 1'b0;
+    end else if (kill) begin
+      count1 <= 1'b0;
+      count2 <= 1'b0;
+      count3 <= 1'b0;
+      map1 <= 1'b0;
+      map2 <= 1'b0;
+      map3 <= 1'b0;
     end else begin
-      valid1 <= issue;
-      valid2 <= valid1;
-      valid3 <= valid2;
+      count1 <= issue & (state == HISTOGRAM);
+      count2 <= count1;
+      count3 <= count2;
+      map1 <= issue & (state == MAP);
+      map2 <= map1;
+      map3 <= map2;
     end
   end
 
   always_ff @(posedge build_clock) begin
-    map1 <= state == MAP;
-    map2 <= map1;
-    map3 <= map2;
     last1 <= last_index;
     last2 <= last1;
     last3 <= last2;
-    address1 <= read_address;
+    address1 <= build.read_address;
     row2 <= address1[8:6];
     row3 <= row2;
     tile2 <= address1[5:0];
     tile3 <= tile2;
   end
 
-  assign clear_request = valid1 & map1;
-  assign clear_address = address1;
+  // MAP WRITES
+  // Mirror of the columns' holding flags, which all follow the same rule.
+  logic tile_complete;
+
+  assign tile_complete = map3 & (row3 == 3'd7);
+
+  always_ff @(posedge build_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else if (kill) begin
+      holding <= 1'b0;
+    end else if (tile_complete) begin
+      holding <= 1'b1;
+    end else if (!port_busy) begin
+      holding <= 1'b0;
+    end
+  end
+
+  // STREAMS
+  // The columns rotate their partial histograms out from bin 16 down to bin 1,
+  // once after the histogram pass for the hot bin and once at the end of the
+  // build for the histogram registers. Bin 0 holds the rest of the 8,192 pixels.
+  logic       counted_last;
+  logic       counts_final;
+  logic       drained;
+  logic       stream_start;
+  logic       streaming;
+  logic [4:0] stream_bin;
+  logic       total_valid;
+  logic [4:0] total_bin;
+  logic       bin0;
+
+  always_ff @(posedge build_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_last <= 1'b0;
+      counts_final <= 1'b0;
+    end else begin
+      counted_last <= count3 & last3;
+      counts_final <= counted_last;
+    end
+  end
+
+  assign drained = ~map1 & ~map2 & ~map3 & ~holding;
+  assign stream_start = (((state == COUNT) & counts_final) | ((state == FINISH) & drained)) & ~abandon;
+
+  always_ff @(posedge build_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      total_valid <= 1'b0;
+      bin0 <= 1'b0;
+    end else begin
+      streaming <= stream_start | (streaming & (stream_bin != 5'd1));
+      total_valid <= streaming;
+      bin0 <= total_valid & (total_bin == 5'd1);
+    end
+  end
+
+  always_ff @(posedge build_clock) begin
+    if (stream_start) begin
+      stream_bin <= 5'(BINS - 1);
+    end else if (streaming) begin
+      stream_bin <= stream_bin - 5'd1;
+    end
+  end
 
   // SEQUENCE
-  logic ready_for_map;
-  logic finished;
-
-  assign finished = (state == FINISH) & ~valid1 & ~valid2 & ~valid3 & ~holding_valid;
-
   always_ff @(posedge build_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       index <= 9'd0;
       build_page <= 1'b0;
-    end else if (abandon) begin
+    end else if (kill) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -176,14 +240,20 @@ module pbc_builder (
           if (issue) begin
             index <= index + 9'd1;
             if (last_index) begin
-              state <= SETTLE;
+              state <= COUNT;
             end
           end
         end
 
-        SETTLE: begin
-          if (ready_for_map) begin
-            state <= MAP;
+        COUNT: begin
+          if (stream_start) begin
+            state <= SUMS;
+          end
+        end
+
+        SUMS: begin
+          if (bin0) begin
+            state <= abandon ? IDLE : MAP;
           end
         end
 
@@ -197,7 +267,13 @@ module pbc_builder (
         end
 
         FINISH: begin
-          if (finished) begin
+          if (stream_start) begin
+            state <= RESULTS;
+          end
+        end
+
+        RESULTS: begin
+          if (bin0) begin
             state <= IDLE;
           end
         end
@@ -217,147 +293,51 @@ module pbc_builder (
     end
   end
 
-  // ACCUMULATOR VALUES
-  logic [15:0] value [COLUMNS];
+  // HISTOGRAM SUMS AND HOT BIN
+  // Suffix sums over the bins seen so far give the hot bin: the last bin from
+  // 16 down whose suffix still fits HOT_LIMIT.
+  logic [13:0] column_sum;
+  logic [13:0] bin_total;
+  logic [13:0] suffix;
+  logic [13:0] suffix_next;
 
   always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      value[c] = read_data[16*c +: 16];
+    column_sum = 14'd0;
+    for (int s = 0; s < COLUMNS; s++) begin
+      column_sum = column_sum + {2'd0, histogram_count[12*s +: 12]};
     end
   end
 
-  // HISTOGRAM COUNTS
-  // Threshold j counts the values of bit length j + 1 or more, so histogram
-  // bin b is the difference of thresholds b - 1 and b. The first stage counts
-  // the four accumulators of each slice column, whose two macros sit together.
-  localparam int GROUPS = COLUMNS / 4;
+  always_ff @(posedge build_clock) begin
+    bin_total <= column_sum;
+    total_bin <= stream_bin;
+  end
 
-  logic [2:0]  group_count [GROUPS][BITS];
-  logic [2:0]  group_count_next [GROUPS][BITS];
-  logic [4:0]  count_sum [BITS];
-  logic [13:0] at_least [BITS];
-  logic        counted;
-  logic        counted_last;
-  logic        counts_final;
+  assign suffix_next = suffix + bin_total;
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int j = 0; j < BITS; j++) begin
-        group_count_next[g][j] = 3'd0;
-        for (int k = 0; k < 4; k++) begin
-          group_count_next[g][j] = group_count_next[g][j] + {2'd0, (value[4*g + k] >> j) != 16'd0};
-        end
+  always_ff @(posedge build_clock) begin
+    if (stream_start && state == COUNT) begin
+      suffix <= 14'd0;
+      build_hot_bin <= 5'(BINS);
+    end else if (total_valid && state == SUMS) begin
+      suffix <= suffix_next;
+      if (suffix_next <= build_hot_limit) begin
+        build_hot_bin <= total_bin;
       end
-    end
-  end
-
-  always_ff @(posedge build_clock) begin
-    group_count <= group_count_next;
-  end
-
-  always_comb begin
-    for (int j = 0; j < BITS; j++) begin
-      count_sum[j] = {2'd0, group_count[0][j]} + {2'd0, group_count[1][j]} + {2'd0, group_count[2][j]} + {2'd0, group_count[3][j]};
-    end
-  end
-
-  always_ff @(posedge build_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      counted <= 1'b0;
-      counted_last <= 1'b0;
-      counts_final <= 1'b0;
-    end else begin
-      counted <= valid3 & ~map3;
-      counted_last <= valid3 & ~map3 & last3;
-      counts_final <= counted & counted_last;
-    end
-  end
-
-  always_ff @(posedge build_clock) begin
-    for (int j = 0; j < BITS; j++) begin
-      if (state == IDLE) begin
-        at_least[j] <= 14'd0;
-      end else if (counted) begin
-        at_least[j] <= at_least[j] + {9'd0, count_sum[j]};
-      end
-    end
-  end
-
-  // HOT BIN
-  // Bins h and above hold at most HOT_LIMIT pixels when threshold h - 1 does,
-  // so bit j of the mask disables every value with bit j set.
-  logic [BITS-1:0] hot_mask;
-
-  always_ff @(posedge build_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_for_map <= 1'b0;
-    end else begin
-      ready_for_map <= counts_final | (ready_for_map & (state == SETTLE));
-    end
-  end
-
-  always_ff @(posedge build_clock) begin
-    if (counts_final) begin
-      for (int j = 0; j < BITS; j++) begin
-        hot_mask[j] <= at_least[j] <= build_hot_limit;
-      end
-    end
-  end
-
-  // MAP WORDS
-  // Row p of column c lands in bit 8c + p of the four map words, which is
-  // bit 8cl + p of slice c / 4. Values at 65,535 pass the saturation limit too.
-  logic [COLUMNS-1:0] enable;
-  logic [127:0]       assembly;
-  logic [127:0]       assembled;
-  logic               tile_complete;
-  logic               map_write_grant;
-  logic [5:0]         holding_tile;
-
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      enable[c] = ((value[c] & hot_mask) == 16'd0) & (value[c] < saturation_limit);
-      assembled[8*c +: 8] = {enable[c], assembly[8*c + 1 +: 7]};
-    end
-  end
-
-  assign tile_complete = valid3 & map3 & (row3 == 3'd7);
-
-  always_ff @(posedge build_clock) begin
-    if (valid3 && map3) begin
-      assembly <= assembled;
-    end
-    if (tile_complete) begin
-      map_write_data <= assembled;
-      holding_tile <= tile3;
-    end
-  end
-
-  // The map word waits for an edge that no command or bin-table read owns.
-  assign map_write_grant = holding_valid & ~command_in_flight[0] & ~bin_read_in_flight;
-  assign map_write_request = map_write_grant;
-  assign map_write_address = {1'b0, build_page, holding_tile};
-
-  always_ff @(posedge build_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      holding_valid <= 1'b0;
-    end else if (abandon) begin
-      holding_valid <= 1'b0;
-    end else if (tile_complete) begin
-      holding_valid <= 1'b1;
-    end else if (map_write_grant) begin
-      holding_valid <= 1'b0;
     end
   end
 
   // RESULTS
-  logic [4:0] hot_bin_next;
-
-  always_comb begin
-    hot_bin_next = 5'd17;
-    for (int j = BITS - 1; j >= 0; j--) begin
-      if (hot_mask[j]) begin
-        hot_bin_next = 5'(j + 1);
+  always_ff @(posedge build_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hot_bin <= 5'd0;
+      histogram <= '0;
+    end else if (state == RESULTS) begin
+      if (total_valid) begin
+        histogram <= {histogram[14*(BINS-1)-1:0], bin_total};
+      end else if (bin0) begin
+        histogram <= {histogram[14*(BINS-1)-1:0], 14'd8192 - suffix};
+        hot_bin <= build_hot_bin;
       end
     end
   end
@@ -366,24 +346,38 @@ module pbc_builder (
     if (!rst_n) begin
       build_done <= 1'b0;
     end else begin
-      build_done <= finished & ~abandon;
-    end
-  end
-
-  always_ff @(posedge build_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      hot_bin <= 5'd0;
-      histogram <= '0;
-    end else if (finished && !abandon) begin
-      hot_bin <= hot_bin_next;
-      histogram[0 +: 14] <= 14'd8192 - at_least[0];
-      for (int b = 1; b < BITS; b++) begin
-        histogram[14*b +: 14] <= at_least[b - 1] - at_least[b];
-      end
-      histogram[14*BITS +: 14] <= at_least[BITS - 1];
+      build_done <= (state == RESULTS) & bin0 & ~abandon;
     end
   end
 
   assign build_busy = state != IDLE;
+
+  // BROADCAST
+  // Every signal but the read request leaves from a register.
+  always_ff @(posedge build_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      column_enable <= 1'b0;
+      histogram_clear <= 1'b0;
+    end else begin
+      column_enable <= build_start | (state != IDLE);
+      histogram_clear <= build_start & (state == IDLE);
+    end
+  end
+
+  assign build.enable = column_enable;
+  assign build.abandon = abandon;
+  assign build.read = issue;
+  assign build.read_address = (state == MAP) ? {index[2:0], index[8:3]} : index;
+  assign build.clear = map1;
+  assign build.clear_address = address1;
+  assign build.count = count3;
+  assign build.map = map3;
+  assign build.row = row3;
+  assign build.tile = tile3;
+  assign build.page = build_page;
+  assign build.histogram_clear = histogram_clear;
+  assign build.histogram_shift = streaming;
+  assign build.hot_bin = build_hot_bin;
+  assign build.saturation_limit = saturation_limit;
 
 endmodule

@@ -1,5 +1,7 @@
 // March C- engine that tests the twelve macros in parallel through their collars.
-module pbc_mbist (
+module pbc_mbist
+  import pbc_memory_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,14 +16,8 @@ module pbc_mbist (
   output logic        bist_fail,
   output logic        bist_clear,
 
-  // COLLAR DRIVE
-  output logic        collar_enable,
-  output logic        collar_request,
-  output logic        collar_write,
-  output logic        collar_port1,
-  output logic [8:0]  collar_address,
-  output logic        collar_data,
-  output logic        collar_fail_clear
+  // COLLAR BUS
+  output collar_t     collar
 );
 
   typedef enum logic [1:0] {
@@ -38,7 +34,7 @@ module pbc_mbist (
   logic [2:0] element;
   logic [8:0] address;
   logic       second;                  // write half of a read-write element
-  logic [1:0] flush_count;
+  logic [2:0] flush_count;
 
   // CLOCK GATE
   logic gate_enable;
@@ -74,7 +70,7 @@ module pbc_mbist (
       element <= 3'd0;
       address <= 9'd0;
       second <= 1'b0;
-      flush_count <= 2'd0;
+      flush_count <= 3'd0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
       bist_clear <= 1'b0;
@@ -115,15 +111,15 @@ module pbc_mbist (
               address <= 9'd0;
             end else begin
               state <= FLUSH;
-              flush_count <= 2'd0;
+              flush_count <= 3'd0;
             end
           end
         end
 
         FLUSH: begin
-          // The last compare lands in the wrappers four edges after the last operation.
-          flush_count <= flush_count + 2'd1;
-          if (flush_count == 2'd3) begin
+          // The last compare lands in the wrappers five edges after the last operation.
+          flush_count <= flush_count + 3'd1;
+          if (flush_count == 3'd4) begin
             state <= IDLE;
             bist_done <= 1'b1;
             bist_fail <= |macro_fail;
@@ -142,23 +138,54 @@ module pbc_mbist (
   assign bist_running = state != IDLE;
   assign bist_hold = bist_start | bist_running;
 
-  // COLLAR DRIVE
-  assign collar_enable = (state == MARCH) | (state == FLUSH);
-  assign collar_request = state == MARCH;
-  assign collar_write = (element == 3'd0) | second;
-  assign collar_port1 = pass;
-  assign collar_address = address;
-  assign collar_fail_clear = state == DRAIN;
+  // COLLAR BUS
+  // The bus leaves from registers, because it crosses the die to every wrapper.
+  logic       expected;
+  logic       collar_enable;
+  logic       collar_request;
+  logic       collar_write;
+  logic       collar_fail_clear;
+  logic       collar_port1;
+  logic [8:0] collar_address;
+  logic       collar_data;
 
   // Reads expect what the previous element wrote, writes store its complement
   always_comb begin
     case (element)
-      3'd1: collar_data = second;
-      3'd2: collar_data = ~second;
-      3'd3: collar_data = second;
-      3'd4: collar_data = ~second;
-      default: collar_data = 1'b0;
+      3'd1: expected = second;
+      3'd2: expected = ~second;
+      3'd3: expected = second;
+      3'd4: expected = ~second;
+      default: expected = 1'b0;
     endcase
   end
+
+  always_ff @(posedge engine_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      collar_enable <= 1'b0;
+      collar_request <= 1'b0;
+      collar_write <= 1'b0;
+      collar_fail_clear <= 1'b0;
+    end else begin
+      collar_enable <= (state == MARCH) | (state == FLUSH);
+      collar_request <= state == MARCH;
+      collar_write <= (element == 3'd0) | second;
+      collar_fail_clear <= state == DRAIN;
+    end
+  end
+
+  always_ff @(posedge engine_clock) begin
+    collar_port1 <= pass;
+    collar_address <= address;
+    collar_data <= expected;
+  end
+
+  assign collar.enable = collar_enable;
+  assign collar.request = collar_request;
+  assign collar.write = collar_write;
+  assign collar.port1 = collar_port1;
+  assign collar.address = collar_address;
+  assign collar.data = collar_data;
+  assign collar.fail_clear = collar_fail_clear;
 
 endmodule

@@ -16,6 +16,11 @@ module pbc_sram256 (
   input  logic [7:0]  port1_address,
   output logic [31:0] port1_read_data,
 
+  // MAP BUILDER WRITE, FROM REGISTERS BESIDE THE MACRO
+  input  logic        build_write,
+  input  logic [7:0]  build_address,
+  input  logic [31:0] build_data,
+
   // BIST
   input  logic        bist_enable,
   input  logic        bist_request,
@@ -83,6 +88,19 @@ module pbc_sram256 (
     collar_data <= bist_data;
   end
 
+  // BUILDER WRITE
+  // The builder writes in a cycle that no command or bin-table read owns, so
+  // its registers bypass the functional ones and keep logic off the command path.
+  logic        functional_csb0;
+  logic        functional_web0;
+  logic [7:0]  functional_addr0;
+  logic [31:0] functional_din0;
+
+  assign functional_csb0 = ~(request0 | build_write);
+  assign functional_web0 = ~(write0 | build_write);
+  assign functional_addr0 = build_write ? build_address : address0;
+  assign functional_din0 = build_write ? build_data : data0;
+
   // COLLAR MULTIPLEXERS
   logic        macro_csb0;
   logic        macro_web0;
@@ -93,10 +111,10 @@ module pbc_sram256 (
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
-  assign macro_csb0 = collar_select ? ~collar_access0 : ~request0;
-  assign macro_web0 = collar_select ? ~collar_write0 : ~write0;
-  assign macro_addr0 = collar_select ? collar_address : address0;
-  assign macro_din0 = collar_select ? {32{collar_data}} : data0;
+  assign macro_csb0 = collar_select ? ~collar_access0 : functional_csb0;
+  assign macro_web0 = collar_select ? ~collar_write0 : functional_web0;
+  assign macro_addr0 = collar_select ? collar_address : functional_addr0;
+  assign macro_din0 = collar_select ? {32{collar_data}} : functional_din0;
   assign macro_csb1 = collar_select ? ~collar_read1 : ~request1;
   assign macro_addr1 = collar_select ? collar_address : address1;
 

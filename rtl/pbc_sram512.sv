@@ -9,6 +9,7 @@ module pbc_sram512 (
   input  logic        port0_write,
   input  logic [8:0]  port0_address,
   input  logic [31:0] port0_data,
+  output logic [31:0] port0_data_register,
   output logic [31:0] port0_read_data,
 
   // PORT 1, READ
@@ -51,6 +52,8 @@ module pbc_sram512 (
     data0 <= port0_data;
     address1 <= port1_address;
   end
+
+  assign port0_data_register = data0;
 
   // BIST COLLAR REGISTERS
   logic       collar_select;
