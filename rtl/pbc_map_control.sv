@@ -57,7 +57,9 @@ module pbc_map_control
   output logic [127:0] tile_mask
 );
 
-  localparam int DEPTH = 8;
+  // Five slots cover the four edges from a read request to a word that a tile can take,
+  // so the head never runs dry at one tile per cycle
+  localparam int DEPTH = 5;
 
   // WRITES TO THE M MACROS
   typedef struct packed {
@@ -143,7 +145,7 @@ module pbc_map_control
 
   // PREFETCH QUEUE
   // Positions count tiles as the readout would send them, with bit 11 telling
-  // subframes apart. Slot p mod DEPTH holds the word of position p.
+  // subframes apart. The slots form a ring that follows the positions.
   logic [DEPTH-1:0] slot_valid;
   logic [DEPTH-1:0] slot_enabled;      // word of a valid map
   logic [DEPTH-1:0] slot_wrap;
@@ -164,7 +166,9 @@ module pbc_map_control
   fetch_t fetch [3];
 
   logic [2:0] head_slot;
+  logic [2:0] issue_slot;
   logic [2:0] following_slot;
+  logic [2:0] boundary_slot;
   logic at_boundary;
   logic flush;
   logic wrap_after;
@@ -176,8 +180,14 @@ module pbc_map_control
   logic arrival;
   logic [127:0] arrival_word;
 
-  assign head_slot = head_position[2:0];
-  assign following_slot = head_slot + 3'd1;
+  // Slot a number of positions after a given one
+  function automatic logic [2:0] slot_after(input logic [2:0] slot, input logic [3:0] count);
+    logic [3:0] sum;
+    sum = 4'(slot) + count;
+    return sum >= 4'(DEPTH) ? 3'(sum - 4'(DEPTH)) : 3'(sum);
+  endfunction
+
+  assign following_slot = slot_after(head_slot, 4'd1);
   assign at_boundary = head_position[10:0] == '0;
 
   // A pix_sof away from the predicted boundary restarts the counters, and a boundary
@@ -200,6 +210,13 @@ module pbc_map_control
   assign map_read = !bist_hold && occupancy < 12'(DEPTH) && !(build_done && issue_next_subframe);
   assign map_read_address = {1'b0, issue_page, issue_position[5:0]};
 
+  // The first position of the subframe after the one being accepted lies at most DEPTH ahead
+  // of the head when the queue already holds words of it
+  logic [3:0] boundary_distance;
+
+  assign boundary_distance = 4'({~wrap_after, 11'd0} - head_position);
+  assign boundary_slot = slot_after(head_slot, boundary_distance);
+
   assign arrival = fetch_valid[2] && map_read_valid && !killed[fetch[2].wrap];
   assign arrival_word = patch_late(map_read_data, {1'b0, fetch[2].address}, history_valid, history, current_valid,
                              current_write);
@@ -208,12 +225,16 @@ module pbc_map_control
     if (!rst_n) begin
       head_position <= '0;
       issue_position <= '0;
+      head_slot <= 3'd0;
+      issue_slot <= 3'd0;
       current_wrap <= 1'b1;
       slot_valid <= '0;
       fetch_valid <= '0;
     end else if (bist_clear) begin
       head_position <= '0;
       issue_position <= '0;
+      head_slot <= 3'd0;
+      issue_slot <= 3'd0;
       current_wrap <= 1'b1;
       slot_valid <= '0;
       fetch_valid <= '0;
@@ -221,12 +242,17 @@ module pbc_map_control
       if (flush) begin
         head_position <= 12'd1;
         issue_position <= 12'd1;
+        head_slot <= 3'd0;
+        issue_slot <= 3'd0;
       end else begin
         head_position <= head_position + 12'(accept_tile);
+        head_slot <= accept_tile ? following_slot : head_slot;
         if (build_done && issue_advanced[11] != wrap_after) begin
           issue_position <= {~wrap_after, 11'd0};
+          issue_slot <= boundary_slot;
         end else begin
           issue_position <= issue_advanced;
+          issue_slot <= map_read ? slot_after(issue_slot, 4'd1) : issue_slot;
         end
       end
       current_wrap <= wrap_after;
@@ -246,7 +272,7 @@ module pbc_map_control
   end
 
   always_ff @(posedge clk) begin
-    fetch[0].slot <= issue_position[2:0];
+    fetch[0].slot <= issue_slot;
     fetch[0].address <= {issue_page, issue_position[5:0]};
     fetch[0].enabled <= issue_enabled;
     fetch[0].wrap <= issue_position[11];
