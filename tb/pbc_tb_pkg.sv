@@ -1,0 +1,25 @@
+`timescale 1ns/1ps
+package pbc_tb_pkg;
+
+  // STUCK CELL IN ONE MACRO
+  bit    stuck_enable;
+  string stuck_path;
+  int    stuck_word;
+  int    stuck_bit;
+  bit    stuck_value;
+
+  // LAST PORT 0 WRITE OF ANY MACRO
+  string last_write_path;
+  int    last_write_word;
+  logic [31:0] last_write_data;
+
+  // Read data outside the read window. Verilator has no X, so it gets noise instead.
+  function automatic logic [31:0] unknown_word();
+`ifdef VERILATOR
+    return $urandom;
+`else
+    return 'x;
+`endif
+  endfunction
+
+endpackage

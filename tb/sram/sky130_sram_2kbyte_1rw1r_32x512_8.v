@@ -1,0 +1,92 @@
+`timescale 1ns/1ps
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+`ifdef USE_POWER_PINS
+  inout         vccd1,
+  inout         vssd1,
+`endif
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output reg [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output reg [31:0] dout1
+);
+
+  localparam int WORDS = 512;
+  localparam real HOLD_NS = 1.0;              // read data turns unknown this long after the rising edge
+  localparam real ACCESS_NS = 3.0;            // read data settles this long after the falling edge
+
+  logic [31:0] memory [WORDS];
+  string       path;
+
+  logic        select0;
+  logic        write0;
+  logic [3:0]  mask0;
+  logic [8:0]  address0;
+  logic [31:0] data0;
+  logic        select1;
+  logic [8:0]  address1;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int word = 0; word < WORDS; word++)
+      memory[word] = pbc_tb_pkg::unknown_word();
+    dout0 = pbc_tb_pkg::unknown_word();
+    dout1 = pbc_tb_pkg::unknown_word();
+  end
+
+  function automatic logic [31:0] stored(input int word);
+    logic [31:0] value;
+    value = memory[word];
+    if (pbc_tb_pkg::stuck_enable && word == pbc_tb_pkg::stuck_word && path == pbc_tb_pkg::stuck_path)
+      value[pbc_tb_pkg::stuck_bit] = pbc_tb_pkg::stuck_value;
+    return value;
+  endfunction
+
+  // INPUT REGISTERS
+  always @(posedge clk0) begin
+    select0 <= !csb0;
+    write0 <= !web0;
+    mask0 <= wmask0;
+    address0 <= addr0;
+    data0 <= din0;
+    dout0 <= #(HOLD_NS) pbc_tb_pkg::unknown_word();
+  end
+
+  always @(posedge clk1) begin
+    select1 <= !csb1;
+    address1 <= addr1;
+    dout1 <= #(HOLD_NS) pbc_tb_pkg::unknown_word();
+  end
+
+  // PORT 0 WRITE AND READ
+  always @(negedge clk0) begin
+    if (select0 && write0) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (mask0[lane])
+          memory[address0][8*lane +: 8] = data0[8*lane +: 8];
+      pbc_tb_pkg::last_write_path = path;
+      pbc_tb_pkg::last_write_word = int'(address0);
+      pbc_tb_pkg::last_write_data = data0;
+    end
+    if (select0 && !write0)
+      dout0 <= #(ACCESS_NS) stored(int'(address0));
+  end
+
+  // PORT 1 READ
+  // A read of the word that port 0 writes in the same cycle returns unknown data.
+  always @(negedge clk1) begin
+    if (select1) begin
+      if (select0 && write0 && address0 == address1)
+        dout1 <= #(ACCESS_NS) pbc_tb_pkg::unknown_word();
+      else
+        dout1 <= #(ACCESS_NS) stored(int'(address1));
+    end
+  end
+
+endmodule
