@@ -9,6 +9,7 @@ interface pbc_tb_drive;
   logic          pix_sof;
   logic          pix_cmd;
   logic          bist_start;
+  logic          pix_ready;
 endinterface
 
 class tile_record;
@@ -151,6 +152,13 @@ class pbc_bench;
   int     subframe_longest;
   int     subframes_measured;
   int     ready_after_release_max;
+  int     closes_full;
+  int     closes_gate_end;
+  int     closes_deadline;
+  int     closes_mode;
+  int     closes_reply;
+  int     macropixels_by_mode [5];
+  int     all_masked_by_mode [5];
 
   // ERRORS
   function void error(input string text);
@@ -218,6 +226,7 @@ class pbc_bench;
       error($sformatf("the model gives %0d slots for a mode %0d tile, the interface note %0d", slots, record.mode, own_slots));
     tiles_in_flight.push_back(record);
     throttle_left = slots - 1;
+    count_masked(record);
 
     // Subframe span
     if (pix_sof) begin
@@ -227,6 +236,44 @@ class pbc_bench;
     end
     subframe_last = cycle;
     subframe_tiles++;
+  endfunction
+
+  // Counts macropixels whose pixels are all disabled in the map that the bench expects in use.
+  function void count_masked(input tile_record record);
+    logic [127:0] mask;
+    int           rows;
+    int           columns;
+    int           groups;
+    bit           any;
+    int           column;
+    int           row;
+
+    macropixels_by_mode[record.mode] += record.pixel.size();
+    if (!map_valid)
+      return;
+    for (int slice = 0; slice < 4; slice++)
+      mask[32*slice +: 32] = model.memory(slice, 64 * active_page + record.tile);
+    if (mask == '1)
+      return;
+    case (record.mode)
+      0: begin rows = 2; columns = 2; end
+      1: begin rows = 4; columns = 4; end
+      2: begin rows = 8; columns = 4; end
+      3: begin rows = 8; columns = 8; end
+      default: begin rows = 8; columns = 16; end
+    endcase
+    groups = 8 / rows;
+    for (int index = 0; index < record.pixel.size(); index++) begin
+      any = 0;
+      for (int r = 0; r < rows && !any; r++)
+        for (int c = 0; c < columns && !any; c++) begin
+          row = rows * (index % groups) + r;
+          column = columns * (index / groups) + c;
+          any = mask[32 * (column / 4) + 8 * (column % 4) + row];
+        end
+      if (!any)
+        all_masked_by_mode[record.mode]++;
+    end
   endfunction
 
   function void close_subframe();
@@ -262,7 +309,7 @@ class pbc_bench;
 
   // OUTPUT CHECKS
   function void check_idle_outputs();
-    if (mp_status || mp_count != '0 || mp_lane_valid != '0 || mp_sat != '0 || mp_tag != '0)
+    if (mp_status !== 1'b0 || mp_count !== '0 || mp_lane_valid !== '0 || mp_sat !== '0 || mp_tag !== '0)
       error($sformatf("outputs not 0 without mp_valid (status %b lanes %h sat %h tag %h)",
                       mp_status, mp_lane_valid, mp_sat, mp_tag));
   endfunction
@@ -273,7 +320,7 @@ class pbc_bench;
 
     tag = int'(mp_count[15:8]);
     reply_log[tag] = mp_count[63:0];
-    if (mp_count[383:64] != '0 || mp_lane_valid != '0 || mp_sat != '0 || mp_tag != '0)
+    if (mp_count[383:64] !== '0 || mp_lane_valid !== '0 || mp_sat !== '0 || mp_tag !== '0)
       error("a reply beat carries other bits than mp_count[63:0]");
     if (replies_in_flight.size() == 0) begin
       error($sformatf("reply %h with no command in flight", mp_count[63:0]));
@@ -283,7 +330,7 @@ class pbc_bench;
     replies_checked++;
     if (reply.due != cycle)
       error($sformatf("reply %h at cycle %0d, due at %0d", mp_count[63:0], cycle, reply.due));
-    if (((mp_count[63:0] ^ reply.value) & reply.mask) != '0)
+    if (((mp_count[63:0] ^ reply.value) & reply.mask) !== '0)
       error($sformatf("reply %h, expected %h (known bits %h)", mp_count[63:0], reply.value, reply.mask));
   endfunction
 
@@ -299,6 +346,7 @@ class pbc_bench;
     int              lane;
     int              latency;
     logic [11:0]     value;
+    longint          opened;
 
     beats++;
     mode = int'(mp_tag[13:11]);
@@ -337,15 +385,57 @@ class pbc_bench;
                         mp_tag, position, gate, first + position, mode, record.gate, record.tile, record.mode, record.sof));
         return;
       end
+      if (position == 0)
+        opened = record.accepted;
       for (int index = 0; index < per_tile; index++) begin
         lane = position * per_tile + index;
         expected = record.pixel[index];
         value = mp_count[12*lane +: 12];
-        if (value != expected.value || mp_sat[lane] != expected.sat)
+        if (value !== expected.value || mp_sat[lane] !== expected.sat)
           error($sformatf("gate %0d tile %0d mode %0d macropixel %0d (lane %0d): value %0d sat %0d, expected %0d sat %0d",
                           record.gate, record.tile, mode, index, lane, value, mp_sat[lane], expected.value, expected.sat));
       end
     end
+    check_close(mode, gate, first + count - 1, count, per_tile, opened);
+  endfunction
+
+  // A beat that is not full and does not end with tile 63 may only close at its first tile's
+  // deadline, before a tile of another gate or mode, or before a reply. A tile that could reach
+  // the pins with the beat (9 cycles after acceptance) must not be left out.
+  function void check_close(input int mode, input int gate, input int last, input int count, input int per_tile,
+                            input longint opened);
+    tile_record next;
+    bit         compatible;
+    bit         known_break;
+    bit         reply_next;
+
+    if (count == 32 / per_tile) begin
+      closes_full++;
+      return;
+    end
+    if (last == 63) begin
+      closes_gate_end++;
+      return;
+    end
+    compatible = 0;
+    known_break = 0;
+    if (tiles_in_flight.size() != 0) begin
+      next = tiles_in_flight[0];
+      compatible = next.gate == gate && next.tile == last + 1 && next.mode == mode && !next.sof;
+      if (compatible && next.accepted + 9 <= cycle)
+        error($sformatf("beat of gate %0d tiles up to %0d left out tile %0d, accepted at %0d", gate, last, next.tile, next.accepted));
+      known_break = !compatible && next.accepted + 8 <= cycle;
+    end
+    reply_next = replies_in_flight.size() != 0 && replies_in_flight[0].due == cycle + 1;
+    if (cycle >= opened + LATENCY_LIMIT)
+      closes_deadline++;
+    else if (known_break)
+      closes_mode++;
+    else if (reply_next)
+      closes_reply++;
+    else
+      error($sformatf("beat of gate %0d tiles up to %0d closed %0d cycles before its deadline without cause",
+                      gate, last, opened + LATENCY_LIMIT - cycle));
   endfunction
 
   function void check_deadlines();
@@ -456,6 +546,8 @@ class pbc_bench;
         error("mp_valid, bist_done or bist_fail high in reset");
       check_idle_outputs();
     end else if (judging) begin
+      if ($isunknown({pix_ready, mp_valid, mp_status, mp_lane_valid, mp_sat, mp_tag, mp_count, bist_done, bist_fail}))
+        error("an output is unknown");
       if (in_reset) begin
         in_reset = 0;
         waiting_ready = 1;
@@ -526,6 +618,12 @@ class pbc_bench;
     $display("NOTE %0d tiles, %0d commands, %0d beats, %0d replies checked, %0d unexplained stall cycles",
              tiles_accepted, commands_accepted, beats, replies_checked, extra_stall_cycles);
     $display("NOTE pix_ready rose at most %0d cycles after the block left reset", ready_after_release_max);
+    $display("NOTE beats closed full %0d, after tile 63 %0d, at the deadline %0d, before another mode or gate %0d, before a reply %0d",
+             closes_full, closes_gate_end, closes_deadline, closes_mode, closes_reply);
+    $display("NOTE macropixels in 2x2, 4x4, 8x4, 8x8, 8x16: %0d %0d %0d %0d %0d, all masked: %0d %0d %0d %0d %0d",
+             macropixels_by_mode[0], macropixels_by_mode[1], macropixels_by_mode[2], macropixels_by_mode[3],
+             macropixels_by_mode[4], all_masked_by_mode[0], all_masked_by_mode[1], all_masked_by_mode[2],
+             all_masked_by_mode[3], all_masked_by_mode[4]);
     $display("FIGURE latency_cycles %0d", max_latency);
     if (test_name == "workload") begin
       if (subframes_measured < 2)
@@ -555,11 +653,19 @@ class pbc_bench;
   task offer(input logic [1023:0] data, input bit sof, input bit command);
     longint start;
     start = cycle;
-    vif.pix_data = data;
-    vif.pix_sof = sof;
-    vif.pix_cmd = command;
-    vif.pix_valid = 1;
     do begin
+      // While pix_ready is low the beat may change or be withdrawn
+      if (stall_noise && vif.pix_ready === 1'b0 && $urandom_range(0, 1) == 1) begin
+        vif.pix_data = random_pixels();
+        vif.pix_sof = 1'($urandom);
+        vif.pix_cmd = 1'($urandom);
+        vif.pix_valid = 1'($urandom);
+      end else begin
+        vif.pix_data = data;
+        vif.pix_sof = sof;
+        vif.pix_cmd = command;
+        vif.pix_valid = 1;
+      end
       @(negedge vif.clk);
       if (cycle - start > 3 * BIST_LIMIT) begin
         error("a beat waited too long for pix_ready");
@@ -731,6 +837,7 @@ class pbc_bench;
   endfunction
 
   bit command_noise;
+  bit stall_noise;
 
   // With command_noise the ignored parts of the beat (bits above 63, reserved bits, pix_sof) are random.
   task send_command(input logic [63:0] command, output logic [7:0] tag);
@@ -959,6 +1066,7 @@ class pbc_bench;
 
   // MODES
   task run_modes();
+    stall_noise = 1;
     choose_hot(0);
     plan_frame();
     short_frame(0);
@@ -1494,6 +1602,27 @@ class pbc_bench;
     next_tile = 0;
   endfunction
 
+  // March C- writes every word 5 times and reads it 5 times in each of its two passes:
+  // port 0 alone, then port 1 reading and port 0 writing.
+  function void check_march();
+    int words;
+    int writes;
+    int port0_reads;
+    int port1_reads;
+    for (int memory = 0; memory < 12; memory++) begin
+      words = (memory < 4) ? 256 : 512;
+      writes = pbc_tb_pkg::writes.exists(macro_path[memory]) ? pbc_tb_pkg::writes[macro_path[memory]] : 0;
+      port0_reads = pbc_tb_pkg::port0_reads.exists(macro_path[memory]) ? pbc_tb_pkg::port0_reads[macro_path[memory]] : 0;
+      port1_reads = pbc_tb_pkg::port1_reads.exists(macro_path[memory]) ? pbc_tb_pkg::port1_reads[macro_path[memory]] : 0;
+      if (memory == 0 || memory == 4)
+        $display("NOTE BIST accesses of memory %0d: %0d writes, %0d port 0 reads, %0d port 1 reads",
+                 memory, writes, port0_reads, port1_reads);
+      if (writes < 10 * words || port0_reads < 5 * words || port1_reads < 5 * words)
+        error($sformatf("BIST gave memory %0d only %0d writes, %0d port 0 reads and %0d port 1 reads",
+                        memory, writes, port0_reads, port1_reads));
+    end
+  endfunction
+
   task run_bist();
     logic [31:0] data;
     logic [7:0]  tag;
@@ -1509,11 +1638,17 @@ class pbc_bench;
     offer(with_plan(random_tile(), next_tile, subframe % 8), 0, 0);
     count_tile(0);
     request_register(REG_GAIN_SET + 1);
+    pbc_tb_pkg::writes.delete();
+    pbc_tb_pkg::port0_reads.delete();
+    pbc_tb_pkg::port1_reads.delete();
+    pbc_tb_pkg::counting = 1;
     request_bist();
     idle(3000);
     request_bist();
     wait_bist_done();
+    pbc_tb_pkg::counting = 0;
     track_clear();
+    check_march();
 
     // Traffic right after the run: no map, no bin table, counters from gate 0 tile 0
     send_planned_tile(0);
@@ -1645,6 +1780,7 @@ class pbc_bench;
   endtask
 
   task run_gaps();
+    stall_noise = 1;
     map_and_table(30);
     write_active_map(0, 64);
     send_gates(0, 31);
@@ -1762,6 +1898,7 @@ class pbc_bench;
     bist_fail_expected = 0;
     ambiguity_reported = 0;
     command_noise = 0;
+    stall_noise = 0;
     pbc_tb_pkg::stuck_enable = 0;
     track_reset();
 
@@ -1805,7 +1942,6 @@ module pbc_tb;
   pbc_bench    bench;
   real         period_ns;
 
-  logic          pix_ready;
   logic          mp_valid;
   logic          mp_status;
   logic [383:0]  mp_count;
@@ -1820,7 +1956,7 @@ module pbc_tb;
     .clk           (drive.clk),
     .rst_n         (drive.rst_n),
     .pix_valid     (drive.pix_valid),
-    .pix_ready     (pix_ready),
+    .pix_ready     (drive.pix_ready),
     .pix_data      (drive.pix_data),
     .pix_sof       (drive.pix_sof),
     .pix_cmd       (drive.pix_cmd),
@@ -1850,7 +1986,7 @@ module pbc_tb;
   // MONITOR
   always @(posedge drive.clk)
     if (bench != null)
-      bench.sample_edge(drive.rst_n, drive.pix_valid, pix_ready, drive.pix_data, drive.pix_sof, drive.pix_cmd,
+      bench.sample_edge(drive.rst_n, drive.pix_valid, drive.pix_ready, drive.pix_data, drive.pix_sof, drive.pix_cmd,
                         mp_valid, mp_status, mp_count, mp_lane_valid, mp_sat, mp_tag, drive.bist_start,
                         bist_done, bist_fail);
 

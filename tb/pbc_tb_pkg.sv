@@ -13,6 +13,12 @@ package pbc_tb_pkg;
   int    last_write_word;
   logic [31:0] last_write_data;
 
+  // ACCESSES OF EACH MACRO WHILE COUNTING
+  bit    counting;
+  int    writes [string];
+  int    port0_reads [string];
+  int    port1_reads [string];
+
   // Read data outside the read window. Verilator has no X, so it gets noise instead.
   function automatic logic [31:0] unknown_word();
 `ifdef VERILATOR

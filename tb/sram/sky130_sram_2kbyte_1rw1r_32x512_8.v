@@ -73,15 +73,22 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       pbc_tb_pkg::last_write_path = path;
       pbc_tb_pkg::last_write_word = int'(address0);
       pbc_tb_pkg::last_write_data = data0;
+      if (pbc_tb_pkg::counting)
+        pbc_tb_pkg::writes[path]++;
     end
-    if (select0 && !write0)
+    if (select0 && !write0) begin
       dout0 <= #(ACCESS_NS) stored(int'(address0));
+      if (pbc_tb_pkg::counting)
+        pbc_tb_pkg::port0_reads[path]++;
+    end
   end
 
   // PORT 1 READ
   // A read of the word that port 0 writes in the same cycle returns unknown data.
   always @(negedge clk1) begin
     if (select1) begin
+      if (pbc_tb_pkg::counting)
+        pbc_tb_pkg::port1_reads[path]++;
       if (select0 && write0 && address0 == address1)
         dout1 <= #(ACCESS_NS) pbc_tb_pkg::unknown_word();
       else
