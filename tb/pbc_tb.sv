@@ -144,7 +144,6 @@ class pbc_bench;
   int     tiles_accepted;
   int     commands_accepted;
   int     replies_checked;
-  int     stall_cycles;
   int     extra_stall_cycles;
   longint subframe_first;
   longint subframe_last;
@@ -475,7 +474,6 @@ class pbc_bench;
     if (bist_running)
       return;
     if (!pix_ready) begin
-      stall_cycles++;
       extra_stall_cycles++;
       stall_run++;
       if (stall_run == STALL_LIMIT)
@@ -615,7 +613,7 @@ class pbc_bench;
   // RUN END
   function void finish_run();
     close_subframe();
-    $display("NOTE %0d tiles, %0d commands, %0d beats, %0d replies checked, %0d unexplained stall cycles",
+    $display("NOTE %0d tiles, %0d commands, %0d beats, %0d replies checked, %0d cycles of pix_ready low without throttling",
              tiles_accepted, commands_accepted, beats, replies_checked, extra_stall_cycles);
     $display("NOTE pix_ready rose at most %0d cycles after the block left reset", ready_after_release_max);
     $display("NOTE beats closed full %0d, after tile 63 %0d, at the deadline %0d, before another mode or gate %0d, before a reply %0d",
@@ -780,20 +778,18 @@ class pbc_bench;
     int            style;
     data = random_pixels();
     style = $urandom_range(0, 99);
-    if (style < 40)
-      ;
-    else if (style < 60)
-      data &= {128{8'h0F}};
-    else if (style < 72)
-      data |= {128{8'hC0}};
-    else if (style < 90) begin
+    if (style >= 95)
+      data = '0;
+    else if (style >= 90)
+      data = '1;
+    else if (style >= 72) begin
       data &= {128{8'h3F}};
       for (int spot = $urandom_range(1, 12); spot > 0; spot--)
         data[8 * $urandom_range(0, 127) +: 8] = 8'hFF;
-    end else if (style < 95)
-      data = '1;
-    else
-      data = '0;
+    end else if (style >= 60)
+      data |= {128{8'hC0}};
+    else if (style >= 40)
+      data &= {128{8'h0F}};
     return data;
   endfunction
 
@@ -832,7 +828,7 @@ class pbc_bench;
 
   // COMMANDS
   function logic [63:0] command_word(input logic [3:0] opcode, input logic [3:0] memory,
-                                               input int address, input logic [31:0] data, input logic [7:0] tag);
+                                     input int address, input logic [31:0] data, input logic [7:0] tag);
     return {data, 7'b0, 9'(address), tag, memory, opcode};
   endfunction
 
@@ -962,7 +958,7 @@ class pbc_bench;
   logic [7:0] hot_value [$];
 
   function void hot_block(input int row, input int column, input int rows, input int columns,
-                                    input int low, input int high);
+                          input int low, input int high);
     for (int r = row; r < row + rows; r++)
       for (int c = column; c < column + columns; c++) begin
         hot_row.push_back(r);
@@ -1027,7 +1023,7 @@ class pbc_bench;
   endtask
 
   // WORKLOAD
-  // Three subframes of 2x2 tiles back to back, with a gain change between the first two.
+  // Three subframes of 2x2 tiles back to back, with a gain change at each boundary.
   task run_workload();
     write_register(REG_GAIN_SET + 0, 32'h0007_0140);
     write_register(REG_OFFSET_SET + 0, 32'd2);
@@ -1625,9 +1621,7 @@ class pbc_bench;
 
   task run_bist();
     logic [31:0] data;
-    logic [7:0]  tag;
     int          memory;
-    int          tile;
 
     find_macros();
     map_and_table(30);
@@ -1660,7 +1654,13 @@ class pbc_bench;
     wait_build_done();
     send_gates(1, 1);
 
-    // Second run with one stuck cell
+    // Second run with one stuck cell, requested while a map build runs
+    finish_gate();
+    do
+      send_gates(1, 0);
+    while (subframe != 8 * (length_active + 1) - 1);
+    repeat (200)
+      send_planned_tile(0);
     memory = $urandom_range(0, 11);
     pbc_tb_pkg::stuck_path = macro_path[memory];
     pbc_tb_pkg::stuck_word = (memory < 4) ? $urandom_range(0, 255) : $urandom_range(0, 511);
@@ -1678,6 +1678,12 @@ class pbc_bench;
     if (data != 32'(1) << memory)
       error($sformatf("BIST_RESULT %h with a stuck cell in memory %0d", data, memory));
     pbc_tb_pkg::stuck_enable = 0;
+
+    // The abandoned build left no map: traffic, then a new map
+    send_gates(0, 1);
+    short_frame(0);
+    wait_build_done();
+    send_gates(1, 1);
     idle(20);
   endtask
 
@@ -1908,7 +1914,7 @@ class pbc_bench;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    cycle_limit = 2_000_000;
+    cycle_limit = 500_000;
     void'($value$plusargs("cycles=%d", cycle_limit));
     void'($urandom(seed));
     $display("NOTE run %s, seed %0d", test_name, seed);
