@@ -136,6 +136,7 @@ class pbc_bench;
   bit     bist_fail_early;
   bit     bist_fail_held;
   int     errors;
+  longint first_error;
   bit     ambiguity_reported;
 
   // FIGURES AND COUNTS
@@ -160,7 +161,10 @@ class pbc_bench;
   int     all_masked_by_mode [5];
 
   // ERRORS
+  // A run ends 200 cycles after its first error, which keeps failing runs short.
   function void error(input string text);
+    if (errors == 0)
+      first_error = cycle;
     errors++;
     if (errors <= 10)
       $display("ERROR cycle %0d: %s", cycle, text);
@@ -579,6 +583,8 @@ class pbc_bench;
           accept_tile();
       end
     end
+    if (errors != 0 && cycle > first_error + 200)
+      finish_run();
     if (cycle > cycle_limit) begin
       error($sformatf("watchdog: run still going at cycle %0d", cycle));
       finish_run();
