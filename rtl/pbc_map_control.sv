@@ -336,6 +336,7 @@ module pbc_map_control
   logic bin_request;
   logic [6:0] bin_request_word;
   logic bin_arrival;
+  logic [127:0] bin_arrival_word;
   logic group_start;
 
   assign startup_read = startup_pending && !bist_hold;
@@ -384,8 +385,7 @@ module pbc_map_control
     end
 
     if (bin_arrival) begin
-      next_word <= patch_late(map_port0_read_data, {1'b1, bin_fetch[2].word}, history_valid, history,
-                              current_valid, current_write);
+      next_word <= bin_arrival_word;
       next_word_index <= bin_fetch[2].word;
     end else begin
       next_word <= patch(next_word, {1'b1, next_word_index}, current_valid, current_write);
@@ -393,6 +393,17 @@ module pbc_map_control
   end
 
   assign bin_ready_next = bin_ready || (bin_arrival && bin_fetch[2].startup);
+
+  // The read itself owned port 0 at its own edge, so only the two later writes can be missing
+  logic [7:0] bin_address;
+
+  assign bin_address = {1'b1, bin_fetch[2].word};
+
+  always_comb begin
+    bin_arrival_word = patch(map_port0_read_data, bin_address, history_valid[1], history[1]);
+    bin_arrival_word = patch(bin_arrival_word, bin_address, history_valid[0], history[0]);
+    bin_arrival_word = patch(bin_arrival_word, bin_address, current_valid, current_write);
+  end
 
   // ENTRIES OF THE NEXT TILE
   logic [6:0] next_byte;
