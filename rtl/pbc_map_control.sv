@@ -293,14 +293,37 @@ module pbc_map_control
   end
 
   // HEAD OF THE QUEUE
+  logic head_valid;
+  logic following_valid;
+  logic head_enabled;
+  logic [6:0] head_address;
+  logic [127:0] head_stored;
   logic head_next_subframe;
   logic stay_ready;
   logic advance_ready;
 
+  always_comb begin
+    head_valid = 1'b0;
+    following_valid = 1'b0;
+    head_enabled = 1'b0;
+    head_address = '0;
+    head_stored = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      if (head_slot == 3'(j)) begin
+        head_valid = slot_valid[j];
+        head_enabled = slot_enabled[j];
+        head_address = slot_address[j];
+        head_stored = slot_word[j];
+      end
+      if (following_slot == 3'(j)) begin
+        following_valid = slot_valid[j];
+      end
+    end
+  end
+
   assign head_next_subframe = accept_tile ? head_position[10:0] == '1 : head_position[11] != current_wrap;
-  assign stay_ready = slot_valid[head_slot] || (fetch_valid[2] && map_read_valid && fetch[2].slot == head_slot);
-  assign advance_ready = slot_valid[following_slot]
-                         || (fetch_valid[2] && map_read_valid && fetch[2].slot == following_slot);
+  assign stay_ready = head_valid || (fetch_valid[2] && map_read_valid && fetch[2].slot == head_slot);
+  assign advance_ready = following_valid || (fetch_valid[2] && map_read_valid && fetch[2].slot == following_slot);
   assign word_ready_next = !flush && !(build_done && head_next_subframe)
                            && (accept_tile ? advance_ready : stay_ready);
 
@@ -308,8 +331,8 @@ module pbc_map_control
   logic [127:0] head_word;
   logic [127:0] head_mask;
 
-  assign head_word = patch(slot_word[head_slot], {1'b0, slot_address[head_slot]}, current_valid, current_write);
-  assign head_mask = slot_enabled[head_slot] ? head_word : '1;
+  assign head_word = patch(head_stored, {1'b0, head_address}, current_valid, current_write);
+  assign head_mask = head_enabled ? head_word : '1;
 
   always_ff @(posedge clk) begin
     if (accept_tile) begin
