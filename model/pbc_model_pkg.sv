@@ -777,7 +777,7 @@ package pbc_model_pkg;
       logic [7:0]  pixel;
       int          total;
 
-      if (gate != int'(ambient_gate_active))
+      if (!frame_started || gate != int'(ambient_gate_active))
         return;
       if (build_active && cycle > build_trigger)
         note_ambiguity($sformatf("ambient tile at cycle %0d during the map build started at %0d", cycle, build_start));
