@@ -118,7 +118,7 @@ The readout sends gates in order, 64 tiles per gate and 32 gates per subframe. T
 
 The block counts tiles and gates. A tile accepted with ``pix_sof`` = 1 is gate 0, tile 0 of a new subframe. Every other tile follows the previous one, and the count wraps from gate 31, tile 63 to gate 0, tile 0. ``pix_sof`` is ignored on a command beat.
 
-The map words and bin-table entries are fetched ahead of the tiles, assuming that a subframe has exactly 2,048 tiles and that ``pix_sof`` comes on the tile after the last one (or on the first tile after reset or BIST). If ``pix_sof`` comes anywhere else, the counters restart, but that tile and up to 15 tiles after it may take the map words and bin-table entries fetched for the tiles that would have followed. A subframe advances the subframe index only through ``pix_sof``.
+The map words and bin-table entries are fetched ahead of the tiles, assuming that a subframe has exactly 2,048 tiles and that ``pix_sof`` comes on the tile after the last one (or on the first tile after reset or BIST). If ``pix_sof`` comes anywhere else, the counters restart, but that tile takes the map word fetched for the tile that would have followed, and it and the next 15 tiles take the bin-table entries of the group of 16 fetched next. The map words are then fetched again, so ``pix_ready`` falls for about 4 cycles. A subframe advances the subframe index only through ``pix_sof``. Tiles accepted before the first ``pix_sof`` after reset or BIST are counted from gate 0, tile 0, but belong to no frame and take no ambient statistics.
 
 Bin table and binning modes
 ---------------------------
@@ -371,18 +371,18 @@ A frame is ``8 * (FRAME_LENGTH + 1)`` subframes. Subframe index q counts from 0 
 
 In each subframe, every tile of the ambient gate adds the raw counts (taken before the enable mask) of its row p to the accumulators of those 16 pixels: acc = min(65535, acc + count). In the first ambient gate of each phase after reset or BIST, the count is written in place of the sum. A new ``AMBIENT_GATE`` takes effect at a ``pix_sof`` only when no map build is running or pending; otherwise the old gate stays for that subframe and the new one is tried at the next ``pix_sof``.
 
-After the last ambient tile of a frame's last subframe has been written, the map build starts. It reads every accumulator twice and takes between 1,030 and 1,200 cycles, so it ends before the same gate of the next subframe at full rate, whatever the ambient gate.
+After the last ambient tile of a frame's last subframe has been written, the map build starts. It reads every accumulator twice and takes between 1,030 and 1,200 cycles, plus up to 2 cycles for each memory command accepted while it runs, so it ends before the same gate of the next subframe at full rate, whatever the ambient gate. It takes ``HOT_LIMIT`` and the frame length from the frame that triggered it. ``HISTOGRAM`` and ``HOT_BIN`` change only when a build ends, and a build that is abandoned leaves them as they were.
 
 1. Histogram: bin b of an accumulator value a is 0 for a = 0, and otherwise the bit length of a (b = 1 for a = 1, b = 16 for a of 32,768 or more). ``HISTOGRAM0`` to ``HISTOGRAM16`` take the counts of all 8,192 pixels.
 2. Hot bin: the smallest h from 1 to 17 for which the pixels in bins h to 16 number at most ``HOT_LIMIT`` (h = 17 when none is allowed). It is kept in ``HOT_BIN``.
 3. Map: a pixel is disabled when its bin is h or more, or when its value reaches 255 * (frame length / 8) (every sample saturated) or 65,535. Every other pixel is enabled. The map goes into the page that is not active, and every accumulator is cleared to 0.
 
-When the build ends, the swap is pending. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that, and that tile already uses it.
+When the build ends, the swap is pending from the next cycle. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that, and that tile already uses it.
 
 Memory BIST
 -----------
 
-A cycle with ``bist_start`` = 1 outside reset and outside a run requests a run. ``pix_ready`` falls in the next cycle and ``bist_done`` is 0 from then on. The block completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. A run ends at most 10,400 cycles after the request. Then ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next request or reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers. ``bist_start`` is ignored during a run.
+A cycle with ``bist_start`` = 1 outside reset and outside a run requests a run. ``pix_ready`` falls in the next cycle and ``bist_done`` is 0 from then on. The block completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. A run ends at most 10,400 cycles after the request. Then ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next request or reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers, the active page, and the ambient gate and frame length in effect. ``BIST_RESULT`` is cleared when the run starts testing and is complete when ``bist_done`` rises. ``bist_start`` is ignored during a run, and a ``bist_start`` still high after ``bist_done`` rises requests another run.
 
 Requests that meet
 ------------------
