@@ -973,25 +973,30 @@ class pbc_bench;
       end
   endfunction
 
-  // Hot pixels: a 2x2 and a 4x4 block, scattered pixels, a saturated 8x4 block, and for
-  // 'big' a whole hot tile.
+  // Hot pixels that stay from frame to frame: a 2x2 and a 4x4 block, scattered pixels, a
+  // saturated 8x4 block, and for 'big' a whole hot tile.
   function void choose_hot(input bit big);
     hot_row.delete();
     hot_column.delete();
     hot_value.delete();
     hot_block(2 * $urandom_range(0, 31), 2 * $urandom_range(0, 63), 2, 2, 64, 254);
     hot_block(4 * $urandom_range(0, 15), 4 * $urandom_range(0, 31), 4, 4, 64, 254);
-    for (int count = 0; count < 20; count++)
+    for (int count = 0; count < 8; count++)
       hot_block($urandom_range(0, 63), $urandom_range(0, 127), 1, 1, 32, 254);
     hot_block(8 * $urandom_range(0, 7), 4 * $urandom_range(0, 31), 8, 4, 255, 255);
     if (big)
       hot_block(8 * $urandom_range(0, 7), 16 * $urandom_range(0, 7), 8, 16, 100, 200);
   endfunction
 
+  // Each frame also gets a new hot pixel in every slice of tiles 0 to 4, whose map words are
+  // fetched ahead of a subframe, so consecutive maps differ there.
   function void plan_frame();
     plan_background();
     foreach (hot_row[index])
       plan[hot_row[index]][hot_column[index]] = hot_value[index];
+    for (int tile = 0; tile < 5; tile++)
+      for (int slice = 0; slice < 4; slice++)
+        plan[8 * (tile / 8) + $urandom_range(0, 7)][16 * (tile % 8) + 4 * slice + $urandom_range(0, 3)] = 8'($urandom_range(128, 254));
   endfunction
 
   // START OF EVERY RUN
@@ -1086,9 +1091,9 @@ class pbc_bench;
     write_register(REG_CONTROL, 32'd1);
     send_gates(0, 31);
 
-    // Subframe 2: random settings
+    // Subframe 2: random settings, shifts up to 20
     for (int set = 0; set < 4; set++) begin
-      write_register(REG_GAIN_SET + set, {11'b0, 5'($urandom_range(4, 10)), 4'b0, 12'($urandom_range(1, 4095))});
+      write_register(REG_GAIN_SET + set, {11'b0, 5'($urandom_range(4 * set, 4 * set + 8)), 4'b0, 12'($urandom_range(1, 4095))});
       write_register(REG_OFFSET_SET + set, 32'($urandom_range(0, 40)));
     end
     for (int k = 1; k <= 32; k++)
@@ -1105,7 +1110,7 @@ class pbc_bench;
     write_register(REG_OFFSET_SET + 2, 32'd128);
     write_register(REG_OFFSET_SET + 3, 32'd7);
     for (int k = 1; k <= 32; k++)
-      write_register(REG_GAIN_TABLE + k - 1, ($urandom_range(0, 3) == 0) ? 32'd0 : 32'd4095);
+      write_register(REG_GAIN_TABLE + k - 1, ($urandom_range(0, 3) == 0 && k < 32) ? 32'd0 : 32'd4095);
     send_planned_tile(1);
     for (int step = 0; step < 8; step++) begin
       repeat (200)
@@ -1354,9 +1359,13 @@ class pbc_bench;
         read_accumulators(index + 1, 8);
     end
 
-    // Next frame: the new map and its statistics
+    // Next frame: the new map and its statistics. Unless the gate is lowered while the build
+    // is pending, the pix_sof waits until the build has ended, so the words fetched for the
+    // next subframe must be fetched again.
     if (lower)
       write_register(REG_AMBIENT_GATE, 0);
+    else
+      wait_build_done();
     plan_frame();
     for (int index = 0; index < 3; index++) begin
       send_subframe();
@@ -1605,23 +1614,33 @@ class pbc_bench;
   endfunction
 
   // March C- writes every word 5 times and reads it 5 times in each of its two passes:
-  // port 0 alone, then port 1 reading and port 0 writing.
+  // port 0 alone, then port 1 reading and port 0 writing. Every bit is written both ways.
+  // A few functional reads of the draining pipeline may fall in the count.
   function void check_march();
-    int words;
-    int writes;
-    int port0_reads;
-    int port1_reads;
+    int          words;
+    int          writes;
+    int          port0_reads;
+    int          port1_reads;
+    logic [31:0] ones;
+    logic [31:0] zeros;
+    string       path;
     for (int memory = 0; memory < 12; memory++) begin
       words = (memory < 4) ? 256 : 512;
-      writes = pbc_tb_pkg::writes.exists(macro_path[memory]) ? pbc_tb_pkg::writes[macro_path[memory]] : 0;
-      port0_reads = pbc_tb_pkg::port0_reads.exists(macro_path[memory]) ? pbc_tb_pkg::port0_reads[macro_path[memory]] : 0;
-      port1_reads = pbc_tb_pkg::port1_reads.exists(macro_path[memory]) ? pbc_tb_pkg::port1_reads[macro_path[memory]] : 0;
+      path = macro_path[memory];
+      writes = pbc_tb_pkg::writes.exists(path) ? pbc_tb_pkg::writes[path] : 0;
+      port0_reads = pbc_tb_pkg::port0_reads.exists(path) ? pbc_tb_pkg::port0_reads[path] : 0;
+      port1_reads = pbc_tb_pkg::port1_reads.exists(path) ? pbc_tb_pkg::port1_reads[path] : 0;
+      ones = pbc_tb_pkg::ones_written.exists(path) ? pbc_tb_pkg::ones_written[path] : '0;
+      zeros = pbc_tb_pkg::zeros_written.exists(path) ? pbc_tb_pkg::zeros_written[path] : '0;
       if (memory == 0 || memory == 4)
         $display("NOTE BIST accesses of memory %0d: %0d writes, %0d port 0 reads, %0d port 1 reads",
                  memory, writes, port0_reads, port1_reads);
-      if (writes < 10 * words || port0_reads < 5 * words || port1_reads < 5 * words)
-        error($sformatf("BIST gave memory %0d only %0d writes, %0d port 0 reads and %0d port 1 reads",
+      if (writes != 10 * words || port0_reads < 5 * words || port0_reads > 5 * words + 4
+          || port1_reads < 5 * words || port1_reads > 5 * words + 4)
+        error($sformatf("BIST gave memory %0d %0d writes, %0d port 0 reads and %0d port 1 reads",
                         memory, writes, port0_reads, port1_reads));
+      if (ones != '1 || zeros != '1)
+        error($sformatf("BIST wrote memory %0d with ones in %h and zeros in %h only", memory, ones, zeros));
     end
   endfunction
 
@@ -1641,6 +1660,8 @@ class pbc_bench;
     pbc_tb_pkg::writes.delete();
     pbc_tb_pkg::port0_reads.delete();
     pbc_tb_pkg::port1_reads.delete();
+    pbc_tb_pkg::ones_written.delete();
+    pbc_tb_pkg::zeros_written.delete();
     pbc_tb_pkg::counting = 1;
     request_bist();
     idle(3000);
@@ -1862,9 +1883,9 @@ class pbc_bench;
       if (index == 0)
         read_hot_words("frame 1");
     end
-    write_register(REG_AMBIENT_GATE, 4);
+    write_register(REG_AMBIENT_GATE, 20);
 
-    // Frame 3: gate 28 stays while the build runs, gate 4 follows
+    // Frame 3: gate 28 stays while the build runs, gate 20 follows
     plan_frame();
     send_planned_tile(1);
     read_register(REG_STATUS, status);
@@ -1873,14 +1894,15 @@ class pbc_bench;
     send_gates(0, 31);
     send_planned_tile(1);
     read_register(REG_STATUS, status);
-    if (status[12:8] != 5'd4)
+    if (status[12:8] != 5'd20)
       error($sformatf("ambient gate %0d in effect after the build", status[12:8]));
     send_gates(0, 31);
     read_hot_words("frame 2");
     for (int index = 2; index < 8; index++)
       send_subframe();
 
-    // Frame 4 under the third map
+    // Frame 4 under the third map, after the build that ran past the end of frame 3
+    wait_build_done();
     plan_frame();
     send_subframe();
     read_hot_words("frame 3");
@@ -1932,8 +1954,8 @@ class pbc_bench;
       "workload": run_workload();
       "modes": run_modes();
       "packets": run_packets();
-      "frame_gate0": run_frames(0, 82, 0, 0);
-      "frame_gate14": run_frames(14, 50, 0, 0);
+      "frame_gate0": run_frames(0, 50, 0, 0);
+      "frame_gate14": run_frames(14, 82, 0, 0);
       "frame_gate31": run_frames(31, 400, 1, 1);
       "saturation": run_saturation();
       "first_frame": run_first_frame();

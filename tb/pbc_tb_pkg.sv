@@ -18,6 +18,8 @@ package pbc_tb_pkg;
   int    writes [string];
   int    port0_reads [string];
   int    port1_reads [string];
+  logic [31:0] ones_written [string];
+  logic [31:0] zeros_written [string];
 
   // Read data outside the read window. Verilator has no X, so it gets noise instead.
   function automatic logic [31:0] unknown_word();

@@ -73,8 +73,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       pbc_tb_pkg::last_write_path = path;
       pbc_tb_pkg::last_write_word = int'(address0);
       pbc_tb_pkg::last_write_data = data0;
-      if (pbc_tb_pkg::counting)
+      if (pbc_tb_pkg::counting) begin
         pbc_tb_pkg::writes[path]++;
+        pbc_tb_pkg::ones_written[path] = pbc_tb_pkg::ones_written.exists(path) ? pbc_tb_pkg::ones_written[path] | data0 : data0;
+        pbc_tb_pkg::zeros_written[path] = pbc_tb_pkg::zeros_written.exists(path) ? pbc_tb_pkg::zeros_written[path] | ~data0 : ~data0;
+      end
     end
     if (select0 && !write0) begin
       dout0 <= #(ACCESS_NS) stored(int'(address0));
