@@ -11,3 +11,11 @@ SYNTH_SCRIPTS := tools/synth.tcl
 
 # layout(SCRIPT,LOG): one layout stage
 layout = mkdir -p $(dir $(2)) && $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
+
+# EQUIVALENCE AND SIMULATION PROGRAMS
+# equivalence: the proof of EQUIV_NETLIST against the RTL, driven by the EQUIV_* variables
+equivalence = bash tools/equiv.sh
+
+# reset_simulation: the four-state reset run of the top and its twin from a random two-state start,
+# driven by the XCHECK_* variables
+reset_simulation = bash tools/xcheck.sh
