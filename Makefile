@@ -212,3 +212,57 @@ SIGNOFF_TARGETS := slice-signoff
 
 ci: $(CI_TARGETS)
 signoff: $(SIGNOFF_TARGETS)
+
+# EQUIVALENCE
+# The last netlist of each level against its RTL. Scan shift is held off and the scan outputs are
+# left out, since the chains are stitched only in the layout. Once the top's flow writes a netlist
+# later than synthesis, it names it in TOP_LAST_NETLIST and its stamp in TOP_LAST_STAMP.
+EQUIV_ROOT := $(BUILD)/equiv
+EQUIV_BUDGET := 600
+TOP_LAST_NETLIST ?= $(SYNTH_DIR)/pbc.v
+TOP_LAST_STAMP ?= $(SYNTH_DIR)/pbc.stamp
+export EQUIV_BUDGET
+
+.PHONY: equiv equiv-slice equiv-top xcheck
+equiv: equiv-slice equiv-top
+
+equiv-slice: export EQUIV_DIR := $(EQUIV_ROOT)/pbc_slice
+equiv-slice: export EQUIV_TOP := pbc_slice
+equiv-slice: export EQUIV_RTL := $(SLICE_RTL)
+equiv-slice: export EQUIV_NETLIST := $(SLICE_DIR)/final.v
+equiv-slice: export EQUIV_BLACKBOXES :=
+equiv-slice: export EQUIV_LIBS := $(LIB_SLOW)
+equiv-slice: export EQUIV_HOLD := scan_en=0
+equiv-slice: export EQUIV_REMOVED_PORTS := scan_out
+equiv-slice: $(SLICE_DIR)/final.stamp
+	$(equivalence)
+
+# The slices and the SRAMs are compared at their pins. Test mode is held at 0 too, because it selects
+# the internal reset, and the netlist's reset mux may pulse where the RTL's cannot while it switches.
+equiv-top: export EQUIV_DIR := $(EQUIV_ROOT)/pbc
+equiv-top: export EQUIV_TOP := pbc
+equiv-top: export EQUIV_RTL := $(TOP_RTL)
+equiv-top: export EQUIV_NETLIST := $(TOP_LAST_NETLIST)
+equiv-top: export EQUIV_BLACKBOXES := pbc_slice
+equiv-top: export EQUIV_LIBS := $(LIB_SLOW) $(SRAM_LIBS)
+equiv-top: export EQUIV_HOLD := scan_en=0 test_mode=0
+equiv-top: export EQUIV_REMOVED_PORTS := scan_out
+equiv-top: $(TOP_LAST_STAMP) $(SRAM_LIBS)
+	$(equivalence)
+
+# FOUR-STATE RESET SIMULATION
+# The whole top from an unknown state and unknown SRAM contents, with a minimum-length reset and a
+# tile offered as it ends. A second run draws a random start in two states and must give the same
+# outputs.
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+xcheck: export XCHECK_DIR := $(BUILD)/xcheck
+xcheck: export XCHECK_BENCH := pbc_xcheck_tb
+xcheck: export XCHECK_PART := pbc
+xcheck: export XCHECK_FILES := tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v) $(TOP_RTL) tb/pbc_xcheck_tb.sv
+xcheck: export XCHECK_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+xcheck: export XCHECK_SEED := 1
+xcheck:
+	$(reset_simulation)
+
+ci: equiv xcheck
+signoff: xcheck
