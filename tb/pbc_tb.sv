@@ -981,22 +981,25 @@ class pbc_bench;
     hot_value.delete();
     hot_block(2 * $urandom_range(0, 31), 2 * $urandom_range(0, 63), 2, 2, 64, 254);
     hot_block(4 * $urandom_range(0, 15), 4 * $urandom_range(0, 31), 4, 4, 64, 254);
-    for (int count = 0; count < 8; count++)
+    for (int count = 0; count < 2; count++)
       hot_block($urandom_range(0, 63), $urandom_range(0, 127), 1, 1, 32, 254);
     hot_block(8 * $urandom_range(0, 7), 4 * $urandom_range(0, 31), 8, 4, 255, 255);
     if (big)
       hot_block(8 * $urandom_range(0, 7), 16 * $urandom_range(0, 7), 8, 16, 100, 200);
   endfunction
 
-  // Each frame also gets a new hot pixel in every slice of tiles 0 to 4, whose map words are
-  // fetched ahead of a subframe, so consecutive maps differ there.
+  // Each frame also gets a new hot pixel in every slice of tiles 0 to 3 and 61 to 63, whose
+  // map words are in flight at a subframe boundary, so consecutive maps differ there.
   function void plan_frame();
+    int tile;
     plan_background();
     foreach (hot_row[index])
       plan[hot_row[index]][hot_column[index]] = hot_value[index];
-    for (int tile = 0; tile < 5; tile++)
+    for (int index = 0; index < 7; index++) begin
+      tile = (index < 4) ? index : 57 + index;
       for (int slice = 0; slice < 4; slice++)
         plan[8 * (tile / 8) + $urandom_range(0, 7)][16 * (tile % 8) + 4 * slice + $urandom_range(0, 3)] = 8'($urandom_range(128, 254));
+    end
   endfunction
 
   // START OF EVERY RUN
@@ -1854,6 +1857,32 @@ class pbc_bench;
     end
   endtask
 
+  // The rest of the frame in subframes that end after the ambient gate, except the last, whose
+  // final five tiles are spread over the window in which the build may end. The build then ends
+  // with the words of the subframe's last tiles or of the next subframe in flight. The entries
+  // of tiles 0 to 15 of the gate after the ambient gate are made equal to gate 0's, since an
+  // early pix_sof tile and 15 after it may take them.
+  task trickle_frame_end();
+    int gate;
+    gate = gate_active;
+    for (int tile = 0; tile < 16; tile++)
+      bin_table[64 * (gate + 1) + tile] = bin_table[tile];
+    for (int first = 0; first < 16; first += 4)
+      write_bin_word(64 * (gate + 1) + first);
+    finish_gate();
+    while (!next_is_last())
+      send_gates(1, gate);
+    send_gates(1, gate);
+    while (!(next_gate == 31 && next_tile == 59))
+      send_planned_tile(0);
+    wait_cycles_until(build_trigger + BUILD_DELAY + BUILD_SHORTEST - 10);
+    for (int index = 0; index < 5; index++) begin
+      send_planned_tile(0);
+      idle((BUILD_LONGEST - BUILD_SHORTEST + 20) / 5);
+    end
+    wait_build_done();
+  endtask
+
   task run_map_rules();
     logic [31:0] status;
 
@@ -1906,6 +1935,12 @@ class pbc_bench;
     plan_frame();
     send_subframe();
     read_hot_words("frame 3");
+
+    // The rest of frame 4 with its build ending at the subframe boundary, then frame 5
+    trickle_frame_end();
+    plan_frame();
+    send_gates(1, 1);
+    read_hot_words("frame 4");
     idle(20);
   endtask
 
