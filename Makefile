@@ -202,6 +202,29 @@ SIGNOFF_OUT := $(BUILD)/signoff
 slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
 	signoff run signoff/pbc_slice.toml --out $(SIGNOFF_OUT)/pbc_slice
 
+# TESTBENCH
+# The lock, the design description and every run of the testbench, at each level. The partition is
+# tested where it stands, in the top's testbench.
+.PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
+BENCH_CHECKS := lock,design,bench
+bench: bench-slice bench-top
+bench-slice:
+	signoff run signoff/pbc_slice.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc_slice.bench
+bench-top:
+	signoff run signoff/pbc.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc.bench
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed layout of each level against the floorplan and scan targets of the specification.
+floorplan-check: floorplan-check-slice floorplan-check-top
+floorplan-check-slice: $(SLICE_DIR)/place.stamp
+	LEVEL=pbc_slice DEF=$(SLICE_DIR)/place.def MACRO_LEFS="" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(SLICE_DIR)/reports/floorplan_check.rpt 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(SLICE_DIR)/reports/floorplan_check.rpt; exit $$status
+floorplan-check-top: top-place
+	LEVEL=pbc DEF=$(BUILD)/pbc/place.def MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/pbc/reports/floorplan_check.rpt 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(BUILD)/pbc/reports/floorplan_check.rpt; exit $$status
+
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
 # own make file adds its stages to CI_TARGETS.
@@ -264,5 +287,5 @@ xcheck: export XCHECK_SEED := 1
 xcheck:
 	$(reset_simulation)
 
-ci: equiv xcheck
+ci: equiv xcheck bench floorplan-check
 signoff: xcheck

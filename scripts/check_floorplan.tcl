@@ -3,13 +3,27 @@ set level $::env(LEVEL)
 set failures 0
 set checks 0
 
+# A miss whose key (floorplan_LEVEL_CHECK, without colons) stands in signoff/pending is reported as
+# pending and does not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending $key }
+    }
+    close $channel
+}
+
 proc result {name ok text} {
     incr ::checks
+    set key "floorplan_${::level}_[string map {{ } _ - _} $name]"
     if {$ok} {
         puts "pass  $name: $text"
+    } elseif {$key in $::pending} {
+        puts "PENDING  $name: $text (listed as $key)"
     } else {
         incr ::failures
-        puts "FAIL  $name: $text"
+        puts "FAIL  $name: $text (key $key)"
     }
 }
 
