@@ -60,7 +60,6 @@ package pbc_model_pkg;
     bit map_valid;
     bit active_page;
     bit swap_pending;
-    bit page_unsure;                          // BIST ended with page 1 active
     bit histogram_unsure;                     // BIST may have cut a build short
 
     // COUNTERS
@@ -136,7 +135,6 @@ package pbc_model_pkg;
       foreach (histogram[b])
         histogram[b] = '0;
       active_page = 0;
-      page_unsure = 0;
       histogram_unsure = 0;
       clear_state();
     endfunction
@@ -150,9 +148,8 @@ package pbc_model_pkg;
           histogram_unsure = 1;
       end
       last_event_cycle = cycle;
-      if (active_page)
-        page_unsure = 1;
       bin_table_valid = 0;
+      memory_word_unknown();
       bist_done = 1;
       clear_state();
     endfunction
@@ -443,8 +440,6 @@ package pbc_model_pkg;
       if (build_phase(cycle) == 2)
         note_ambiguity($sformatf("STATUS read at cycle %0d while the map build may be ending (%0d to %0d)",
                                  cycle, build_start + BUILD_SHORTEST, build_start + BUILD_LONGEST));
-      if (page_unsure)
-        note_ambiguity($sformatf("STATUS read at cycle %0d: active page after BIST is open", cycle));
       busy = build_active;
       value = '0;
       value[0] = map_valid;
@@ -469,9 +464,6 @@ package pbc_model_pkg;
       end else if (word < 128) begin
         if (build_active && cycle >= build_start && (word / 64) == int'(build_page))
           note_ambiguity($sformatf("%s of M%0d word %0d at cycle %0d in the page the map build writes",
-                                   kind, macro, word, cycle));
-        if (page_unsure)
-          note_ambiguity($sformatf("%s of M%0d word %0d at cycle %0d: active page after BIST is open",
                                    kind, macro, word, cycle));
       end
     endfunction
