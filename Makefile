@@ -213,6 +213,12 @@ bench-slice:
 bench-top:
 	signoff run signoff/pbc.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc.bench
 
+# Every run again with two normalization units per slice, the smallest size the specification
+# accepts, so that throttling is exercised; sign-off's bench runs only the default size.
+.PHONY: bench-units2
+bench-units2:
+	scripts/bench_units.sh 2
+
 # FLOORPLAN AND SCAN TARGETS
 # The placed layout of each level against the floorplan and scan targets of the specification.
 floorplan-check: floorplan-check-slice floorplan-check-top
@@ -287,5 +293,5 @@ xcheck: export XCHECK_SEED := 1
 xcheck:
 	$(reset_simulation)
 
-ci: equiv xcheck bench floorplan-check
+ci: equiv xcheck bench bench-units2 floorplan-check
 signoff: xcheck
