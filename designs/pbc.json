@@ -22,8 +22,10 @@
     "rtl/pbc_memories.sv",
     "rtl/pbc_ingress.sv",
     "rtl/pbc_config.sv",
+    "rtl/pbc_map_column.sv",
     "rtl/pbc_map_control.sv",
     "rtl/pbc_join.sv",
+    "rtl/pbc_packer_group.sv",
     "rtl/pbc_packer.sv",
     "rtl/pbc.sv"
   ],

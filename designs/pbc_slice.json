@@ -8,6 +8,7 @@
     "rtl/pbc_adder_tree.sv",
     "rtl/pbc_slice_settings.sv",
     "rtl/pbc_feedthrough.sv",
+    "rtl/pbc_reset_sync.sv",
     "rtl/pbc_slice.sv"
   ],
   "inc": [],
@@ -26,7 +27,6 @@
   "bench": {
     "top": "pbc_tb",
     "files": [
-      "rtl/pbc_reset_sync.sv",
       "rtl/pbc_sram256.sv",
       "rtl/pbc_sram512.sv",
       "rtl/pbc_mbist.sv",
@@ -35,8 +35,10 @@
       "rtl/pbc_memories.sv",
       "rtl/pbc_ingress.sv",
       "rtl/pbc_config.sv",
+      "rtl/pbc_map_column.sv",
       "rtl/pbc_map_control.sv",
       "rtl/pbc_join.sv",
+      "rtl/pbc_packer_group.sv",
       "rtl/pbc_packer.sv",
       "rtl/pbc.sv",
       "tb/pbc_tb_pkg.sv",

@@ -34,6 +34,7 @@ module pbc
 );
 
   // RESET
+  // Each slice synchronizes this reset once more for its own tree.
   logic reset_n;
 
   pbc_reset_sync u_reset_sync (
@@ -68,6 +69,8 @@ module pbc
   logic join_tile;
   logic join_apply;
   entry_t join_entry;
+  logic slot5_valid;
+  slot_t slot5;
   logic slot6_valid;
   slot_t slot6;
   logic bin_read0;
@@ -110,6 +113,8 @@ module pbc
     .join_tile(join_tile),
     .join_apply(join_apply),
     .join_entry(join_entry),
+    .slot5_valid(slot5_valid),
+    .slot5(slot5),
     .slot6_valid(slot6_valid),
     .slot6(slot6),
     .bin_read0(bin_read0),
@@ -130,7 +135,8 @@ module pbc
   logic [3:0] command_select;
   logic [7:0] command_address;
   logic [31:0] command_data;
-  logic [127:0] map_port0_read_data;
+  logic [3:0] command_read_select;
+  logic [31:0] command_read_word;
   logic ambient_port0_request;
   logic ambient_port0_write;
   logic [7:0] ambient_port0_select;
@@ -152,7 +158,6 @@ module pbc
   logic [4:0] join_shift;
   logic [7:0] join_offset;
   logic [32*12-1:0] join_table;
-  logic reply_valid;
   logic [63:0] reply;
 
   pbc_config u_config (
@@ -170,7 +175,8 @@ module pbc
     .map_select(command_select),
     .map_address(command_address),
     .map_data(command_data),
-    .map_port0_read_data(map_port0_read_data),
+    .map_read_select(command_read_select),
+    .map_read_word(command_read_word),
     .ambient_port0_request(ambient_port0_request),
     .ambient_port0_write(ambient_port0_write),
     .ambient_port0_select(ambient_port0_select),
@@ -201,7 +207,6 @@ module pbc
     .join_shift(join_shift),
     .join_offset(join_offset),
     .join_table(join_table),
-    .reply_valid(reply_valid),
     .reply(reply)
   );
 
@@ -213,6 +218,7 @@ module pbc
   logic map_read_valid;
   logic map_port0_request;
   logic map_port0_write;
+  logic [127:0] map_port0_read_data;
   logic [3:0] map_port0_select;
   logic [7:0] map_port0_address;
   logic [31:0] map_port0_data;
@@ -247,6 +253,8 @@ module pbc
     .map_port0_data(map_port0_data),
     .map_port0_read_data(map_port0_read_data),
     .startup_read(startup_read),
+    .command_read_select(command_read_select),
+    .command_read_word(command_read_word),
     .word_ready_next(word_ready_next),
     .bin_ready_next(bin_ready_next),
     .next_entry(next_entry),
@@ -486,6 +494,8 @@ module pbc
   pbc_packer u_packer (
     .clk(clk),
     .rst_n(reset_n),
+    .slot5_valid(slot5_valid),
+    .slot5(slot5),
     .slot6_valid(slot6_valid),
     .slot6(slot6),
     .norm_valid(norm_valid),
@@ -494,7 +504,6 @@ module pbc
     .join_valid(join_valid),
     .join_sat(join_sat),
     .join_value(join_value),
-    .reply_valid(reply_valid),
     .reply(reply),
     .lane_valid(lane_valid),
     .lane_sat(lane_sat),

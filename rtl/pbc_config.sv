@@ -24,7 +24,8 @@ module pbc_config
   output logic [3:0] map_select,
   output logic [7:0] map_address,
   output logic [31:0] map_data,
-  input  logic [127:0] map_port0_read_data,
+  output logic [3:0] map_read_select,
+  input  logic [31:0] map_read_word,
 
   // A PORT 0 ACCESS, PRESENTED AT DEPTH 3
   output logic ambient_port0_request,
@@ -66,7 +67,6 @@ module pbc_config
   output logic [32*12-1:0] join_table,
 
   // REPLY AT DEPTH 6
-  output logic reply_valid,
   output logic [63:0] reply
 );
 
@@ -363,8 +363,7 @@ module pbc_config
 
   reply_t command;
   reply_t stage [1:6];
-  logic [6:1] stage_valid;
-  logic [31:0] map_word;
+  logic [5:1] stage_valid;
 
   always_comb begin
     command.opcode = opcode;
@@ -390,12 +389,12 @@ module pbc_config
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:1], command_valid};
+      stage_valid <= {stage_valid[4:1], command_valid};
     end
   end
 
-  // Memory reads of M macros take their word from the data flops at depth 4
-  assign map_word = map_port0_read_data[32*stage[3].memory[1:0] +: 32];
+  // Memory reads of M macros take their word from the data flops at depth 3, through the map columns
+  assign map_read_select = (stage_valid[3] && stage[3].map_read) ? 4'b0001 << stage[3].memory[1:0] : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (command_valid) begin
@@ -407,7 +406,7 @@ module pbc_config
       end
     end
     if (stage_valid[3] && stage[3].map_read) begin
-      stage[4].data <= map_word;
+      stage[4].data <= map_read_word;
     end
   end
 
@@ -434,7 +433,6 @@ module pbc_config
   assign ambient_word = ambient_port0_read_data[32*reply_index +: 32];
   assign ambient_read = stage[6].ambient_access && stage[6].opcode == OP_MEM_READ;
   assign reply_data = ambient_read ? ambient_word : stage[6].data;
-  assign reply_valid = stage_valid[6];
   assign reply = {reply_data, 3'b0, stage[6].error, 3'b0, stage[6].address, stage[6].tag, stage[6].memory, stage[6].opcode};
 
 endmodule

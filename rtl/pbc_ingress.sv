@@ -47,7 +47,9 @@ module pbc_ingress
   output logic join_apply,
   output entry_t join_entry,
 
-  // ITEM AT DEPTH 6
+  // ITEMS AT DEPTHS 5 AND 6
+  output logic slot5_valid,
+  output slot_t slot5,
   output logic slot6_valid,
   output slot_t slot6,
 
@@ -83,13 +85,25 @@ module pbc_ingress
     end
   end
 
+  // The slices synchronize the reset once more and leave it at the second edge after the top.
+  // pix_ready rises at that edge at the earliest, so that a tile meets no slice in reset.
+  logic slices_released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slices_released <= 1'b0;
+    end else begin
+      slices_released <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_ready <= 1'b0;
       extra <= 2'd0;
     end else begin
       pix_ready <= word_ready_next && bin_ready_next && extra_after == 2'd0 && !bist_start && !bist_hold
-                   && !bist_clear;
+                   && !bist_clear && slices_released;
       extra <= extra_after;
     end
   end
@@ -231,6 +245,8 @@ module pbc_ingress
   assign join_tile = record_valid[2] && !slot[2].command;
   assign join_apply = join_tile && slot[2].sof && slot[2].group == 2'd0;
   assign join_entry = slot[2].entry;
+  assign slot5_valid = record_valid[5];
+  assign slot5 = slot[5];
   assign slot6_valid = record_valid[6];
   assign slot6 = slot[6];
   assign pipe_idle = !slot0_valid && record_valid == '0 && extra == 2'd0 && packer_empty && fetch_idle;

@@ -1,4 +1,4 @@
-// Enable-map prefetch, bin-table words and map pages.
+// Enable-map prefetch, bin-table words and map pages, with the words in one column per slice.
 module pbc_map_control
   import pbc_pkg::*;
 (
@@ -41,6 +41,10 @@ module pbc_map_control
   input  logic [127:0] map_port0_read_data,
   output logic startup_read,
 
+  // COMMAND READ OF AN M MACRO AT DEPTH 3
+  input  logic [3:0] command_read_select,
+  output logic [31:0] command_read_word,
+
   // TO INGRESS
   output logic word_ready_next,
   output logic bin_ready_next,
@@ -57,65 +61,13 @@ module pbc_map_control
   output logic [127:0] tile_mask
 );
 
-  // Five slots cover the four edges from a read request to a word that a tile can take,
-  // so the head never runs dry at one tile per cycle
-  localparam int DEPTH = 5;
-
   // WRITES TO THE M MACROS
-  typedef struct packed {
-    logic [3:0] select;
-    logic [7:0] address;
-    logic [31:0] data;
-  } write_t;
-
+  // The word data stays in the columns, and the centre compares the addresses.
   logic current_valid;
-  write_t current_write;
-  logic [2:0] history_valid;
-  write_t history [3];
-
-  // A write replaces its macro's 32 bits of every copy of its word
-  function automatic logic [127:0] patch(input logic [127:0] word, input logic [7:0] word_address,
-                                         input logic write_valid, input write_t write);
-    logic [127:0] result;
-    result = word;
-    for (int s = 0; s < 4; s++) begin
-      if (write_valid && write.select[s] && write.address == word_address) begin
-        result[32*s +: 32] = write.data;
-      end
-    end
-    return result;
-  endfunction
+  logic [3:0] write_select;
 
   assign current_valid = command_request && command_write;
-  assign current_write.select = command_select;
-  assign current_write.address = command_address;
-  assign current_write.data = command_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_valid <= '0;
-    end else begin
-      history_valid <= {history_valid[1:0], current_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    history[0] <= current_write;
-    history[1] <= history[0];
-    history[2] <= history[1];
-  end
-
-  // A read whose wrapper register loaded at edge X missed the writes that loaded at X to X+2
-  function automatic logic [127:0] patch_late(input logic [127:0] word, input logic [7:0] word_address,
-                                              input logic [2:0] late_valid, input write_t late [3],
-                                              input logic write_valid, input write_t write);
-    logic [127:0] result;
-    result = patch(word, word_address, late_valid[2], late[2]);
-    result = patch(result, word_address, late_valid[1], late[1]);
-    result = patch(result, word_address, late_valid[0], late[0]);
-    result = patch(result, word_address, write_valid, write);
-    return result;
-  endfunction
+  assign write_select = current_valid ? command_select : '0;
 
   // PAGES
   logic swap;
@@ -146,18 +98,16 @@ module pbc_map_control
   // PREFETCH QUEUE
   // Positions count tiles as the readout would send them, with bit 11 telling
   // subframes apart. The slots form a ring that follows the positions.
-  logic [DEPTH-1:0] slot_valid;
-  logic [DEPTH-1:0] slot_enabled;      // word of a valid map
-  logic [DEPTH-1:0] slot_wrap;
-  logic [6:0] slot_address [DEPTH];
-  logic [127:0] slot_word [DEPTH];
+  logic [QUEUE_SLOTS-1:0] slot_valid;
+  logic [QUEUE_SLOTS-1:0] slot_enabled;      // word of a valid map
+  logic [QUEUE_SLOTS-1:0] slot_wrap;
+  logic [6:0] slot_address [QUEUE_SLOTS];    // taken when the read goes out
   logic [11:0] head_position;
   logic [11:0] issue_position;
   logic current_wrap;                  // bit 11 of the last accepted tile
 
   typedef struct packed {
     logic [2:0] slot;
-    logic [6:0] address;
     logic enabled;
     logic wrap;
   } fetch_t;
@@ -178,13 +128,13 @@ module pbc_map_control
   logic issue_enabled;
   logic [11:0] issue_advanced;
   logic arrival;
-  logic [127:0] arrival_word;
+  logic [6:0] issue_address;
 
   // Slot a number of positions after a given one
   function automatic logic [2:0] slot_after(input logic [2:0] slot, input logic [3:0] count);
     logic [3:0] sum;
     sum = 4'(slot) + count;
-    return sum >= 4'(DEPTH) ? 3'(sum - 4'(DEPTH)) : 3'(sum);
+    return sum >= 4'(QUEUE_SLOTS) ? 3'(sum - 4'(QUEUE_SLOTS)) : 3'(sum);
   endfunction
 
   assign following_slot = slot_after(head_slot, 4'd1);
@@ -207,10 +157,12 @@ module pbc_map_control
   assign issue_enabled = issue_next_subframe ? map_valid || swap_pending : map_valid;
   assign issue_advanced = issue_position + 12'(map_read);
 
-  assign map_read = !bist_hold && occupancy < 12'(DEPTH) && !(build_done && issue_next_subframe);
-  assign map_read_address = {1'b0, issue_page, issue_position[5:0]};
+  assign map_read = !bist_hold && occupancy < 12'(QUEUE_SLOTS) && !(build_done && issue_next_subframe);
+  assign map_read_address = {1'b0, issue_address};
+  assign issue_address = {issue_page, issue_position[5:0]};
 
-  // The first position of the subframe after the one being accepted lies at most DEPTH ahead
+
+  // The first position of the subframe after the one being accepted lies at most QUEUE_SLOTS ahead
   // of the head when the queue already holds words of it
   logic [3:0] boundary_distance;
 
@@ -218,8 +170,6 @@ module pbc_map_control
   assign boundary_slot = slot_after(head_slot, boundary_distance);
 
   assign arrival = fetch_valid[2] && map_read_valid && !killed[fetch[2].wrap];
-  assign arrival_word = patch_late(map_read_data, {1'b0, fetch[2].address}, history_valid, history, current_valid,
-                             current_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +211,7 @@ module pbc_map_control
       fetch_valid[1] <= fetch_valid[0] && !killed[fetch[0].wrap];
       fetch_valid[2] <= fetch_valid[1] && !killed[fetch[1].wrap];
 
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < QUEUE_SLOTS; j++) begin
         if (killed[slot_wrap[j]] || (accept_tile && head_slot == 3'(j))) begin
           slot_valid[j] <= 1'b0;
         end else if (arrival && fetch[2].slot == 3'(j)) begin
@@ -273,31 +223,47 @@ module pbc_map_control
 
   always_ff @(posedge clk) begin
     fetch[0].slot <= issue_slot;
-    fetch[0].address <= {issue_page, issue_position[5:0]};
     fetch[0].enabled <= issue_enabled;
     fetch[0].wrap <= issue_position[11];
     fetch[1] <= fetch[0];
     fetch[2] <= fetch[1];
 
     // The valid bits drop killed words, so the data side ignores the kill
-    for (int j = 0; j < DEPTH; j++) begin
+    for (int j = 0; j < QUEUE_SLOTS; j++) begin
+      if (map_read && issue_slot == 3'(j)) begin
+        slot_address[j] <= issue_address;
+      end
       if (fetch_valid[2] && fetch[2].slot == 3'(j)) begin
-        slot_word[j] <= arrival_word;
-        slot_address[j] <= fetch[2].address;
         slot_enabled[j] <= fetch[2].enabled;
         slot_wrap[j] <= fetch[2].wrap;
-      end else begin
-        slot_word[j] <= patch(slot_word[j], {1'b0, slot_address[j]}, current_valid, current_write);
       end
     end
   end
+
+  // SLOT EVENTS FOR THE COLUMNS
+  // The columns take every read as it goes out, killed or not, so that their controls do not
+  // depend on the pins. A killed read leaves its slot empty, and the slot is read again later.
+  logic [QUEUE_SLOTS-1:0] slot_issue;
+  logic [QUEUE_SLOTS-1:0] slot_arrival;
+  logic [QUEUE_SLOTS-1:0] slot_hit;
+  logic issue_hit;
+  logic [QUEUE_SLOTS-1:0] head;
+
+  always_comb begin
+    for (int j = 0; j < QUEUE_SLOTS; j++) begin
+      slot_issue[j] = map_read && issue_slot == 3'(j);
+      slot_arrival[j] = fetch_valid[2] && fetch[2].slot == 3'(j);
+      slot_hit[j] = current_valid && command_address == {1'b0, slot_address[j]};
+      head[j] = head_slot == 3'(j);
+    end
+  end
+
+  assign issue_hit = current_valid && command_address == {1'b0, issue_address};
 
   // HEAD OF THE QUEUE
   logic head_valid;
   logic following_valid;
   logic head_enabled;
-  logic [6:0] head_address;
-  logic [127:0] head_stored;
   logic head_next_subframe;
   logic stay_ready;
   logic advance_ready;
@@ -306,14 +272,10 @@ module pbc_map_control
     head_valid = 1'b0;
     following_valid = 1'b0;
     head_enabled = 1'b0;
-    head_address = '0;
-    head_stored = '0;
-    for (int j = 0; j < DEPTH; j++) begin
+    for (int j = 0; j < QUEUE_SLOTS; j++) begin
       if (head_slot == 3'(j)) begin
         head_valid = slot_valid[j];
         head_enabled = slot_enabled[j];
-        head_address = slot_address[j];
-        head_stored = slot_word[j];
       end
       if (following_slot == 3'(j)) begin
         following_valid = slot_valid[j];
@@ -327,22 +289,9 @@ module pbc_map_control
   assign word_ready_next = !flush && !(build_done && head_next_subframe)
                            && (accept_tile ? advance_ready : stay_ready);
 
-  // TILE MASK
-  logic [127:0] head_word;
-  logic [127:0] head_mask;
-
-  assign head_word = patch(head_stored, {1'b0, head_address}, current_valid, current_write);
-  assign head_mask = head_enabled ? head_word : '1;
-
-  always_ff @(posedge clk) begin
-    if (accept_tile) begin
-      tile_mask <= head_mask;
-    end
-  end
-
   // BIN-TABLE WORDS
-  // The current word holds the entries of the last accepted tile's group of 16,
-  // the next word those of the group after it.
+  // The columns hold the current word, of the last accepted tile's group of 16, and the next word,
+  // of the group after it. The centre keeps their addresses.
   typedef struct packed {
     logic startup;
     logic [6:0] word;
@@ -350,8 +299,6 @@ module pbc_map_control
 
   logic [2:0] bin_fetch_valid;
   bin_fetch_t bin_fetch [3];
-  logic [127:0] current_word;
-  logic [127:0] next_word;
   logic [6:0] current_index;
   logic [6:0] next_word_index;
   logic startup_pending;
@@ -359,7 +306,6 @@ module pbc_map_control
   logic bin_request;
   logic [6:0] bin_request_word;
   logic bin_arrival;
-  logic [127:0] bin_arrival_word;
   logic group_start;
 
   assign startup_read = startup_pending && !bist_hold;
@@ -401,49 +347,168 @@ module pbc_map_control
     bin_fetch[2] <= bin_fetch[1];
 
     if (group_start) begin
-      current_word <= patch(next_word, {1'b1, next_word_index}, current_valid, current_write);
       current_index <= next_word_index;
-    end else begin
-      current_word <= patch(current_word, {1'b1, current_index}, current_valid, current_write);
     end
-
     if (bin_arrival) begin
-      next_word <= bin_arrival_word;
       next_word_index <= bin_fetch[2].word;
-    end else begin
-      next_word <= patch(next_word, {1'b1, next_word_index}, current_valid, current_write);
     end
   end
 
   assign bin_ready_next = bin_ready || (bin_arrival && bin_fetch[2].startup);
 
-  // The read itself owned port 0 at its own edge, so only the two later writes can be missing
-  logic [7:0] bin_address;
+  // Address matches of the write that the columns apply
+  logic current_hit;
+  logic next_hit;
+  logic [2:0] bin_hit;
 
-  assign bin_address = {1'b1, bin_fetch[2].word};
+  assign current_hit = current_valid && command_address == {1'b1, current_index};
+  assign next_hit = current_valid && command_address == {1'b1, next_word_index};
 
-  always_comb begin
-    bin_arrival_word = patch(map_port0_read_data, bin_address, history_valid[1], history[1]);
-    bin_arrival_word = patch(bin_arrival_word, bin_address, history_valid[0], history[0]);
-    bin_arrival_word = patch(bin_arrival_word, bin_address, current_valid, current_write);
-  end
+  // Bin-table reads arriving now, and sent one and two cycles ago
+  assign bin_hit[0] = current_valid && bin_fetch_valid[2] && command_address == {1'b1, bin_fetch[2].word};
+  assign bin_hit[1] = current_valid && bin_fetch_valid[0] && command_address == {1'b1, bin_fetch[0].word};
+  assign bin_hit[2] = current_valid && bin_fetch_valid[1] && command_address == {1'b1, bin_fetch[1].word};
+
+  // COLUMNS
+  // Column s holds the words of macro M(s) for slice s. A command read word passes through the
+  // columns from both ends of the die towards the centre.
+  logic [6:0] column_entry [MAP_MACROS];
+  logic [6:0] first_entry;
+  logic [31:0] read_chain [MAP_MACROS];
+
+  pbc_map_column u_column0 (
+    .clk(clk),
+    .write_select(write_select[0]),
+    .write_data(command_data),
+    .slot_issue(slot_issue),
+    .slot_arrival(slot_arrival),
+    .slot_hit(slot_hit),
+    .issue_hit(issue_hit),
+    .map_read_data(map_read_data[31:0]),
+    .head(head),
+    .head_enabled(head_enabled),
+    .accept_tile(accept_tile),
+    .tile_mask(tile_mask[31:0]),
+    .group_start(group_start),
+    .bin_arrival(bin_arrival),
+    .current_hit(current_hit),
+    .next_hit(next_hit),
+    .bin_hit(bin_hit),
+    .bin_read_data(map_port0_read_data[31:0]),
+    .entry_byte(entry_position[1:0]),
+    .entry_from_next(entry_position == 4'd0),
+    .entry(column_entry[0]),
+    .first_entry(first_entry),
+    .read_select(command_read_select[0]),
+    .read_chain_in('0),
+    .read_chain_out(read_chain[0])
+  );
+
+  // Entry 0 of a word lies in column 0 alone
+  /* verilator lint_off PINCONNECTEMPTY */
+  pbc_map_column u_column1 (
+    .clk(clk),
+    .write_select(write_select[1]),
+    .write_data(command_data),
+    .slot_issue(slot_issue),
+    .slot_arrival(slot_arrival),
+    .slot_hit(slot_hit),
+    .issue_hit(issue_hit),
+    .map_read_data(map_read_data[63:32]),
+    .head(head),
+    .head_enabled(head_enabled),
+    .accept_tile(accept_tile),
+    .tile_mask(tile_mask[63:32]),
+    .group_start(group_start),
+    .bin_arrival(bin_arrival),
+    .current_hit(current_hit),
+    .next_hit(next_hit),
+    .bin_hit(bin_hit),
+    .bin_read_data(map_port0_read_data[63:32]),
+    .entry_byte(entry_position[1:0]),
+    .entry_from_next(1'b0),
+    .entry(column_entry[1]),
+    .first_entry(),
+    .read_select(command_read_select[1]),
+    .read_chain_in(read_chain[0]),
+    .read_chain_out(read_chain[1])
+  );
+
+  pbc_map_column u_column2 (
+    .clk(clk),
+    .write_select(write_select[2]),
+    .write_data(command_data),
+    .slot_issue(slot_issue),
+    .slot_arrival(slot_arrival),
+    .slot_hit(slot_hit),
+    .issue_hit(issue_hit),
+    .map_read_data(map_read_data[95:64]),
+    .head(head),
+    .head_enabled(head_enabled),
+    .accept_tile(accept_tile),
+    .tile_mask(tile_mask[95:64]),
+    .group_start(group_start),
+    .bin_arrival(bin_arrival),
+    .current_hit(current_hit),
+    .next_hit(next_hit),
+    .bin_hit(bin_hit),
+    .bin_read_data(map_port0_read_data[95:64]),
+    .entry_byte(entry_position[1:0]),
+    .entry_from_next(1'b0),
+    .entry(column_entry[2]),
+    .first_entry(),
+    .read_select(command_read_select[2]),
+    .read_chain_in(read_chain[3]),
+    .read_chain_out(read_chain[2])
+  );
+
+  pbc_map_column u_column3 (
+    .clk(clk),
+    .write_select(write_select[3]),
+    .write_data(command_data),
+    .slot_issue(slot_issue),
+    .slot_arrival(slot_arrival),
+    .slot_hit(slot_hit),
+    .issue_hit(issue_hit),
+    .map_read_data(map_read_data[127:96]),
+    .head(head),
+    .head_enabled(head_enabled),
+    .accept_tile(accept_tile),
+    .tile_mask(tile_mask[127:96]),
+    .group_start(group_start),
+    .bin_arrival(bin_arrival),
+    .current_hit(current_hit),
+    .next_hit(next_hit),
+    .bin_hit(bin_hit),
+    .bin_read_data(map_port0_read_data[127:96]),
+    .entry_byte(entry_position[1:0]),
+    .entry_from_next(1'b0),
+    .entry(column_entry[3]),
+    .first_entry(),
+    .read_select(command_read_select[3]),
+    .read_chain_in('0),
+    .read_chain_out(read_chain[3])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign command_read_word = read_chain[1] | read_chain[2];
 
   // ENTRIES OF THE NEXT TILE
+  // A write of this cycle reaches the entries here, so that the columns' entries leave from registers.
   logic [6:0] next_byte;
   logic [6:0] next_byte_word;
-  logic next_hit;
+  logic next_entry_hit;
   logic [6:0] next_raw;
   logic sof_hit;
   logic [6:0] sof_raw;
 
-  assign next_byte = entry_position == 4'd0 ? next_word[6:0] : current_word[8*entry_position +: 7];
+  assign next_byte = column_entry[entry_position[3:2]];
   assign next_byte_word = entry_position == 4'd0 ? next_word_index : current_index;
-  assign next_hit = current_valid && current_write.select[entry_position[3:2]]
-                    && current_write.address == {1'b1, next_byte_word};
-  assign next_raw = next_hit ? current_write.data[8*entry_position[1:0] +: 7] : next_byte;
-  assign sof_hit = current_valid && current_write.select[0]
-                   && current_write.address == {1'b1, next_word_index};
-  assign sof_raw = sof_hit ? current_write.data[6:0] : next_word[6:0];
+  assign next_entry_hit = current_valid && command_select[entry_position[3:2]]
+                          && command_address == {1'b1, next_byte_word};
+  assign next_raw = next_entry_hit ? command_data[8*entry_position[1:0] +: 7] : next_byte;
+  assign sof_hit = current_valid && command_select[0] && command_address == {1'b1, next_word_index};
+  assign sof_raw = sof_hit ? command_data[6:0] : first_entry;
 
   assign next_entry = decode_entry(next_raw, bin_table_valid_next);
   assign sof_entry = decode_entry(sof_raw, bin_table_valid_next);

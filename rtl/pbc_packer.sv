@@ -5,7 +5,11 @@ module pbc_packer
   input  logic clk,
   input  logic rst_n,
 
-  // ITEM AT DEPTH 6
+  // ITEMS AT DEPTHS 5 AND 6
+  input  logic slot5_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_t slot5,                 // its sof and last-group flags are read at depth 6
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic slot6_valid,
   input  slot_t slot6,
   input  logic [4*NORM_UNITS-1:0] norm_valid,
@@ -14,7 +18,6 @@ module pbc_packer
   input  logic [1:0] join_valid,
   input  logic [1:0] join_sat,
   input  logic [2*12-1:0] join_value,
-  input  logic reply_valid,
   input  logic [63:0] reply,
 
   // BEAT SENT AT DEPTH 7
@@ -30,95 +33,9 @@ module pbc_packer
   output logic packer_empty
 );
 
-  // ARRIVING GROUP
-  logic tile_item;
-  logic [1:0] merge_position;
-
-  assign tile_item = slot6_valid && !slot6.command;
-
-  // Lanes of the arriving group for the tile placed at position 0 or after the open beat's tiles
-  logic [31:0] new_valid;
-  logic [31:0] new_sat;
-  logic [32*12-1:0] new_count;
-  logic [31:0] merge_valid;
-  logic [31:0] merge_sat;
-  logic [32*12-1:0] merge_count;
-
-  always_comb begin
-    for (int lane = 0; lane < 32; lane++) begin
-      logic source_valid;
-      logic source_sat;
-      logic [11:0] source_value;
-      logic [1:0] position;
-      logic placed_new;
-      logic placed_merge;
-      logic joined_unit;
-      int slice;
-      int unit;
-
-      source_valid = 1'b0;
-      source_sat = 1'b0;
-      source_value = '0;
-      position = 2'd0;
-      placed_new = 1'b0;
-      placed_merge = 1'b0;
-      joined_unit = 1'b0;
-      slice = 0;
-      unit = 0;
-
-      case (slot6.entry.mode)
-        MODE_2X2: begin
-          slice = lane / 8;
-          unit = (lane % 8) % NORM_UNITS;
-          placed_new = slot6.group == 2'((lane % 8) / NORM_UNITS);
-          placed_merge = placed_new;
-        end
-        MODE_4X4: begin
-          slice = (lane % 8) / 2;
-          unit = lane % 2;
-          position = 2'(lane / 8);
-          placed_new = position == 2'd0;
-          placed_merge = position == merge_position;
-        end
-        MODE_8X4: begin
-          slice = lane % 4;
-          position = 2'(lane / 4);
-          placed_new = lane < 4;
-          placed_merge = lane < 16 && position == merge_position;
-        end
-        MODE_8X8: begin
-          joined_unit = 1'(lane % 2);
-          position = 2'(lane / 2);
-          placed_new = lane < 2;
-          placed_merge = lane < 8 && position == merge_position;
-        end
-        default: begin
-          position = 2'(lane);
-          placed_new = lane == 0;
-          placed_merge = lane < 4 && position == merge_position;
-        end
-      endcase
-
-      if (slot6.entry.mode == MODE_8X8 || slot6.entry.mode == MODE_8X16) begin
-        source_valid = join_valid[joined_unit];
-        source_sat = join_sat[joined_unit];
-        source_value = joined_unit ? join_value[23:12] : join_value[11:0];
-      end else begin
-        source_valid = norm_valid[NORM_UNITS*slice + unit];
-        source_sat = norm_sat[NORM_UNITS*slice + unit];
-        source_value = norm_value[12*(NORM_UNITS*slice + unit) +: 12];
-      end
-
-      new_valid[lane] = tile_item && placed_new && source_valid;
-      new_sat[lane] = new_valid[lane] && source_sat;
-      new_count[12*lane +: 12] = new_valid[lane] ? source_value : 12'd0;
-      merge_valid[lane] = tile_item && placed_merge && source_valid;
-      merge_sat[lane] = merge_valid[lane] && source_sat;
-      merge_count[12*lane +: 12] = merge_valid[lane] ? source_value : 12'd0;
-    end
-  end
-
   // OPEN BEAT
+  // The centre keeps the state of the open beat. It decides one cycle ahead whether the beat
+  // leaves, so that every lane group can gate its lanes from a register of its own.
   logic open;
   logic open_reply;
   logic [5:0] open_first;
@@ -129,24 +46,72 @@ module pbc_packer
   logic [2:0] open_tiles;
   logic open_complete;                 // every group of the last tile is in
   logic [1:0] open_budget;
-  logic [31:0] open_valid;
-  logic [31:0] open_sat;
-  logic [32*12-1:0] open_count;
-
-  logic full;
-  logic closed;
-  logic mergeable;
   logic emit;
-  logic take;
 
-  assign merge_position = open_tiles[1:0];
-  assign full = open_mode == MODE_2X2 || (open_mode == MODE_4X4 && open_tiles == 3'd4);
-  assign closed = open_reply || (open_complete && (full || open_last == 6'd63));
-  assign mergeable = tile_item && !open_reply && slot6.entry.mode == open_mode && slot6.gate == open_gate
-                     && (slot6.group != 2'd0 ? slot6.tile == open_last
-                                             : open_complete && slot6.tile == open_last + 6'd1);
-  assign emit = open && (closed || open_budget == 2'd0 || (slot6_valid && !mergeable));
+  logic take;
+  logic reply_valid;
+
   assign take = !open || emit;
+  assign reply_valid = slot6_valid && slot6.command;
+
+  // State after this edge
+  logic open_next;
+  logic open_reply_next;
+  logic [5:0] open_first_next;
+  logic [4:0] open_gate_next;
+  logic [2:0] open_mode_next;
+  logic open_sof_next;
+  logic [5:0] open_last_next;
+  logic [2:0] open_tiles_next;
+  logic open_complete_next;
+  logic [1:0] open_budget_next;
+
+  always_comb begin
+    open_next = open;
+    open_reply_next = open_reply;
+    open_first_next = open_first;
+    open_gate_next = open_gate;
+    open_mode_next = open_mode;
+    open_sof_next = open_sof;
+    open_last_next = open_last;
+    open_tiles_next = open_tiles;
+    open_complete_next = open_complete;
+    open_budget_next = open_budget - 2'd1;
+    if (take) begin
+      open_next = slot6_valid;
+      open_reply_next = reply_valid;
+      open_first_next = slot6.tile;
+      open_gate_next = slot6.gate;
+      open_mode_next = slot6.entry.mode;
+      open_sof_next = slot6.sof;
+      open_last_next = slot6.tile;
+      open_tiles_next = 3'd1;
+      open_complete_next = slot6.last_group;
+      open_budget_next = 2'd3 - slot6.group;
+    end else if (slot6_valid) begin
+      open_last_next = slot6.tile;
+      open_complete_next = slot6.last_group;
+      if (slot6.group == 2'd0) begin
+        open_tiles_next = open_tiles + 3'd1;
+      end
+    end
+  end
+
+  // Emission in the next cycle, with the item then at depth 6
+  logic tile_next;
+  logic full_next;
+  logic closed_next;
+  logic mergeable_next;
+  logic emit_next;
+
+  assign tile_next = slot5_valid && !slot5.command;
+  assign full_next = open_mode_next == MODE_2X2 || (open_mode_next == MODE_4X4 && open_tiles_next == 3'd4);
+  assign closed_next = open_reply_next || (open_complete_next && (full_next || open_last_next == 6'd63));
+  assign mergeable_next = tile_next && !open_reply_next && slot5.entry.mode == open_mode_next
+                          && slot5.gate == open_gate_next
+                          && (slot5.group != 2'd0 ? slot5.tile == open_last_next
+                                                  : open_complete_next && slot5.tile == open_last_next + 6'd1);
+  assign emit_next = open_next && (closed_next || open_budget_next == 2'd0 || (slot5_valid && !mergeable_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,51 +120,135 @@ module pbc_packer
       open_complete <= 1'b0;
       open_budget <= 2'd0;
       open_tiles <= 3'd0;
-    end else if (take) begin
-      open <= slot6_valid;
-      open_reply <= reply_valid;
-      open_complete <= slot6.last_group;
-      open_budget <= 2'd3 - slot6.group;
-      open_tiles <= 3'd1;
-    end else if (slot6_valid) begin
-      open_complete <= slot6.last_group;
-      open_budget <= open_budget - 2'd1;
-      if (slot6.group == 2'd0) begin
-        open_tiles <= open_tiles + 3'd1;
-      end
+      emit <= 1'b0;
     end else begin
-      open_budget <= open_budget - 2'd1;
+      open <= open_next;
+      open_reply <= open_reply_next;
+      open_complete <= open_complete_next;
+      open_budget <= open_budget_next;
+      open_tiles <= open_tiles_next;
+      emit <= emit_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      open_first <= slot6.tile;
-      open_gate <= slot6.gate;
-      open_mode <= slot6.entry.mode;
-      open_sof <= slot6.sof;
-      open_last <= slot6.tile;
-      if (reply_valid) begin
-        open_valid <= '0;
-        open_sat <= '0;
-        open_count <= {320'b0, reply};
-      end else begin
-        open_valid <= new_valid;
-        open_sat <= new_sat;
-        open_count <= new_count;
+    open_first <= open_first_next;
+    open_gate <= open_gate_next;
+    open_mode <= open_mode_next;
+    open_sof <= open_sof_next;
+    open_last <= open_last_next;
+  end
+
+  // LANE GROUPS
+  beat_control_t control;
+
+  assign control.take = take;
+  assign control.merge = slot6_valid && !take;
+  assign control.reply = reply_valid;
+  assign control.tile = slot6_valid && !slot6.command;
+  assign control.mode = slot6.entry.mode;
+  assign control.group = slot6.group;
+  assign control.position = open_tiles[1:0];
+
+  // Units 0 and 1 of every slice go to every group, for 4x4 and 8x4
+  logic [7:0] shared_valid;
+  logic [7:0] shared_sat;
+  logic [8*12-1:0] shared_value;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int u = 0; u < 2; u++) begin
+        shared_valid[2*s + u] = norm_valid[NORM_UNITS*s + u];
+        shared_sat[2*s + u] = norm_sat[NORM_UNITS*s + u];
+        shared_value[12*(2*s + u) +: 12] = norm_value[12*(NORM_UNITS*s + u) +: 12];
       end
-    end else if (slot6_valid) begin
-      open_last <= slot6.tile;
-      open_valid <= open_valid | merge_valid;
-      open_sat <= open_sat | merge_sat;
-      open_count <= open_count | merge_count;
     end
   end
 
-  // BEAT TO THE SLICES
-  assign lane_valid = emit ? open_valid : '0;
-  assign lane_sat = emit ? open_sat : '0;
-  assign lane_count = emit ? open_count : '0;
+  pbc_packer_group #(
+    .GROUP(0)
+  ) u_group0 (
+    .clk(clk),
+    .control(control),
+    .emit_next(emit_next),
+    .local_valid(norm_valid[NORM_UNITS*0 +: NORM_UNITS]),
+    .local_sat(norm_sat[NORM_UNITS*0 +: NORM_UNITS]),
+    .local_value(norm_value[12*NORM_UNITS*0 +: 12*NORM_UNITS]),
+    .shared_valid(shared_valid),
+    .shared_sat(shared_sat),
+    .shared_value(shared_value),
+    .join_valid(join_valid),
+    .join_sat(join_sat),
+    .join_value(join_value),
+    .reply(reply),
+    .lane_valid(lane_valid[7:0]),
+    .lane_sat(lane_sat[7:0]),
+    .lane_count(lane_count[95:0])
+  );
+
+  // Joined bins and replies fill lanes of group 0 alone
+  pbc_packer_group #(
+    .GROUP(1)
+  ) u_group1 (
+    .clk(clk),
+    .control(control),
+    .emit_next(emit_next),
+    .local_valid(norm_valid[NORM_UNITS*1 +: NORM_UNITS]),
+    .local_sat(norm_sat[NORM_UNITS*1 +: NORM_UNITS]),
+    .local_value(norm_value[12*NORM_UNITS*1 +: 12*NORM_UNITS]),
+    .shared_valid(shared_valid),
+    .shared_sat(shared_sat),
+    .shared_value(shared_value),
+    .join_valid(2'b0),
+    .join_sat(2'b0),
+    .join_value(24'b0),
+    .reply(64'b0),
+    .lane_valid(lane_valid[15:8]),
+    .lane_sat(lane_sat[15:8]),
+    .lane_count(lane_count[191:96])
+  );
+
+  pbc_packer_group #(
+    .GROUP(2)
+  ) u_group2 (
+    .clk(clk),
+    .control(control),
+    .emit_next(emit_next),
+    .local_valid(norm_valid[NORM_UNITS*2 +: NORM_UNITS]),
+    .local_sat(norm_sat[NORM_UNITS*2 +: NORM_UNITS]),
+    .local_value(norm_value[12*NORM_UNITS*2 +: 12*NORM_UNITS]),
+    .shared_valid(shared_valid),
+    .shared_sat(shared_sat),
+    .shared_value(shared_value),
+    .join_valid(2'b0),
+    .join_sat(2'b0),
+    .join_value(24'b0),
+    .reply(64'b0),
+    .lane_valid(lane_valid[23:16]),
+    .lane_sat(lane_sat[23:16]),
+    .lane_count(lane_count[287:192])
+  );
+
+  pbc_packer_group #(
+    .GROUP(3)
+  ) u_group3 (
+    .clk(clk),
+    .control(control),
+    .emit_next(emit_next),
+    .local_valid(norm_valid[NORM_UNITS*3 +: NORM_UNITS]),
+    .local_sat(norm_sat[NORM_UNITS*3 +: NORM_UNITS]),
+    .local_value(norm_value[12*NORM_UNITS*3 +: 12*NORM_UNITS]),
+    .shared_valid(shared_valid),
+    .shared_sat(shared_sat),
+    .shared_value(shared_value),
+    .join_valid(2'b0),
+    .join_sat(2'b0),
+    .join_value(24'b0),
+    .reply(64'b0),
+    .lane_valid(lane_valid[31:24]),
+    .lane_sat(lane_sat[31:24]),
+    .lane_count(lane_count[383:288])
+  );
 
   // PINS
   always_ff @(posedge clk or negedge rst_n) begin

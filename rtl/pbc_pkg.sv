@@ -64,6 +64,11 @@ package pbc_pkg;
   // THROTTLING
   localparam int SLOTS_2X2 = (8 + NORM_UNITS - 1) / NORM_UNITS;
 
+  // MAP PREFETCH QUEUE
+  // Five slots cover the four edges from a read request to a word that a tile can take,
+  // so the head never runs dry at one tile per cycle.
+  localparam int QUEUE_SLOTS = 5;
+
   // DECODED BIN-TABLE ENTRY
   typedef struct packed {
     logic [2:0] mode;
@@ -81,6 +86,17 @@ package pbc_pkg;
     logic [5:0] tile;
     entry_t entry;
   } slot_t;
+
+  // BEAT CONTROL OF THE LANE GROUPS
+  typedef struct packed {
+    logic take;                // the open beat takes the arriving item
+    logic merge;               // the arriving tile group joins the open beat
+    logic reply;               // the arriving item is a status reply
+    logic tile;                // the arriving item is a tile group
+    logic [2:0] mode;
+    logic [1:0] group;
+    logic [1:0] position;      // tile position of a merging group in the beat
+  } beat_control_t;
 
   // Bin-table entry with the default rule
   function automatic entry_t decode_entry(input logic [6:0] raw, input logic table_valid);

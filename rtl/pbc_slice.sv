@@ -48,12 +48,22 @@ module pbc_slice #(
   // The chains are stitched in the layout, so the scan pins only stand here as ports.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] scan_in_unused;
-  logic test_mode_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_in_unused = scan_in;
-  assign test_mode_unused = test_mode;
   assign scan_out = '0;
+
+  // RESET
+  // The top's synchronized reset passes one more synchronizer here, which drives the slice's
+  // own reset tree. The slice leaves reset two edges after the top.
+  logic reset_n;
+
+  pbc_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(reset_n)
+  );
 
   // INPUT AND 2X2 SUMS
   logic pair_valid;
@@ -67,7 +77,7 @@ module pbc_slice #(
 
   pbc_slice_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .pix_data(pix_data),
     .tile_load(tile_load),
@@ -134,7 +144,7 @@ module pbc_slice #(
 
   pbc_slice_settings u_settings (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .cfg_write(cfg_write),
     .cfg_address(cfg_address),
@@ -156,8 +166,8 @@ module pbc_slice #(
   if (GROUPS > 1) begin : g_groups
     assign last_group = held_mode != MODE_2X2 || group_index == GROUP_WIDTH'(GROUPS - 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
         group_index <= '0;
       end else if (pair_valid) begin
         group_index <= '0;
@@ -170,8 +180,8 @@ module pbc_slice #(
     assign group_index = '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       issuing <= 1'b0;
     end else if (pair_valid) begin
       issuing <= 1'b1;
@@ -271,7 +281,7 @@ module pbc_slice #(
       .COUNT_WIDTH(COUNT_WIDTH)
     ) u_norm (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .scan_en(scan_en),
       .in_valid(issuing & used),
       .in_sum(sum),
@@ -298,8 +308,8 @@ module pbc_slice #(
     .gated_clock(output_clock)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       norm_valid <= '0;
     end else begin
       norm_valid <= unit_valid;
@@ -314,7 +324,7 @@ module pbc_slice #(
   // OUTPUT LANES
   pbc_feedthrough u_feedthrough (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .lane_valid(lane_valid),
     .lane_sat(lane_sat),
     .lane_count(lane_count),
