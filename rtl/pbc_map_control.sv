@@ -211,11 +211,15 @@ module pbc_map_control
       fetch_valid[1] <= fetch_valid[0] && !killed[fetch[0].wrap];
       fetch_valid[2] <= fetch_valid[1] && !killed[fetch[1].wrap];
 
+      // An arriving word was killed on the way if its own subframe was dropped. The wrap bit
+      // kept in its slot still belongs to the slot's last word, so it must not drop the new one.
       for (int j = 0; j < QUEUE_SLOTS; j++) begin
-        if (killed[slot_wrap[j]] || (accept_tile && head_slot == 3'(j))) begin
+        if (accept_tile && head_slot == 3'(j)) begin
           slot_valid[j] <= 1'b0;
         end else if (arrival && fetch[2].slot == 3'(j)) begin
           slot_valid[j] <= 1'b1;
+        end else if (killed[slot_wrap[j]]) begin
+          slot_valid[j] <= 1'b0;
         end
       end
     end
