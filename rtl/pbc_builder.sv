@@ -51,7 +51,7 @@ module pbc_builder
   logic gate_enable;
   logic build_clock;
 
-  assign gate_enable = build_start | (state != IDLE) | build_done | column_enable;
+  assign gate_enable = build_start | (state != IDLE) | build_done | column_enable | ~rst_n;
 
   pbc_clock_gate u_gate (
     .clk(clk),

@@ -34,9 +34,11 @@ module pbc_builder_column (
   // CLOCK GATE
   logic build_clock;
 
+  // The gate opens in reset too, so that the reset registers behind it see a clock edge while reset
+  // is held, in simulation as in the netlist.
   pbc_clock_gate u_gate (
     .clk(clk),
-    .enable(enable),
+    .enable(enable | ~rst_n),
     .test_enable(scan_en),
     .gated_clock(build_clock)
   );

@@ -40,7 +40,7 @@ module pbc_mbist
   logic gate_enable;
   logic engine_clock;
 
-  assign gate_enable = bist_start | (state != IDLE) | bist_clear;
+  assign gate_enable = bist_start | (state != IDLE) | bist_clear | ~rst_n;
 
   pbc_clock_gate u_gate (
     .clk(clk),
