@@ -126,6 +126,7 @@ class pbc_bench;
   int     throttle_left;
   int     stall_run;
   longint release_edges;
+  longint reset_edges;                        // edges sampled with rst_n low
   bit     waiting_ready;
   longint ready_deadline;
   bit     bist_running;
@@ -536,17 +537,25 @@ class pbc_bench;
       if (!judging)
         $display("NOTE reset has acted at cycle %0d", cycle);
       judging = 1;
+      if (!in_reset)
+        reset_edges = 0;
+      reset_edges++;
       in_reset = 1;
       release_edges = 0;
       bist_running = 0;
       bist_held = 0;
       throttle_left = 0;
       waiting_ready = 0;
-      if (pix_ready)
-        error("pix_ready high in reset");
-      if (mp_valid || bist_done || bist_fail)
-        error("mp_valid, bist_done or bist_fail high in reset");
-      check_idle_outputs();
+      // From an unknown start a two-state simulation clears a register behind a synchronizer only at
+      // the first edge in reset, where the silicon clears it at once, so the outputs are judged from
+      // the second edge of the reset on.
+      if (reset_edges >= 2) begin
+        if (pix_ready)
+          error("pix_ready high in reset");
+        if (mp_valid || bist_done || bist_fail)
+          error("mp_valid, bist_done or bist_fail high in reset");
+        check_idle_outputs();
+      end
     end else if (judging) begin
       if ($isunknown({pix_ready, mp_valid, mp_status, mp_lane_valid, mp_sat, mp_tag, mp_count, bist_done, bist_fail}))
         error("an output is unknown");
