@@ -71,7 +71,8 @@
   "model": "model/pbc_model_pkg.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "pbc_slice"
   ],
   "platform": "sky130hd",
   "flow": {
