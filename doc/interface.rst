@@ -414,7 +414,7 @@ Each slice ``pbc_slice`` (instances ``u_slice0`` to ``u_slice3``) has these port
      - in
      - 1, 1
      -
-     - clock, synchronized reset from the top
+     - clock, and the top's synchronized reset, which the slice synchronizes again
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1

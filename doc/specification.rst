@@ -61,28 +61,28 @@ The top ``pbc`` holds four instances of one hardened partition, ``pbc_slice`` (`
      - command decode, registers, settings broadcast, replies
    * - map control
      - top
-     - ``pbc_map_control``
-     - enable-map prefetch, bin-table words, pages and swap
+     - ``pbc_map_control``, ``pbc_map_column``
+     - pages and swap in the centre, the enable-map prefetch and bin-table words of slice s in its column
    * - memories
      - top
-     - ``pbc_memories``
-     - the twelve wrappers and their port multiplexers
+     - ``pbc_memories``, ``pbc_memory_column``
+     - one column per slice with M(s), A(2s), A(2s+1) and their port multiplexers, under a narrow central control
    * - ambient accumulator
      - top
-     - ``pbc_ambient``
-     - read-modify-write of the accumulators in the ambient gate
+     - ``pbc_ambient_control``, ``pbc_ambient``
+     - slot control and phase flags in the centre, read-modify-write of each accumulator macro in its column
    * - map builder
      - top
-     - ``pbc_builder``
-     - histogram, hot bin, next map page, clears
+     - ``pbc_builder``, ``pbc_builder_column``
+     - a central sequencer, and in each column the bit lengths, a partial histogram, the map word and the clears
    * - join
      - top
      - ``pbc_join``
-     - 8x8 and 8x16 sums, two normalization units
+     - 8x8 and 8x16 sums and two normalization pipelines of the slice's arithmetic
    * - packer
      - top
-     - ``pbc_packer``
-     - beats, tags, replies
+     - ``pbc_packer``, ``pbc_packer_group``
+     - beat state in the centre, lanes 8s to 8s+7 in a group above slice s, replies
    * - MBIST
      - top
      - ``pbc_mbist``
@@ -168,7 +168,7 @@ Settings are applied per stage: each stage that reads a setting loads its active
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through the two-stage synchronizer ``pbc_reset_sync``. The minimum reset is 2 rising edges with the clock running. Assertion clears every control register at once, so any length clears the state, and 2 edges give the synchronizer's two flops a clock with the reset applied, which clears them for a clean release. The datapath registers have no reset. Their contents are never used without a valid bit, and every valid bit is reset.
+``rst_n`` is asserted asynchronously and released through the two-stage synchronizer ``pbc_reset_sync``. The synchronized reset goes to the top's registers and to each slice, which releases it through a synchronizer of its own, two edges later, so that no release path crosses the die in one cycle. ``pix_ready`` waits for the slices' release. The minimum reset is 2 rising edges with the clock running. Assertion clears every control register at once, so any length clears the state, and 2 edges give the synchronizers' flops a clock with the reset applied, which clears them for a clean release. The datapath registers have no reset. Their contents are never used without a valid bit, and every valid bit is reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` is a register that is 0 in reset, and stays 0 until the first bin-table and map words are fetched after release. ``bist_start`` is ignored in reset. The outputs are registers that are 0 in reset. In ``shift`` mode ``test_mode`` takes the reset straight from the pin, so the tester controls it.
 
@@ -196,7 +196,7 @@ All twelve macros are dual-port sky130_sram macros (port 0 read and write, port 
      - ambient write and command access (one slot each); builder clears in free cycles
      - 5
 
-Because slot-owned accesses of one port happen at one depth, two slots never meet on a port. The builder looks three cycles ahead at the slots in flight and only issues reads whose writes fall in free cycles. A command write to an accumulator is forwarded to an ambient read of the same word issued in the three following slots.
+Because slot-owned accesses of one port happen at one depth, two slots never meet on a port. Each column holds its three macros with their multiplexers, accumulator adders and builder datapath, so that the wide read and write data of a macro never leaves the area above its slice; only narrow control, one 32-bit reply word per column and the partial histograms cross the die. The builder looks three cycles ahead at the slots in flight and only issues reads whose writes fall in free cycles. A command write to an accumulator is forwarded to an ambient read of the same word issued in the three following slots.
 
 Map build timing
 ----------------
