@@ -231,6 +231,21 @@ floorplan-check-top: top-place
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/pbc/reports/floorplan_check.rpt 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(BUILD)/pbc/reports/floorplan_check.rpt; exit $$status
 
+# FLOW RESULTS
+# The last stage of each level: slack, placement, supplies and, once routed, wires on every net. A miss
+# listed in signoff/pending is reported and passes.
+.PHONY: flow-check flow-check-slice flow-check-top
+TOP_LAST_STAGE ?= place
+flow-check: flow-check-slice flow-check-top
+flow-check-slice: $(SLICE_DIR)/final.stamp
+	LEVEL=pbc_slice STAGE=final LEVEL_DIR=$(SLICE_DIR) MACRO_LEFS="" \
+	    openroad -exit -no_init scripts/check_flow.tcl > $(SLICE_DIR)/reports/flow_check.rpt 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(SLICE_DIR)/reports/flow_check.rpt; exit $$status
+flow-check-top: $(BUILD)/pbc/$(TOP_LAST_STAGE).stamp
+	LEVEL=pbc STAGE=$(TOP_LAST_STAGE) LEVEL_DIR=$(BUILD)/pbc MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
+	    openroad -exit -no_init scripts/check_flow.tcl > $(BUILD)/pbc/reports/flow_check.rpt 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(BUILD)/pbc/reports/flow_check.rpt; exit $$status
+
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
 # own make file adds its stages to CI_TARGETS.
@@ -293,5 +308,5 @@ xcheck: export XCHECK_SEED := 1
 xcheck:
 	$(reset_simulation)
 
-ci: equiv xcheck bench bench-units2 floorplan-check
+ci: equiv xcheck bench bench-units2 floorplan-check flow-check
 signoff: xcheck
