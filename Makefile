@@ -276,13 +276,14 @@ equiv-slice: export EQUIV_RTL := $(SLICE_RTL)
 equiv-slice: export EQUIV_NETLIST := $(SLICE_DIR)/final.v
 equiv-slice: export EQUIV_BLACKBOXES :=
 equiv-slice: export EQUIV_LIBS := $(LIB_SLOW)
-equiv-slice: export EQUIV_HOLD := scan_en=0
+equiv-slice: export EQUIV_HOLD := scan_en=0 test_mode=0
 equiv-slice: export EQUIV_REMOVED_PORTS := scan_out
 equiv-slice: $(SLICE_DIR)/final.stamp
 	$(equivalence)
 
-# The slices and the SRAMs are compared at their pins. Test mode is held at 0 too, because it selects
-# the internal reset, and the netlist's reset mux may pulse where the RTL's cannot while it switches.
+# The slices and the SRAMs are compared at their pins. At both levels test mode is held at 0 too,
+# because it selects the internal reset, and the netlist's reset mux may pulse where the RTL's cannot
+# while it switches.
 equiv-top: export EQUIV_DIR := $(EQUIV_ROOT)/pbc
 equiv-top: export EQUIV_TOP := pbc
 equiv-top: export EQUIV_RTL := $(TOP_RTL)
