@@ -203,10 +203,10 @@ slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc
 	signoff run signoff/pbc_slice.toml --out $(SIGNOFF_OUT)/pbc_slice
 
 # TESTBENCH
-# The lock, the design description and every run of the testbench, at each level. The partition is
+# The lock, the design description, every run of the testbench and the mutants, at each level. The partition is
 # tested where it stands, in the top's testbench.
 .PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 bench: bench-slice bench-top
 bench-slice:
 	signoff run signoff/pbc_slice.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc_slice.bench
