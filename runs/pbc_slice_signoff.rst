@@ -98,3 +98,44 @@ Not checked
 
 - Power and static IR drop did not run, because they need the testbench. Our own estimate with the grid analysis of the layout tool, at its default switching activity (166 mW at the typical corner) and the feed points of the configuration, gave 0.05% of drop on VDD and 0.07% on VSS, against the slice's share of 1%.
 - Metal density was not checked, as the configuration asks for no density rules. The slice has no metal fill, only filler cells.
+
+Third run: own reset synchronizer, the testbench in place
+---------------------------------------------------------
+
+The slice now synchronizes the top's reset again with its own ``pbc_reset_sync``, so ``rst_n`` became an asynchronous input (a ``[[crossing]]`` of scheme reset, bounded by ``set_max_delay`` in the slice's constraints) and ``test_mode`` is read. The configuration names the SRAM models, so the checks that need the top's testbench ran too. The flow was rebuilt from synthesis (``make slice-signoff``, 12 minutes), and the whole run then passed except ``record``, whose new figures were not yet in ``runs/signoff.csv``. A run with ``--record`` (commit 0856c76, 8.7 minutes) wrote them and gave the verdict below.
+
+.. code-block:: text
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          9 of 9 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pbc_slice: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+   * - setup slack, ss_100C_1v60 (every mode)
+     - 0.468 ns
+   * - hold slack, ff_n40C_1v95
+     - 0.111 ns
+   * - clock latency at ss, skew, clock-pin slew at typical
+     - 2.26 ns, 0.22 ns, 105 ps
+   * - power on the workload, static IR drop
+     - 23.6 mW, 0.2 mV (0.011%)
+   * - coverage, lines and branches
+     - 100%, 97.4%
+   * - mutants caught, all and control
+     - 90%, 75%
+   * - synthesized cells, placed cells, utilization
+     - 15,151, 20,796, 72.6%
+
+The mutant check passed with four survivors in control logic: ``u_input.pair_valid`` never reset, ``g_unit[0].used`` stuck at 1, ``g_unit[0].u_norm.a_valid`` stuck at 1, and ``g_unit[3].u_norm.out_valid`` never reset. No test has been added for them yet. The IR figure rests on the feed points at the top's met5 strap crossings, which the top's grid has not confirmed.

@@ -1,12 +1,16 @@
 name,figure,value
-pbc_slice,cell_area_um2,190266
-pbc_slice,core_area_um2,274168
-pbc_slice,die_area_um2,287232
-pbc_slice,excepted_endpoints,0
-pbc_slice,exceptions,6
-pbc_slice,hold_slack_ns,0.112244
+pbc_slice,bench_latency_cycles,9
+pbc_slice,bench_subframe_cycles,2048
+pbc_slice,cell_area_um2,191243
+pbc_slice,core_area_um2,269441
+pbc_slice,die_area_um2,282445
+pbc_slice,excepted_endpoints,2328
+pbc_slice,exceptions,8
+pbc_slice,hold_slack_ns,0.111227
+pbc_slice,max_delays_ns,9
 pbc_slice,period_ns,9.042
-pbc_slice,setup_slack_ns,0.408081
-pbc_slice,synth_cells,15354
-pbc_slice,timed_endpoints,19095
-pbc_slice,wire_length_um,698199
+pbc_slice,power_mw,23.6347
+pbc_slice,setup_slack_ns,0.467915
+pbc_slice,synth_cells,15151
+pbc_slice,timed_endpoints,19113
+pbc_slice,wire_length_um,681859

@@ -46,3 +46,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 0
      - 0
      - 194,843 um2 (71.1%)
+   * - `pbc_slice_signoff <pbc_slice_signoff.rst>`_, own reset synchronizer (SIGNOFF PASS)
+     - sign-off
+     - 0.468
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 191,240 um2 (72.6%)
