@@ -54,3 +54,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 0
      - 0
      - 191,240 um2 (72.6%)
+   * - `pbc_first_floorplan <pbc_first_floorplan.rst>`_, sized for 55%
+     - global route
+     - -2.16 (placed), -3.93 (routed globally)
+     - -297 (placed)
+     - about 0.6
+     - 161,208
+     - not routed
+     - 5.32 mm2 die, 75.3% placed
+   * - `pbc_first_floorplan <pbc_first_floorplan.rst>`_, wide channels
+     - global route
+     - -1.27 (placed), -2.85 (routed globally)
+     - -74 (placed)
+     - not read
+     - 111,352
+     - not routed
+     - 6.73 mm2 die, 25.6% placed
