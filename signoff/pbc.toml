@@ -23,6 +23,12 @@ lef = "build/pbc_slice/views/pbc_slice.lef"
 gds = "build/pbc_slice/final.gds"
 lib = { slow = "build/pbc_slice/views/pbc_slice_ss_100C_1v60.lib", typical = "build/pbc_slice/views/pbc_slice_tt_025C_1v80.lib", fast = "build/pbc_slice/views/pbc_slice_ff_n40C_1v95.lib" }
 
+# The SRAM views limit the slew on their address and mask pins to 0.04 ns, which no cell of the kit
+# can drive over the pins' own capacitance; the constraints hold these pins to the design's limit.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty's 0.04 ns transition limit on address and mask pins is below what any sky130hd driver gives; the SDC's limit holds them instead"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pbc_func.sdc"]
