@@ -19,6 +19,10 @@ set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* sky130_fd_sc_h
 # register checks of sign-off see the same flops. Clock gates are instantiated and stay.
 set_register_policy keep
 set_keep_registers
+# Copies of a kept module share no logic, so each copy can be placed beside its own slice.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
 set_design_rules -same_polarity
 set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI} -per_port
 
