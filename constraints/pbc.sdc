@@ -7,3 +7,9 @@ source constraints/pbc_ports.sdc
 # Every mode holds test_mode constant, and it only chooses the reset source, so the flow does not
 # time its own changes through the reset tree.
 set_false_path -from [get_ports test_mode]
+
+# SCAN ENABLE
+# Sign-off holds scan_en at 0 in func and mbist and times it only in shift, at 40 ns. The flow leaves
+# it free, so its paths are bounded by the shift period instead of the functional one, and its buffer
+# tree is not repaired against a check that no mode makes.
+set_max_delay 40.0 -from [get_ports scan_en]

@@ -34,3 +34,10 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 set_max_delay -ignore_clock_latency 9.0 -from [get_ports rst_n]
 # The release is resynchronized, so no hold relation to clk exists at the pin.
 set_false_path -hold -from [get_ports rst_n]
+
+# Reset into the slices
+# Each slice synchronizes its reset input again, so the top's reset reaches a slice as an
+# asynchronous input, bounded by one period.
+set_max_delay -ignore_clock_latency 9.0 -to [get_pins u_slice*/rst_n]
+# The slice's own synchronizer takes the release, so no hold relation to clk exists at its pin.
+set_false_path -hold -to [get_pins u_slice*/rst_n]
