@@ -21,11 +21,16 @@ top = layout.top_cell()
 
 # CELL LAYOUTS
 # Every cell that the DEF places takes the drawn layout of the library in place of its abstract.
+# A partition's GDS holds the cells it uses too: the first copy of each cell is kept.
 library = pya.Layout()
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_libraries:
-    library.read(path)
+    library.read(path, library_options)
+# The cells are listed first, since an SRAM or a partition brings cells of its own with it.
 missing = []
-for cell in layout.each_cell():
+placed = [cell for cell in layout.each_cell()]
+for cell in placed:
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
         continue
     drawn = library.cell(cell.name)

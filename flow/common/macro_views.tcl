@@ -14,10 +14,22 @@ switch $kind {
         }
     }
     lef {
-        # A gate area on every input lets antenna repair see the pin, which the abstract leaves out.
+        # A gate area on every input lets antenna repair see the pin, which the SRAMs' views leave
+        # out. A partition's abstract gives its pins their real gate areas, by layer, and keeps them:
+        # a gate area for all layers on top of them would flag the partition's own wires.
+        set gated {}
+        foreach line $lines {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+                set current $pin
+            } elseif {[regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+                lappend gated $current
+            }
+        }
         foreach line $lines {
             lappend kept $line
-            if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+                set current $pin
+            } elseif {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent] && $current ni $gated} {
                 lappend kept "${indent}ANTENNAGATEAREA 0.06 ;"
             }
         }

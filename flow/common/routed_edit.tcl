@@ -28,7 +28,7 @@ proc begin_routed_edit {} {
     global_route -start_incremental
 }
 
-proc end_routed_edit {report} {
+proc end_routed_edit {report {top_layer met4}} {
     set block [ord::get_db_block]
 
     # Unchanged cells are locked while the new and resized ones are legalized.
@@ -80,7 +80,7 @@ proc end_routed_edit {report} {
     global_route -end_incremental
     detailed_route \
         -bottom_routing_layer met1 \
-        -top_routing_layer met4 \
+        -top_routing_layer $top_layer \
         -output_drc $report \
         -verbose 1
 }
