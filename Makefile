@@ -74,7 +74,7 @@ $(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef flow/common/macro_views.tcl
 	tclsh flow/common/macro_views.tcl lef $< $@
 
 # SYNTHESIS
-SYNTH_SETTINGS = $(SYNTH_TOP) $(SYNTH_BLACKBOXES) $(DONT_USE_CELLS)
+SYNTH_SETTINGS = $(SYNTH_TOP) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES) $(DONT_USE_CELLS)
 
 synth: synth-slice synth-top
 synth-slice: $(SYNTH_DIR)/pbc_slice.stamp
@@ -84,6 +84,7 @@ $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_TOP := pbc_slice
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_FILES := $(SLICE_RTL)
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_SDC := constraints/pbc_slice.sdc
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_BLACKBOXES :=
+$(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_KEEP_MODULES :=
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_MACRO_LIBS :=
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc_slice.v
 $(SYNTH_DIR)/pbc_slice.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc_slice.counts
@@ -94,6 +95,9 @@ $(SYNTH_DIR)/pbc.stamp: export SYNTH_TOP := pbc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_FILES := $(TOP_RTL)
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_SDC := constraints/pbc.sdc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_BLACKBOXES := pbc_slice
+# The column modules stay whole, so that each column is built apart and can be placed above
+# its slice: flattened, they shared decoders whose outputs crossed the die to every column.
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_KEEP_MODULES := pbc_memory_column pbc_map_column pbc_packer_group
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_DIR)/views/pbc_slice_ss_100C_1v60.lib
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc.v
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc.counts

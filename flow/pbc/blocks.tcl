@@ -24,3 +24,26 @@ proc top_blocks {} {
     }
     return $blocks
 }
+
+# Late clock arrival at the clock pins of the SRAMs and slices, written to the end of a report. A
+# slice's own tree adds its view's insertion delay behind its pin.
+proc report_block_clock_pins {report} {
+    set channel [open $report a]
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^clk[01]?$} [[$iterm getMTerm] getName]]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend rows [list $arrival [get_full_name $pin]]
+            }
+        }
+    }
+    foreach row [lsort -real -index 0 $rows] {
+        puts $channel [format "  block clock pin %.3f ns  %s" {*}$row]
+    }
+    close $channel
+    puts [exec tail -n [llength $rows] $report]
+}

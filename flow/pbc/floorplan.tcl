@@ -1,6 +1,5 @@
 source flow/common/setup.tcl
 source flow/pbc/blocks.tcl
-source flow/common/scan.tcl
 source flow/pbc/utilization.tcl
 
 # DESIGN
@@ -69,7 +68,7 @@ foreach inst [list [dict get $ambient 0] [dict get $maps 0]] {
 }
 set slice_orient [expr {[pin_height [[dict get $slices 0] getMaster] pix_data*] < 0.5 ? "R0" : "MX"}]
 
-# OUTLINE
+# MACRO ORDER
 # Rows from left to right. Each slice s has A(2s) and A(2s+1) in the same column and M(s)
 # in the next column towards the middle.
 set row1 [list [dict get $ambient 0] [dict get $maps 0] [dict get $ambient 2] \
@@ -81,12 +80,6 @@ set site_width 0.46
 set row_height 2.72
 set margin_x 4.6
 set margin_y 5.44
-
-# Each gap takes its share of the nets that cross a row (statistics, sums, map and
-# bin-table words, scan, BIST) on met2 and met4. At 60 um a gap has about 195 tracks, so
-# five gaps carry about 980 before the side pins of the macros join them. The SRAMs' halos
-# fill the gaps, which keeps them free of cells.
-set gap 60.0
 set sram_halo_y 5.44
 set channel 25.0                        ;# between slices
 set slice_halo_x 4.6
@@ -94,9 +87,29 @@ set slice_halo_y 5.44
 # A stack of rows under 14 um between a block's halo and the core edge is dropped, so the
 # pin band keeps six rows of port buffers below the slices' halos.
 set pin_band [expr {8 * $row_height}]
-set target 0.55
 
-set row_width [expr {([llength $row1] - 1) * $gap}]
+# GAPS AND SPINE
+# Gaps between neighbouring macros of a row, left to right. Vertical wires cross a row only
+# in its gaps, on met2 and met4, about 3 tracks per um. The gaps between M0 and A2 and
+# between M2 and A6 carry the traffic between two columns besides the side pins of both
+# macros and take 60 and 50 um, the others 50 and 40. The middle gap is the spine: the
+# shared control, which every column talks to, stands there between the two rows, so that its
+# own wires and its buses to both halves of the die leave the channels alone.
+set gaps {50.0 60.0 340.0 40.0 50.0}
+set spine_index 2
+
+# CHANNEL HEIGHTS
+# Channel A carries the buses between the slices and the spine (the units' results to every
+# lane group, the join, the settings and replies) and the read edges of row 1. Channel B holds
+# the main edges of all twelve macros with their columns' logic, and the spine's buses to the
+# memory columns. With the tracks left after the rails and pins, global routes of the placed
+# columns fitted at 190 and 235 um. The top strip holds the test pins' buffers and row 2's
+# read registers.
+set channel_a 190.0
+set channel_b 235.0
+set top_strip 20.0
+
+set row_width [tcl::mathop::+ {*}$gaps]
 foreach inst $row1 {
     set row_width [expr {$row_width + [width $inst]}]
 }
@@ -112,147 +125,95 @@ proc sram_top {bottom height} {
     return [expr {round(($top - $height) * 200) / 200.0}]
 }
 
-proc set_halo {inst x y} {
+proc set_halo {inst left bottom right top} {
     set halo [$inst getHalo]
     if {$halo ne "NULL"} {
         odb::dbBox_destroy $halo
     }
-    set x [expr {round($x * $::dbu)}]
-    set y [expr {round($y * $::dbu)}]
-    odb::dbBox_create $inst $x $y $x $y
+    odb::dbBox_create $inst {*}[lmap value [list $left $bottom $right $top] {expr {round($value * $::dbu)}}]
 }
 
-# Die, partitions, macro rows, halos, rows and taps for given channel heights. Returns the
-# area left to the top's cells, in square microns.
-proc build_outline {channel_a channel_b top_strip} {
-    global block margin_x margin_y core_width pin_band slice_height slices slices_width slice_orient \
-        site_width row_height row1 row2 row1_orient row2_orient channel sram_halo_y slice_halo_x slice_halo_y
+# OUTLINE
+set core_x0 $margin_x
+set core_y0 $margin_y
+set slice_y [expr {$core_y0 + $pin_band}]
+set row1_y [expr {$slice_y + $slice_height + $channel_a}]
+set row1_top 0.0
+foreach inst $row1 {
+    set y($inst) [sram_top $row1_y [height $inst]]
+    set row1_top [expr {max($row1_top, $y($inst) + [height $inst])}]
+}
+set row2_y [expr {$row1_top + $channel_b}]
+set row2_top 0.0
+foreach inst $row2 {
+    set y($inst) [sram_top $row2_y [height $inst]]
+    set row2_top [expr {max($row2_top, $y($inst) + [height $inst])}]
+}
+set core_height [expr {ceil(($row2_top + $top_strip - $core_y0) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
-    foreach inst [concat [dict values $slices] $row1 $row2] {
-        $inst setPlacementStatus NONE
-    }
-    set core_x0 $margin_x
-    set core_y0 $margin_y
-    set slice_y [expr {$core_y0 + $pin_band}]
-    set row1_y [expr {$slice_y + $slice_height + $channel_a}]
-    set row1_top 0.0
-    foreach inst $row1 {
-        set y($inst) [sram_top $row1_y [height $inst]]
-        set row1_top [expr {max($row1_top, $y($inst) + [height $inst])}]
-    }
-    set row2_y [expr {$row1_top + $channel_b}]
-    set row2_top 0.0
-    foreach inst $row2 {
-        set y($inst) [sram_top $row2_y [height $inst]]
-        set row2_top [expr {max($row2_top, $y($inst) + [height $inst])}]
-    }
-    set core_height [expr {ceil(($row2_top + $top_strip - $core_y0) / $row_height) * $row_height}]
-    set die_width [expr {$core_width + 2 * $margin_x}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] \
+    -site unithd
 
-    initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] \
-        -site unithd
-
-    # PARTITIONS
-    # Centred under the macro rows, so that each slice has its macros within about half a
-    # slice's width above it.
-    set x [expr {$core_x0 + round(($core_width - $slices_width) / 2 / $site_width) * $site_width}]
-    foreach index {0 1 2 3} {
-        set inst [dict get $slices $index]
-        place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation $slice_orient -exact
-        set_halo $inst $slice_halo_x $slice_halo_y
-        set x [expr {$x + [width $inst] + $channel}]
-    }
-
-    # MACRO ROWS
-    # The outer macros sit flush with the core's edges, since rows under 14 um beside a macro
-    # get no taps. The gaps share what is left.
-    foreach row [list $row1 $row2] orient_of {row1_orient row2_orient} {
-        set used 0.0
-        foreach inst $row {
-            set used [expr {$used + [width $inst]}]
-        }
-        set spacing [expr {($core_width - $used) / ([llength $row] - 1)}]
-        set x $core_x0
-        foreach inst $row {
-            set orient [set ${orient_of}([$inst getMaster])]
-            if {$inst eq [lindex $row end]} {
-                set x [expr {$core_x0 + $core_width - [width $inst]}]
-            }
-            place_macro -macro_name [$inst getName] -location [list [expr {round($x * 200) / 200.0}] $y($inst)] \
-                -orientation $orient -exact
-            set_halo $inst [expr {$spacing / 2}] $sram_halo_y
-            set x [expr {$x + [width $inst] + $spacing}]
-        }
-    }
-
-    # ROWS AND TAPS
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    cut_rows
-    tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-
-    # CHANNELS BETWEEN SLICES
-    # Kept for the wires that climb from the pin band and for repair buffers.
-    foreach blockage [$block getBlockages] {
-        odb::dbBlockage_destroy $blockage
-    }
-    set slice_row [lmap index {0 1 2 3} {dict get $slices $index}]
-    foreach left [lrange $slice_row 0 end-1] right [lrange $slice_row 1 end] {
-        set blockage [odb::dbBlockage_create $block [[$left getBBox] xMax] [[$left getBBox] yMin] \
-            [[$right getBBox] xMin] [[$right getBBox] yMax]]
-        $blockage setSoft
-    }
-
-    set row1_bottom [tcl::mathfunc::min {*}[lmap inst $row1 {expr {[[$inst getBBox] yMin] / double($::dbu)}}]]
-    set row2_bottom [tcl::mathfunc::min {*}[lmap inst $row2 {expr {[[$inst getBBox] yMin] / double($::dbu)}}]]
-    puts [format "die %.2f x %.2f um = %.3f mm2, aspect %.2f:1" $die_width $die_height \
-        [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
-    puts [format "bands: pin %.1f, slices %.1f, channel A %.1f, row 1 %.1f, channel B %.1f, row 2 %.1f, top strip %.1f um" \
-        $pin_band $slice_height [expr {$row1_bottom - $slice_y - $slice_height}] [expr {$row1_top - $row1_bottom}] \
-        [expr {$row2_bottom - $row1_top}] [expr {$row2_top - $row2_bottom}] [expr {$core_y0 + $core_height - $row2_top}]]
-    return [top_free_area]
+# PARTITIONS
+# Centred under the macro rows, so that slices 1 and 2 meet under the spine.
+set x [expr {$core_x0 + round(($core_width - $slices_width) / 2 / $site_width) * $site_width}]
+foreach index {0 1 2 3} {
+    set inst [dict get $slices $index]
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation $slice_orient -exact
+    set_halo $inst $slice_halo_x $slice_halo_y $slice_halo_x $slice_halo_y
+    set x [expr {$x + [width $inst] + $channel}]
 }
 
-# Cell area of the top with its flops swapped for scan flops, taps included
-proc scan_area {} {
-    set blocks 0.0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            set blocks [expr {$blocks + [$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+# MACRO ROWS
+# The outer macros sit flush with the core's edges, since rows under 14 um beside a macro
+# get no taps. Halos fill the gaps, which keeps them free of cells, but the spine's side
+# keeps only a narrow halo, since the spine holds cells.
+set spine_halo $slice_halo_x
+foreach row [list $row1 $row2] orient_of {row1_orient row2_orient} {
+    set x $core_x0
+    foreach inst $row index {0 1 2 3 4 5} {
+        set orient [set ${orient_of}([$inst getMaster])]
+        place_macro -macro_name [$inst getName] -location [list [expr {round($x * 200) / 200.0}] $y($inst)] \
+            -orientation $orient -exact
+        set left [lindex $gaps [expr {max($index - 1, 0)}]]
+        set right [lindex $gaps [expr {min($index, 4)}]]
+        set left [expr {$index == $spine_index + 1 ? $spine_halo : $left / 2}]
+        set right [expr {$index == $spine_index ? $spine_halo : $right / 2}]
+        set_halo $inst $left $sram_halo_y $right $sram_halo_y
+        if {$index < 5} {
+            set x [expr {$x + [width $inst] + [lindex $gaps $index]}]
         }
     }
-    return [expr {[scan_cell_area] - $blocks}]
 }
 
-# CHANNEL HEIGHTS
-# Channel A takes the ingress, join, packer and row 1's read edge, channel B the main edges
-# of both rows, the accumulators and the builder, and the top strip row 2's read edge and
-# the MBIST engine, in the shares below. A first outline with the least heights shows the
-# area that the slices' band and the macro rows leave. The channels then grow by what is
-# missing for the scan netlist at the target utilization. They span the core, so a round
-# or two more meet it; the SRAMs' step of 6.9 um sets how closely.
-set shares {0.45 0.35 0.2}
-set heights {40.0 40.0 27.2}
-for {set round 1} {$round <= 4} {incr round} {
-    set free [build_outline {*}$heights]
-    set needed [expr {[scan_area] / $target}]
-    puts [format "outline %d: top cells with scan flops and taps %.0f um2, %.0f um2 needed, %.0f um2 left" \
-        $round [scan_area] $needed $free]
-    set missing [expr {($needed - $free) / $core_width}]
-    if {$missing < $row_height / 2} {
-        break
-    }
-    set heights [lmap share $shares height $heights {expr {$height + $share * $missing}}]
+# ROWS AND TAPS
+cut_rows
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# CHANNELS BETWEEN SLICES
+# Kept for the wires that climb from the pin band and for repair buffers.
+set slice_row [lmap index {0 1 2 3} {dict get $slices $index}]
+foreach left [lrange $slice_row 0 end-1] right [lrange $slice_row 1 end] {
+    set blockage [odb::dbBlockage_create $block [[$left getBBox] xMax] [[$left getBBox] yMin] \
+        [[$right getBBox] xMin] [[$right getBBox] yMax]]
+    $blockage setSoft
 }
+
 foreach inst [concat [dict values $slices] $row1 $row2] {
     $inst setPlacementStatus FIRM
 }
+
+set row1_bottom [tcl::mathfunc::min {*}[lmap inst $row1 {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
+set row2_bottom [tcl::mathfunc::min {*}[lmap inst $row2 {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
+puts [format "die %.2f x %.2f um = %.3f mm2, aspect %.2f:1" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+puts [format "bands: pin %.1f, slices %.1f, channel A %.1f, row 1 %.1f, channel B %.1f, row 2 %.1f, top strip %.1f um" \
+    $pin_band $slice_height [expr {$row1_bottom - $slice_y - $slice_height}] [expr {$row1_top - $row1_bottom}] \
+    [expr {$row2_bottom - $row1_top}] [expr {$row2_top - $row2_bottom}] [expr {$core_y0 + $core_height - $row2_top}]]
+puts "gaps: [join $gaps {, }] um, the spine after the third macro"
 
 # MACROS OF EACH SLICE
 # Horizontal distance from each slice to its map macro and its two ambient macros

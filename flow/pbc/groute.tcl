@@ -59,11 +59,14 @@ foreach row {1 2} {
 }
 
 # GLOBAL ROUTE
-# Capacity on met1 and met2 is cut for the rails, pin access and the detailed router's detours.
+# Capacity on met1 and met2 is cut for the rails, pin access and the detailed router's detours,
+# by as much as the partition, which routed clean at 71% with these figures. The top's cells
+# stand far thinner.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met5 0.1
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4-met5 0.05
 set report $level_dir/reports/groute_congestion.rpt
 file delete $report
 global_route -congestion_report_file $report -allow_congestion
@@ -82,8 +85,7 @@ if {[file exists $report]} {
     while {[gets $channel line] >= 0} {
         if {[regexp {violation type: (\w+)} $line -> direction]} {
             set direction [string tolower $direction]
-        } elseif {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} {
-            set excess [expr {$usage - $capacity}]
+        } elseif {[regexp {congestion:([0-9]+)} $line -> excess]} {
         } elseif {[regexp {bbox = \(\S+, (\S+)\) - \(\S+, (\S+)\)} $line -> y0 y1]} {
             set y [expr {($y0 + $y1) / 2 * $units}]
             foreach {band limit} $limits {

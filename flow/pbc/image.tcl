@@ -5,5 +5,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# The supply straps would hide the cells.
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+# The supply straps and fill cells would hide the logic. IMAGE_RESOLUTION is in microns a pixel.
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {Instances/Physical/Fill\ cell false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)

@@ -55,10 +55,24 @@ foreach port [concat $pixels $lanes] {
 puts [format "bottom pins: at most %.2f um beside the slice pin that each feeds" $worst]
 
 # TOP EDGE
-# Scan and BIST pins spread over the top strip, above the MBIST engine and row 2's read edge.
+# Each slice's scan ports lie above that slice. The scan enable, test mode and BIST ports, and the
+# top's own chains, lie over the spine in the middle, where the shared control and the MBIST
+# engine stand, so that bist_start reaches every column in its budget.
+foreach index {0 1 2 3} {
+    set box [[dict get $slices $index] getBBox]
+    set first [expr {4 * $index}]
+    set ports [concat [lmap bit {0 1 2 3} {format "scan_in\[%d\]" [expr {$first + $bit}]}] \
+                      [lmap bit {0 1 2 3} {format "scan_out\[%d\]" [expr {$first + $bit}]}]]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    place_pin_row top $ports met2 [expr {$middle - 40}] [expr {$middle + 40}] {0.28 2.0}
+}
 set core [$block getCoreArea]
-set test [ports_in_order {scan_en test_mode scan_in scan_out bist_start bist_done bist_fail}]
-place_pin_row top $test met2 [expr {[$core xMin] / $units + 100}] [expr {[$core xMax] / $units - 100}] {0.28 2.0}
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
+set control [ports_in_order {scan_en test_mode bist_start bist_done bist_fail}]
+foreach bit {16 17 18 19 20 21 22 23} {
+    lappend control "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_pin_row top $control met2 [expr {$middle - 100}] [expr {$middle + 100}] {0.28 2.0}
 
 check_pins_placed
 save_stage pins
