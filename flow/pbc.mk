@@ -5,17 +5,22 @@ TOP_DIR := $(BUILD)/pbc
 SLICE_VIEWS := $(SLICE_DIR)/views
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_VIEWS)/pbc_slice.lef
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_ss_100C_1v60.lib
+TOP_MACRO_LIBS_FAST := $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_ff_n40C_1v95.lib
 TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/pbc/blocks.tcl flow/pbc/utilization.tcl $(TOP_SDC) \
     $(SIGNOFF_SDC) $(KIT_FILES) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
-TOP_STAGES := floorplan pins pdn place groute
+TOP_BACK_END := cts cts_repair route_global route_detail route_repair final
+TOP_STAGES := floorplan pins pdn place groute $(TOP_BACK_END)
 
 $(TOP_STAGES:%=$(TOP_DIR)/%.stamp) $(TOP_DIR)/place.png: export LEVEL := pbc
 $(TOP_STAGES:%=$(TOP_DIR)/%.stamp) $(TOP_DIR)/place.png: export LEVEL_DIR := $(TOP_DIR)
 $(TOP_STAGES:%=$(TOP_DIR)/%.stamp) $(TOP_DIR)/place.png: export FLOW_SDC := constraints/pbc.sdc
 $(TOP_STAGES:%=$(TOP_DIR)/%.stamp) $(TOP_DIR)/place.png: export MACRO_LEFS := $(TOP_MACRO_LEFS)
 $(TOP_STAGES:%=$(TOP_DIR)/%.stamp) $(TOP_DIR)/place.png: export MACRO_LIBS := $(TOP_MACRO_LIBS)
+$(TOP_STAGES:%=$(TOP_DIR)/%.stamp): export MACRO_LIBS_SLOW := $(TOP_MACRO_LIBS)
+$(TOP_STAGES:%=$(TOP_DIR)/%.stamp): export MACRO_LIBS_FAST := $(TOP_MACRO_LIBS_FAST)
 
-.PHONY: top-floorplan top-pins top-pdn top-place top-groute top-image top-early
+.PHONY: top-floorplan top-pins top-pdn top-place top-groute top-image top-early top-cts top-repair top-route \
+    top-final top-gds top-image-final
 top-floorplan: $(TOP_DIR)/floorplan.stamp
 top-pins: $(TOP_DIR)/pins.stamp
 top-pdn: $(TOP_DIR)/pdn.stamp
@@ -34,14 +39,54 @@ $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/pins.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/pdn.tcl,$(TOP_DIR)/logs/pdn.log),,$(TOP_DIR)/pins.odb $(TOP_COMMON) flow/pbc/pdn.tcl)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.stamp FORCE
-	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),,$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/pbc/place.tcl)
+	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),,$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/pbc/regions.tcl flow/pbc/place.tcl)
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/groute.tcl,$(TOP_DIR)/logs/groute.log),,$(TOP_DIR)/place.odb $(TOP_COMMON) flow/pbc/groute.tcl)
 
+# BACK END
+# Clock tree, repair with it, global route with antenna repair, detailed route, repair on extracted
+# wires and fill, as the partition has them, each stage opening the database of the one before.
+top-cts: $(TOP_DIR)/cts.stamp
+top-repair: $(TOP_DIR)/cts_repair.stamp
+top-route: $(TOP_DIR)/route_detail.stamp
+top-final: $(TOP_DIR)/final.stamp
+top-gds: $(TOP_DIR)/gds.stamp
+
+TOP_BACK_END_COMMON := flow/common/corners.tcl flow/common/routed_edit.tcl $(LIB_FAST) $(TOP_MACRO_LIBS_FAST) \
+    $(RC_RULES_SLOW) $(RC_RULES_FAST)
+# top_stage(STAGE,INPUT STAGE,EXTRA INPUTS)
+define top_stage
+$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(2).stamp FORCE
+	$$(call run_stage,$$(call layout,flow/pbc/$(1).tcl,$(TOP_DIR)/logs/$(1).log),,$(TOP_DIR)/$(2).odb $(TOP_COMMON) flow/pbc/$(1).tcl $(3))
+endef
+$(eval $(call top_stage,cts,place,flow/common/clock_report.tcl))
+$(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
+$(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON)))
+$(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
+$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON)))
+$(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
+
+# GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
+# viewer. The slices' GDS already carries its pin shapes on the drawing datatype.
+SRAM_GDS := $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
+top_gds = klayout -zz -r flow/common/gds.py -rd technology=$(KLAYOUT_TECH) -rd def_file=$(TOP_DIR)/final.def \
+    -rd gds_file=$(TOP_DIR)/final.gds -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
+    -rd gds_libraries="$(CELL_GDS) $(SRAM_GDS) $(SLICE_DIR)/final.gds" \
+    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/gds.log; exit 1; }
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(SLICE_DIR)/gds.stamp FORCE
+	$(call run_stage,$(top_gds),,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SRAM_GDS) flow/common/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(TOP_MACRO_LEFS))
+
+# Picture of the routed top, drawn by the open viewer from the final DEF
+top-image-final: doc/images/pbc.png
+doc/images/pbc.png: $(TOP_DIR)/final.stamp flow/pbc/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=4 MACRO_LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image_final.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image_final.log; exit 1; }
+
 # Picture of the placed top, drawn by the open viewer from the placed DEF
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
-	IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image.log; exit 1; }
 
 # EARLY SIGN-OFF
@@ -49,4 +94,10 @@ top-early: $(TOP_DIR)/place.stamp
 	signoff run signoff/pbc.toml --early $(TOP_DIR)/place.def
 
 early: top-early
-CI_TARGETS += top-groute top-early
+CI_TARGETS += top-groute top-final top-early
+
+# The last stage of the top's flow, for the flow check and the equivalence proof
+TOP_LAST_STAGE := final
+flow-check-top: $(TOP_DIR)/final.stamp
+TOP_LAST_NETLIST := $(TOP_DIR)/final.v
+TOP_LAST_STAMP := $(TOP_DIR)/final.stamp
