@@ -46,12 +46,12 @@ Before design work the plan was reviewed against the requirements by working con
      - About 540 nets had to cross macro row 1 vertically in 258 um of gaps (about 841 tracks).
      - medium
      - The bin-table word is held beside the map macros and one 8-bit entry travels with each tile; row 1 faces its read edge to the slices; the gaps are sized from a global route.
-     - global route of the first top floorplan, recorded in the runs table
+     - global routes of the top floorplans (runs, first floorplan and column floorplan): 8 tracks over the adjusted capacity on the final one, routed with no violation
    * - R8
      - 7 of the 8 or 9 port-1 address pins of each macro lie on the port-0 edge, so port-1 logic straddled every macro.
      - medium
      - Address registers and collars of both ports sit on the main edge; only the read-data flops sit at the read edge.
-     - placed timing of the macro address and read-data paths at the slow corner
+     - placed timing of the macro address and read-data paths at the slow corner, with the first-flop distance (runs, SRAM paths)
    * - R9
      - A 3,950 by 1,500 um die left about 33% utilization at the top against 55%.
      - medium
