@@ -22,6 +22,10 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
+# The repair's buffers were routed around the standing wires, which left more edges over
+# capacity than a route of the whole design does. The guides come from a fresh route.
+global_route -congestion_report_file $level_dir/reports/route_global_congestion.rpt -allow_congestion
+
 # ANTENNAS
 # Diodes with 30% margin on the ratios, since detailed routes come out longer than the guides.
 # The SRAMs' and slices' inputs carry a gate area in their views, so their nets are repaired too.
