@@ -70,3 +70,27 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 111,352
      - not routed
      - 6.73 mm2 die, 25.6% placed
+   * - `pbc_column_floorplan <pbc_column_floorplan.rst>`_, column RTL on the first floorplan
+     - global route
+     - -2.001 (placed)
+     - -2,079 (placed)
+     - 0.565 (placed)
+     - 136,911
+     - not routed
+     - 5.32 mm2 die, 71.5% placed
+   * - `pbc_column_floorplan <pbc_column_floorplan.rst>`_, spine, region guides, kept column modules
+     - global route
+     - 0.541 (placed)
+     - 0 (placed)
+     - 0.405 (placed)
+     - 8
+     - not routed
+     - 6.97 mm2 die, 20.8% placed
+   * - `pbc_back_end <pbc_back_end.rst>`_, clock tree to GDS
+     - final
+     - 0.258
+     - 0
+     - 0.131
+     - 8
+     - 0
+     - 575,333 um2 (23.7%), 6.97 mm2 die
