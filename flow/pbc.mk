@@ -89,6 +89,14 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 	IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image.log; exit 1; }
 
+# SIGN-OFF
+# The whole sign-off run of the top, on its final layout and GDS. It reads the slices by their views
+# and needs their own run to have passed.
+.PHONY: top-signoff
+top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp
+	signoff run signoff/pbc.toml --out $(SIGNOFF_OUT)/pbc
+SIGNOFF_TARGETS += top-signoff
+
 # EARLY SIGN-OFF
 top-early: $(TOP_DIR)/place.stamp
 	signoff run signoff/pbc.toml --early $(TOP_DIR)/place.def
