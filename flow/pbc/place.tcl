@@ -42,8 +42,8 @@ create_column_regions $band_top
 
 # FIRST PLACEMENT
 # Only to find where the flops go, so that the chains follow them. The free area is large, so
-# the cells are spread thinly: the columns' clusters along the macros' main edges then leave
-# room for their own wires, which made most of the overflow left in channel B at 0.45.
+# the cells are spread thinly. At a density of 0.45 the columns' clusters along the macros'
+# main edges still overflowed channel B with their own wires.
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set density 0.38
