@@ -170,6 +170,8 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released through the two-stage synchronizer ``pbc_reset_sync``. The synchronized reset goes to the top's registers and to each slice, which releases it through a synchronizer of its own, two edges later, so that no release path crosses the die in one cycle. ``pix_ready`` waits for the slices' release. The minimum reset is 2 rising edges with the clock running. Assertion clears every control register at once, so any length clears the state, and 2 edges give the synchronizers' flops a clock with the reset applied, which clears them for a clean release. The datapath registers have no reset. Their contents are never used without a valid bit, and every valid bit is reset.
 
+The top's constraints take the hold check off the path from its synchronizer to each slice's ``rst_n`` pin, which lies inside the one clock. This is safe for the following reasons. Inside the slice, ``rst_n`` reaches only the asynchronous clear of the two flops of the slice's ``pbc_reset_sync`` (sign-off's crossing check of the partition holds the pin to that structure, and passes). A clear that arrives a cycle early or late changes nothing but the cycle in which the slice enters reset, and the slice leaves reset only through its own two flops, two edges after the pin is released, whatever the pin's timing. The ingress holds ``pix_ready`` low until that release has passed, so no transfer depends on the exact cycle.
+
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` is a register that is 0 in reset, and stays 0 until the first bin-table and map words are fetched after release. ``bist_start`` is ignored in reset. The outputs are registers that are 0 in reset. In ``shift`` mode ``test_mode`` takes the reset straight from the pin, so the tester controls it.
 
 Memories
