@@ -94,3 +94,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8
      - 0
      - 575,333 um2 (23.7%), 6.97 mm2 die
+   * - `pbc_signoff <pbc_signoff.rst>`_, first whole run (layout rebuilt during the run)
+     - sign-off
+     - 0.503
+     - 0
+     - 0.131
+     - 8
+     - 2 antenna, lvs not compared
+     - 6.97 mm2 die

@@ -1,0 +1,66 @@
+Top level: first whole sign-off run
+===================================
+
+We ran ``signoff run signoff/pbc.toml`` in full (``--out build/signoff/pbc_full``) on the routed top of commit 64665a3, with the partition of the signed-off run as its hardened block. The layout was rebuilt from global route on while the run went on (a later routing change, committed as 65b3807), so the checks that read the layout after about 14 minutes (``lvs`` at 580 s and everything after it, ``drc`` included) saw the later layout. The items below are a first look, not a verdict on one layout.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  bench        15 of 15 items passed, 53 s
+   PASS  structure    6 of 6 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 193 s
+   PASS  crossings    6 of 6 items passed, 203 s
+   FAIL  antenna      0 of 1 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 289 s
+   PASS  placement    4 of 4 items passed, 320 s
+   PASS  parasitics   3 of 3 items passed, 423 s
+   PASS  electrical   28 of 28 items passed, 427 s
+   PASS  slack        69 of 69 items passed, 436 s
+   PASS  corners      15 of 15 items passed, 438 s
+   PASS  gatesim      24 of 24 items passed, 452 s
+   PASS  macros       15 of 15 items passed, 460 s
+   PASS  power        3 of 3 items passed, 530 s
+   FAIL  lvs          1 of 3 items passed, 580 s
+   PASS  mutants      2 of 2 items passed, 726 s
+   PASS  routing      6 of 6 items passed, 727 s
+   PASS  ir           2 of 2 items passed, 747 s
+   PASS  exceptions   3 of 3 items passed, 1185 s
+   PASS  clocks       15 of 15 items passed, 1325 s
+   PASS  constrained  26 of 26 items passed, 1434 s
+   PASS  sdc          29 of 29 items passed, 1462 s
+   PASS  rtl          7 of 7 items passed, 1724 s
+           fail nets: 2 nets break an antenna rule: net8278 on met3 at u_slice2/cfg_data[16] (ratio 839.09, at most 400.00), net8280 on met3 at u_slice3/cfg_data[16] (ratio 416.75, at most 400.00); see /var/cache/pbc-build/signoff/pbc_full/antenna/antenna.rpt
+           fail gds/cells: 12 cells differ between the GDS and the database: u_memories.u_column0/g_macros.u_sram_a0.u_macro (sky130_sram_2kbyte_1rw1r_32x512_8) is not at (346.15, 751.63) in the GDS, u_memories.u_column0/g_macros.u_sram_m0.u_macro (sky130_sram_1kbyte_1rw1r_32x256_8) is not at (977.59, 740.45) in the GDS, u_memories.u_column1/g_macros.u_sram_a2.u_macro (sky130_sram_2kbyte_1rw1r_32x
+
+Worst slack per mode, from the run's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, ss_100C_1v60
+     - Hold, ff_n40C_1v95
+   * - func
+     - 0.503 ns
+     - 0.259 ns
+   * - mbist
+     - 0.503 ns
+     - 0.259 ns
+   * - shift
+     - 1.086 ns
+     - 0.131 ns
+
+Timing here takes the partitions by their Liberty views, so paths inside the slices are not in these figures; flat timing across both levels has not been run.
+
+What failed, and the causes as far as they were read:
+
+- ``antenna``: two nets into ``cfg_data[16]`` of slices 2 and 3 break the met3 ratio (839 and 417 against 400). The partition's abstract gives the checker a gate area for the pin, but the nets run long on met3 from the configuration in the spine. Not yet repaired.
+- ``lvs``: the check finds all twelve SRAMs at other positions in the GDS than in the database, so it compared no connections. The GDS merge places the macros' layouts by an origin that differs from their LEF's, which the partition, having no macro, never showed. Not yet fixed.
+- ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not finished when this record was written.
+
+The exceptions check noted the hold exception into the slices' reset pins as a false path inside one clock, which needs the project's own proof; the specification's Reset section now gives it.
