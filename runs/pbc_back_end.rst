@@ -18,6 +18,10 @@ The reset into the slices missed its bound of one period. The path from the sync
 
     u_slice3/rst_n (pbc_slice)              6.622    6.833   -0.211 (VIOLATED)
 
+A first sign-off look at slack, clocks and electrical rules passed slack and clocks, but read two address pins of A7 over the 1 ns slew limit that the flow had kept at 0.98 ns::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst u_memories.u_column3/g_macros.u_sram_a7.u_macro/addr0[3] 1.166 ns (at most 1)
+
 After detailed routing one antenna violation was left, on a lane input of slice 0::
 
     Pin:   u_slice0/lane_count[53] (pbc_slice)
@@ -30,6 +34,7 @@ Diagnosis and fix
 - The tree builder balances a block's insertion delay only under a skew limit. With ``-max_skew 0.3`` the slices' pins arrive at 3.4 to 3.5 ns and their registers with the top's, whose latency is about 5.9 ns.
 - The slices' reset pins get a buffer of their own, placed at the synchronizer's output before repair, so that repair builds a direct branch for them.
 - The violation came from the slice's LEF. Its abstract already gives each input its real gate area by layer (0.159 um2 on met3 for this pin), and the view script added 0.06 um2 for all layers on top. The checker then took the slice's own met2 inside the pin (35.6 um2 of side area) as charging that small gate. The script now adds the gate area only to pins that have none, as the SRAMs' views need.
+- The address pins of A7 were driven by a hold buffer of the smallest drive (``clkbuf_1``) into 40 fF of pin. The repair on extracted wires now fixes slew after the hold buffers, with a quarter of the limit in hand, and then repairs setup once more with 0.15 ns of margin, since the nets that it routes again lost 0.1 ns on a settings wire into slice 0.
 - The global route after the repair's buffers now routes the whole design again. Routed around the standing wires, the buffers had left 27 tracks over capacity, and a fresh route leaves 8.
 
 Figures
@@ -66,19 +71,24 @@ Setup at ss_100C_1v60 and hold at ff_n40C_1v95, from the flow's own constraints,
      - 0 violations, 0 antenna violations
      - 34 s
    * - route_repair
-     - 0.260
+     - 0.187
      - 0.131
      -
-     - 36 s
+     - 45 s
    * - final
-     - 0.258
+     - 0.180
      - 0.131
      -
-     - 19 s
+     - 24 s
 
-The final layout holds 82,701 cells of the top (575,333 um2 without fill, 23.7% of the area left by macros, partitions and halos). The GDS merge of the cells, the SRAMs and the slices' GDS takes about 1.5 minutes and writes a 151 MB file, with the top's 1,670 pin shapes copied to datatype 20. The final netlist is proved equal to the RTL (11 s).
+The final layout holds 82,734 cells of the top (575,433 um2 without fill, 23.7% of the area left by macros, partitions and halos). The GDS merge of the cells, the SRAMs and the slices' GDS takes about 1.5 minutes and writes a 151 MB file, with the top's 1,670 pin shapes copied to datatype 20. The final netlist is proved equal to the RTL (11 s).
+
+Sign-off
+--------
+
+On the final layout, ``signoff run signoff/pbc.toml --only slack,electrical`` passes in every mode and corner (69 and 28 items, 3 minutes), with 0.152 ns of setup and 0.131 ns of hold slack. The clocks check passed on the layout before the last repair (15 items, 12 minutes), whose tree is the same.
 
 What was not run
 ----------------
 
-The whole sign-off run of the top was not run. The flow's timing uses one SDC with scan_en and test_mode free, the slices' timing views and the SRAMs' typical views, so its figures are estimates until sign-off times each mode.
+The whole sign-off run of the top was not run, so routing, antennas, power, IR drop, DRC, LVS, crossings and the other checks are open. Paths into the SRAMs are estimates, since their timing views are typical only, and the slices are timed by their views, not flat.
