@@ -1,15 +1,18 @@
+import os
+
 import pya
 
 # Variables from the command line (klayout -rd NAME=VALUE)
 technology_file = technology
 layout_def = def_file
 output = gds_file
-lef_files = lefs.split()
+lef_files = [os.path.abspath(path) for path in lefs.split()]
 cell_libraries = gds_libraries.split()
 
 # LAYOUT FROM THE DEF
 # The technology's layer map names the GDS layers of the DEF's wires, vias and pins. The LEF files
-# are given by full path, because the technology's own paths count from the DEF's folder.
+# are given by full path, because the reader counts other paths from the DEF's folder, and a macro
+# without its LEF is placed as an empty cell whose mirrored origin moves its layout.
 tech = pya.Technology()
 tech.load(technology_file)
 options = tech.load_layout_options

@@ -15,22 +15,27 @@ switch $kind {
     }
     lef {
         # A gate area on every input lets antenna repair see the pin, which the SRAMs' views leave
-        # out. A partition's abstract gives its pins their real gate areas, by layer, and keeps them:
-        # a gate area for all layers on top of them would flag the partition's own wires.
-        set gated {}
+        # out (0.06 um2). A partition's abstract gives its pins their real gate areas, but only on the
+        # layer where each gate is joined, and the repair then passes wires that sign-off's check,
+        # which counts the gate on every layer, fails. Such a pin gets its least gate area for all
+        # layers.
+        set gates [dict create]
         foreach line $lines {
             if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
                 set current $pin
-            } elseif {[regexp {^\s*ANTENNAGATEAREA\s} $line]} {
-                lappend gated $current
+            } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+                if {![dict exists $gates $current] || $area < [dict get $gates $current]} {
+                    dict set gates $current $area
+                }
             }
         }
         foreach line $lines {
             lappend kept $line
             if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
                 set current $pin
-            } elseif {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent] && $current ni $gated} {
-                lappend kept "${indent}ANTENNAGATEAREA 0.06 ;"
+            } elseif {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
+                set area [expr {[dict exists $gates $current] ? [dict get $gates $current] : 0.06}]
+                lappend kept "${indent}ANTENNAGATEAREA $area ;"
             }
         }
     }
