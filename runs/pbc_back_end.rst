@@ -28,6 +28,8 @@ After detailed routing one antenna violation was left, on a lane input of slice 
       Partial area ratio:  622.12
       Required ratio:  400.00 (Side area) (VIOLATED)
 
+The first whole sign-off run of the top then failed antennas on nets into slice pins (``cfg_data[16]`` of slices 2 and 3, met3 ratios of 839 and 417 against 400) and found all twelve SRAMs at other places in the GDS than in the layout. On our final layout OpenROAD's own check found four such nets (``u_slice2/scan_in[2]``, ``u_slice0/tile_phase[1]`` and two more into slice 1), where the flow's check had found none.
+
 Diagnosis and fix
 -----------------
 
@@ -35,6 +37,8 @@ Diagnosis and fix
 - The slices' reset pins get a buffer of their own, placed at the synchronizer's output before repair, so that repair builds a direct branch for them.
 - The violation came from the slice's LEF. Its abstract already gives each input its real gate area by layer (0.159 um2 on met3 for this pin), and the view script added 0.06 um2 for all layers on top. The checker then took the slice's own met2 inside the pin (35.6 um2 of side area) as charging that small gate. The script now adds the gate area only to pins that have none, as the SRAMs' views need.
 - The address pins of A7 were driven by a hold buffer of the smallest drive (``clkbuf_1``) into 40 fF of pin. The repair on extracted wires now fixes slew after the hold buffers, with a quarter of the limit in hand, and then repairs setup once more with 0.15 ns of margin, since the nets that it routes again lost 0.1 ns on a settings wire into slice 0.
+- The slice's abstract gives each pin its gate area only on the layer where the gate joins it (met4 for ``scan_in[2]``). The flow's antenna check then passed long met2 and met3 runs into the pin, which sign-off's check charges to that gate. The view script now gives such a pin its least gate area for all layers, so that the repair sees what sign-off sees.
+- The GDS merge read the macros' LEFs by relative paths, which the reader takes from the DEF's folder. The SRAMs became empty cells, and their mirrored origin put the drawn layout one macro height off. The paths are now absolute.
 - The global route after the repair's buffers now routes the whole design again. Routed around the standing wires, the buffers had left 27 tracks over capacity, and a fresh route leaves 8.
 
 Figures
@@ -71,22 +75,22 @@ Setup at ss_100C_1v60 and hold at ff_n40C_1v95, from the flow's own constraints,
      - 0 violations, 0 antenna violations
      - 34 s
    * - route_repair
-     - 0.187
+     - 0.186
      - 0.131
      -
      - 45 s
    * - final
-     - 0.180
+     - 0.179
      - 0.131
      -
      - 24 s
 
-The final layout holds 82,734 cells of the top (575,433 um2 without fill, 23.7% of the area left by macros, partitions and halos). The GDS merge of the cells, the SRAMs and the slices' GDS takes about 1.5 minutes and writes a 151 MB file, with the top's 1,670 pin shapes copied to datatype 20. The final netlist is proved equal to the RTL (11 s).
+The final layout holds 82,744 cells of the top (575,458 um2 without fill, 23.7% of the area left by macros, partitions and halos). The GDS merge of the cells, the SRAMs and the slices' GDS takes about 1.5 minutes and writes a 151 MB file, with the top's 1,670 pin shapes copied to datatype 20. The final netlist is proved equal to the RTL (11 s).
 
 Sign-off
 --------
 
-On the final layout, ``signoff run signoff/pbc.toml --only slack,electrical`` passes in every mode and corner (69 and 28 items, 3 minutes), with 0.152 ns of setup and 0.131 ns of hold slack. The clocks check passed on the layout before the last repair (15 items, 12 minutes), whose tree is the same.
+On the final layout, ``signoff run signoff/pbc.toml --only slack,electrical,antenna`` passes slack and electrical rules in every mode and corner (69 and 28 items, 4 minutes), with 0.152 ns of setup and 0.131 ns of hold slack, and finds no antenna violation. The antenna check fails only because its pending row is no longer needed. The clocks check passed on an earlier layout with the same tree (15 items, 12 minutes). The SRAMs now stand in the GDS where the layout has them (A0 at 4.6, 543.36 um in both).
 
 What was not run
 ----------------

@@ -88,20 +88,20 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 6.97 mm2 die, 20.8% placed
    * - `pbc_back_end <pbc_back_end.rst>`_, clock tree to GDS
      - final
-     - 0.180
+     - 0.179
      - 0
      - 0.131
      - 8
      - 0
-     - 575,433 um2 (23.7%), 6.97 mm2 die
-   * - `pbc_back_end <pbc_back_end.rst>`_, sign-off slack and electrical on the final layout
+     - 575,458 um2 (23.7%), 6.97 mm2 die
+   * - `pbc_back_end <pbc_back_end.rst>`_, sign-off slack, electrical rules and antennas on the final layout
      - sign-off (part)
      - 0.152
      - 0
      - 0.131
      - 8
      - 0
-     - 575,433 um2 (23.7%), 6.97 mm2 die
+     - 575,458 um2 (23.7%), 6.97 mm2 die
    * - `pbc_signoff <pbc_signoff.rst>`_, first whole run (layout rebuilt during the run)
      - sign-off
      - 0.503
