@@ -6,11 +6,11 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-Figures come from commits 64665a3 (layout) and e7bc41c (partition sign-off) and the runs named in `runs/table.rst`. The partition `pbc_slice` is signed off: its whole `signoff run` gave SIGNOFF PASS in every mode at the slow and fast corners. The top `pbc` is routed to GDS with the four partitions merged. Its first whole `signoff run` passed timing in every mode, gate-level simulation, power and IR drop, but failed on two antenna nets and on the SRAM positions in the GDS (`runs/pbc_signoff.rst`), so **the block as a whole is not signed off**. Flat timing across the levels has not been run.
+Figures come from commits cb393f8 (top layout) and e7bc41c (partition sign-off) and the runs named in `runs/table.rst`. The partition `pbc_slice` is signed off: its whole `signoff run` gave SIGNOFF PASS in every mode at the slow and fast corners. The top `pbc` is routed to GDS with the four partitions merged. Its first whole `signoff run` passed timing in every mode, gate-level simulation, power and IR drop, but failed on two antenna nets and on the SRAM positions in the GDS (`runs/pbc_signoff.rst`). Both were fixed in the flow (commit 0e222eb), and on the final layout sign-off's slack, electrical and antenna checks pass (`runs/pbc_back_end.rst`), but no whole run has been repeated, so **the block as a whole is not signed off**. The fix changed the partition's abstract view and reran its back end; its whole sign-off has not been repeated on that rerun either. Flat timing across the levels has not been run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | partition (sign-off): setup slack +0.468 ns, hold +0.111 ns at ff_n40C_1v95, every mode; top (sign-off, partitions by their views): setup +0.503 ns, hold +0.131 ns, every mode | `runs/pbc_slice_signoff.rst`, `runs/pbc_signoff.rst` |
+| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | partition (sign-off): setup slack +0.468 ns, hold +0.111 ns at ff_n40C_1v95, every mode; top (sign-off on the final layout, partitions by their views): setup +0.152 ns, hold +0.131 ns, every mode | `runs/pbc_slice_signoff.rst`, `runs/pbc_back_end.rst` |
 | uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both (top: early run) | `make early` |
 | I/O delays | pixel 3.6 ns, macropixel out 4.1 ns, test and BIST 4.5 ns | top constraints; partition budgets derived from them (specification, Port budgets) | `constraints/` |
 | modes | func, mbist, shift, with full scan and clock gating | partition timed in all three at three corners, PASS | `runs/pbc_slice_signoff.rst` |
@@ -25,7 +25,7 @@ Figures come from commits 64665a3 (layout) and e7bc41c (partition sign-off) and 
 | pins | data, clock, reset at the bottom in column and lane order; test pins on top | as required at both levels | `make floorplan-check` |
 | layers | partitions met1 to met4, top met1 to met5 | as required in the flow settings | `make floorplan-check` |
 | IR drop | 3% per rail: 1% partition, 2% top | partition 0.011% (0.2 mV at 23.6 mW); top passes its 2% with the supplies fed over all its met5 pins, not yet at real bumps | `runs/pbc_slice_signoff.rst`, `runs/pbc_signoff.rst` |
-| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top: antenna and LVS fail, flat timing not run; MBIST passes in the testbench on RTL and in sign-off's gate-level runs | this table |
+| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top: whole run not repeated after the antenna and GDS fixes, flat timing not run; MBIST passes in the testbench on RTL and in sign-off's gate-level runs | this table |
 
 Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with its testbench (12 runs, coverage 100% of lines and 97% of branches in the partition, mutants in CI), equivalence of each level's last netlist with its RTL, the four-state reset simulation, the partition from synthesis to a signed-off GDS, the top from synthesis to a routed GDS with no router violation.
 
