@@ -84,6 +84,11 @@ doc/images/pbc.png: $(TOP_DIR)/final.stamp flow/pbc/image.tcl
 	IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=4 MACRO_LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image_final.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image_final.log; exit 1; }
 
+# Supply feed points for the IR-drop check, printed as the [power] sources of the sign-off configuration
+.PHONY: top-feeds
+top-feeds: $(TOP_DIR)/final.stamp
+	@FEEDS_DEF=$(TOP_DIR)/final.def MACRO_LEFS="$(TOP_MACRO_LEFS)" $(PNR) -exit -no_init -no_splash flow/pbc/supply_feeds.tcl 2>&1 | grep -E '^(sources|    |\]|\[ERROR|Error)'
+
 # Picture of the placed top, drawn by the open viewer from the placed DEF
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 	IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
