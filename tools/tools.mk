@@ -19,3 +19,6 @@ equivalence = bash tools/equiv.sh
 # reset_simulation: the four-state reset run of the top and its twin from a random two-state start,
 # driven by the XCHECK_* variables
 reset_simulation = bash tools/xcheck.sh
+
+# scan_simulation: the shift run through every scan chain of the final netlists, driven by the SCAN_* variables
+scan_simulation = bash tools/scan_shift.sh
