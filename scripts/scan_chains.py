@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\[|\]|[(){},;.:]")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[123]|clkdlybuf4s[0-9]+|dlymetal6s[246]s)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+PARTITION = "pbc_slice"
+MAX_LENGTH = 1000
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}      # name -> (direction, width)
+        self.instances = {}  # name -> (cell, {pin: [bits, most significant first]})
+
+
+def unescape(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def parse(path):
+    text = open(path).read()
+    tokens = TOKEN.findall(text)
+    modules = {}
+    position = 0
+    module = None
+
+    def bits(start):
+        """One connection expression from tokens[start]: returns (list of net bits, next position)."""
+        if tokens[start] == "{":
+            result = []
+            index = start + 1
+            while tokens[index] != "}":
+                if tokens[index] == ",":
+                    index += 1
+                    continue
+                part, index = bits(index)
+                result.extend(part)
+            return result, index + 1
+        name = unescape(tokens[start])
+        if tokens[start + 1] == "[" and tokens[start + 3] == "]":
+            return [f"{name}[{tokens[start + 2]}]"], start + 4
+        if "'" in name:
+            width = int(name.split("'")[0])
+            return [name] * width, start + 1
+        if name in module.ports and module.ports[name][1] > 1:
+            width = module.ports[name][1]
+            return [f"{name}[{bit}]" for bit in range(width - 1, -1, -1)], start + 1
+        return [name], start + 1
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "module":
+            module = Module(tokens[position + 1])
+            modules[module.name] = module
+            position = tokens.index(";", position) + 1
+        elif token == "endmodule":
+            module = None
+            position += 1
+        elif token in ("input", "output", "inout"):
+            width = 1
+            position += 1
+            if tokens[position] == "[":
+                width = int(tokens[position + 1]) - int(tokens[position + 3]) + 1
+                position += 5
+            while tokens[position] != ";":
+                if tokens[position] != ",":
+                    module.ports[unescape(tokens[position])] = (token, width)
+                position += 1
+            position += 1
+        elif token == "wire":
+            position = tokens.index(";", position) + 1
+        elif token == "assign":
+            raise SystemExit(f"{path}: assign statements are not expected in a layout netlist")
+        elif module is not None and tokens[position + 2] == "(":
+            cell = token
+            name = unescape(tokens[position + 1])
+            pins = {}
+            position += 3
+            while tokens[position] != ")":
+                if tokens[position] == ".":
+                    pin = tokens[position + 1]
+                    if tokens[position + 3] == ")":
+                        pins[pin] = []
+                        position += 4
+                    else:
+                        pins[pin], position = bits(position + 3)
+                        position += 1
+                else:
+                    position += 1
+            module.instances[name] = (cell, pins)
+            position += 2
+        else:
+            position += 1
+    return modules
+
+
+class Netlist:
+    def __init__(self, module, partition=None):
+        self.module = module
+        self.partition = partition
+        self.drivers = {}
+        for name, (cell, pins) in module.instances.items():
+            for pin, nets in pins.items():
+                if self.is_output(cell, pin):
+                    width = len(nets)
+                    for index, net in enumerate(nets):
+                        pin_bit = f"{pin}[{width - 1 - index}]" if width > 1 else pin
+                        self.drivers[net] = (name, cell, pin_bit)
+
+    def is_output(self, cell, pin):
+        if partition_cell(cell):
+            return self.partition.ports[pin][0] == "output"
+        return pin in OUTPUT_PINS
+
+    def connection(self, instance, pin_bit):
+        pins = self.module.instances[instance][1]
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin_bit)
+        if match and match.group(1) in pins:
+            nets = pins[match.group(1)]
+            return nets[len(nets) - 1 - int(match.group(2))]
+        nets = pins.get(pin_bit, [])
+        return nets[0] if nets else None
+
+
+def partition_cell(cell):
+    return cell == PARTITION
+
+
+def is_scan_flop(cell, pins):
+    return "SCD" in pins and "SCE" in pins and not cell.startswith("sky130_fd_sc_hd__sdlclkp")
+
+
+# A chain is followed backward from its scan_out bit, through buffers and inverters and from each scan
+# flop to its SCD net, until it reaches a scan_in bit. At the top a chain that leaves a slice instance
+# goes on through that slice's own chain. Returns the flops from scan_in on, the inversion and a fault.
+def trace(netlist, index, partition_chains=None):
+    flops = []
+    inverted = False
+    net = f"scan_out[{index}]"
+    seen = set()
+    while True:
+        if net in seen:
+            return flops[::-1], inverted, f"loop at net {net}"
+        seen.add(net)
+        if net == f"scan_in[{index}]":
+            return flops[::-1], inverted, None
+        if re.fullmatch(r"scan_in\[\d+\]", net):
+            return flops[::-1], inverted, f"reaches {net}, not scan_in[{index}]"
+        if net not in netlist.drivers:
+            return flops[::-1], inverted, f"net {net} has no driver"
+        instance, cell, pin = netlist.drivers[net]
+        pins = netlist.module.instances[instance][1]
+        if partition_cell(cell):
+            match = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+            if not match:
+                return flops[::-1], inverted, f"reaches {instance}.{pin}"
+            inner = int(match.group(1))
+            inner_flops, inner_inverted, fault = partition_chains[inner]
+            if fault:
+                return flops[::-1], inverted, f"{instance} chain {inner}: {fault}"
+            flops.extend((instance, flop) for _, flop in reversed(inner_flops))
+            inverted ^= inner_inverted
+            net = netlist.connection(instance, f"scan_in[{inner}]")
+        elif is_scan_flop(cell, pins):
+            if pin not in ("Q", "Q_N"):
+                return flops[::-1], inverted, f"reaches {instance}.{pin}"
+            flops.append((None, instance))
+            inverted ^= pin == "Q_N"
+            net = pins["SCD"][0]
+        elif BUFFER.match(cell):
+            net = pins["A"][0]
+        elif INVERTER.match(cell):
+            inverted = not inverted
+            net = pins["A"][0]
+        else:
+            return flops[::-1], inverted, f"reaches {cell} {instance}.{pin}"
+
+
+# Follows a scan enable pin back through buffers to the port that drives it.
+def enable_source(netlist, net):
+    inverted = False
+    while net not in netlist.module.ports:
+        if net not in netlist.drivers:
+            return f"undriven net {net}"
+        instance, cell, _ = netlist.drivers[net]
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return f"{cell} {instance}"
+        inverted ^= bool(INVERTER.match(cell))
+        net = netlist.module.instances[instance][1]["A"][0]
+    return f"~{net}" if inverted else net
+
+
+def check_enables(netlist, label):
+    faults = []
+    counts = {"flops": 0, "clock gates": 0}
+    for name, (cell, pins) in netlist.module.instances.items():
+        ports = [pin for pin in ("SCE", "scan_en") if pin in pins]
+        if not ports:
+            continue
+        source = enable_source(netlist, pins[ports[0]][0])
+        if source != "scan_en":
+            faults.append(f"{label}: {name}.{ports[0]} is driven from {source}, not scan_en")
+        elif cell.startswith("sky130_fd_sc_hd__sdlclkp"):
+            counts["clock gates"] += 1
+        elif is_scan_flop(cell, pins):
+            counts["flops"] += 1
+    print(f"{label}: scan_en drives the scan enable of {counts['flops']} flops and the test enable of "
+          f"{counts['clock gates']} clock gates")
+    return faults
+
+
+def read_chains(top_path, slice_path):
+    slice_module = parse(slice_path)[PARTITION]
+    top_module = parse(top_path)["pbc"]
+    top_text = open(top_path).read()
+    slice_netlist = Netlist(slice_module)
+    top_netlist = Netlist(top_module, slice_module)
+    slice_chains = [trace(slice_netlist, chain) for chain in range(slice_module.ports["scan_out"][1])]
+    top_chains = [trace(top_netlist, chain, slice_chains) for chain in range(top_module.ports["scan_out"][1])]
+    return slice_netlist, top_netlist, slice_chains, top_chains, top_text
+
+
+def list_chains(top_path, slice_path, output):
+    slice_netlist, top_netlist, slice_chains, top_chains, _ = read_chains(top_path, slice_path)
+
+    # CHAINS
+    rows = []
+    faults = []
+    top_stitched = set()
+    for chain, (flops, inverted, fault) in enumerate(top_chains):
+        owners = sorted({owner for owner, _ in flops if owner})
+        own_flops = [flop for owner, flop in flops if not owner]
+        top_stitched.update(own_flops)
+        if len(owners) > 1 or (owners and own_flops):
+            fault = fault or f"crosses a partition boundary ({', '.join(owners + (['top'] if own_flops else []))})"
+        if len(flops) > MAX_LENGTH:
+            fault = fault or f"{len(flops)} flops, more than {MAX_LENGTH}"
+        level = owners[0] if owners and not own_flops else "top"
+        names = [f"{owner}/{flop}" if owner else flop for owner, flop in flops] or ["-"]
+        rows.append((chain, level, len(flops), int(inverted), names[0], names[-1]))
+        if fault:
+            faults.append(f"chain {chain}: {fault}")
+
+    # FLOPS ON NO CHAIN
+    slice_stitched = set()
+    for flops, _, _ in slice_chains:
+        slice_stitched.update(flop for _, flop in flops)
+    for netlist, stitched in ((slice_netlist, slice_stitched), (top_netlist, top_stitched)):
+        module = netlist.module
+        every = {name for name, (cell, pins) in module.instances.items() if is_scan_flop(cell, pins)}
+        off = sorted(every - stitched)
+        if off:
+            faults.append(f"{module.name}: {len(off)} scan flops on no chain, first {off[0]}")
+
+    # SCAN ENABLE
+    faults += check_enables(slice_netlist, PARTITION)
+    faults += check_enables(top_netlist, "pbc")
+
+    with open(output, "w") as file:
+        file.write("# chain level length inverted first_flop last_flop\n")
+        for row in rows:
+            file.write(" ".join(str(field) for field in row) + "\n")
+    for row in rows:
+        print(f"chain {row[0]:2d} {row[1]:9s} {row[2]:4d} flops, first {row[4]}, last {row[5]}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"{len(rows)} chains, {sum(row[2] for row in rows)} flops, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def instance_pattern(name):
+    token = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+    return re.compile(r"\s" + re.escape(token) + r"\s*\(")
+
+
+# Writes a copy of the top netlist in which the middle flop of one of the top's own chains takes the
+# SCD net of the flop before it, so that the chain skips that flop and is one flop short.
+def break_chain(top_path, slice_path, chain, output):
+    _, _, _, top_chains, text = read_chains(top_path, slice_path)
+    flops, _, fault = top_chains[chain]
+    if fault or any(owner for owner, _ in flops):
+        raise SystemExit(f"chain {chain} is not an intact chain of the top's own flops")
+    skipped = flops[len(flops) // 2 - 1][1]
+    changed = flops[len(flops) // 2][1]
+    connections = []
+    for name in (skipped, changed):
+        start = instance_pattern(name).search(text).end()
+        opening = text.index(".SCD(", start) + len(".SCD(")
+        closing = text.index(")", opening)
+        connections.append((opening, closing))
+    (skipped_open, skipped_close), (changed_open, changed_close) = connections
+    text = text[:changed_open] + text[skipped_open:skipped_close] + text[changed_close:]
+    with open(output, "w") as file:
+        file.write(text)
+    print(f"chain {chain}: {changed} now shifts from the SCD net of {skipped}, which leaves the chain "
+          f"({len(flops)} flops become {len(flops) - 1})")
+    return 0
+
+
+def main():
+    usage = ("usage: scan_chains.py list TOP_NETLIST SLICE_NETLIST CHAINS_FILE\n"
+             "       scan_chains.py break TOP_NETLIST SLICE_NETLIST CHAIN NETLIST_COPY")
+    if len(sys.argv) == 5 and sys.argv[1] == "list":
+        return list_chains(*sys.argv[2:])
+    if len(sys.argv) == 6 and sys.argv[1] == "break":
+        return break_chain(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5])
+    raise SystemExit(usage)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
