@@ -207,10 +207,10 @@ slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc
 	signoff run signoff/pbc_slice.toml --out $(SIGNOFF_OUT)/pbc_slice
 
 # TESTBENCH
-# The lock, the design description, every run of the testbench and the mutants, at each level. The partition is
-# tested where it stands, in the top's testbench.
+# The lock, the design description, every run of the testbench, its coverage and the mutants, at each level.
+# The partition is tested where it stands, in the top's testbench. Coverage is checked from RTL freeze on.
 .PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench: bench-slice bench-top
 bench-slice:
 	signoff run signoff/pbc_slice.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc_slice.bench
@@ -257,6 +257,11 @@ CI_TARGETS := slice-groute slice-route slice-views slice-early top-synth-early
 SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
+include flow/scan_sim.mk
+
+# Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.
+CI_TARGETS += scan-sim scan-sim-broken
+SIGNOFF_TARGETS += scan-sim scan-sim-broken
 
 ci: $(CI_TARGETS)
 signoff: $(SIGNOFF_TARGETS)
