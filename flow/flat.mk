@@ -1,0 +1,23 @@
+# FLAT TIMING
+# The top and its four slices linked as netlists, each level with its own extracted wires, in every
+# mode at the slow and fast corners: slack, clock arrival in each level and the slew of every
+# clock-tree pin. The two corners of a mode run side by side, four threads each. A miss fails the
+# target unless signoff/pending lists it.
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES := func mbist shift
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(FLAT_DIR) TOP_DIR=$(BUILD)/pbc SLICE_DIR=$(SLICE_DIR) \
+    MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
+
+.PHONY: flat-timing
+flat-timing: private THREADS := 4
+flat-timing: $(BUILD)/pbc/final.stamp $(SLICE_DIR)/final.stamp $(SRAM_LIBS) $(SRAM_LEFS)
+	@rm -rf $(FLAT_DIR)/reports && mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/reports
+	@for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        ( export $(FLAT_ENV) MODE=$$mode CORNER=$$corner && \
+	            $(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/logs/$${mode}_$${corner}.log) ) & \
+	    done; \
+	    wait; \
+	done; \
+	tclsh scripts/flat_summary.tcl $(FLAT_DIR) "$(FLAT_MODES)" "$(FLAT_CORNERS)"
