@@ -9,6 +9,7 @@ interface pbc_tb_drive;
   logic          pix_sof;
   logic          pix_cmd;
   logic          bist_start;
+  logic          test_mode;
   logic          pix_ready;
 endinterface
 
@@ -126,6 +127,7 @@ class pbc_bench;
   int     throttle_left;
   int     stall_run;
   longint release_edges;
+  int     release_delay;                      // edges from the rise of rst_n to leaving reset
   longint reset_edges;                        // edges sampled with rst_n low
   bit     waiting_ready;
   longint ready_deadline;
@@ -521,11 +523,12 @@ class pbc_bench;
     end else if (bist_done || bist_fail)
       error("bist_done or bist_fail high with no BIST run");
 
-    if (bist_start && !bist_running && release_edges >= 3) begin
+    if (bist_start && !bist_running && release_edges > release_delay) begin
       bist_running = 1;
       bist_held = 0;
       bist_fail_early = 0;
       bist_request = cycle;
+      waiting_ready = 0;
     end
   endfunction
 
@@ -562,14 +565,14 @@ class pbc_bench;
       if (in_reset) begin
         in_reset = 0;
         waiting_ready = 1;
-        ready_deadline = cycle + READY_AFTER_RELEASE;
+        ready_deadline = cycle + READY_AFTER_RELEASE - (2 - release_delay);
       end
       release_edges++;
-      if (release_edges <= 2 && pix_ready)
+      if (release_edges <= release_delay && pix_ready)
         error("pix_ready high before the block leaves reset");
-      if (waiting_ready && pix_ready && release_edges > 2 && !bist_held) begin
-        if (release_edges - 2 > ready_after_release_max)
-          ready_after_release_max = int'(release_edges - 2);
+      if (waiting_ready && pix_ready && release_edges > release_delay && !bist_held) begin
+        if (release_edges - release_delay > ready_after_release_max)
+          ready_after_release_max = int'(release_edges - release_delay);
       end
 
       if (!mp_valid)
@@ -627,6 +630,7 @@ class pbc_bench;
 
   // RUN END
   function void finish_run();
+    int slots;
     close_subframe();
     $display("NOTE %0d tiles, %0d commands, %0d beats, %0d replies checked, %0d cycles of pix_ready low without throttling",
              tiles_accepted, commands_accepted, beats, replies_checked, extra_stall_cycles);
@@ -642,6 +646,12 @@ class pbc_bench;
       if (subframes_measured < 2)
         error($sformatf("only %0d whole subframes measured", subframes_measured));
       $display("FIGURE subframe_cycles %0d", subframe_longest);
+
+      // Back-to-back 2x2 tiles leave pix_ready low only for the extra slots of each tile
+      slots = (units_of(0) + norm_units - 1) / norm_units;
+      if (subframe_longest != slots * (TILES_PER_SUBFRAME - 1) + 1)
+        error($sformatf("a subframe of back-to-back 2x2 tiles took %0d cycles from its first tile to its last, expected %0d",
+                        subframe_longest, slots * (TILES_PER_SUBFRAME - 1) + 1));
     end
     if (tiles_accepted == 0)
       error("no tile was accepted");
@@ -1135,8 +1145,42 @@ class pbc_bench;
       end
     end
     send_gates(0, 31);
+
+    // Subframe 4: reset settings, and sparse maps in which slice s of tile t has (t + 11s) mod 33
+    // enabled pixels, so that every gain table entry is taken in every mode
+    for (int set = 0; set < 4; set++) begin
+      write_register(REG_GAIN_SET + set, register_reset_value(REG_GAIN_SET + set));
+      write_register(REG_OFFSET_SET + set, 32'd0);
+    end
+    for (int k = 1; k <= 32; k++)
+      write_register(REG_GAIN_TABLE + k - 1, register_reset_value(REG_GAIN_TABLE + k - 1));
+    for (int tile = 0; tile < 64; tile++)
+      for (int slice = 0; slice < 4; slice++)
+        write_memory(slice, 64 * active_page + tile, sparse_word((tile + 11 * slice) % 33));
+    send_subframe();
+
+    // Subframe 5: the same maps with random table entries, unit gain and shifts of 8 to 11
+    for (int set = 0; set < 4; set++)
+      write_register(REG_GAIN_SET + set, {11'b0, 5'(8 + set), 4'b0, 12'd256});
+    for (int k = 1; k <= 32; k++)
+      write_register(REG_GAIN_TABLE + k - 1, 32'($urandom_range(1, 4095)));
+    send_subframe();
     idle(20);
   endtask
+
+  // Map word with exactly 'enabled' pixels enabled, at random places
+  function logic [31:0] sparse_word(input int enabled);
+    logic [31:0] word;
+    int          place;
+    word = '0;
+    for (int count = 0; count < enabled; count++) begin
+      do
+        place = $urandom_range(0, 31);
+      while (word[place]);
+      word[place] = 1'b1;
+    end
+    return word;
+  endfunction
 
   // MAP FOR TRAFFIC
   // A short frame builds a first map, the bin table is written meanwhile, and the first 16
@@ -1222,7 +1266,8 @@ class pbc_bench;
       send_command(command_word(OP_READ, 4'($urandom), address, '0, 8'd0), tag);
     end
 
-    // Field widths of every writable register, then the reset values again
+    // Field widths of every writable register, each read right after its write and again once
+    // all are written, then the reset values again
     writable = {REG_CONTROL, REG_AMBIENT_GATE, REG_FRAME_LENGTH, REG_HOT_LIMIT};
     for (int index = 0; index < 4; index++) begin
       writable.push_back(REG_GAIN_SET + index);
@@ -1233,9 +1278,15 @@ class pbc_bench;
     foreach (writable[index]) begin
       send_command(command_word(OP_WRITE, 4'd0, writable[index], 32'hFFFF_FFFF, 8'd0), tag);
       send_command(command_word(OP_READ, 4'd0, writable[index], '0, 8'd0), tag);
+    end
+    foreach (writable[index])
+      send_command(command_word(OP_READ, 4'd0, writable[index], '0, 8'd0), tag);
+    foreach (writable[index]) begin
       send_command(command_word(OP_WRITE, 4'd0, writable[index], $urandom, 8'd0), tag);
       send_command(command_word(OP_READ, 4'd0, writable[index], '0, 8'd0), tag);
     end
+    foreach (writable[index])
+      send_command(command_word(OP_READ, 4'd0, writable[index], '0, 8'd0), tag);
     command_noise = 0;
     foreach (writable[index])
       write_register(writable[index], register_reset_value(writable[index]));
@@ -1787,6 +1838,45 @@ class pbc_bench;
     vif.rst_n = 1;
     mixed_traffic(100, 5);
 
+    // bist_start held until the first edge after the release, where the block is still in reset
+    // and must ignore it
+    idle(5);
+    vif.rst_n = 0;
+    vif.bist_start = 1;
+    flush();
+    repeat (2) @(posedge vif.clk);
+    @(negedge vif.clk);
+    #(period_ns * 0.2);
+    vif.rst_n = 1;
+    @(negedge vif.clk);
+    vif.bist_start = 0;
+    mixed_traffic(100, 5);
+
+    // In test mode the reset comes straight from the pin, so the block leaves reset as rst_n
+    // rises and takes the same bist_start as a request. A reset back in functional mode ends the run.
+    idle(5);
+    vif.rst_n = 0;
+    vif.bist_start = 1;
+    vif.test_mode = 1;
+    release_delay = 0;
+    flush();
+    repeat (2) @(posedge vif.clk);
+    @(negedge vif.clk);
+    #(period_ns * 0.2);
+    vif.rst_n = 1;
+    @(negedge vif.clk);
+    vif.bist_start = 0;
+    idle(40);
+    vif.rst_n = 0;
+    vif.test_mode = 0;
+    release_delay = 2;
+    flush();
+    repeat (2) @(posedge vif.clk);
+    @(negedge vif.clk);
+    #(period_ns * 0.2);
+    vif.rst_n = 1;
+    mixed_traffic(100, 5);
+
     // Together with bist_start, which reset ignores
     send_tile(random_tile(), 0);
     reset_during_offer(2, 1);
@@ -1961,6 +2051,8 @@ class pbc_bench;
     vif.pix_sof = 0;
     vif.pix_cmd = 0;
     vif.bist_start = 0;
+    vif.test_mode = 0;
+    release_delay = 2;
     cycle = 0;
     judging = 0;
     accepted = 0;
@@ -2045,7 +2137,7 @@ module pbc_tb;
     .mp_sat        (mp_sat),
     .mp_tag        (mp_tag),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (drive.test_mode),
     .scan_in       (24'b0),
     .scan_out      (scan_out),
     .bist_start    (drive.bist_start),
