@@ -258,10 +258,11 @@ SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
 include flow/scan_sim.mk
+include flow/flat.mk
 
 # Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.
 CI_TARGETS += scan-sim scan-sim-broken
-SIGNOFF_TARGETS += scan-sim scan-sim-broken
+SIGNOFF_TARGETS += scan-sim scan-sim-broken flat-timing
 
 ci: $(CI_TARGETS)
 signoff: $(SIGNOFF_TARGETS)

@@ -9,3 +9,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/pbc_ports.sdc
+
+# RESET IN SHIFT
+# With test_mode high the pin clears every register directly through the bypass, and the tester
+# holds it inactive while shifting. It changes only between patterns, so its paths are bounded by
+# one shift period instead of the functional one.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
