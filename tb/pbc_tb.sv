@@ -1343,10 +1343,23 @@ class pbc_bench;
   endtask
 
   task run_packets();
+    int entry_index;
     check_reset_values();
     opcode_sweep();
     map_and_table(30);
     write_active_map(0, 64);
+
+    // Two gates in which the bin-table word of every four tiles is written after its first tile,
+    // so that the other three take their new entries from the word already fetched
+    for (int index = 0; index < 128; index++) begin
+      if (next_tile % 4 == 1) begin
+        entry_index = 64 * next_gate + next_tile;
+        for (int offset = 0; offset < 3; offset++)
+          bin_table[entry_index + offset] = random_entry(30);
+        write_bin_word(entry_index);
+      end
+      send_planned_tile(0);
+    end
     traffic_with_commands(31, 3);
 
     // Last tile, one gain write, then the pix_sof tile
