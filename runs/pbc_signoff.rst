@@ -1,5 +1,8 @@
-Top level: first whole sign-off run
-===================================
+Top level: whole sign-off runs
+==============================
+
+First run
+---------
 
 We ran ``signoff run signoff/pbc.toml`` in full (``--out build/signoff/pbc_full``) on the routed top of commit 64665a3, with the partition of the signed-off run as its hardened block. The layout was rebuilt from global route on while the run went on (a later routing change, committed as 65b3807), so the checks that read the layout after about 14 minutes (``lvs`` at 580 s and everything after it, ``drc`` included) saw the later layout. The items below are a first look, not a verdict on one layout.
 
@@ -64,3 +67,49 @@ What failed, and the causes as far as they were read:
 - ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not finished when this record was written.
 
 The exceptions check noted the hold exception into the slices' reset pins as a false path inside one clock, which needs the project's own proof; the specification's Reset section now gives it.
+
+Second run
+----------
+
+We ran ``signoff run signoff/pbc.toml`` in full again (``--out build/signoff/pbc_full``) on the layouts of commit a68163e, which had the antenna and GDS merge fixes, with nothing rebuilt while it ran. The partition's own whole run (``build/signoff/pbc_slice``, same layout) passed just before it. It took 47 minutes, 17 of them in ``drc``.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 336 s
+   PASS  gatesim      24 of 24 items passed, 574 s
+   PASS  slack        69 of 69 items passed, 635 s
+   PASS  routing      6 of 6 items passed, 924 s
+   PASS  ir           2 of 2 items passed, 953 s
+   FAIL  lvs          12 of 13 items passed, 1813 s
+           fail pending/*: nothing fails under the pending row pbc:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 2798 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pbc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL pbc (not signed off): 28 passed; failed: lvs, levels; open: record
+
+Every check of the layout passed, LVS and DRC included. The two failures are bookkeeping. LVS passed, so its pending row had to go. The partition's run had judged the same GDS, but the testbench gained new runs between the two runs, and ``levels`` asks for the partition's run on the same sources. Both are settled by the next pair of runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ss_100C_1v60 (func, mbist, shift)
+     - 0.152, 0.152, 0.992 ns
+   * - hold slack, ff_n40C_1v95, every mode
+     - 0.131 ns
+   * - clock latency, skew, port skew (top registers)
+     - 5.897, 0.475, 0.250 ns
+   * - clock-pin slew at tt_025C_1v80
+     - 105 ps
+   * - power (workload, tt_025C_1v80), of it macros
+     - 200.9 mW, 126.5 mW
+   * - IR drop, supplies fed over all met5 pins
+     - 0.056%
+   * - wire length
+     - 4.58 m
+
+The IR figure above rests on the check's default feed over every met5 pin, which shows little. The configuration now feeds each rail at both ends of its 60 met5 straps that span the die, where the chip's ring meets the block (120 points a rail, ``make top-feeds``). Run ``pbc_ir`` (``--only ir``, same layout) gave 1.015% (18.3 mV) with these points, within the top's 2% share.
+
+Flat timing of both levels (``runs/flat_timing.rst``) then showed the reset pin's 9.0 ns bound missed in shift by 0.245 ns inside slice 0, which the views hide. The shift constraints now bound the pin by one shift period, and run ``pbc_shiftfix`` (``--only slack,sdc,exceptions,constrained,clocks,electrical``, same layout) passed all six checks.
