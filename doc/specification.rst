@@ -303,7 +303,7 @@ Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its acc
 
 Vertical wires cross a macro row only in the gaps between macros, on met2 and met4, because the macros block met1 to met4 and met5 runs horizontally. The nets that cross each row are counted and the gaps sized from a global route. The packed output climbs down through the slices as their feedthrough.
 
-The partitions route on met1 to met4 with power straps and pins on met4. The top routes on met1 to met5 with power on met4 and met5, and its met5 straps cross the partitions and join their met4 straps.
+The partitions route on met1 to met4 with power straps and pins on met4. The top routes on met1 to met5 with power on met4 and met5, and its met5 straps cross the partitions and join their met4 straps. The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's supply ring meets the block at its left and right edges, and every met5 strap that spans the die is fed at its two ends. The IR-drop figures of the top use exactly these feed points.
 
 Budgets
 -------
@@ -325,3 +325,8 @@ Budgets
      - one tile per cycle in 2x2 with 8 units, 2,048 cycles per subframe
    * - latency
      - 12 cycles from acceptance to the pins, 9 without waiting
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 41443c0, the last change to ``rtl/``. Both levels have been routed to GDS from it and taken through sign-off, and the testbench, coverage and mutant checks pass on it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit message, and reruns the flow of every level it touches.
