@@ -110,3 +110,27 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8
      - 2 antenna, lvs not compared
      - 6.97 mm2 die
+   * - `pbc_signoff <pbc_signoff.rst>`_, second whole run, final layout
+     - sign-off
+     - 0.152
+     - 0
+     - 0.131
+     - 8
+     - 0 (DRC and LVS pass)
+     - 575,458 um2 (23.7%), 6.97 mm2 die
+   * - `flat_timing <flat_timing.rst>`_, both levels flat, with the shift bound
+     - final
+     - 0.179
+     - 0
+     - 0.102
+     - 8
+     - 0
+     - 6.97 mm2 die
+   * - `scan_shift <scan_shift.rst>`_, 24 chains of the final netlists
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 24 chains shift
