@@ -58,6 +58,9 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
         top.shapes(target).insert(shape)
         copied += 1
 
-layout.write(output)
+# No time stamps, so that the same layout always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print("gds: %s, top cell %s, %d cells replaced, %d pin shapes copied to datatype 20"
       % (output, top.name, layout.cells() - 1, copied))

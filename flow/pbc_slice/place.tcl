@@ -8,7 +8,8 @@ set density 0.68
 global_placement -density $density
 
 # SCAN CHAINS
-stitch_scan_chains 4 scan_in scan_out
+# No chain may end on the reset synchronizer's first stage.
+stitch_scan_chains 4 scan_in scan_out {} 20.0 0 {{u_reset_sync.stages\\\[0\\\]*}}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
