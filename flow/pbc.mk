@@ -116,15 +116,16 @@ TOP_LAST_NETLIST := $(TOP_DIR)/final.v
 TOP_LAST_STAMP := $(TOP_DIR)/final.stamp
 
 # HAND-OFF
-# The top's views for chip integration: GDS, abstract LEF, netlists of both levels, and for each
-# corner the SPEF, the timing view and each mode's constraints as the timer resolved them.
+# The top's views for chip integration: GDS, abstract LEF, netlists of both levels, the scan chain
+# listing, and for each corner the SPEF, the timing view and each mode's constraints as the timer
+# resolved them.
 HANDOFF_DIR := $(BUILD)/handoff/pbc
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func mbist shift
 handoff_libs = $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$(1).lib
 
 .PHONY: handoff
-handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
+handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp scan-chains
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	@failed=0; for corner in $(HANDOFF_CORNERS); do \
 	    pids=""; \
@@ -138,7 +139,8 @@ handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
 	done; [ $$failed -eq 0 ] || { echo "hand-off: a session failed, see $(HANDOFF_DIR)/logs"; exit 1; }
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pbc.gds
 	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/pbc_slice.v
-	@missing=0; for file in pbc.gds pbc.lef pbc.v pbc_slice.v \
+	cp $(BUILD)/scan/chains.txt $(HANDOFF_DIR)/pbc_scan_chains.txt
+	@missing=0; for file in pbc.gds pbc.lef pbc.v pbc_slice.v pbc_scan_chains.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),pbc_$(corner).lib pbc_$(corner).spef $(HANDOFF_MODES:%=pbc_%_$(corner).sdc)); do \
 	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "hand-off: $$file missing"; missing=1; }; \
 	done; [ $$missing -eq 0 ] && echo "hand-off: $(HANDOFF_DIR) complete"
