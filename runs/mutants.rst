@@ -95,3 +95,61 @@ Not checked
 -----------
 
 The testbench now drives ``test_mode``, which it used to tie to 0. We ran it on RTL only. The gate-level runs were not repeated with the test-mode reset.
+
+Slice testbench at the partition ports
+--------------------------------------
+
+The seven slice survivors above change nothing at the top's pins, so we wrote a second testbench, ``pbc_slice_tb``, that drives ``pbc_slice`` alone at its ports with the depths of the interface note (Partition ports). Tiles come with ``tile_load`` at the pin edge and the decoded controls at depth 0, settings writes at depth 1 and lanes at depth 7. A reference stepped at every rising edge checks every output in every cycle after the first reset:
+
+- ``norm_valid`` of each unit, set for exactly the units that a slot uses at depth 6 + i and 0 otherwise, and ``norm_value`` and ``norm_sat`` of each valid unit, from the model's binning and normalization with the slice's active settings
+- ``raw_sum``, ``raw_count`` and ``raw_sat`` at depth 2 and ``tap_data`` at depth 1, for every tile
+- ``cmd_word`` as the last beat loaded, and ``mp_*`` as the lanes one cycle later, 0 while the slice is in reset
+
+It has three tests. ``traffic`` sends every mode back to back, with gaps and in runs of one mode, so that unit 3, or every unit, is idle while the adder tree works. ``settings`` writes gain, offset and table entries right before a ``tile_sof`` tile, a few cycles before it, after it in the same subframe and between two ``tile_sof`` tiles. ``resets`` asserts ``rst_n`` in mid-traffic for 2 to 6 edges, with ``test_mode`` at 0 and at 1, cuts throttled tiles part way, offers tiles while the slice is still in reset, and sends a tile in the first cycle after each release. The five runs take about 0.1 s together in Verilator. They pass there and in the project's simulator, with ``NORM_UNITS`` at 8 and at 2 (and at 3, which we also tried).
+
+The bench is an ``[[extra_bench]]`` of the slice's sign-off configuration. We ran the same checks as before with the same draw::
+
+    signoff run signoff/pbc_slice.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/sb_slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice draw
+     - Top's bench alone
+     - With the slice bench
+     - Bar
+   * - all modules
+     - 28 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 18 of 20
+     - 14
+
+Coverage stays at 100% of lines and branches, and design, bench and coverage pass. The slice bench catches four of the seven:
+
+- ``used`` stuck at 1 for unit 0 (``settings``): ``norm_valid[0]`` rises for 8x8 and 8x16 tiles.
+- ``a_valid`` of unit 0 stuck at 1 (``settings``): ``norm_valid[0]`` is high in idle cycles.
+- ``pair_valid`` never reset (``resets``): a tile offered in the last reset cycle is taken, and its macropixels appear at the units.
+- ``test_mode`` stuck at 1 in the reset synchronizer (``resets``): the mutant turns the whole slice's reset to the pin, so the lanes pass in the two cycles after the rise of ``rst_n`` in functional mode, where ``mp_*`` must still be 0.
+
+To show that the bench fails on a bad input, we ran a scratch copy with the normalization depth set to 7 instead of 6. Every test failed at the first tile (``norm_valid 00000011, expected 00000000``) in both simulators. The copy was not kept.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Clock gate of unit 3 always enabled, and ``out_valid`` stuck at 1 in the gate enable of unit 2. Only the data registers of an idle unit change, and they reach ``norm_value`` only in lanes whose ``norm_valid`` is 0. The interface note does not specify those values, so the bench does not check them.
+- ``out_valid`` of unit 3 never reset. It clears at the first clock edge in reset, since it enables its own gate, and the slice's reset always spans at least two edges. In a four-state run the unit's gate enable is unknown at power-up, so this mutant shows there as an unknown ``norm_valid[3]``. In sign-off's two-state runs it starts with a value, and the first edge in reset clears it.
+
+Readings of the interface note
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No port takes a transfer while the logic behind it is in reset. We apply that to ``tile_valid`` and ``cfg_write`` of the slice: a tile or settings write that the slice samples while its own reset is low is dropped and leaves no output. The top never sends one, because it holds ``pix_ready`` low until the slices are released.
+- ``cmd_word`` follows the input register, which has no reset and loads at every ``tile_load``, also in reset.
+- ``raw_*`` and ``tap_data`` are checked at their depth only. Between tiles they hold, which the note leaves open.
+
+Not checked
+~~~~~~~~~~~
+
+The slice bench ran on RTL only, and not on the slice's netlists.
