@@ -208,7 +208,8 @@ slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc
 
 # TESTBENCH
 # The lock, the design description, every run of the testbench, its coverage and the mutants, at each level.
-# The partition is tested where it stands, in the top's testbench. Coverage is checked from RTL freeze on.
+# The partition is tested where it stands, in the top's testbench, and alone at its ports by its own.
+# Coverage is checked from RTL freeze on.
 .PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench: bench-slice bench-top

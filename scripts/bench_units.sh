@@ -37,5 +37,32 @@ for run in "${runs[@]}"; do
         echo "FAIL  $run: $(grep -m 1 -iE 'error|fail' "$log")"
     fi
 done
+# SLICE BENCH
+# The slice's own testbench, as its sign-off configuration lists it
+read -r -a slice_rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/pbc_slice.json"))["files"]))')"
+read -r -a slice_bench <<< "$(python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pbc_slice.toml", "rb"))["extra_bench"][0]["files"]))')"
+mapfile -t slice_runs < <(python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/pbc_slice.toml", "rb"))["extra_bench"][0]["plusargs"]))')
+if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
+        -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module pbc_slice_tb -Mdir "$out/slice_obj" -o bench \
+        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${slice_rtl[@]}" "${slice_bench[@]}" > "$out/slice_build.log" 2>&1; then
+    tail -n 20 "$out/slice_build.log"
+    failed=$((failed + ${#slice_runs[@]}))
+    slice_runs=()
+fi
+for run in "${slice_runs[@]}"; do
+    name=slice_${run#+}
+    name=${name//=/_}
+    name=${name// +/_}
+    log="$out/$name.log"
+    timeout 120 "$out/slice_obj/bench" $run +period_ns=9.042 > "$log" 2>&1
+    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        passed=$((passed + 1))
+        echo "pass  slice $run"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  slice $run: $(grep -m 1 -iE 'error|fail' "$log")"
+    fi
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
