@@ -113,3 +113,22 @@ Every check of the layout passed, LVS and DRC included. The two failures are boo
 The IR figure above rests on the check's default feed over every met5 pin, which shows little. The configuration now feeds each rail at both ends of its 60 met5 straps that span the die, where the chip's ring meets the block (120 points a rail, ``make top-feeds``). Run ``pbc_ir`` (``--only ir``, same layout) gave 1.015% (18.3 mV) with these points, within the top's 2% share.
 
 Flat timing of both levels (``runs/flat_timing.rst``) then showed the reset pin's 9.0 ns bound missed in shift by 0.245 ns inside slice 0, which the views hide. The shift constraints now bound the pin by one shift period, and run ``pbc_shiftfix`` (``--only slack,sdc,exceptions,constrained,clocks,electrical``, same layout) passed all six checks.
+
+Third run
+---------
+
+After the partition's whole run passed again on the same sources (SIGNOFF PASS, ``build/signoff/pbc_slice``), we ran the top in full with ``--record`` (``--out build/signoff/pbc``), on the same layouts, with the feed points at the chip ring and the shift bound in place.
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed
+   PASS  ir           2 of 2 items passed, 805 s
+   PASS  lvs          12 of 12 items passed, 1865 s
+   PASS  drc          3 of 3 items passed, 2928 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row pbc:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pbc (not signed off): 30 passed; failed: record
+
+Every check passed. The one failure is the pending row that waited for these figures, which the same commit that records them removes. With the partition's own run accepted by ``levels``, each slice now counts with its own run's power (23.6 mW), so the top's power rose to 295.5 mW, 221.0 mW of it in macros and slices. IR drop at the chip ring's feed points stays 1.015% (18.3 mV). The slack, clock and port figures are those of the second run.
