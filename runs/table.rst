@@ -134,3 +134,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 24 of 24 chains shift
+   * - `pbc_slice_signoff <pbc_slice_signoff.rst>`_, whole run with the slice's own testbench (SIGNOFF PASS)
+     - sign-off
+     - 0.468
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 191,240 um2 (72.6%)
+   * - `pbc_signoff <pbc_signoff.rst>`_, third whole run, slices counted by their own runs
+     - sign-off
+     - 0.152
+     - 0
+     - 0.131
+     - 8
+     - 0 (DRC and LVS pass)
+     - 575,458 um2 (23.7%), 6.97 mm2 die
