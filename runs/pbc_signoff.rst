@@ -132,3 +132,17 @@ After the partition's whole run passed again on the same sources (SIGNOFF PASS, 
    SIGNOFF FAIL pbc (not signed off): 30 passed; failed: record
 
 Every check passed. The one failure is the pending row that waited for these figures, which the same commit that records them removes. With the partition's own run accepted by ``levels``, each slice now counts with its own run's power (23.6 mW), so the top's power rose to 295.5 mW, 221.0 mW of it in macros and slices. IR drop at the chip ring's feed points stays 1.015% (18.3 mV). The slack, clock and port figures are those of the second run.
+
+Fourth run
+----------
+
+Both levels' layouts were rebuilt with the slice's scan rule and GDS without time stamps; the DEFs, netlists and SPEFs came out identical. The partition's whole run passed again with its own testbench, and then the top's whole run on the sources of commit 69e4300 (``--out build/signoff/pbc``):
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1983 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pbc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal those of the third run: setup slack 0.152 ns, hold slack 0.131 ns, power 295.5 mW, IR drop 1.015%. Flat timing and the scan shift simulation, run again on the rebuilt netlists, passed.
