@@ -150,3 +150,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8
      - 0 (DRC and LVS pass)
      - 575,458 um2 (23.7%), 6.97 mm2 die
+   * - `pbc_signoff <pbc_signoff.rst>`_, fourth whole run, rebuilt layouts (SIGNOFF PASS)
+     - sign-off
+     - 0.152
+     - 0
+     - 0.131
+     - 8
+     - 0 (DRC and LVS pass)
+     - 575,458 um2 (23.7%), 6.97 mm2 die
