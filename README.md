@@ -29,9 +29,9 @@ Figures come from the layouts of commit a68163e, which later commits rebuild unc
 | IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.015% (18.3 mV), fed at both ends of each met5 strap where the chip's ring meets the block | `runs/pbc_slice_signoff.rst`, `runs/pbc_signoff.rst` |
 | sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | SIGNOFF PASS at both levels; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_signoff.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with its testbench (12 runs; coverage at the top 98.5% of lines and 97.4% of branches), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to a signed-off GDS, flat timing, the scan shift simulation, the hand-off views (`make handoff`).
+Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.4% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to a signed-off GDS, flat timing, the scan shift simulation, the hand-off views (`make handoff`).
 
-Open, each in `signoff/pending` with its figure: the top's utilization (20.8% against 55%), the global route's one-track overflows at the top, and the locked cell limits, which are twice the requirement's planned sizes. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`.
+Open, each in `signoff/pending` with its figure: the top's utilization (20.8% against 55%), the global route's one-track overflows at the top, and the locked cell limits, which are twice the requirement's planned sizes. The outline is 6.97 mm2, inside the 7 mm2 limit but above the planned 5.5 mm2. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
