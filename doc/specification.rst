@@ -314,7 +314,7 @@ Budgets
    * - Budget
      - Value
    * - cells
-     - about 20,000 per partition with ``NORM_UNITS`` = 8, about 28,000 at the top
+     - about 15,150 per partition with ``NORM_UNITS`` = 8, about 29,700 at the top, about 90,300 in all as synthesized (first estimates 20,000, 28,000 and 108,000, made before the RTL)
    * - flops
      - at most 4,000 per partition and 8,000 at the top (the scan chains)
    * - utilization

@@ -73,3 +73,7 @@ max = 2048
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 5400000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 40000
+cells = 30000
 
 [[corner]]
 name = "ss_100C_1v60"

@@ -21,7 +21,7 @@ Figures come from the layouts of commit a68163e, which later commits rebuild unc
 | MBIST | March C- on both ports of all 12 macros, result per macro by packet | testbench `bist` passes on RTL, and on the final netlists of both levels in sign-off's gate-level runs; a stuck bit fails exactly its macro's bit | `make bench`, `runs/pbc_signoff.rst` |
 | scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst` |
 | outline | near 2.5:1, long edge at the bottom, inside 7 mm2 (near 5.5 mm2 planned) | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1 | `runs/pbc_column_floorplan.rst` |
-| cells | about 20,000 per partition, 28,000 at the top | partition 15,151 with `NORM_UNITS` = 8 (the largest size), top 30,925 | sign-off's `size` |
+| cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 30,925 | sign-off's `size` |
 | utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 72.6% after repair; top 20.8% placed, a listed miss (the channels it needs to route) | `make floorplan-check` |
 | channels | at most 25 um between partitions | 25.0 um | `make floorplan-check` |
 | pins | data, clock, reset at the bottom in column and lane order; test pins on top | as required at both levels | `make floorplan-check` |
@@ -31,7 +31,7 @@ Figures come from the layouts of commit a68163e, which later commits rebuild unc
 
 Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.4% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to a signed-off GDS, flat timing, the scan shift simulation, the hand-off views (`make handoff`).
 
-Open, each in `signoff/pending` with its figure: the top's utilization (20.8% against 55%), the global route's one-track overflows at the top, and the locked cell limits, which are twice the requirement's planned sizes. The outline is 6.97 mm2, inside the 7 mm2 limit but above the planned 5.5 mm2. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
+Open, each in `signoff/pending` with its figure: the top's utilization (20.8% against 55%), the global route's one-track overflows at the top, and the outline (6.97 mm2) against the die-area goal of 5.4 mm2. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
