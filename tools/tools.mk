@@ -22,3 +22,7 @@ reset_simulation = bash tools/xcheck.sh
 
 # scan_simulation: the shift run through every scan chain of the final netlists, driven by the SCAN_* variables
 scan_simulation = bash tools/scan_shift.sh
+
+# mbist_simulation: the March C- runs through the top's pins, clean and with stuck cells, driven by the
+# MBIST_* variables
+mbist_simulation = bash tools/mbist_sim.sh
