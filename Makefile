@@ -259,11 +259,13 @@ SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
 include flow/scan_sim.mk
+include flow/mbist_sim.mk
 include flow/flat.mk
 
 # Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.
-CI_TARGETS += scan-sim scan-sim-broken
-SIGNOFF_TARGETS += scan-sim scan-sim-broken flat-timing
+# March C- passes on every macro of the RTL and the final netlists, and a stuck cell fails its macro alone.
+CI_TARGETS += scan-sim scan-sim-broken mbist-sim
+SIGNOFF_TARGETS += scan-sim scan-sim-broken flat-timing mbist-sim
 
 ci: $(CI_TARGETS)
 signoff: $(SIGNOFF_TARGETS)
