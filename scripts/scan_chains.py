@@ -224,9 +224,8 @@ def read_chains(top_path, slice_path):
     return slice_netlist, top_netlist, slice_chains, top_chains, top_text
 
 
-def list_chains(top_path, slice_path, output):
-    slice_netlist, top_netlist, slice_chains, top_chains, _ = read_chains(top_path, slice_path)
-
+# Checks every chain against the scan targets and returns one row per chain and the faults.
+def check_chains(slice_netlist, top_netlist, slice_chains, top_chains):
     # CHAINS
     rows = []
     faults = []
@@ -259,6 +258,12 @@ def list_chains(top_path, slice_path, output):
     # SCAN ENABLE
     faults += check_enables(slice_netlist, PARTITION)
     faults += check_enables(top_netlist, "pbc")
+    return rows, faults
+
+
+def list_chains(top_path, slice_path, output):
+    slice_netlist, top_netlist, slice_chains, top_chains, _ = read_chains(top_path, slice_path)
+    rows, faults = check_chains(slice_netlist, top_netlist, slice_chains, top_chains)
 
     with open(output, "w") as file:
         file.write("# chain level length inverted first_flop last_flop\n")
@@ -270,6 +275,103 @@ def list_chains(top_path, slice_path, output):
         print(f"FAIL {fault}")
     print(f"{len(rows)} chains, {sum(row[2] for row in rows)} flops, {len(faults)} faults")
     return 1 if faults else 0
+
+
+# Follows a net back through buffers and inverters. Returns the net where that path starts and
+# whether it inverts.
+def back_through_buffers(netlist, net):
+    inverted = False
+    while net in netlist.drivers:
+        instance, cell, _ = netlist.drivers[net]
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
+            break
+        net = netlist.module.instances[instance][1]["A"][0]
+    return net, inverted
+
+
+# Inversion from the level's scan input to the stored value of each flop of one chain, in shift
+# order, and the inversion on to the chain's scan output.
+def flop_inversions(netlist, flops, scan_out):
+    inversions = []
+    previous = None
+    for flop in flops:
+        source, inverted = back_through_buffers(netlist, netlist.module.instances[flop][1]["SCD"][0])
+        if previous is not None:
+            driver, _, pin = netlist.drivers.get(source, (None, None, None))
+            if driver != previous:
+                raise SystemExit(f"{flop} does not shift from {previous}")
+            inverted ^= inversions[-1] ^ (pin == "Q_N")
+        inversions.append(inverted)
+        previous = flop
+    source, inverted = back_through_buffers(netlist, scan_out)
+    driver, _, pin = netlist.drivers.get(source, (None, None, None))
+    if driver != previous:
+        raise SystemExit(f"{scan_out} is not driven from {previous}")
+    return inversions, inverted ^ inversions[-1] ^ (pin == "Q_N")
+
+
+# Writes every chain with its scan pins, its length and its flops in shift order, for the test team.
+def describe_chains(top_path, slice_path, output):
+    slice_netlist, top_netlist, slice_chains, top_chains, _ = read_chains(top_path, slice_path)
+    rows, faults = check_chains(slice_netlist, top_netlist, slice_chains, top_chains)
+    if faults:
+        for fault in faults:
+            print(f"FAIL {fault}")
+        return 1
+
+    # CHAINS BY LEVEL
+    # A slice's chain is found among the slice's own chains by its flops. Its inversions add to
+    # those of the top's wires between the top's scan ports and the slice's pins.
+    slice_order = {tuple(flop for _, flop in flops): index for index, (flops, _, _) in enumerate(slice_chains)}
+    chains = []
+    for chain, (flops, inverted, _) in enumerate(top_chains):
+        if not flops:
+            raise SystemExit(f"chain {chain} holds no flop")
+        owner = flops[0][0]
+        names = tuple(flop for _, flop in flops)
+        if owner is None:
+            inversions, total = flop_inversions(top_netlist, names, f"scan_out[{chain}]")
+            pins = (f"scan_in[{chain}]", "-", f"scan_out[{chain}]", "-")
+            paths = names
+            cells = [top_netlist.module.instances[flop][0] for flop in names]
+        else:
+            inner = slice_order[names]
+            inner_inversions, inner_total = flop_inversions(slice_netlist, names, f"scan_out[{inner}]")
+            source, entry = back_through_buffers(top_netlist, top_netlist.connection(owner, f"scan_in[{inner}]"))
+            if source != f"scan_in[{chain}]":
+                raise SystemExit(f"{owner}/scan_in[{inner}] is not driven from scan_in[{chain}]")
+            inversions = [entry ^ value for value in inner_inversions]
+            total = entry ^ inner_total ^ back_through_buffers(top_netlist, f"scan_out[{chain}]")[1]
+            pins = (f"scan_in[{chain}]", f"{owner}/scan_in[{inner}]", f"scan_out[{chain}]", f"{owner}/scan_out[{inner}]")
+            paths = [f"{owner}/{flop}" for flop in names]
+            cells = [slice_netlist.module.instances[flop][0] for flop in names]
+        if total != inverted:
+            raise SystemExit(f"chain {chain}: the flops' inversions do not add up to the chain's")
+        level = PARTITION if owner else "pbc"
+        chains.append((chain, level, owner or "pbc", pins, int(inverted), list(zip(paths, cells, inversions))))
+
+    with open(output, "w") as file:
+        file.write(f"# Scan chains of pbc, written by scripts/scan_chains.py from {top_path} and {slice_path}\n")
+        file.write(f"# {len(chains)} chains, {sum(len(chain[5]) for chain in chains)} flops. Every flop shifts on the "
+                   "rising edge of clk while scan_en and test_mode are 1.\n")
+        file.write("# Flops are listed from scan_in to scan_out: after as many shift cycles as the chain is long, "
+                   "the bit shifted in first stands in the last flop listed.\n")
+        file.write("# inverted: on a chain line, scan_out gives the complement of the bit shifted in; on a flop line, "
+                   "the flop holds the complement of the bit shifted in\n")
+        for chain, level, instance, (scan_in, slice_in, scan_out, slice_out), inverted, flops in chains:
+            file.write(f"\nchain {chain} level {level} instance {instance} length {len(flops)} inverted {inverted}\n")
+            file.write(f"scan_in {scan_in} {slice_in}\n")
+            file.write(f"scan_out {scan_out} {slice_out}\n")
+            file.write("# position inverted cell flop\n")
+            for position, (path, cell, flop_inverted) in enumerate(flops):
+                file.write(f"{position} {int(flop_inverted)} {cell} {path}\n")
+    for chain, level, instance, pins, inverted, flops in chains:
+        print(f"chain {chain:2d} {instance:8s} {pins[0]:12s} {pins[2]:13s} {len(flops):4d} flops, "
+              f"{sum(flop[2] for flop in flops)} inverted")
+    print(f"{len(chains)} chains, {sum(len(chain[5]) for chain in chains)} flops described")
+    return 0
 
 
 def instance_pattern(name):
@@ -303,9 +405,12 @@ def break_chain(top_path, slice_path, chain, output):
 
 def main():
     usage = ("usage: scan_chains.py list TOP_NETLIST SLICE_NETLIST CHAINS_FILE\n"
+             "       scan_chains.py describe TOP_NETLIST SLICE_NETLIST DESCRIPTION_FILE\n"
              "       scan_chains.py break TOP_NETLIST SLICE_NETLIST CHAIN NETLIST_COPY")
     if len(sys.argv) == 5 and sys.argv[1] == "list":
         return list_chains(*sys.argv[2:])
+    if len(sys.argv) == 5 and sys.argv[1] == "describe":
+        return describe_chains(*sys.argv[2:])
     if len(sys.argv) == 6 and sys.argv[1] == "break":
         return break_chain(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5])
     raise SystemExit(usage)
