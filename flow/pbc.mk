@@ -116,32 +116,94 @@ TOP_LAST_NETLIST := $(TOP_DIR)/final.v
 TOP_LAST_STAMP := $(TOP_DIR)/final.stamp
 
 # HAND-OFF
-# The top's views for chip integration: GDS, abstract LEF, netlists of both levels, the scan chain
-# listing, and for each corner the SPEF, the timing view and each mode's constraints as the timer
-# resolved them.
+# The top's views for chip integration, each made from the final layouts of both levels: GDS,
+# abstract LEF, netlists, pin order, scan chains and the clock's insertion delay, the SPEF of both
+# levels for each corner, and for each mode and corner a timing model and the constraints as the
+# timer resolved them. Each text view names its maker at its head, and the manifest lists every
+# file with its checksum and the sources.
 HANDOFF_DIR := $(BUILD)/handoff/pbc
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func mbist shift
+HANDOFF_SOURCES = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 handoff_libs = $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$(1).lib
+HANDOFF_FILES := pbc.gds pbc.lef pbc.v pbc_slice.v pbc_pin_order.txt pbc_scan_chains.txt pbc_scan_order.txt pbc_clock.rpt \
+    $(foreach corner,$(HANDOFF_CORNERS),pbc_$(corner).spef pbc_slice_$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),pbc_$(mode)_$(corner).lib pbc_$(mode)_$(corner).sdc))
 
-.PHONY: handoff
-handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp scan-chains
+# handoff_label(FILE,COMMENT START,MAKER,COMMENT END)
+handoff_label = sed -i '1i $(2) Moorhen-PBC hand-off view of the sources of $(HANDOFF_SOURCES), made by $(3)$(4)' $(HANDOFF_DIR)/$(1)
+
+# Every view must be there, each timing model must carry the clock's insertion delay, and the
+# abstract must give its supply pins and an obstruction on every layer up to met5.
+define handoff_check
+missing=0; \
+for file in $(HANDOFF_FILES); do \
+    [ -s $(HANDOFF_DIR)/$$file ] || { echo "hand-off: $$file missing"; missing=1; }; \
+done; \
+for file in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=pbc_%_$(corner).lib)); do \
+    [ -s $(HANDOFF_DIR)/$$file ] && awk -v file=$$file '/^ *pin\(/ { clock = /pin\("clk"\)/ } \
+        clock && /timing_type : min_clock_tree_path/ { early = 1 } clock && /timing_type : max_clock_tree_path/ { late = 1 } \
+        END { if (!early || !late) print "hand-off: " file " has no min and max clock tree path at clk"; exit !(early && late) }' \
+        $(HANDOFF_DIR)/$$file || missing=1; \
+done; \
+[ -s $(HANDOFF_DIR)/pbc.lef ] && awk '/^ *PIN / { pin = $$2 } /^ *OBS/ { pin = ""; obstruction = 1 } \
+    pin == "VDD" && /USE POWER/ { power = 1 } pin == "VSS" && /USE GROUND/ { ground = 1 } \
+    obstruction && /LAYER met[1-5] ;/ { layers[$$2] = 1 } \
+    END { if (!power) print "hand-off: pbc.lef has no VDD pin of USE POWER"; \
+          if (!ground) print "hand-off: pbc.lef has no VSS pin of USE GROUND"; \
+          if (length(layers) != 5) print "hand-off: pbc.lef obstructs " length(layers) " of met1 to met5"; \
+          exit !(power && ground && length(layers) == 5) }' $(HANDOFF_DIR)/pbc.lef || missing=1; \
+[ $$missing -eq 0 ] && echo "hand-off: $(HANDOFF_DIR) complete"
+endef
+
+# Each session has one thread, and at most THREADS sessions run at once.
+HANDOFF_JOBS := $(THREADS)
+handoff: private override THREADS := 1
+
+.PHONY: handoff handoff-check
+handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
-	@failed=0; for corner in $(HANDOFF_CORNERS); do \
-	    pids=""; \
+	@failed=0; running=0; \
+	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	        ( export LEVEL=pbc LEVEL_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	            MACRO_LIBS="$(call handoff_libs,$$corner)" CORNER=$$corner MODE=$$mode && \
 	            $(call layout,flow/pbc/handoff.tcl,$(HANDOFF_DIR)/logs/$${corner}_$${mode}.log) ) & \
-	        pids="$$pids $$!"; \
+	        running=$$((running + 1)); \
+	        if [ $$running -ge $(HANDOFF_JOBS) ]; then wait -n || failed=1; running=$$((running - 1)); fi; \
 	    done; \
-	    for pid in $$pids; do wait $$pid || failed=1; done; \
-	done; [ $$failed -eq 0 ] || { echo "hand-off: a session failed, see $(HANDOFF_DIR)/logs"; exit 1; }
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || failed=1; running=$$((running - 1)); done; \
+	[ $$failed -eq 0 ] || { echo "hand-off: a session failed, see $(HANDOFF_DIR)/logs"; exit 1; }
+	cat $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/work/pbc_clock_%.rpt) > $(HANDOFF_DIR)/pbc_clock.rpt
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pbc.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pbc.v
 	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/pbc_slice.v
-	cp $(BUILD)/scan/chains.txt $(HANDOFF_DIR)/pbc_scan_chains.txt
-	@missing=0; for file in pbc.gds pbc.lef pbc.v pbc_slice.v pbc_scan_chains.txt \
-	    $(foreach corner,$(HANDOFF_CORNERS),pbc_$(corner).lib pbc_$(corner).spef $(HANDOFF_MODES:%=pbc_%_$(corner).sdc)); do \
-	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "hand-off: $$file missing"; missing=1; }; \
-	done; [ $$missing -eq 0 ] && echo "hand-off: $(HANDOFF_DIR) complete"
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SLICE_VIEWS)/pbc_slice_$(corner).spef $(HANDOFF_DIR)/pbc_slice_$(corner).spef &&) true
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/pbc_pin_order.txt > $(HANDOFF_DIR)/logs/pin_order.log \
+	    || { cat $(HANDOFF_DIR)/logs/pin_order.log; exit 1; }
+	python3 scripts/scan_chains.py list $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
+	    $(HANDOFF_DIR)/pbc_scan_chains.txt > $(HANDOFF_DIR)/logs/scan_chains.log || { cat $(HANDOFF_DIR)/logs/scan_chains.log; exit 1; }
+	python3 scripts/scan_chains.py describe $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
+	    $(HANDOFF_DIR)/pbc_scan_order.txt > $(HANDOFF_DIR)/logs/scan_order.log || { cat $(HANDOFF_DIR)/logs/scan_order.log; exit 1; }
+
+# LABELS
+	$(call handoff_label,pbc.lef,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
+	$(call handoff_label,pbc.v,//,flow/pbc/final.tcl)
+	$(call handoff_label,pbc_slice.v,//,flow/pbc_slice/final.tcl)
+	$(call handoff_label,pbc_clock.rpt,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
+	$(call handoff_label,pbc_scan_chains.txt,#,scripts/scan_chains.py from pbc.v and pbc_slice.v)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_label,pbc_$(corner).spef,//,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb) && \
+	    $(call handoff_label,pbc_slice_$(corner).spef,//,flow/common/views.tcl from $(SLICE_DIR)/final.odb) && \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_label,pbc_$(mode)_$(corner).lib,/*,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb and constraints/pbc_$(mode).sdc without set_driving_cell, */) && \
+	        $(call handoff_label,pbc_$(mode)_$(corner).sdc,#,flow/pbc/handoff.tcl from constraints/pbc_$(mode).sdc) &&)) true
+
+# MANIFEST
+	cd $(HANDOFF_DIR) && { echo "# Moorhen-PBC hand-off views from the sources of $(HANDOFF_SOURCES), made by make handoff"; \
+	    echo "# pbc.gds: flow/common/gds.py from $(TOP_DIR)/final.def, with the slices' and SRAMs' layouts merged in"; \
+	    sha256sum $(HANDOFF_FILES); } > pbc_manifest.txt
+	@$(handoff_check)
+
+handoff-check:
+	@$(handoff_check)
 SIGNOFF_TARGETS += handoff
