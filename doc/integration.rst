@@ -1,0 +1,293 @@
+Moorhen-PBC integration notes
+=============================
+
+Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
+
+We give the figures below from two builds. The outline, the pins and the clock's insertion delay are read from the hand-off views that ``make handoff`` built from the sources of commit 179bceb on the layouts of commit a68163e. Slack, power and IR drop come from the top's whole sign-off run on the sources of commit 69e4300 and the same layouts (run record *Top level: whole sign-off runs*, third and fourth runs). The floorplan is being reworked to reach the outline goal, so the outline and every figure read from the layout will change. ``make handoff`` rebuilds every view from the final layouts of both levels.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/pbc``. Each timing view comes in three corners (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), and the models and constraints also in each of the three modes (``func``, ``mbist``, ``shift``). Each text view names its maker in its first lines, and ``pbc_manifest.txt`` gives the sources and a SHA-256 checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - layout
+     - ``pbc.gds``
+     - top cell ``pbc`` with the drawn layouts of its cells, the four slices and the twelve SRAMs merged in
+   * - abstract
+     - ``pbc.lef``
+     - ``CLASS BLOCK``, 1,549 signal pins, ``VDD`` and ``VSS`` as met5 straps, obstructions on every layer up to met5 over the whole outline
+   * - netlists
+     - ``pbc.v``, ``pbc_slice.v``
+     - final netlists of both levels, without tap and filler cells
+   * - parasitics
+     - ``pbc_<corner>.spef``, ``pbc_slice_<corner>.spef``
+     - each level extracted from its own final layout with the corner's rules (maximum at ss, nominal at tt, minimum at ff)
+   * - timing models
+     - ``pbc_<mode>_<corner>.lib``
+     - one Liberty cell ``pbc`` for each mode and corner
+   * - constraints
+     - ``pbc_<mode>_<corner>.sdc``
+     - each mode's constraints as the timer resolved them at the corner
+   * - pin order
+     - ``pbc_pin_order.txt``
+     - every signal pin with its edge, order along the edge, direction, layer, position and size
+   * - scan
+     - ``pbc_scan_chains.txt``, ``pbc_scan_order.txt``
+     - length and end flops of the 24 chains, and each chain's scan pins at both levels with its flops in shift order
+   * - clock
+     - ``pbc_clock.rpt``
+     - insertion delay and clock slew at each corner
+
+Outline and orientation
+-----------------------
+
+The outline is 4,241.2 by 1,642.88 um (6.97 mm2, 2.58:1). The block must be placed unrotated (``N``), with its long edge at the bottom, because the readout abuts that edge in its own column order. The core is inset by 4.6 um at the left and right and by 5.44 um at the top and bottom.
+
+- The slices ``u_slice0`` to ``u_slice3`` are placed at x = 322.92, 1,227.92, 2,132.92 and 3,037.92 um and y = 27.2 um, each 880.0 by 320.96 um.
+- The first row of SRAMs starts near y = 541.7 um and the second near y = 1,197.2 um. Between and above the rows lie the top's own cells.
+
+Pins
+----
+
+All 1,549 signal pins are on met2, 0.28 um wide and 2.0 um deep from the outline. 1,496 are on the bottom edge and 53 on the top edge. The left and right edges carry no signal pin. ``pbc_pin_order.txt`` lists every pin in order along its edge, and the groups are the following (x of the first and last pin centre).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins in order
+     - x (um)
+   * - bottom
+     - slice 0
+     - ``pix_data[0]`` to ``[255]``, then lanes 0 to 7
+     - 334.19 to 1,191.63
+   * - bottom
+     - slice 1
+     - ``pix_data[256]`` to ``[511]``, then lanes 8 to 15
+     - 1,239.01 to 2,096.45
+   * - bottom
+     - control
+     - ``clk``, ``rst_n``, ``pix_valid``, ``pix_ready``, ``pix_sof``, ``pix_cmd``, ``mp_valid``, ``mp_status``, ``mp_tag[0]`` to ``[15]``
+     - 2,099.67 to 2,141.07
+   * - bottom
+     - slice 2
+     - ``pix_data[512]`` to ``[767]``, then lanes 16 to 23
+     - 2,144.29 to 3,001.73
+   * - bottom
+     - slice 3
+     - ``pix_data[768]`` to ``[1023]``, then lanes 24 to 31
+     - 3,049.11 to 3,906.55
+   * - top
+     - slice 0
+     - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
+     - 727.95 to 797.87
+   * - top
+     - slice 1
+     - ``scan_in[4]`` to ``[7]``, ``scan_out[4]`` to ``[7]``
+     - 1,632.77 to 1,703.15
+   * - top
+     - test control
+     - ``scan_en``, ``test_mode``, ``bist_start``, ``bist_done``, ``bist_fail``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 16 to 23
+     - 2,025.15 to 2,216.05
+   * - top
+     - slice 2
+     - ``scan_in[8]`` to ``[11]``, ``scan_out[8]`` to ``[11]``
+     - 2,538.05 to 2,607.97
+   * - top
+     - slice 3
+     - ``scan_in[12]`` to ``[15]``, ``scan_out[12]`` to ``[15]``
+     - 3,442.87 to 3,512.79
+
+``pix_data`` runs from its lowest bit up, which is the readout's column order: column 4s of the tile first, each column's rows 0 to 7, each pixel's bits from bit 0. Lane l then gives ``mp_count[12l]`` to ``[12l+11]``, ``mp_lane_valid[l]`` and ``mp_sat[l]``, which is the histogram bank's lane order. The pitch in a data group is about 2.3 um, so that every pin lies right below the slice pin that it feeds.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are horizontal met5 straps, 1.6 um wide, each net every 27.2 um. The 60 straps of ``VDD`` (y = 32.64 + 27.2k um) and the 60 of ``VSS`` (y = 19.04 + 27.2k um, k = 0 to 59) run from x = 4.6 to 4,236.6 um, the full width of the core. A 61st ``VDD`` strap at y = 8.5 um spans only x = 302.34 to 3,940.7 um and reaches neither edge, so the ring does not feed it. Below the straps lie met4 straps and met1 rails, and the slices' and SRAMs' own met4 straps join the met5 straps where they cross.
+
+The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 5.6 and 4,235.6 um (``make top-feeds`` prints them). Fed at exactly these points as ideal sources, the static drop at the workload is 1.015% (18.3 mV) on ``VDD`` and 0.988% (17.8 mV) on ``VSS``, within the top's share of 2% of the 3% per rail. The slices take the other 1%. The ring's own drop comes on top of these figures.
+
+The straps stop at the core's edge, 4.6 um inside the outline, and the abstract's met5 obstruction covers that margin. The ring's met5 must therefore be drawn across the margin onto each strap end.
+
+Layers, halos and keep-outs
+---------------------------
+
+- The top routes on met1 to met5 and the slices on met1 to met4, with supply straps on met4 and met5. The abstract obstructs li1 and met1 to met5 over the whole outline, so the chip may route nothing over the block on any layer.
+- Signal pins are reached only at the outline, on met2, from below at the bottom edge and from above at the top edge. The left and right edges take only the supply feeds.
+- The block needs no halo of the chip's. Its own halos and blockages around the slices and SRAMs lie inside its core.
+
+Clock
+-----
+
+The clock tree starts at the ``clk`` pin and drives the top's 7,534 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ns)
+     - Latest register (ns)
+     - Mean arrival at the top's registers (ns)
+   * - ss_100C_1v60
+     - 5.331
+     - 5.971
+     - 5.897
+   * - tt_025C_1v80
+     - 2.929
+     - 3.264
+     - 3.252
+   * - ff_n40C_1v95
+     - 1.955
+     - 2.166
+     - 2.161
+
+The earliest and latest figures are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 5.705 and 6.346 ns at 1.0 ns. ``pbc_clock.rpt`` gives the arrivals with the assumed driver. The mean arrival is the one that sign-off measured. The worst clock slew at a register was 105 ps at tt, and the spread of the port registers around the mean 0.250 ns at ss.
+
+The port budgets below count from the mean arrival at the top's registers. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
+
+Port budgets
+------------
+
+The budgets are the same in every mode. Each is the delay outside the block, from or to the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max, min (ns)
+     - Driver or load assumed
+   * - ``pix_valid``, ``pix_data``, ``pix_sof``, ``pix_cmd``
+     - in
+     - 3.6, 0.0
+     - ``sky130_fd_sc_hd__buf_4``
+   * - ``pix_ready``
+     - out
+     - 3.6, 0.0
+     - 10 fF
+   * - ``mp_valid``, ``mp_status``, ``mp_count``, ``mp_lane_valid``, ``mp_sat``, ``mp_tag``
+     - out
+     - 4.1, 0.0
+     - 20 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``bist_start``
+     - in
+     - 4.5, 0.0
+     - ``sky130_fd_sc_hd__buf_4``
+   * - ``scan_out``, ``bist_done``, ``bist_fail``
+     - out
+     - 4.5, 0.0
+     - 10 fF
+   * - ``rst_n``
+     - in
+     - bound of 9.0 from the pin (40.0 in ``shift``), no hold check
+     - ``sky130_fd_sc_hd__buf_4``
+   * - ``clk``
+     - in
+     -
+     - ``sky130_fd_sc_hd__clkbuf_8``
+
+The modes differ in the period and in the pins that they hold constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period (ns)
+     - Held constant
+   * - ``func``
+     - 9.042
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_start`` = 0
+   * - ``mbist``
+     - 9.042
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40.0
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``scan_en`` and ``test_mode`` are constant in every mode, so sign-off times no path from them and the models carry no arc at them. They must be settled before the block runs in a mode. The layout flow bounds the paths from ``scan_en`` by one shift period, which sign-off does not check.
+
+Timing models
+-------------
+
+Each model is written by the timer from the final layout with its extracted wires, in a session of its own for each mode and corner. The model's constraints are the mode's own without their ``set_driving_cell`` lines, so that no driver's delay enters the arcs. A model written with the driving cells came out the same.
+
+We give one model for each mode, because the modes' constraints change the models:
+
+- ``func`` gives ``bist_start`` no arc, since the mode holds it at 0.
+- ``mbist`` adds setup and hold at ``bist_start``. Every other arc equals ``func``'s.
+- ``shift`` is ``mbist``'s model except at ``rst_n``. With ``test_mode`` at 1 the pin clears every register directly, and the model checks both of its edges against ``clk`` (about 4.1 ns of setup at ss). In ``func`` and ``mbist`` it checks only the release, which comes from the 9.0 ns bound on the pin.
+
+A Liberty model holds no period, so the shift period is in the constraints only. The timer leaves out exceptions given with ``-through`` or ``-to`` when it writes a model, here the reset bound and hold exception into the slices' ``rst_n`` pins, and warns that the model can then be tighter than the constraints.
+
+Flat timing
+-----------
+
+The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer, and it passes in every mode, with a worst setup slack of 0.179 ns at ss and a worst hold slack of 0.102 ns at ff (run record *Flat timing across both levels*).
+
+Reset
+-----
+
+``rst_n`` is active low. It clears the block at once when it falls and must stay low for at least 2 rising edges of ``clk`` with the clock running. Its release passes a two-stage synchronizer, so the block leaves reset on the second rising edge after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - ``pix_ready`` and the outputs
+   * - ``rst_n`` low
+     - ``pix_ready`` and every output are 0, and ``bist_start`` is ignored
+   * - second rising edge after ``rst_n`` rises
+     - the block leaves reset, ``pix_ready`` still 0
+   * - at most 8 cycles later
+     - ``pix_ready`` rises once the first map and bin-table words are fetched, and a tile may be accepted in that cycle
+
+In ``shift`` mode ``test_mode`` takes every register's reset straight from the pin, so the tester holds ``rst_n`` at 1 while it shifts. The interface note gives the full reset behaviour (section Handshake and reset).
+
+Power
+-----
+
+The top's sign-off measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - twelve SRAMs: 66.5 from their Liberty and 5 mW each at full access
+     - 126.5
+   * - four slices, 23.63 each from the slice's own sign-off run
+     - 94.5
+   * - the top's own cells, of which 19.2 in the clock tree
+     - 74.5
+   * - total
+     - 295.5
+
+The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Estimates
+---------
+
+The SRAMs have a typical view only (TT, 1.8 V, 25 C). Every view and figure that takes an SRAM's delay or power from it is an estimate:
+
+- the timing models and the sign-off slack at ss and ff, where paths through an SRAM take its typical delays with 10% derate
+- the power and the IR drop, which add the specification's 5 mW per macro to the SRAMs' typical power
+
+The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
+
+Open items
+----------
+
+Both levels pass sign-off, but these misses are listed in the sign-off configuration's pending list with their figures:
+
+- The top's utilization is 20.8% against 55%, because the banded floorplan needs wide channels and a control spine to route.
+- The top's global route leaves 8 edges one track over their adjusted capacity. None is over its raw track count, and detailed routing ends with no violation.
+- The outline is 6.97 mm2 against the goal of 5.4 mm2. The floorplan is being reworked for it, and the outline, pin positions, supply straps and feed points, insertion delays, IR drop and power above will change with it.
+
+No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection across the margin to the met5 straps has not been drawn or checked.
