@@ -42,7 +42,7 @@ Hand-off views
      - length and end flops of the 24 chains, and each chain's scan pins at both levels with its flops in shift order
    * - clock
      - ``pbc_clock.rpt``
-     - insertion delay and clock slew at each corner
+     - earliest and latest clock arrival at each corner, with the assumed driver at ``clk``
 
 Outline and orientation
 -----------------------

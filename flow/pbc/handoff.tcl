@@ -1,5 +1,4 @@
 source flow/common/setup.tcl
-source flow/common/clock_report.tcl
 
 # One corner and one mode a session, so that no view takes another corner's delays and no mode's
 # constraints mix with another's
@@ -67,10 +66,11 @@ if {$mode ne "func"} {
 file rename -force $spef $handoff/${level}_$corner.spef
 
 # CLOCK
-# Arrival at each clock pin of the top's registers and slices, then the insertion delay with the
-# slices' own trees as their timing views give them
+# Insertion delay at this corner, the slices' own trees included as their timing views give them
 set report $work/${level}_clock_$corner.rpt
-report_clock_tree $report [clock_slew_limit constraints/${level}_$mode.sdc] "clk at $corner, $mode constraints, extracted"
+set channel [open $report w]
+puts $channel "clk at $corner, $mode constraints, extracted wires"
+close $channel
 report_clock_latency -include_internal_latency -digits 3 >> $report
 
 # ABSTRACT
