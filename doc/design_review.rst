@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, and a review of the routed layout added L1. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,8 @@ Before design work the plan was reviewed against the requirements by working con
      - medium
      - ``CONTROL.BIN_TABLE_VALID`` is set by the host after all 2,048 entries are written, and cleared by reset and BIST; every tile takes the default entry until then.
      - ``map_rules``, ``packets``
+   * - L1
+     - ``bist_start``, 4.5 ns late at the pin, reached the map columns' prefetch enable, the ``pix_ready`` register and the BIST engine's clock gate through logic. Its 4.27 ns inside the block held only because the pin stands on the top edge over the control spine, beside that logic.
+     - low
+     - ``bist_start`` passes one register at the port, which feeds every one of those paths. A run starts one cycle later, and the interface note gives the start cycle with and without a run, in reset and after it.
+     - testbench run ``bist``, start-cycle checks

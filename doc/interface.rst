@@ -84,7 +84,7 @@ All ports are synchronous to the rising edge of ``clk``. The bottom edge carries
    * - ``bist_start``
      - in
      - 1
-     - Requests a memory BIST run
+     - Requests a memory BIST run; sampled by one register at the port
    * - ``bist_done``
      - out
      - 1
@@ -99,7 +99,7 @@ Handshake and reset
 
 A beat is accepted at a rising edge where ``pix_valid`` and ``pix_ready`` are both 1. ``pix_ready`` is low during reset, during BIST, while the map words of the next tile are still being fetched, and for the extra cycles of a throttled tile. A beat that is not accepted may change or be withdrawn.
 
-``rst_n`` clears the block at once when it falls. It must stay low for at least 2 rising edges of ``clk``, with the clock running. Its release passes a two-stage synchronizer, so the block leaves reset on the second rising edge after ``rst_n`` rises. ``pix_ready`` then rises after the first map and bin-table words are fetched, at most 8 cycles later, and the first tile may be accepted in that cycle. ``bist_start`` is ignored in reset. Reset does the following:
+``rst_n`` clears the block at once when it falls. It must stay low for at least 2 rising edges of ``clk``, with the clock running. Its release passes a two-stage synchronizer, so the block leaves reset on the second rising edge after ``rst_n`` rises. ``pix_ready`` then rises after the first map and bin-table words are fetched, at most 8 cycles later, and the first tile may be accepted in that cycle. ``bist_start`` is ignored in reset, in the cycles that Memory BIST lists. Reset does the following:
 
 - Every register takes its reset value (see Registers). Outputs are 0.
 - Tile, gate and subframe counters restart. The next tile is gate 0, tile 0, and the next ``pix_sof`` starts a frame.
@@ -382,7 +382,24 @@ When the build ends, the swap is pending from the next cycle. The new page becom
 Memory BIST
 -----------
 
-A cycle with ``bist_start`` = 1 outside reset and outside a run requests a run. ``pix_ready`` falls in the next cycle and ``bist_done`` is 0 from then on. The block completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. A run ends at most 10,400 cycles after the request. Then ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next request or reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers, the active page, and the ambient gate and frame length in effect. ``BIST_RESULT`` is cleared when the run starts testing and is complete when ``bist_done`` rises. ``bist_start`` is ignored during a run, and a ``bist_start`` still high after ``bist_done`` rises requests another run.
+``bist_start`` passes one register at the port, the BIST request, and nothing else reads the pin. Here cycle k is the clock period that ends with rising edge k, and a signal's value in cycle k is its value at that edge. The request in cycle k+1 is ``bist_start`` of cycle k when neither cycle ends in reset, and 0 otherwise.
+
+Reset clears the request at once and holds it at 0, so ``bist_start`` is ignored in every cycle that ends in reset:
+
+- With ``test_mode`` = 0 these are the cycles from the one in which ``rst_n`` falls up to the one that ends with the second rising edge after ``rst_n`` rises. ``bist_start`` counts from the next cycle on, the first after reset.
+- With ``test_mode`` = 1 the reset comes straight from the pin, so ``bist_start`` counts in every cycle whose rising edge finds ``rst_n`` at 1, the cycle in which ``rst_n`` rises included.
+
+A ``bist_start`` in the first cycle that counts starts a run before ``pix_ready`` has risen, so ``pix_ready`` stays 0 from the reset until after that run.
+
+A request in a cycle outside a run starts a run. For a request in cycle k+1 outside a run, from ``bist_start`` = 1 in cycle k:
+
+- ``pix_ready`` in cycle k+1 does not depend on the request, so a beat may still be accepted in that cycle. It is completed before the test starts, like every beat accepted earlier.
+- ``pix_ready`` is 0 from cycle k+2 until the run has ended and the first map and bin-table words have been fetched again.
+- ``bist_done`` and ``bist_fail`` are 0 from cycle k+2 until the run ends.
+
+The run completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. The run ends in the cycle d in which ``bist_done`` rises, at most 10,400 cycles after cycle k. From cycle d on, ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next run starts or a reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers, the active page, and the ambient gate and frame length in effect. ``BIST_RESULT`` is cleared when the run starts testing and is complete when ``bist_done`` rises.
+
+A run lasts from cycle k+2 to cycle d-1, and a request in those cycles is ignored, so ``bist_start`` in cycles k+1 to d-2 has no effect. The request in cycle d is outside the run. Thus ``bist_start`` = 1 in cycle d-1, the last cycle of a run, starts another run at once, with ``bist_done`` at 1 in cycle d alone and ``pix_ready`` held at 0. Otherwise ``bist_start`` = 1 in cycle d or any later cycle requests a run by the same rule, so a ``bist_start`` held high starts one run after another. A reset ends a run at once.
 
 Requests that meet
 ------------------
@@ -394,7 +411,7 @@ Requests that meet
 - A bin-table write during a subframe applies to every tile accepted after the command.
 - A command access to the accumulators while a map build runs happens in slot order with the build's reads and clears. A value written before the build's second read of that word takes part in the map, one written after the build clears the word survives, and one written between the two is lost.
 - A command access to the accumulators while an ambient gate runs happens in slot order with the ambient updates, so an ambient tile accepted after a command write adds to the written value.
-- ``bist_start`` during traffic or during a build: the run starts after the pipeline drains, the build is abandoned, and the map is invalid afterwards.
+- ``bist_start`` during traffic or during a build: beats accepted up to cycle k+1 are completed, the run starts testing after the pipeline drains, the build is abandoned, and the map is invalid afterwards.
 - Reset during a build: the build is abandoned and the map is invalid.
 
 Partition ports

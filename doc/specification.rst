@@ -172,7 +172,7 @@ Reset
 
 The top's constraints take the hold check off the path from its synchronizer to each slice's ``rst_n`` pin, which lies inside the one clock. This is safe for the following reasons. Inside the slice, ``rst_n`` reaches only the asynchronous clear of the two flops of the slice's ``pbc_reset_sync`` (sign-off's crossing check of the partition holds the pin to that structure, and passes). A clear that arrives a cycle early or late changes nothing but the cycle in which the slice enters reset, and the slice leaves reset only through its own two flops, two edges after the pin is released, whatever the pin's timing. The ingress holds ``pix_ready`` low until that release has passed, so no transfer depends on the exact cycle.
 
-No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` is a register that is 0 in reset, and stays 0 until the first bin-table and map words are fetched after release. ``bist_start`` is ignored in reset. The outputs are registers that are 0 in reset. In ``shift`` mode ``test_mode`` takes the reset straight from the pin, so the tester controls it.
+No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` is a register that is 0 in reset, and stays 0 until the first bin-table and map words are fetched after release. ``bist_start`` is ignored in reset, because it passes a port register that the synchronized reset clears. The outputs are registers that are 0 in reset. In ``shift`` mode ``test_mode`` takes the reset straight from the pin, so the tester controls it.
 
 Memories
 --------
@@ -210,7 +210,9 @@ The frame length sets how many samples each pixel gets, from 1 (8 subframes) to 
 MBIST
 -----
 
-March C- has 10 operations per word. Two passes over 512 words take 2 x 10 x 512 = 10,240 cycles, and the run waits for the pipeline to drain first (at most 12 cycles). All twelve macros run in parallel, and the 256-word macros idle for the upper half of each element. A run ends at most 10,400 cycles after the request.
+``bist_start`` is sampled by one register at the port, the BIST request, which alone feeds the ingress, the BIST engine and its clock gate, and the hold on the map prefetch. A run therefore starts a cycle after ``bist_start``, and a beat may still be accepted in that cycle.
+
+March C- has 10 operations per word. Two passes over 512 words take 2 x 10 x 512 = 10,240 cycles, and the run waits for the pipeline to drain first (at most 12 cycles). All twelve macros run in parallel, and the 256-word macros idle for the upper half of each element. With the port register a run ends at most 10,400 cycles after ``bist_start``.
 
 Scan
 ----
@@ -240,6 +242,8 @@ The top's port budgets count from the mean clock arrival at the registers:
    * - ``scan_*``, ``test_*``, ``bist_*``
      - 4.5 ns
      - 4.27 ns (35.23 ns in shift)
+
+``bist_start`` drives only its port register, so its 4.27 ns covers the wire from the pin to that register and no logic.
 
 The partition's budgets follow from the top's. A pin path gives up about 0.4 ns to the top's port buffer and the wire to the slice edge, which lies right above the pin band.
 
@@ -329,4 +333,8 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41443c0, the last change to ``rtl/``. Both levels have been routed to GDS from it and taken through sign-off, and the testbench, coverage and mutant checks pass on it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit message, and reruns the flow of every level it touches.
+The RTL was frozen at commit 41443c0. Both levels have been routed to GDS from it and taken through sign-off, and the testbench, coverage and mutant checks pass on it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit message, and reruns the flow of every level it touches.
+
+Changes after the freeze:
+
+- ``bist_start`` passes a port register. A review of the landed layout found that the pin reached the map columns' prefetch enable through logic, as well as ``pix_ready`` and the BIST engine's clock gate, so its 4.27 ns budget held only because the pin stands over the control spine. The register makes a run start one cycle later (Moorhen-PBC interface note, Memory BIST). The change touches only the top, so the partition's layout and sign-off stand.

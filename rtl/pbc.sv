@@ -44,6 +44,18 @@ module pbc
     .rst_n_sync(reset_n)
   );
 
+  // BIST REQUEST
+  // The pin feeds this flop alone, so that its input budget covers no logic.
+  logic bist_request;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= bist_start;
+    end
+  end
+
   // INGRESS
   logic accept;
   logic accept_tile;
@@ -100,7 +112,7 @@ module pbc
     .ambient_gate_active(ambient_gate_active),
     .frame_length_active(frame_length_active),
     .build_busy(build_busy),
-    .bist_start(bist_start),
+    .bist_request(bist_request),
     .bist_hold(bist_hold),
     .bist_clear(bist_clear),
     .packer_empty(packer_empty),
@@ -459,7 +471,7 @@ module pbc
     .build_done(build_done),
     .hot_bin(hot_bin),
     .histogram(histogram),
-    .bist_start(bist_start),
+    .bist_request(bist_request),
     .bist_hold(bist_hold),
     .bist_clear(bist_clear),
     .bist_running(bist_running),

@@ -29,7 +29,7 @@ module pbc_ingress
   output logic [7:0] frame_length_active,
 
   input  logic build_busy,
-  input  logic bist_start,
+  input  logic bist_request,
   input  logic bist_hold,
   input  logic bist_clear,
   input  logic packer_empty,
@@ -102,7 +102,7 @@ module pbc_ingress
       pix_ready <= 1'b0;
       extra <= 2'd0;
     end else begin
-      pix_ready <= word_ready_next && bin_ready_next && extra_after == 2'd0 && !bist_start && !bist_hold
+      pix_ready <= word_ready_next && bin_ready_next && extra_after == 2'd0 && !bist_request && !bist_hold
                    && !bist_clear && slices_released;
       extra <= extra_after;
     end

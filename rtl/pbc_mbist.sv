@@ -5,7 +5,7 @@ module pbc_mbist
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        bist_start,
+  input  logic        bist_request,
   input  logic        pipe_idle,
   input  logic [11:0] macro_fail,
 
@@ -40,7 +40,7 @@ module pbc_mbist
   logic gate_enable;
   logic engine_clock;
 
-  assign gate_enable = bist_start | (state != IDLE) | bist_clear | ~rst_n;
+  assign gate_enable = bist_request | (state != IDLE) | bist_clear | ~rst_n;
 
   pbc_clock_gate u_gate (
     .clk(clk),
@@ -78,7 +78,7 @@ module pbc_mbist
       bist_clear <= 1'b0;
       case (state)
         IDLE: begin
-          if (bist_start) begin
+          if (bist_request) begin
             state <= DRAIN;
             bist_done <= 1'b0;
             bist_fail <= 1'b0;
@@ -136,7 +136,7 @@ module pbc_mbist
 
   // STATUS
   assign bist_running = state != IDLE;
-  assign bist_hold = bist_start | bist_running;
+  assign bist_hold = bist_request | bist_running;
 
   // COLLAR BUS
   // The bus leaves from registers, because it crosses the die to every wrapper.

@@ -51,7 +51,7 @@ module pbc_memories
   output logic [17*14-1:0] histogram,
 
   // BIST
-  input  logic           bist_start,
+  input  logic           bist_request,
   output logic           bist_hold,
   output logic           bist_clear,
   output logic           bist_running,
@@ -70,7 +70,7 @@ module pbc_memories
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .bist_start(bist_start),
+    .bist_request(bist_request),
     .pipe_idle(pipe_idle),
     .macro_fail(bist_result),
     .bist_hold(bist_hold),
