@@ -132,11 +132,13 @@ class pbc_bench;
   bit     waiting_ready;
   longint ready_deadline;
   bit     bist_running;
+  bit     bist_start_taken;                   // bist_start sampled outside reset at the last edge
   longint bist_request;
+  bit     bist_request_ready;                 // pix_ready in the request cycle
   longint bist_end_edge;
+  int     bist_runs_ended;
   bit     bist_held;
   bit     bist_fail_expected;
-  bit     bist_fail_early;
   bit     bist_fail_held;
   int     errors;
   longint first_error;
@@ -491,45 +493,49 @@ class pbc_bench;
 
   function void check_bist();
     if (bist_running) begin
-      if (pix_ready && cycle > bist_request)
-        error("pix_ready high during BIST");
-      if (bist_fail && !bist_done && !bist_fail_early) begin
-        bist_fail_early = 1;
-        $display("NOTE bist_fail rose %0d cycles into the BIST run", cycle - bist_request);
-      end
-      if (bist_done) begin
-        if (cycle == bist_request + 1)
-          error("bist_done still high in the cycle after a BIST request");
-        else begin
-          if (cycle - bist_request > BIST_LIMIT)
-            error($sformatf("BIST took %0d cycles", cycle - bist_request));
-          $display("NOTE BIST run of %0d cycles", cycle - bist_request);
-          bist_running = 0;
-          bist_held = 1;
-          bist_end_edge = cycle;
-          if (bist_fail != bist_fail_expected)
-            error($sformatf("bist_fail %0d at the end of BIST, expected %0d", bist_fail, bist_fail_expected));
-          bist_fail_held = bist_fail;
-          if (model != null)
-            model.bist_end(cycle);
-          waiting_ready = 1;
-          ready_deadline = cycle + READY_AFTER_BIST;
-          throttle_left = 0;
-        end
+      if (pix_ready)
+        error($sformatf("pix_ready high during BIST, %0d cycles after bist_start", cycle - bist_request + 1));
+      if (!bist_done) begin
+        if (bist_fail)
+          error($sformatf("bist_fail high before bist_done, %0d cycles after bist_start", cycle - bist_request + 1));
+      end else if (cycle == bist_request + 1)
+        error("bist_done still high two cycles after bist_start");
+      else begin
+        if (cycle - bist_request + 1 > BIST_LIMIT)
+          error($sformatf("BIST took %0d cycles from bist_start", cycle - bist_request + 1));
+        $display("NOTE BIST run of %0d cycles from bist_start", cycle - bist_request + 1);
+        bist_running = 0;
+        bist_held = 1;
+        bist_end_edge = cycle;
+        bist_runs_ended++;
+        if (bist_fail != bist_fail_expected)
+          error($sformatf("bist_fail %0d at the end of BIST, expected %0d", bist_fail, bist_fail_expected));
+        bist_fail_held = bist_fail;
+        if (model != null)
+          model.bist_end(cycle);
+        waiting_ready = 1;
+        ready_deadline = cycle + READY_AFTER_BIST;
+        throttle_left = 0;
       end
     end else if (bist_held) begin
-      if (!bist_done || bist_fail != bist_fail_held)
+      if (bist_start_taken && (!bist_done || bist_fail != bist_fail_held))
+        error($sformatf("bist_done %0d and bist_fail %0d in the cycle after bist_start, held since the end of BIST at cycle %0d",
+                        bist_done, bist_fail, bist_end_edge));
+      else if (!bist_done || bist_fail != bist_fail_held)
         error($sformatf("bist_done %0d and bist_fail %0d after the end of BIST at cycle %0d", bist_done, bist_fail, bist_end_edge));
     end else if (bist_done || bist_fail)
       error("bist_done or bist_fail high with no BIST run");
 
-    if (bist_start && !bist_running && release_edges > release_delay) begin
+    // bist_start passes one register, so the request is the value sampled at the edge before.
+    // Only a request outside a run starts one, also in the cycle in which bist_done rises.
+    if (bist_start_taken && !bist_running) begin
       bist_running = 1;
       bist_held = 0;
-      bist_fail_early = 0;
       bist_request = cycle;
+      bist_request_ready = pix_ready;
       waiting_ready = 0;
     end
+    bist_start_taken = bist_start && release_edges > release_delay;
   endfunction
 
   // MONITOR
@@ -546,6 +552,7 @@ class pbc_bench;
       in_reset = 1;
       release_edges = 0;
       bist_running = 0;
+      bist_start_taken = 0;
       bist_held = 0;
       throttle_left = 0;
       waiting_ready = 0;
@@ -1665,11 +1672,13 @@ class pbc_bench;
 
   task wait_bist_done();
     longint start;
+    int     ended;
     start = cycle;
+    ended = bist_runs_ended;
     do
       idle(1);
-    while (!bist_held && cycle - start < 2 * BIST_LIMIT);
-    if (!bist_held)
+    while (bist_runs_ended == ended && cycle - start < 2 * BIST_LIMIT);
+    if (bist_runs_ended == ended)
       error("BIST did not finish");
   endtask
 
@@ -1678,6 +1687,23 @@ class pbc_bench;
     @(negedge vif.clk);
     vif.bist_start = 0;
   endtask
+
+  // Raises bist_start for the next edge alone and returns that edge
+  task pulse_bist(output longint at_edge);
+    vif.bist_start = 1;
+    @(negedge vif.clk);
+    at_edge = cycle;
+    vif.bist_start = 0;
+  endtask
+
+  // The monitor checks bist_done and pix_ready from two cycles after bist_start on. Where nothing
+  // else holds pix_ready low, it must still be high in the cycle after bist_start.
+  function void check_ready_after_request(input longint at_edge, input string what);
+    if (!bist_running || bist_request != at_edge + 1)
+      error($sformatf("%s: the bench took no request from bist_start at cycle %0d", what, at_edge));
+    else if (!bist_request_ready)
+      error($sformatf("%s: pix_ready low in the cycle after bist_start", what));
+  endfunction
 
   task bist_cleared();
     track_clear();
@@ -1722,28 +1748,54 @@ class pbc_bench;
 
   task run_bist();
     logic [31:0] data;
+    logic [7:0]  tag;
+    longint      at_edge;
     int          memory;
 
     find_macros();
     map_and_table(30);
     write_register(REG_GAIN_SET + 1, 32'h0006_0180);
     send_gates(0, 2);
-
-    // A tile and a command in flight when the request comes, and a second request during the run
-    offer(with_plan(random_tile(), next_tile, subframe % 8), 0, 0);
-    count_tile(0);
-    request_register(REG_GAIN_SET + 1);
     pbc_tb_pkg::writes.delete();
     pbc_tb_pkg::port0_reads.delete();
     pbc_tb_pkg::port1_reads.delete();
     pbc_tb_pkg::ones_written.delete();
     pbc_tb_pkg::zeros_written.delete();
     pbc_tb_pkg::counting = 1;
-    request_bist();
+
+    // Request with a command accepted in the same cycle and a tile in the next, which the block
+    // still takes and completes. The tile offered after that waits until it is withdrawn.
+    while (vif.pix_ready !== 1'b1)
+      idle(1);
+    vif.bist_start = 1;
+    send_command(command_word(OP_READ, 4'd0, REG_GAIN_SET + 1, '0, 8'd0), tag);
+    at_edge = cycle;
+    vif.bist_start = 0;
+    vif.pix_data = with_plan(random_tile(), next_tile, subframe % 8);
+    vif.pix_sof = 0;
+    vif.pix_cmd = 0;
+    vif.pix_valid = 1;
+    @(negedge vif.clk);
+    if (accepted)
+      count_tile(0);
+    else
+      error("the tile offered in the cycle after bist_start was not accepted");
+    check_ready_after_request(at_edge, "command in the request cycle");
+    vif.pix_data = random_tile();
+    repeat (4)
+      @(negedge vif.clk);
+    vif.pix_valid = 0;
+
+    // bist_start held across the rise of bist_done, which requests the next run at once
     idle(3000);
-    request_bist();
+    vif.bist_start = 1;
     wait_bist_done();
     pbc_tb_pkg::counting = 0;
+    idle(2);
+    vif.bist_start = 0;
+    if (!bist_running || bist_request != bist_end_edge)
+      error("bist_start held across the end of a run did not request another in the cycle in which bist_done rose");
+    wait_bist_done();
     track_clear();
     check_march();
 
@@ -1757,7 +1809,7 @@ class pbc_bench;
     wait_build_done();
     send_gates(1, 1);
 
-    // Second run with one stuck cell, requested while a map build runs
+    // Run with one stuck cell, requested while a map build runs
     finish_gate();
     do
       send_gates(1, 0);
@@ -1774,6 +1826,12 @@ class pbc_bench;
              pbc_tb_pkg::stuck_bit, pbc_tb_pkg::stuck_value, pbc_tb_pkg::stuck_path);
     model.set_bist_result(12'(1) << memory);
     bist_fail_expected = 1;
+    pulse_bist(at_edge);
+    if (build_trigger < 0 || at_edge + 1 > build_trigger + BUILD_DELAY + BUILD_SHORTEST - WINDOW_MARGIN)
+      error($sformatf("bist_start at cycle %0d came after the map build may have ended", at_edge));
+
+    // A single bist_start inside the run has no effect
+    idle(3000);
     request_bist();
     wait_bist_done();
     track_clear();
@@ -1781,11 +1839,39 @@ class pbc_bench;
     if (data != 32'(1) << memory)
       error($sformatf("BIST_RESULT %h with a stuck cell in memory %0d", data, memory));
     pbc_tb_pkg::stuck_enable = 0;
+    bist_fail_expected = 0;
 
     // The abandoned build left no map: traffic, then a new map
     send_gates(0, 1);
     short_frame(0);
     wait_build_done();
+    send_gates(1, 1);
+
+    // Request with the pipeline empty and no build running. A reset ends the run.
+    idle(LATENCY_LIMIT + 4);
+    pulse_bist(at_edge);
+    idle(2);
+    check_ready_after_request(at_edge, "request with the pipeline empty");
+    idle(20);
+    apply_reset(2);
+
+    // bist_start at the edge on which the block leaves reset is ignored, so pix_ready rises
+    while (release_edges < release_delay - 1)
+      @(negedge vif.clk);
+    pulse_bist(at_edge);
+    if (release_edges != release_delay)
+      error($sformatf("bist_start came %0d edges after the rise of rst_n", release_edges));
+    idle(READY_AFTER_RELEASE);
+
+    // One edge later it requests a run, which holds pix_ready low until a reset ends it
+    apply_reset(2);
+    while (release_edges < release_delay)
+      @(negedge vif.clk);
+    pulse_bist(at_edge);
+    if (release_edges != release_delay + 1)
+      error($sformatf("bist_start came %0d edges after the rise of rst_n", release_edges));
+    idle(100);
+    apply_reset(2);
     send_gates(1, 1);
     idle(20);
   endtask
@@ -2079,6 +2165,8 @@ class pbc_bench;
     subframe_tiles = 0;
     ready_after_release_max = 0;
     bist_fail_expected = 0;
+    bist_start_taken = 0;
+    bist_runs_ended = 0;
     ambiguity_reported = 0;
     command_noise = 0;
     stall_noise = 0;
