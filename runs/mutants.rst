@@ -153,3 +153,68 @@ Not checked
 ~~~~~~~~~~~
 
 The slice bench ran on RTL only, and not on the slice's netlists.
+
+Start cycle of a BIST run
+-------------------------
+
+``bist_start`` now passes one register at the port, so a run starts one cycle later (interface note, Memory BIST). We brought the top's testbench to that timing at commit 591d7a5. The monitor takes the request in the cycle after ``bist_start``, counts ``bist_start`` only outside reset as the note defines it, and starts a run only outside a run, the cycle in which ``bist_done`` rises included. From the second cycle after ``bist_start`` until the run ends, ``pix_ready``, ``bist_done`` and ``bist_fail`` must be 0, and in the cycle between, ``bist_done`` and ``bist_fail`` must still hold. A ``bist_fail`` that rises before ``bist_done``, which the bench used to note and accept, is now an error. The 10,400-cycle limit counts from ``bist_start``.
+
+The ``bist`` run now has these start cases:
+
+- a command accepted in the cycle of ``bist_start``, and a tile offered in the next cycle, which must be accepted and reach the pins (a tile offered after that is never taken)
+- ``bist_start`` held across the rise of ``bist_done``, where the next run must start at once, with ``bist_done`` high for that one cycle
+- a single ``bist_start`` inside a run, which has no effect
+- a request during a map build, with a stuck cell, as before
+- a request with the pipeline empty and no build running, where ``pix_ready`` must still be high in the cycle after ``bist_start``
+- ``bist_start`` on the edge that releases the block from reset, which is ignored, and on the next edge, which starts a run before ``pix_ready`` has risen
+
+The run had two BIST runs and now has three full ones and two that a reset ends. It takes 40,738 cycles instead of 30,194, and all twelve runs take 265,608 instead of 255,064. The second edge after the rise of ``rst_n``, which we left untested before, is now tested, since the note places it in reset.
+
+To see each check fail, we ran the bench on the RTL before the port register and on copies of the new RTL with one fault each. The copies were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First error of the ``bist`` run
+   * - before the port register
+     - the tile offered in the cycle after ``bist_start`` is not accepted (the same bench without the two checks of that cycle fails at the request during the build: ``bist_done`` 0 in the cycle after ``bist_start``)
+   * - ``pix_ready`` held low by the running engine only
+     - ``pix_ready`` high 2 cycles after ``bist_start``
+   * - ``bist_done`` cleared one cycle late
+     - ``bist_done`` still high two cycles after ``bist_start``, at the held request
+   * - ``bist_fail`` not cleared at the request
+     - ``bist_fail`` high 2 cycles after ``bist_start``, at the request after the failing run
+   * - request ignored in the cycle in which ``bist_done`` rises
+     - ``bist_done`` still high two cycles after the held request
+   * - request kept while a run is going
+     - a run starts where the bench expects none, after the held request
+   * - port register without reset
+     - ``pix_ready`` does not rise after the release at which ``bist_start`` was high
+   * - port register released one cycle after the block
+     - ``pix_ready`` high 4 cycles after the ``bist_start`` of the first cycle after reset
+
+We then ran::
+
+    signoff run signoff/pbc.toml -j 2 --only bench,coverage,mutants --out build/signoff/mut
+    scripts/bench_units.sh 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass, 19.9 s of simulation together (bar 40 s)
+   * - coverage
+     - 98.5% of lines (1,312 of 1,332), 97.6% of branches (498 of 510)
+   * - mutants, all modules
+     - 30 of 30 (bar 26), as before
+   * - mutants, control logic
+     - 19 of 20 (bar 14), as before
+   * - two units per slice
+     - 12 runs and the slice's 5 pass
+
+The draw holds no mutant of the new register, and its survivor is the one listed above, the extra M0 read when a map build ends. The faulty copies above include the register's lost reset. Two more copies with the register stuck fail as well: at 0, ``pix_ready`` is high 2 cycles after the first ``bist_start``, and at 1, ``pix_ready`` never rises after the first reset.
+
+The bench ran on RTL only. The gate-level runs of sign-off were not repeated, since the netlists in the build folder still come from the RTL before the port register, and the new bench expects the later start there.
