@@ -34,6 +34,9 @@ set groups {top u_slice0 u_slice1 u_slice2 u_slice3 sram}
 set format "%-6s %-13s %7s %7s %9s [join [lrepeat [llength $groups] %11s]] %6s %10s"
 set lines [list [format $format mode corner setup hold violating {*}$groups skew "clock slew"]]
 set paths {}
+set crossing_lines {}
+set reset_lines {}
+set balance {}
 foreach mode $modes {
     foreach corner $corners {
         set run ${mode}_$corner
@@ -68,13 +71,60 @@ foreach mode $modes {
             append text ", $over_count pins over: $named"
         }
         result clock_slew $run [expr {$over_count == 0}] $text
+
+        # Clock balance, paths between the levels and the slices' reset, reported without a limit
+        set missing [lmap key {slice_clock crossing slice_reset} { if {[dict exists $figures $key]} continue; set key }]
+        if {[llength $missing]} {
+            result figures $run 0 "no [join $missing {, }] in $file"
+            continue
+        }
+        if {![dict exists $balance $corner]} {
+            dict set balance $corner [list $mode $arrival [dict get $figures skew] [dict get $figures slice_clock]]
+        }
+        dict for {class checks} [dict get $figures crossing] {
+            lassign [dict get $checks setup] setup_slack setup_launch setup_capture
+            lassign [dict get $checks hold] hold_slack hold_launch hold_capture
+            lappend crossing_lines [format "%-6s %-13s %-15s %7.3f %7.3f %7.3f %7.3f" $mode $corner $class $setup_slack \
+                [expr {$setup_capture - $setup_launch}] $hold_slack [expr {$hold_capture - $hold_launch}]]
+        }
+        set reset [dict get $figures slice_reset]
+        lappend reset_lines [format "%-6s %-13s [join [lrepeat [dict size $reset] %17s]]" $mode $corner \
+            {*}[lmap {slice fields} $reset { format "%.3f / %s" [lindex $fields 0] [lindex $fields 4] }]]
+    }
+}
+
+# CLOCK BALANCE
+# Late clock arrival per group at each corner, from the first mode that gave figures, since the
+# modes differ only on data pins. Offsets count from the mean of the top's registers.
+set clock_lines {}
+dict for {corner entry} $balance {
+    lassign $entry mode arrival skew slice_clock
+    set top_mean [lindex [dict get $arrival top] 1]
+    lappend clock_lines "$corner ($mode)"
+    lappend clock_lines [format "  %-10s %6s %7s %7s %7s %7s %7s" group pins min mean max spread "to top"]
+    foreach group $groups {
+        lassign [dict get $arrival $group] earliest mean latest count
+        lappend clock_lines [format "  %-10s %6d %7.3f %7.3f %7.3f %7.3f %+7.3f" $group $count $earliest $mean $latest \
+            [expr {$latest - $earliest}] [expr {$mean - $top_mean}]]
+    }
+    lappend clock_lines [format "  skew across the levels %.3f" $skew]
+    dict for {slice fields} $slice_clock {
+        lassign $fields pin_arrival slew own_min own_mean own_max view_late
+        lappend clock_lines [format "  %s: clock pin %.3f, own tree %.3f mean (%.3f-%.3f), view %.3f" $slice $pin_arrival \
+            $own_mean $own_min $own_max $view_late]
     }
 }
 
 # REPORT
 set text "Flat timing of $level in ns. Each group's span is the late clock arrival at its clock pins.\n\n"
 append text [join $lines \n]
-append text "\n\nWorst paths\n" [join $paths \n] "\n\n" [join $results \n]
+append text "\n\nWorst paths\n" [join $paths \n]
+append text "\n\nClock balance\n" [join $clock_lines \n]
+append text "\n\nPaths between the levels: worst slack and the skew it sees (capture less launch)\n"
+append text [format "%-6s %-13s %-15s %7s %7s %7s %7s\n" mode corner class setup skew hold skew] [join $crossing_lines \n]
+append text "\n\nWorst path through each slice's rst_n, and past its synchronizer\n"
+append text [format "%-6s %-13s %17s %17s %17s %17s\n" mode corner u_slice0 u_slice1 u_slice2 u_slice3] [join $reset_lines \n]
+append text "\n\n" [join $results \n]
 append text [expr {$failures ? "\nFLAT TIMING FAIL" : "\nFLAT TIMING PASS"}]
 set channel [open $flat_dir/summary.rpt w]
 puts $channel $text

@@ -21,6 +21,38 @@ proc pin_names {pins} {
     lmap pin $pins { get_full_name $pin }
 }
 
+# Insertion delay behind a block's clock pin that its timing view gives for a rising edge at the
+# given slew, as {min max} of min_ and max_clock_tree_path. The slice's views give there the mean
+# early and late arrival at its registers.
+proc view_insertion_delays {file pin slew} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "$file has no pin $pin"
+    }
+    set delays {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+            error "$file: pin $pin has no ${kind}_clock_tree_path"
+        }
+        set table [string first "lu_table_template($template)" $text]
+        if {$table < 0 || ![regexp -start $table {index_1\("([^"]+)"\)} $text -> index]} {
+            error "$file: no index for table $template"
+        }
+        set index [split [string map {" " ""} $index] ,]
+        set values [split [string map {" " ""} $values] ,]
+        set last [expr {[llength $index] - 2}]
+        for {set i 0} {$i < $last && $slew > [lindex $index $i+1]} {incr i} {}
+        lassign [lrange $index $i $i+1] x0 x1
+        lassign [lrange $values $i $i+1] y0 y1
+        lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return $delays
+}
+
 # NETLISTS
 read_kit_lefs
 read_libraries $kind
@@ -110,20 +142,21 @@ note "unconstrained endpoints: $unconstrained"
 check_setup -verbose >> $report
 
 # SLACK
-proc worst_path {delay} {
+proc worst_of {paths} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $delay] {
+    foreach path $paths {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
             set worst $path
         }
     }
     return $worst
 }
+
 set figures [dict create mode $mode corner $corner period [get_property [get_clocks clk] period] \
     unwired_drivers $unwired unconstrained $unconstrained]
 note "\nSLACK"
 foreach {check delay} {setup max hold min} {
-    set path [worst_path $delay]
+    set path [worst_of [find_timing_paths -path_delay $delay]]
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
@@ -160,8 +193,10 @@ foreach entry [register_latencies clk] {
     dict lappend groups $group $entry
 }
 note "\nCLOCK ARRIVAL"
-note [format "%-10s %6s %8s %8s %8s %8s   %s" group pins min mean max skew "earliest and latest pin"]
+note [format "%-10s %6s %8s %8s %8s %8s %8s   %s" group pins min mean max skew "to top" "earliest and latest pin"]
 set arrivals {}
+set top_times [lmap entry [dict get $groups top] { lindex $entry 0 }]
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
 dict for {group entries} $groups {
     if {![llength $entries]} {
         error "no clock pin with an arrival in group $group"
@@ -173,12 +208,129 @@ dict for {group entries} $groups {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend arrivals {*}$times
     dict set figures arrival $group [list $earliest $mean $latest [llength $times]]
-    note [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f   %s, %s" $group [llength $times] $earliest $mean $latest \
-        [expr {$latest - $earliest}] [lindex $entries 0 1] [lindex $entries end 1]]
+    note [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %+8.3f   %s, %s" $group [llength $times] $earliest $mean $latest \
+        [expr {$latest - $earliest}] [expr {$mean - $top_mean}] [lindex $entries 0 1] [lindex $entries end 1]]
 }
 set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 dict set figures skew $skew
 note [format "skew across the levels: %.3f ns" $skew]
+
+# SLICE CLOCK PINS
+# Each slice's registers are clocked by the top's tree up to the slice's clock pin and by the
+# slice's own tree behind it. The view's late insertion at the pin's slew is what the top's tree
+# builder and the top's timing take for the second part.
+set view $::env(SLICE_DIR)/views/pbc_slice_$corner.lib
+note "\nSLICE CLOCK PINS"
+note "view: $view"
+note [format "%-10s %8s %8s %8s %8s %8s %8s" slice arrival slew "own min" "own mean" "own max" "view"]
+foreach slice $slices {
+    set pin [get_pins $slice/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew 0.0
+    foreach load [get_pins -of_objects [get_nets $slice/clk]] {
+        if {[get_property $load direction] eq "input"} {
+            set slew [expr {max($slew, [pin_slew $load])}]
+        }
+    }
+    if {![string is double -strict $arrival] || $slew == 0.0} {
+        error "no clock arrival or slew at $slice/clk"
+    }
+    set own [lmap entry [dict get $groups $slice] { expr {[lindex $entry 0] - $arrival} }]
+    set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set view_late [lindex [view_insertion_delays $view clk $slew] 1]
+    dict set figures slice_clock $slice [list $arrival $slew [tcl::mathfunc::min {*}$own] $own_mean \
+        [tcl::mathfunc::max {*}$own] $view_late]
+    note [format "%-10s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $slice $arrival $slew [tcl::mathfunc::min {*}$own] \
+        $own_mean [tcl::mathfunc::max {*}$own] $view_late]
+}
+
+# PATHS BETWEEN LEVELS
+# The worst setup and hold path between each pair of groups, with the clock arrival at its launch
+# and capture pins as the path takes them: late launch and early capture for setup, the other way
+# round for hold. Ports launch and capture at the budgets' reference pin.
+set register_cells [dict create top {} slice {} sram {}]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name in $sram_names} {
+        set kind sram
+    } elseif {[lindex [split $name /] 0] in $slices} {
+        set kind slice
+    } else {
+        set kind top
+    }
+    dict lappend register_cells $kind [get_cells -of_objects $pin]
+}
+dict set register_cells sram [lsort -unique [dict get $register_cells sram]]
+# The reset pin's paths are bounds without clock latency, and SLICE RESET below reports them.
+dict set register_cells port_in [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports rst_n]]
+dict set register_cells port_out [all_outputs]
+
+proc launch_arrival {start delay} {
+    set property [dict get {max arrival_max_rise min arrival_min_rise} $delay]
+    if {[$start is_top_level_port]} {
+        return [get_property $::reference $property]
+    }
+    set times {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+            lappend times [get_property $pin $property]
+        }
+    }
+    if {![llength $times]} {
+        error "no clock pin at the launch of a path from [get_full_name $start]"
+    }
+    return [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+}
+
+note "\nPATHS BETWEEN LEVELS"
+note [format "%-15s %-5s %8s %8s %8s   %s" class check slack launch capture "start and end"]
+foreach {from to} {top slice slice top port_in slice slice port_out top sram sram top} {
+    foreach {check delay} {setup max hold min} {
+        set path [worst_of [find_timing_paths -from [dict get $register_cells $from] -to [dict get $register_cells $to] \
+            -path_delay $delay]]
+        if {$path eq ""} {
+            error "no $check path from $from to $to"
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set launch [launch_arrival [get_property $path startpoint] $delay]
+        set capture [get_property $::reference [dict get {max arrival_min_rise min arrival_max_rise} $delay]]
+        if {![string match port* $to]} {
+            set capture [expr {[$path target_clk_delay] * 1e9}]
+        }
+        dict set figures crossing ${from}_$to $check [list [get_property $path slack] $launch $capture $start $end]
+        note [format "%-15s %-5s %8.3f %8.3f %8.3f   %s to %s" ${from}_$to $check [get_property $path slack] $launch $capture $start $end]
+    }
+}
+
+# SLICE RESET
+# The worst path through each slice's rst_n pin, the worst into the clears of its synchronizer and
+# the worst past the synchronizer, which only the test bypass of shift mode opens.
+note "\nSLICE RESET"
+foreach slice $slices {
+    set through [worst_of [find_timing_paths -through [get_pins $slice/rst_n] -path_delay max]]
+    set clear_pins [get_pins $slice/u_reset_sync.*/RESET_B]
+    set clears [worst_of [find_timing_paths -to $clear_pins -path_delay max]]
+    if {$through eq "" || $clears eq ""} {
+        error "no path through $slice/rst_n or into its synchronizer"
+    }
+    set bypass ""
+    foreach path [find_timing_paths -through [get_pins $slice/rst_n] -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+        if {[get_property $path endpoint] in $clear_pins} continue
+        if {$bypass eq "" || [get_property $path slack] < [get_property $bypass slack]} {
+            set bypass $path
+        }
+    }
+    set bypass_slack none
+    if {$bypass ne ""} {
+        set bypass_slack [format %.3f [get_property $bypass slack]]
+    }
+    set fields [list [get_property $through slack] [get_full_name [get_property $through startpoint]] \
+        [get_full_name [get_property $through endpoint]] [get_property $clears slack] $bypass_slack]
+    dict set figures slice_reset $slice $fields
+    note [format "%-10s through rst_n %.3f ns, %s to %s, synchronizer clears %.3f ns, past the synchronizer %s" \
+        $slice {*}$fields]
+}
 
 # CLOCK-TREE SLEW
 # Every pin of the clock network: the clock's source, buffers, gates and clock pins. Hierarchical
