@@ -27,7 +27,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains Core -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}
 

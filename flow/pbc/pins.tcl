@@ -57,7 +57,8 @@ puts [format "bottom pins: at most %.2f um beside the slice pin that each feeds"
 # TOP EDGE
 # Each slice's scan ports lie above that slice. The scan enable, test mode and BIST ports, and the
 # top's own chains, lie over the spine in the middle, where the shared control and the MBIST
-# engine stand, so that bist_start reaches every column in its budget.
+# engine stand, so that bist_start reaches its port register and the done and fail flags
+# leave it within their budgets.
 foreach index {0 1 2 3} {
     set box [[dict get $slices $index] getBBox]
     set first [expr {4 * $index}]
