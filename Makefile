@@ -203,8 +203,10 @@ early: slice-early
 # SIGN-OFF
 # The whole sign-off run of each level, and the project's own checks of its layout
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--release applies the release bars in the whole runs of both levels.
+SIGNOFF_FLAGS ?=
 slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
-	signoff run signoff/pbc_slice.toml --out $(SIGNOFF_OUT)/pbc_slice
+	signoff run signoff/pbc_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc_slice
 
 # TESTBENCH
 # The lock, the design description, every run of the testbench, its coverage and the mutants, at each level.

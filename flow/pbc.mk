@@ -99,7 +99,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 # and needs their own run to have passed.
 .PHONY: top-signoff
 top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp
-	signoff run signoff/pbc.toml --out $(SIGNOFF_OUT)/pbc
+	signoff run signoff/pbc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc
 SIGNOFF_TARGETS += top-signoff
 
 # EARLY SIGN-OFF
