@@ -22,7 +22,53 @@ repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0.15
 end_routed_edit $level_dir/reports/route_repair_drc.rpt met5
-check_antennas -report_file $level_dir/reports/route_repair_antenna.rpt
+
+# Nets that a check_antennas report marks as violating
+proc antenna_violations {report} {
+    set channel [open $report]
+    set nets {}
+    set net ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# ANTENNAS LEFT BY THE ROUTER
+# The detailed router can take a net into an SRAM up to a long met5 run, which the diodes of the
+# global route's repair no longer cover. Each such net gets a diode beside every block pin that it
+# drives, and is routed again.
+set report $level_dir/reports/route_repair_antenna.rpt
+check_antennas -report_file $report
+set violating [antenna_violations $report]
+if {[llength $violating]} {
+    begin_routed_edit
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach name $violating {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set inst [odb::dbInst_create $block $diode antenna_diode_$count]
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            $inst setPlacementStatus PLACED
+            odb::dbITerm_connect [$inst findITerm DIODE] $net
+            incr count
+        }
+    }
+    puts "antenna repair: $count diodes on [llength $violating] nets: $violating"
+    global_connect
+    end_routed_edit $level_dir/reports/route_repair_drc.rpt met5
+    check_antennas -report_file $report
+}
 
 extract_corners route_repair
 report_stage route_repair
