@@ -64,7 +64,7 @@ $(eval $(call top_stage,cts,place,flow/common/clock_report.tcl))
 $(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
-$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON)))
+$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl))
 $(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
 
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout

@@ -40,18 +40,37 @@ proc antenna_violations {report} {
 }
 
 # ANTENNAS LEFT BY THE ROUTER
-# The detailed router can take a net into an SRAM up to a long met5 run, which the diodes of the
-# global route's repair no longer cover. Each such net gets a diode beside every block pin that it
-# drives, and is routed again.
-set report $level_dir/reports/route_repair_antenna.rpt
-check_antennas -report_file $report
-set violating [antenna_violations $report]
-if {[llength $violating]} {
+# The detailed router can take a net into an SRAM up to a long met4 or met5 run, which the diodes
+# of the global route's repair no longer cover. Such nets are found by this program's check and by
+# the open router's, whose rules sign-off applies and which also fails long met4 runs that this
+# one passes. Each gets a diode beside every block pin that it drives, and is routed again.
+proc violating_nets {} {
+    set report $::level_dir/reports/route_repair_antenna.rpt
+    check_antennas -report_file $report
+    set violating [antenna_violations $report]
+    save_def route_repair_antenna
+    set open_report $::level_dir/reports/route_repair_antenna_open.rpt
+    exec env ANTENNA_DEF=$::level_dir/route_repair_antenna.def ANTENNA_REPORT=$open_report \
+        openroad -no_init -no_splash -exit flow/common/antenna_check.tcl >@ stdout 2>@ stderr
+    file delete $::level_dir/route_repair_antenna.def
+    foreach name [antenna_violations $open_report] {
+        if {$name ni $violating} {
+            lappend violating $name
+        }
+    }
+    return $violating
+}
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set count 0
+for {set round 1} {1} {incr round} {
+    set violating [violating_nets]
+    if {![llength $violating]} break
+    if {$round > 3} {
+        error "antenna violations left after three rounds of diodes: $violating"
+    }
     begin_routed_edit
-    set block [ord::get_db_block]
-    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    set count 0
     foreach name $violating {
         set net [$block findNet $name]
         foreach iterm [$net getITerms] {
@@ -64,10 +83,9 @@ if {[llength $violating]} {
             incr count
         }
     }
-    puts "antenna repair: $count diodes on [llength $violating] nets: $violating"
+    puts "antenna repair, round $round: $count diodes so far, on $violating"
     global_connect
     end_routed_edit $level_dir/reports/route_repair_drc.rpt met5
-    check_antennas -report_file $report
 }
 
 extract_corners route_repair
