@@ -303,7 +303,7 @@ Every wide pin sits on the bottom edge under the four slices, and the macros fil
    * - top strip
      - the read edge of row 2, the MBIST engine, scan and BIST pins
 
-Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its accumulators. The macro rows alone are 4 x 683.1 + 2 x 479.78 = 3,692 um wide, which sets the die's width near 3.8 mm. The height follows from the partitions at 60% utilization, the channel heights that the top's cells need at 55%, and the two macro rows of 416.54 um. The first outline sized this way (4.0 by 1.33 mm) did not route, because wide buses of the shared logic crossed the die in thin channels. The routed outline is 4,241.2 by 1,642.9 um (6.97 mm2, 2.58:1). The middle gap of both macro rows widens to a spine of 340 um that holds the shared control (configuration, ingress, join, builder sequencer), each column's logic is guided into the width of its own macros, and channel A is 190 um, channel B 235 um and the top strip 20 um, all sized from global routes. The test pins stand on the top edge over the spine, and each slice's scan pins above that slice. The area is then set by the wiring, not the cells, so the top's utilization is about 21%, far below its 55% target. The floorplan scripts derive these sizes, and the utilization is measured at every floorplan.
+Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its accumulators. The macro rows alone are 4 x 683.1 + 2 x 479.78 = 3,692 um wide, which sets the die's width near 3.8 mm. The height follows from the partitions at 60% utilization, the channel heights that the top's cells need at 55%, and the two macro rows of 416.54 um. The first outline sized this way (4.0 by 1.33 mm) did not route, because wide buses of the shared logic crossed the die in thin channels. The routed outline is 4,241.2 by 1,642.9 um (6.97 mm2, 2.58:1). The middle gap of both macro rows widens to a spine of 340 um that holds the shared control (configuration, ingress, join, builder sequencer), each column's logic is guided into the width of its own macros, and channel A is 190 um, channel B 235 um and the top strip 20 um, all sized from global routes. The test pins stand on the top edge over the spine, and each slice's scan pins above that slice. The area is then set by the wiring, not the cells, so the top's utilization is about 21%, far below its 55% target. A wire budget of every cut and three attempts at the 5.4 mm2 goal (floorplan sized from the budget, wider strap pitch with met5 free, units held in their columns) found the channels about twice short of tracks at that area, so the outline stays as routed. The floorplan scripts derive these sizes, and the utilization is measured at every floorplan.
 
 Vertical wires cross a macro row only in the gaps between macros, on met2 and met4, because the macros block met1 to met4 and met5 runs horizontally. The nets that cross each row are counted and the gaps sized from a global route. The packed output climbs down through the slices as their feedthrough.
 
