@@ -158,3 +158,35 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8
      - 0 (DRC and LVS pass)
      - 575,458 um2 (23.7%), 6.97 mm2 die
+   * - `pbc_outline_attempts <pbc_outline_attempts.rst>`_, attempt 1: floorplan from the wire budget, 5.379 mm2
+     - global route
+     - -0.814 (placed)
+     - -130.3 (placed)
+     - 
+     - 53,792 edges short of tracks
+     - 
+     - 472,443 um2 (54.9%)
+   * - `pbc_outline_attempts <pbc_outline_attempts.rst>`_, attempt 2: straps at 1.5 times the pitch, met5 free, 5.379 mm2
+     - global route
+     - -0.682 (placed)
+     - -37.7 (placed)
+     - 
+     - 46,200 edges short of tracks
+     - 
+     - 472,513 um2 (54.9%)
+   * - `pbc_outline_attempts <pbc_outline_attempts.rst>`_, attempt 3a: column guides held through repair
+     - placement (failed, DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `pbc_outline_attempts <pbc_outline_attempts.rst>`_, attempt 3b: density 0.62, 5.379 mm2
+     - global route
+     - -4.692 (placed)
+     - -4,282 (placed)
+     - 
+     - 52,070 edges short of tracks
+     - 
+     - 445,778 um2 (51.8%)
