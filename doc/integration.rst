@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-We give the figures below from two builds. The outline, the pins and the clock's insertion delay are read from the hand-off views that ``make handoff`` built from the sources of commit 179bceb on the layouts of commit a68163e. Slack, power and IR drop come from the top's whole sign-off run on the sources of commit 69e4300 and the same layouts (run record *Top level: whole sign-off runs*, third and fourth runs). The floorplan is being reworked to reach the outline goal, so the outline and every figure read from the layout will change. ``make handoff`` rebuilds every view from the final layouts of both levels.
+The figures below come from the top's layout of commit ee9101e, which registers ``bist_start`` at its port, runs the met5 supply straps out to the die's edge and adds two antenna diodes. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack and power come from the top's record run on it (``signoff run --only bench,size,placement,exceptions,slack,power,routing,antenna --record``). No IR drop has been measured on this layout yet, so the supply section gives the last figure with the run that made it. ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Hand-off views
 --------------
@@ -110,11 +110,11 @@ All 1,549 signal pins are on met2, 0.28 um wide and 2.0 um deep from the outline
 Supplies
 --------
 
-``VDD`` and ``VSS`` are horizontal met5 straps, 1.6 um wide, each net every 27.2 um. The 60 straps of ``VDD`` (y = 32.64 + 27.2k um) and the 60 of ``VSS`` (y = 19.04 + 27.2k um, k = 0 to 59) run from x = 4.6 to 4,236.6 um, the full width of the core. A 61st ``VDD`` strap at y = 8.5 um spans only x = 302.34 to 3,940.7 um and reaches neither edge, so the ring does not feed it. Below the straps lie met4 straps and met1 rails, and the slices' and SRAMs' own met4 straps join the met5 straps where they cross.
+``VDD`` and ``VSS`` are horizontal met5 straps, 1.6 um wide, each net every 27.2 um. The 60 straps of ``VDD`` (y = 32.64 + 27.2k um) and the 60 of ``VSS`` (y = 19.04 + 27.2k um, k = 0 to 59) run across the whole die, from x = 0 to 4,241.2 um, so each ends on the left and right edges of the outline. The abstract gives every strap as a pin shape over its full length. A 61st ``VDD`` strap at y = 8.5 um spans only x = 302.34 to 3,940.7 um and reaches neither edge, so the ring does not feed it. Below the straps lie met4 straps and met1 rails, and the slices' and SRAMs' own met4 straps join the met5 straps where they cross.
 
-The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 5.6 and 4,235.6 um (``make top-feeds`` prints them). Fed at exactly these points as ideal sources, the static drop at the workload is 1.015% (18.3 mV) on ``VDD`` and 0.988% (17.8 mV) on ``VSS``, within the top's share of 2% of the 3% per rail. The slices take the other 1%. The ring's own drop comes on top of these figures.
+The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 1.0 and 4,240.2 um (``make top-feeds`` prints them, and the sign-off configuration takes them as its supply sources). The ring's met5 meets the strap ends at the die's edge. The previous layout stopped the straps at the core's edge, 4.6 um inside the outline under the abstract's met5 obstruction, where the ring could not reach them. That hazard is gone.
 
-The straps stop at the core's edge, 4.6 um inside the outline, and the abstract's met5 obstruction covers that margin. The ring's met5 must therefore be drawn across the margin onto each strap end.
+The IR drop at these feed points has not been measured yet. The last figure is from the top's whole sign-off run on the sources of commit 69e4300 (run record *Top level: whole sign-off runs*, third and fourth runs), on the previous layout fed at the ends of its straps then, x = 5.6 and 4,235.6 um. That run gave a static drop at the workload of 1.015% (18.3 mV) on ``VDD`` and 0.988% (17.8 mV) on ``VSS``, within the top's share of 2% of the 3% per rail. The slices take the other 1%. The ring's own drop comes on top of these figures.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -126,7 +126,7 @@ Layers, halos and keep-outs
 Clock
 -----
 
-The clock tree starts at the ``clk`` pin and drives the top's 7,534 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The clock tree starts at the ``clk`` pin and drives the top's 7,535 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. list-table::
    :header-rows: 1
@@ -134,23 +134,55 @@ The clock tree starts at the ``clk`` pin and drives the top's 7,534 registers, t
    * - Corner
      - Earliest register (ns)
      - Latest register (ns)
-     - Mean arrival at the top's registers (ns)
    * - ss_100C_1v60
-     - 5.331
-     - 5.971
-     - 5.897
+     - 5.167
+     - 5.828
    * - tt_025C_1v80
-     - 2.929
-     - 3.264
-     - 3.252
+     - 2.843
+     - 3.185
    * - ff_n40C_1v95
-     - 1.955
-     - 2.166
-     - 2.161
+     - 1.903
+     - 2.121
 
-The earliest and latest figures are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 5.705 and 6.346 ns at 1.0 ns. ``pbc_clock.rpt`` gives the arrivals with the assumed driver. The mean arrival is the one that sign-off measured. The worst clock slew at a register was 105 ps at tt, and the spread of the port registers around the mean 0.250 ns at ss.
+These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 5.541 and 6.202 ns at 1.0 ns. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
 
-The port budgets below count from the mean arrival at the top's registers. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
+Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver, at ss and ff. Of a slice register's arrival, about 2.27 ns at ss and 0.82 ns at ff lie in the slice's own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - ss_100C_1v60, min to max (mean) (ns)
+     - ff_n40C_1v95, min to max (mean) (ns)
+   * - top registers
+     - 7,535
+     - 5.673 to 6.194 (5.968)
+     - 2.077 to 2.253 (2.176)
+   * - ``u_slice0``
+     - 2,429
+     - 5.585 to 5.823 (5.712)
+     - 2.051 to 2.134 (2.091)
+   * - ``u_slice1``
+     - 2,429
+     - 5.622 to 5.860 (5.748)
+     - 2.059 to 2.142 (2.099)
+   * - ``u_slice2``
+     - 2,429
+     - 5.694 to 5.933 (5.821)
+     - 2.088 to 2.171 (2.129)
+   * - ``u_slice3``
+     - 2,429
+     - 5.500 to 5.738 (5.627)
+     - 2.023 to 2.106 (2.064)
+   * - SRAM clock pins
+     - 24
+     - 5.615 to 6.064 (5.836)
+     - 2.057 to 2.204 (2.135)
+
+The skew across the levels, over every register and SRAM clock pin, is 0.695 ns at ss and 0.229 ns at ff, and the worst clock slew is 0.236 ns at ss and 0.101 ns at ff. The slices are clocked 0.15 to 0.34 ns before the top's registers at ss, and flat timing passes with that.
+
+The port budgets below count from the mean clock arrival at the top's registers, which the constraints take at a register's clock pin. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
 
 Port budgets
 ------------
@@ -193,6 +225,8 @@ The budgets are the same in every mode. Each is the delay outside the block, fro
      -
      - ``sky130_fd_sc_hd__clkbuf_8``
 
+``bist_start`` feeds one register at the port and nothing else, so its budget covers only the wire to that register.
+
 The modes differ in the period and in the pins that they hold constant.
 
 .. list-table::
@@ -222,14 +256,14 @@ We give one model for each mode, because the modes' constraints change the model
 
 - ``func`` gives ``bist_start`` no arc, since the mode holds it at 0.
 - ``mbist`` adds setup and hold at ``bist_start``. Every other arc equals ``func``'s.
-- ``shift`` is ``mbist``'s model except at ``rst_n``. With ``test_mode`` at 1 the pin clears every register directly, and the model checks both of its edges against ``clk`` (about 4.1 ns of setup at ss). In ``func`` and ``mbist`` it checks only the release, which comes from the 9.0 ns bound on the pin.
+- ``shift`` is ``mbist``'s model except at ``rst_n``. With ``test_mode`` at 1 the pin clears every register directly, and the model checks both of its edges against ``clk`` (3.6 to 4.2 ns of setup at ss, with the transitions). In ``func`` and ``mbist`` it checks only the release, which comes from the 9.0 ns bound on the pin.
 
 A Liberty model holds no period, so the shift period is in the constraints only. The timer leaves out exceptions given with ``-through`` or ``-to`` when it writes a model, here the reset bound and hold exception into the slices' ``rst_n`` pins, and warns that the model can then be tighter than the constraints.
 
 Flat timing
 -----------
 
-The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer, and it passes in every mode, with a worst setup slack of 0.179 ns at ss and a worst hold slack of 0.102 ns at ff (run record *Flat timing across both levels*).
+The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the layout of commit ee9101e it passes in every mode, with a worst setup slack of 0.095 ns at ss (``func`` and ``mbist``) and a worst hold slack of 0.072 ns at ff (``make flat-timing``). The top's record run, which takes the slices by their timing models, gives 0.110 ns and 0.100 ns.
 
 Reset
 -----
@@ -253,7 +287,7 @@ In ``shift`` mode ``test_mode`` takes every register's reset straight from the p
 Power
 -----
 
-The top's sign-off measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
+The top's record run on the layout of commit ee9101e measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +298,10 @@ The top's sign-off measured the power at tt_025C_1v80 in ``func`` mode, with the
      - 126.5
    * - four slices, 23.63 each from the slice's own sign-off run
      - 94.5
-   * - the top's own cells, of which 19.2 in the clock tree
-     - 74.5
+   * - the top's own cells, of which 19.8 in the clock tree
+     - 73.6
    * - total
-     - 295.5
+     - 294.6
 
 The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -284,10 +318,10 @@ The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
 Open items
 ----------
 
-Both levels pass sign-off, but these misses are listed in the sign-off configuration's pending list with their figures:
+The partition passes its whole sign-off. The top's whole sign-off has not yet been run on the layout of commit ee9101e. Its record run passed every check that it made (bench, size, placement, exceptions, slack, power, routing and antenna), and its other checks, the clock, IR drop, DRC and LVS among them, are still to run. These misses stand in the sign-off configuration's pending list:
 
-- The top's utilization is 20.8% against 55%, because the banded floorplan needs wide channels and a control spine to route.
-- The top's global route leaves 8 edges one track over their adjusted capacity. None is over its raw track count, and detailed routing ends with no violation.
-- The outline is 6.97 mm2 against the goal of 5.4 mm2. The floorplan is being reworked for it, and the outline, pin positions, supply straps and feed points, insertion delays, IR drop and power above will change with it.
+- The top's utilization is 20.6% against 55% (``make floorplan-check`` on the placed layout), because the banded floorplan needs wide channels and a control spine to route.
+- The top's global route leaves 30 gcell edges one track over their adjusted capacity. None is over its raw track count, and detailed routing ends with no violation.
+- The outline is 6.97 mm2 against the goal of 5.4 mm2. Three attempts at 5.4 mm2 found the channels about twice short of tracks (run record *Top level: attempts at a 5.4 mm2 outline*), so the outline stays as routed.
 
-No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection across the margin to the met5 straps has not been drawn or checked.
+No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection to the met5 strap ends has not been drawn or checked at the chip.

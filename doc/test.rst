@@ -30,7 +30,7 @@ All test pins are on the top edge, on met2, with their inner edge at y = 1,640.8
    * - ``bist_start``
      - in
      - 2,044.47
-     - requests a memory BIST run
+     - requests a memory BIST run, through one register at the port
    * - ``bist_done``
      - out
      - 2,054.13
@@ -47,7 +47,7 @@ Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. Th
 
 Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 942 flops, so a full load or unload takes 942 shift cycles.
 
-The table comes from the chain listing of the final netlists (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). Those are the netlists of the layouts of commit a68163e, on which every chain passed the shift simulation (run record *Scan shift through every chain*). Pin x positions are the pin centres in the hand-off abstract.
+The table comes from the chain listing of the final netlists of the layout of commit ee9101e (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The port register of ``bist_start`` added one flop to the top's chains (it lies on chain 23), and chain 20 now has 942 flops where it had 941. ``make scan-sim`` passed on every chain of these netlists as they were before commit ee9101e added two antenna diodes, which change no logic. Pin x positions are the pin centres in the hand-off abstract.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ The table comes from the chain listing of the final netlists (``make scan-chains
      - ``scan_in[20]``, 2,149.35
      - ``scan_out[20]``, 2,158.55
      - top
-     - 941
+     - 942
    * - 21
      - ``scan_in[21]``, 2,168.21
      - ``scan_out[21]``, 2,177.87
@@ -178,7 +178,7 @@ The table comes from the chain listing of the final netlists (``make scan-chains
      - top
      - 942
 
-The chains hold 17,250 flops, 2,429 in each slice and 7,534 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. The final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no scan flop off a chain. What is not on a chain:
+The chains hold 17,251 flops, 2,429 in each slice and 7,535 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. The final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no scan flop off a chain. What is not on a chain:
 
 - The SRAM arrays and the macros' own registers. The macros are tested by the memory BIST below, and a pattern generator must treat them as black boxes whose outputs are unknown in capture.
 - The enable latch inside each clock-gate cell (53 in each slice, 35 at the top). It is not a scan element. Its test enable, ``scan_en``, holds the gate open while the chains shift.
@@ -217,7 +217,7 @@ The BIST engine ``pbc_mbist`` drives all twelve macros in parallel through a col
      - up
      - read 0
 
-A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles of drain and compare pipeline. The interface limits a run to 10,400 cycles from the request to ``bist_done``. In simulation of the RTL of commit 01944f2 and of the final netlists of the layouts of commit a68163e, every run took 10,247 cycles (run record *MBIST simulation on all twelve macros*).
+A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. We reran ``make mbist-sim`` on the RTL of commit 13f1a21, which added the port register, and on the final netlists of the rebuilt layout before commit ee9101e added two antenna diodes. Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
 
 Running a test
 ~~~~~~~~~~~~~~
@@ -225,12 +225,12 @@ Running a test
 The run is timed in the ``mbist`` mode, with ``scan_en`` = 0, ``test_mode`` = 0 and ``clk`` at 110.592 MHz.
 
 1. Assert ``rst_n`` for at least 2 rising edges of ``clk`` and release it. ``bist_start`` is ignored in reset.
-2. Assert ``bist_start`` for one cycle. ``pix_ready`` falls and ``bist_done`` goes to 0, and the block accepts no beat until the run has ended. Tiles and commands accepted before the request are completed first.
+2. Assert ``bist_start`` for one cycle (cycle k). The port register passes the request on in cycle k+1, in which ``pix_ready`` is still unaffected, so a beat may be accepted then. From cycle k+2 ``pix_ready``, ``bist_done`` and ``bist_fail`` are 0, and the block accepts no beat until the run has ended. Tiles and commands accepted up to cycle k+1 are completed first.
 3. Wait for ``bist_done`` to rise, and judge the end by that edge rather than by a fixed cycle count. ``bist_fail`` is then valid. Both hold until the next request or reset.
 4. Read ``BIST_RESULT`` with a register-read command: ``pix_cmd`` = 1 and ``pix_data[63:0]`` = 0x0000_0000_0041_TT02, where TT is a tag of the tester's choice. Hold the beat with ``pix_valid`` = 1 until a rising edge finds ``pix_ready`` = 1, which accepts it.
 5. Exactly 9 cycles after that edge the reply appears with ``mp_valid`` = 1 and ``mp_status`` = 1. ``mp_count[31:0]`` echoes the command (0x0041_TT02, with the error bit 28 at 0) and ``mp_count[63:32]`` holds ``BIST_RESULT``.
 
-``STATUS`` (address 0x40, command 0x0000_0000_0040_TT02) gives the same verdict in bits 4 (running), 5 (done) and 6 (fail). A ``bist_start`` during a run is ignored, and one still high when ``bist_done`` rises requests another run.
+``STATUS`` (address 0x40, command 0x0000_0000_0040_TT02) gives the same verdict in bits 4 (running), 5 (done) and 6 (fail). A ``bist_start`` during a run is ignored, except in the last cycle of the run, the cycle before the one in which ``bist_done`` rises, where it starts another run at once (interface note, Memory BIST). A ``bist_start`` held high therefore starts one run after another.
 
 Result bits
 ~~~~~~~~~~~

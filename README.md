@@ -38,6 +38,8 @@ Open, each in `signoff/pending` with its figure: the top's utilization (20.8% ag
 - `doc/specification.rst`: structure, clocking, pipeline, floorplan and budgets.
 - `doc/interface.rst`: ports, packets, registers and memory maps, enough to verify from.
 - `doc/design_review.rst`: the review of the plan, with the test or run that covers each case.
+- `doc/integration.rst`: the hand-off views, outline, pins, supplies, clock, port budgets, timing models, reset and power for chip integration.
+- `doc/test.rst`: scan chains and memory BIST, with the pins, chain lengths and result bits that the test team needs.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the programs behind synthesis, layout, simulation and equivalence, with their versions.
 
