@@ -114,7 +114,7 @@ Supplies
 
 The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 1.0 and 4,240.2 um (``make top-feeds`` prints them, and the sign-off configuration takes them as its supply sources). The ring's met5 meets the strap ends at the die's edge. The previous layout stopped the straps at the core's edge, 4.6 um inside the outline under the abstract's met5 obstruction, where the ring could not reach them. That hazard is gone.
 
-The IR drop at these feed points has not been measured yet. The last figure is from the top's whole sign-off run on the sources of commit 69e4300 (run record *Top level: whole sign-off runs*, third and fourth runs), on the previous layout fed at the ends of its straps then, x = 5.6 and 4,235.6 um. That run gave a static drop at the workload of 1.015% (18.3 mV) on ``VDD`` and 0.988% (17.8 mV) on ``VSS``, within the top's share of 2% of the 3% per rail. The slices take the other 1%. The ring's own drop comes on top of these figures.
+The release 1.0 sign-off run (commit b4b7cd8, run record *Release 1.0*) measured a static drop at the workload of 1.016% (18.3 mV) on ``VDD`` and 0.989% (17.8 mV) on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. The slices take the other 1%. The ring's own drop comes on top of these figures.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -318,7 +318,7 @@ The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
 Open items
 ----------
 
-The partition passes its whole sign-off. The top's whole sign-off has not yet been run on the layout of commit ee9101e. Its record run passed every check that it made (bench, size, placement, exceptions, slack, power, routing and antenna), and its other checks, the clock, IR drop, DRC and LVS among them, are still to run. These misses stand in the sign-off configuration's pending list:
+The partition passes its whole sign-off with the release bars (SIGNOFF PASS). The top's release 1.0 run (commit b4b7cd8) passed every check but ``goals``, which fails on the die-area goal, so release 1.0 is not signed off. These misses stand in the sign-off configuration's pending list:
 
 - The top's utilization is 20.6% against 55% (``make floorplan-check`` on the placed layout), because the banded floorplan needs wide channels and a control spine to route.
 - The top's global route leaves 30 gcell edges one track over their adjusted capacity. None is over its raw track count, and detailed routing ends with no violation.

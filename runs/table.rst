@@ -190,3 +190,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 52,070 edges short of tracks
      - 
      - 445,778 um2 (51.8%)
+   * - `release_1_0 <release_1_0.rst>`_, partition, whole run with the release bars (SIGNOFF PASS)
+     - sign-off
+     - 0.468
+     - 0
+     - 0.111
+     - 0
+     - 0 (DRC and LVS pass)
+     - 191,243 um2 (72.6%)
+   * - `release_1_0 <release_1_0.rst>`_, top, whole run with the release bars (SIGNOFF FAIL on the die-area goal)
+     - sign-off
+     - 0.110
+     - 0
+     - 0.100
+     - 30
+     - 0 (DRC and LVS pass)
+     - 510,597 um2 (20.6%), 6.97 mm2 die

@@ -6,32 +6,32 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-Figures come from the layouts of commit a68163e, which later commits rebuild unchanged, and from the runs named in `runs/table.rst`; the sign-off verdicts are those of commit 69e4300's sources. A second build from an empty folder gave the same DEF, netlist, SPEF and GDS at both levels.
+Release 1.0 is commit b4b7cd8. Its figures come from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (`runs/release_1_0.rst`), and from the runs named in `runs/table.rst`. Later commits change only documents and records.
 
-**Sign-off passes at both levels.** The partition `pbc_slice` and the top `pbc`, with the four partitions merged into its GDS, each gave SIGNOFF PASS in a whole `signoff run` in every mode at the slow, typical and fast corners, DRC and LVS included (`runs/pbc_slice_signoff.rst`, `runs/pbc_signoff.rst`). Flat timing of both levels with their own extracted wires passes in every mode at ss and ff (`runs/flat_timing.rst`), and a scan shift simulation of the final netlists passes through all 24 chains (`runs/scan_shift.rst`). The RTL is frozen at commit 41443c0 (specification, RTL freeze). The project's own floorplan and flow checks still report the misses listed under Open below, above all the top's utilization, so not every target of the requirements is met.
+**Release 1.0 is not signed off.** With the release bars, the partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 30 checks in every mode at the slow, typical and fast corners, DRC and LVS included, and fails one, `goals`, on the die-area goal (SIGNOFF FAIL). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same checkout. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.6% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.179 ns at ss, hold +0.102 ns at ff, every mode; sign-off with partition views: top +0.152 / +0.131 ns, partition +0.468 / +0.111 ns | `runs/flat_timing.rst`, `runs/pbc_signoff.rst`, `runs/pbc_slice_signoff.rst` |
-| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/pbc_signoff.rst` |
+| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.095 ns at ss, hold +0.072 ns at ff, every mode; sign-off with partition views: top +0.110 / +0.100 ns, partition +0.468 / +0.111 ns | `runs/release_1_0.rst` |
+| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/release_1_0.rst` |
 | I/O delays | pixel 3.6 ns, macropixel out 4.1 ns, test and BIST 4.5 ns | top constraints, checked by sign-off's port budgets; partition budgets derived from them (specification, Port budgets) | `constraints/` |
-| modes | func, mbist, shift, with full scan and clock gating | both levels pass sign-off in all three at three corners; flat timing passes in all three | `runs/pbc_signoff.rst`, `runs/flat_timing.rst` |
+| modes | func, mbist, shift, with full scan and clock gating | both levels are timed in all three at three corners by sign-off, and flat in all three at ss and ff | `runs/release_1_0.rst` |
 | throughput | one tile per cycle, 2,048 cycles a subframe | 2,048 (testbench `workload`) | `make bench` |
 | latency | at most 12 cycles, tile to pins | 9 at full rate, 12 at most over all runs (also with 2 units) | `make bench`, `make bench-units2` |
-| MBIST | March C- on both ports of all 12 macros, result per macro by packet | testbench `bist` passes on RTL, and on the final netlists of both levels in sign-off's gate-level runs; a stuck bit fails exactly its macro's bit | `make bench`, `runs/pbc_signoff.rst` |
-| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst` |
-| outline | near 2.5:1, long edge at the bottom, inside 7 mm2 (near 5.5 mm2 planned) | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1 | `runs/pbc_column_floorplan.rst` |
-| cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 30,925 | sign-off's `size` |
-| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 72.6% after repair; top 20.8% placed, a listed miss (the channels it needs to route) | `make floorplan-check` |
+| MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/release_1_0.rst` |
+| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/release_1_0.rst` |
+| outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is a listed miss | `runs/pbc_outline_attempts.rst` |
+| cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 31,574 | sign-off's `size` |
+| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 72.6% after repair; top 20.6% placed, a listed miss | `make floorplan-check` |
 | channels | at most 25 um between partitions | 25.0 um | `make floorplan-check` |
 | pins | data, clock, reset at the bottom in column and lane order; test pins on top | as required at both levels | `make floorplan-check` |
-| layers | partitions met1 to met4, top met1 to met5 | as required; the top's global route leaves 8 edges one track over the adjusted capacity (none over the raw track count), a listed miss; detailed routing has no violation | `runs/pbc_back_end.rst` |
-| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.015% (18.3 mV), fed at both ends of each met5 strap where the chip's ring meets the block | `runs/pbc_slice_signoff.rst`, `runs/pbc_signoff.rst` |
-| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | SIGNOFF PASS at both levels; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_signoff.rst` |
+| layers | partitions met1 to met4, top met1 to met5 | as required; the top's last global route leaves 30 edges one track over the adjusted capacity on one layer (none over the raw track count), a listed miss; detailed routing has no violation | `runs/pbc_outline_attempts.rst` |
+| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.016% (18.3 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/release_1_0.rst` |
+| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF FAIL on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/release_1_0.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.4% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to a signed-off GDS, flat timing, the scan shift simulation, the hand-off views (`make handoff`).
+Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget and the outline attempts, the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure: the top's utilization (20.8% against 55%), the global route's one-track overflows at the top, and the outline (6.97 mm2) against the die-area goal of 5.4 mm2. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
+Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the global route's one-track overflows at the top. The slices' clocks arrive 0.26 to 0.31 ns before the top's registers at ss; three ways of balancing them each cost slack and were not kept (`runs/clock_balance.rst`). Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
@@ -49,9 +49,9 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), the testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift simulation, and equivalence of each level's last netlist with its RTL |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, flat timing, the scan shift simulation and the hand-off views |
-| `make flat-timing`, `make scan-sim`, `make handoff` | the project's own checks and the hand-off views for chip integration in `build/handoff/pbc` |
+| `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), the testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
+| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, the hand-off views, the scan shift and MBIST simulations, flat timing and the four-state reset simulation; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff` | the project's own checks and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make synth`, `make slice-final`, `make top-place` | single stages; each reruns only when the content of its inputs changed |
 
 Misses that are known stand in `signoff/pending` with their figures.
