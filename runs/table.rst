@@ -205,4 +205,4 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 0.100
      - 30
      - 0 (DRC and LVS pass)
-     - 510,597 um2 (20.6%), 6.97 mm2 die
+     - 510,597 um2 (20.6% of the free area), 6.97 mm2 die

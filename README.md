@@ -31,7 +31,7 @@ Release 1.0 is commit b4b7cd8. Its figures come from `make signoff SIGNOFF_FLAGS
 
 Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget and the outline attempts, the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the global route's one-track overflows at the top. The slices' clocks arrive 0.26 to 0.31 ns before the top's registers at ss; three ways of balancing them each cost slack and were not kept (`runs/clock_balance.rst`). Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
+Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the global route's one-track overflows at the top. The slices' registers are clocked about 0.3 ns before the top's at ss (0.695 ns of skew across the levels in the release's flat timing); three ways of balancing them each cost slack and were not kept (`runs/clock_balance.rst`). Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
@@ -50,7 +50,7 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), the testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, the hand-off views, the scan shift and MBIST simulations, flat timing and the four-state reset simulation; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, the hand-off views, the scan shift and MBIST simulations, flat timing and the four-state reset simulation; `SIGNOFF_FLAGS=--release` applies the release bars, and `make -k signoff` goes on past a level that fails |
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff` | the project's own checks and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make synth`, `make slice-final`, `make top-place` | single stages; each reruns only when the content of its inputs changed |
 
