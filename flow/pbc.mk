@@ -64,7 +64,8 @@ $(eval $(call top_stage,cts,place,flow/common/clock_report.tcl))
 $(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
-$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl))
+$(TOP_DIR)/route_repair.stamp: export ROUTED_CLOCK_BALANCE := $(ROUTED_CLOCK_BALANCE)
+$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl $(ROUTED_CLOCK_BALANCE)))
 $(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
 
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
