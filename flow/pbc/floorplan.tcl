@@ -190,7 +190,25 @@ foreach row [list $row1 $row2] orient_of {row1_orient row2_orient} {
 }
 
 # ROWS AND TAPS
+# The gaps between neighbouring SRAMs of a row are halos, which take no cells, so they get no
+# rows either. Rows there carried only taps, and the vias from their rails to the met4 straps
+# took met2 and met3 tracks from the wires that cross the row.
 cut_rows
+foreach row_macros [list $row1 $row2] {
+    foreach left [lrange $row_macros 0 end-1] right [lrange $row_macros 1 end] index {0 1 2 3 4} {
+        if {$index == $spine_index} continue
+        set x0 [[$left getBBox] xMax]
+        set x1 [[$right getBBox] xMin]
+        set y0 [expr {max([[$left getBBox] yMin], [[$right getBBox] yMin])}]
+        set y1 [expr {min([[$left getBBox] yMax], [[$right getBBox] yMax])}]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                odb::dbRow_destroy $row
+            }
+        }
+    }
+}
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # CHANNELS BETWEEN SLICES
