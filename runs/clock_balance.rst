@@ -115,7 +115,89 @@ Today's worst setup path of the whole block, ``u_config.cfg_data[5]`` to ``u_sli
 
 The misses of E1 and E2, and E5's loss at ``final``, are on top-internal paths that no slice clock touches: E2's is the reset from the top's synchronizer to the builder's clock gate in column 0, whose buffered route came out with twice as many buffers after global routing (7.78 ns from the pin against 5.53 ns today). Each change to the tree led the repairs of the later stages to other results, here with 0.2 to 0.35 ns of spread in the worst slack at ss. At cts_repair and at the start of global routing, the reset paths into ``u_slice0/rst_n`` were the worst of E5 (-0.257 ns) and E2 (-1.107 ns). The view's loose reset arc weighs on these paths (see "The partition's reset arc in its timing view").
 
-The balance step measures the gap from the floorplan's data and hard-codes no place or delay. It stays untested on another outline. It is worth trying again with the next top layout, once the reset paths into the slices have more room.
+The balance step measures the gap from the floorplan's data and hard-codes no place or delay. It was not kept then. The section "Balance on the routed tree" below gives the way that was kept later.
+
+Balance on the routed tree
+--------------------------
+
+A later change (commits f36f432 and dfc4e60) balances the tree where the wires are known, in the top's ``route_repair`` stage, and keeps it. The stage now:
+
+- balances the routed tree again on the slow corner's extraction, bounded at 0.15 ns of skew. This is the layout program's own repair of a routed tree (``tools/routed_clock_balance.tcl``), which counts each slice's pin by its view's insertion delay and keeps a round only where the worst slack holds;
+- measures each slice's registers (its pin's arrival on extraction plus the slow view's late insertion delay at the pin's slew) against the mean of the top's registers, and gives each slice that stays early a clock buffer at its pin, of the size that leaves the smallest gap, where that is smaller than the gap without one;
+- repairs timing as before, and then repeats the timing repair on a new extraction until setup and hold keep 0.02 ns, for at most three rounds.
+
+Trials, each from a ``route_detail`` database of the same flow, with four threads. Skew is the routed balance's own figure before and after, in ps. The first four ran on the layout of 9ea5aeb, the rest on the layout with the changes of the run record "Global route overflow at the top" (e36c83c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Balance's skew (ps)
+     - Final setup / hold (ns)
+     - Flat skew across the levels, ss / ff (ns)
+   * - bound 0.3 ns
+     - 661 to 562
+     - -0.130 / 0.102
+     - not run
+   * - bound 0.15 ns
+     - 661 to 356
+     - 0.097 / 0.097
+     - 0.374 / 0.147
+   * - bound 0.1 ns, four rounds
+     - 661 to 356
+     - 0.022 / 0.101
+     - not run
+   * - bound 0.15 ns in the clock-tree stage, on estimates with the slow extraction rules
+     - 624 to 496
+     - 0.151 / 0.131
+     - 0.747 / 0.232
+   * - bound 0.15 ns in the clock-tree stage, new layout
+     - 505 to 446
+     - 0.033 / 0.122
+     - 0.633 / 0.206
+   * - bound 0.15 ns, new layout, without closing rounds
+     - 595 to 515
+     - -0.027 / 0.083
+     - not run
+   * - the same with closing rounds
+     - 595 to 515
+     - 0.057 / 0.083
+     - 0.583 / 0.189
+   * - the same with slice pin buffers (the change kept)
+     - 595 to 515
+     - 0.076 / 0.053
+     - 0.403 / 0.146
+
+The routed balance evens out the top's own registers (their spread at ss fell from 0.521 to 0.231 ns), but on the new layout it left ``u_slice2`` 0.295 ns and ``u_slice0`` 0.151 ns before the top's mean. ``-useful_skew 0`` gave the same tree. The slice pin buffers then put ``u_slice0`` at +0.050, ``u_slice2`` at +0.001, and left ``u_slice1`` (-0.056) and ``u_slice3`` (-0.114) alone, since the smallest buffer adds more than their gap. Balancing in the clock-tree stage, on estimates that foretell extraction, moved the skew little. Without the closing rounds, the edits after the balance (232 hold buffers, then the nets that they routed again) cost a path from ``u_map_control.u_column3`` into ``u_slice3`` 0.3 ns of setup in one trial and a path into ``u_slice0`` 0.1 ns in another. The closing rounds mended both.
+
+With the change, flat timing of the trial layout (func) gives these worst paths between the levels. Skew is the capture clock arrival less the launch one, as each path takes them, with the 5% derate on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, flat
+     - Slack (ns)
+     - Skew (ns)
+   * - top to slice, setup at ss
+     - 0.311
+     - -0.702
+   * - slice to top, setup at ss
+     - 0.171
+     - -0.563
+   * - ports to slice, setup at ss
+     - 0.270
+     - -0.570
+   * - slice to ports, setup at ss
+     - 0.165
+     - -0.649
+   * - ports to slice, hold at ff
+     - 0.062
+     - 0.220
+   * - slice to top, hold at ff
+     - 0.383
+     - 0.237
+
+The worst setup path of the whole block is a clock-gating check: ``pix_valid`` into the enable of ``u_slice3``'s input clock gate, 0.067 ns. That gate takes its clock near the root of the slice's own tree, and ``u_slice3`` is the slice left 0.114 ns early. Top-to-slice paths gained from the later slices (0.311 ns against 0.179 ns on the layout of fa87fe3), and slice-to-top paths lost (0.171 against 0.410).
 
 Not checked
 -----------

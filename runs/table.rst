@@ -206,3 +206,43 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 30
      - 0 (DRC and LVS pass)
      - 510,597 um2 (20.6% of the free area), 6.97 mm2 die
+   * - `pbc_route_overflow <pbc_route_overflow.rst>`_, layout of 9ea5aeb, last global route as it is
+     - global route
+     - 0.278 (global route)
+     - 0
+     - 0.130 (global route)
+     - 30
+     - 
+     - 
+   * - `pbc_route_overflow <pbc_route_overflow.rst>`_, the same routed on the tracks only
+     - global route
+     - 0.176 (global route)
+     - 0
+     - 0.131 (global route)
+     - 508
+     - 
+     - 
+   * - `pbc_route_overflow <pbc_route_overflow.rst>`_, no rows and no met4 straps in the SRAM gaps
+     - global route
+     - 0.311 (global route)
+     - 0
+     - 0.114 (global route)
+     - 23
+     - 
+     - 
+   * - `pbc_route_overflow <pbc_route_overflow.rst>`_, the same with met4 straps at twice the pitch (kept)
+     - global route
+     - 0.193 (global route)
+     - 0
+     - 0.114 (global route)
+     - 13
+     - 
+     - 
+   * - `clock_balance <clock_balance.rst>`_, routed balance, slice pin buffers and closing rounds (kept)
+     - final
+     - 0.076
+     - 0
+     - 0.053
+     - 13
+     - 0
+     - 
