@@ -182,16 +182,25 @@ repair_antennas_routed
 # CLOSING ROUNDS
 # Nets that the edits above routed again can come out longer than the repair assumed: a path
 # from the top into slice 3 lost 0.3 ns so. Each round times the extracted layout again and
-# repairs what keeps less than 0.02 ns, which sign-off's own extraction can take away.
+# repairs what keeps less than the targets. Sign-off extracts the wires with another program:
+# on the final layout of e36c83c its setup slack differed from this extraction's by -0.20 to
+# +0.32 ns per endpoint at ss (5% of endpoints below -0.06 ns) and its hold slack by -0.04 to
+# +0.02 ns at ff, which left its worst setup path 0.06 ns short where this stage kept 0.05 ns.
+# So setup keeps 0.2 ns and hold 0.05 ns here.
+set setup_target 0.2
+set hold_target 0.05
 for {set round 1} {1} {incr round} {
     extract_corners route_repair
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "closing round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
-    if {($setup >= 0.02 && $hold >= 0.02) || $round > 3} break
+    if {($setup >= $setup_target && $hold >= $hold_target) || $round > 3} break
     begin_routed_edit
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -setup -setup_margin [expr {$setup_target + 0.05}]
+    repair_timing -hold -hold_margin [expr {$hold_target + 0.02}]
+    # A hold buffer far down a port's net left the port buffer's slew 0.16 ns over its limit
+    # at sign-off, so slew is repaired again with the stage's margin.
+    repair_design -slew_margin 25
     end_routed_edit $level_dir/reports/route_repair_drc.rpt met5
     repair_antennas_routed
 }
