@@ -146,7 +146,7 @@ $(SLICE_DIR)/$(1).stamp: $(SLICE_DIR)/$(2).stamp FORCE
 endef
 $(eval $(call slice_stage,cts,place,flow/common/clock_report.tcl))
 $(eval $(call slice_stage,cts_repair,cts,flow/common/corners.tcl $(LIB_FAST)))
-$(eval $(call slice_stage,route_global,cts_repair,flow/common/corners.tcl $(LIB_FAST)))
+$(eval $(call slice_stage,route_global,cts_repair,flow/common/corners.tcl flow/common/overflow.tcl $(LIB_FAST)))
 $(eval $(call slice_stage,route_detail,route_global,flow/common/routed_edit.tcl))
 $(eval $(call slice_stage,route_repair,route_detail,$(BACK_END_COMMON)))
 $(eval $(call slice_stage,final,route_repair,$(BACK_END_COMMON)))

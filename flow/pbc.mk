@@ -62,7 +62,7 @@ $(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(2).stamp FORCE
 endef
 $(eval $(call top_stage,cts,place,flow/common/clock_report.tcl))
 $(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
-$(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON)))
+$(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON) flow/common/overflow.tcl))
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
 $(TOP_DIR)/route_repair.stamp: export ROUTED_CLOCK_BALANCE := $(ROUTED_CLOCK_BALANCE)
 $(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl $(ROUTED_CLOCK_BALANCE)))

@@ -99,6 +99,27 @@ if {[string match "route*" $stage] || $stage eq "final"} {
     result routing [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 }
 
+# GLOBAL ROUTE OVERFLOW
+# Detailed routing follows the guides of the route_global stage, whose report ends with the
+# overflow of its last global route. No gcell edge may be over its adjusted capacity.
+if {$stage in {route_detail route_repair final}} {
+    set report $level_dir/reports/route_global.rpt
+    set edges ""
+    set tracks ""
+    if {[file exists $report]} {
+        set channel [open $report]
+        regexp {global route overflow: ([0-9]+) tracks on ([0-9]+) gcell edges} [read $channel] -> tracks edges
+        close $channel
+    }
+    if {$edges eq ""} {
+        # A count that can't be read fails, listed or not.
+        incr failures
+        puts "FAIL  overflow: no overflow line in $report"
+    } else {
+        result overflow [expr {$edges == 0}] "$edges gcell edges over capacity by $tracks tracks in the last global route"
+    }
+}
+
 if {$failures} {
     puts "FLOW CHECK FAIL"
     exit 1

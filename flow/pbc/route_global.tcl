@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/overflow.tcl
 open_stage_corners cts_repair
 
 # GLOBAL ROUTE
@@ -24,6 +25,7 @@ global_route -end_incremental
 
 # The repair's buffers were routed around the standing wires, which left more edges over
 # capacity than a route of the whole design does. The guides come from a fresh route.
+file delete $level_dir/reports/route_global_congestion.rpt
 global_route -congestion_report_file $level_dir/reports/route_global_congestion.rpt -allow_congestion
 
 # ANTENNAS
@@ -35,4 +37,5 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage route_global
+report_route_overflow route_global $level_dir/reports/route_global_congestion.rpt
 save_stage route_global

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/overflow.tcl
 open_stage_corners cts_repair
 
 # GLOBAL ROUTE
@@ -12,6 +13,9 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Without -allow_congestion the router stops the stage on any overflow, in this route and in the
+# incremental update below, so the report of this route gives the stage's count.
+file delete $level_dir/reports/route_global_congestion.rpt
 global_route -congestion_report_file $level_dir/reports/route_global_congestion.rpt
 
 # REPAIR ON ROUTED WIRES
@@ -32,4 +36,5 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage route_global
+report_route_overflow route_global $level_dir/reports/route_global_congestion.rpt
 save_stage route_global
