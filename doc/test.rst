@@ -47,7 +47,7 @@ Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. Th
 
 Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 942 flops, so a full load or unload takes 942 shift cycles.
 
-The table comes from the chain listing of the final netlists of the layout of commit ee9101e (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The port register of ``bist_start`` added one flop to the top's chains (it lies on chain 23), and chain 20 now has 942 flops where it had 941. ``make scan-sim`` passed on every chain of these netlists as they were before commit ee9101e added two antenna diodes, which change no logic. Pin x positions are the pin centres in the hand-off abstract.
+The table comes from the chain listing of the final netlists of the layout of commit b6ff805 (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The port register of ``bist_start`` added one flop to the top's chains (it lies on chain 23), and chain 20 has 942 flops where it had 941 before that register. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Closure sign-off*). Pin x positions are the pin centres in the hand-off abstract.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The BIST engine ``pbc_mbist`` drives all twelve macros in parallel through a col
      - up
      - read 0
 
-A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. We reran ``make mbist-sim`` on the RTL of commit 13f1a21, which added the port register, and on the final netlists of the rebuilt layout before commit ee9101e added two antenna diodes. Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
+A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the RTL and on the final netlists of the layout of commit b6ff805 (run record *Closure sign-off*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
 
 Running a test
 ~~~~~~~~~~~~~~

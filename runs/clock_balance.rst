@@ -199,12 +199,44 @@ With the change, flat timing of the trial layout (func) gives these worst paths 
 
 The worst setup path of the whole block is a clock-gating check: ``pix_valid`` into the enable of ``u_slice3``'s input clock gate, 0.067 ns. That gate takes its clock near the root of the slice's own tree, and ``u_slice3`` is the slice left 0.114 ns early. Top-to-slice paths gained from the later slices (0.311 ns against 0.179 ns on the layout of fa87fe3), and slice-to-top paths lost (0.171 against 0.410).
 
+On the signed-off layout
+------------------------
+
+Sign-off's own extraction read the trial layout's worst path, ``pix_valid`` into ``u_slice3``'s ``tile_load`` pin, 0.06 ns slower than the layout program's extraction and failed it by 0.007 ns. Commit b6ff805 therefore has the closing rounds keep 0.2 ns of setup and 0.05 ns of hold (run record *Closure sign-off*). The rounds size and buffer data paths only, so the tree is the trial's: flat timing of the layout of b6ff805 gives the same arrivals at every group, 0.403 ns of skew across the levels at ss and 0.146 ns at ff. The worst paths between the levels in that run (``make flat-timing``, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, flat
+     - Slack (ns)
+     - Skew (ns)
+   * - top to slice, setup at ss
+     - 0.340
+     - -0.609
+   * - slice to top, setup at ss
+     - 0.249
+     - -0.556
+   * - ports to slice, setup at ss
+     - 0.270
+     - -0.571
+   * - slice to ports, setup at ss
+     - 0.283
+     - -0.575
+   * - ports to slice, hold at ff
+     - 0.080
+     - 0.190
+   * - slice to top, hold at ff
+     - 0.383
+     - 0.237
+
+The worst setup path of the whole block in that run lies inside the top, in the join (0.205 ns at ss), and no longer crosses the levels.
+
 Not checked
 -----------
 
 - The typical corner, and shift mode's clock figures apart from the table (the modes share the clock arrival).
 - One layout per trial: the spread between runs was not measured with other seeds, so the slack figures of a single trial are not a verdict on the method.
-- Sign-off was not run on any trial layout.
+- Sign-off was not run on any trial layout; it ran on the kept layout of b6ff805 (run record *Closure sign-off*).
 - Every SRAM path rests on the SRAMs' typical-only Liberty and is an estimate.
 
 A bad input fails

@@ -1,7 +1,7 @@
 Global route overflow at the top
 ================================
 
-The top's last global route, the one whose guides the detailed router follows, left 30 gcell edges one track over their adjusted capacity on the layout of 9ea5aeb, each over on one layer with free tracks on the others. Detailed routing ended clean every time, but the requirements allow no overflow before detailed routing. We looked for the cause with the router's own diagnostics, tried the fixes that they pointed to, and kept two changes to the power grid and rows. They take the count to 13 edges and let the router stay on the tracks. The count is not zero, so the row ``route_overflow_pbc`` stays in ``signoff/pending``.
+The top's last global route, the one whose guides the detailed router follows, left 30 gcell edges one track over their adjusted capacity on the layout of 9ea5aeb, each over on one layer with free tracks on the others. Detailed routing ended clean every time, but the requirements allow no overflow before detailed routing. We looked for the cause with the router's own diagnostics, tried the fixes that they pointed to, and kept two changes to the power grid and rows. They take the count to 13 edges and let the router stay on the tracks. The count is not zero, so the row ``flow_pbc_overflow`` stays in ``signoff/pending``, and the flow check (``make flow-check``) reports the count as pending.
 
 How the runs were made
 ----------------------
@@ -140,6 +140,6 @@ Sign-off's IR check on the layout with the straps at twice the pitch gave 1.064%
 Not done
 --------
 
-- The count is not zero. ``route_overflow_pbc`` stays in ``signoff/pending`` with the count of the build that the README names.
+- The count is not zero. ``flow_pbc_overflow`` stays in ``signoff/pending`` with the count of the build that the README names.
 - Each trial is one layout. The spread between layouts of the same settings was not measured, and the table shows that it is wide.
 - The IR figure for the straps at 81.42 and 108.56 um was not measured.

@@ -246,3 +246,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13
      - 0
      - 
+   * - `pbc_closure_signoff <pbc_closure_signoff.rst>`_, whole sign-off at 7987378 (top fails slack by 0.007 ns on sign-off's extraction)
+     - sign-off
+     - -0.007 (sign-off)
+     - -0.007 (sign-off)
+     - 0.064 (sign-off)
+     - 13
+     - 0 (DRC and LVS pass)
+     - 500,310 um2 (20.7% of the free area), 6.97 mm2 die
+   * - `pbc_closure_signoff <pbc_closure_signoff.rst>`_, closing rounds keep 0.2 ns of setup, b6ff805 (kept)
+     - sign-off
+     - 0.212 (sign-off), 0.205 (flat)
+     - 0
+     - 0.084 (sign-off), 0.080 (flat)
+     - 13
+     - 0 (DRC and LVS pass)
+     - 501,326 um2 (20.7% of the free area), 6.97 mm2 die

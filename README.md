@@ -6,32 +6,33 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-Release 1.0 is commit b4b7cd8. Its figures come from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (`runs/release_1_0.rst`), and from the runs named in `runs/table.rst`. Later commits change only documents and records.
+The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout; later commits change only documents and records. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
 
-**Release 1.0 is not signed off.** With the release bars, the partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 30 checks in every mode at the slow, typical and fast corners, DRC and LVS included, and fails one, `goals`, on the die-area goal (SIGNOFF FAIL). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same checkout. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.6% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
+**The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS and IR drop included, and leaves one open, `goals`, on the die-area goal (SIGNOFF OPEN). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same run. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.7% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.095 ns at ss, hold +0.072 ns at ff, every mode; sign-off with partition views: top +0.110 / +0.100 ns, partition +0.468 / +0.111 ns | `runs/release_1_0.rst` |
-| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/release_1_0.rst` |
+| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.205 ns at ss, hold +0.080 ns at ff, every mode; sign-off with partition views: top +0.212 / +0.084 ns, partition +0.468 / +0.111 ns | `runs/pbc_closure_signoff.rst` |
+| clock skew | not set by the requirements | across both levels 0.403 ns at ss and 0.146 ns at ff (0.695 and 0.229 ns at release 1.0); each slice's mean within 0.114 ns before and 0.050 ns after the top's registers at ss | `runs/clock_balance.rst` |
+| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/pbc_closure_signoff.rst` |
 | I/O delays | pixel 3.6 ns, macropixel out 4.1 ns, test and BIST 4.5 ns | top constraints, checked by sign-off's port budgets; partition budgets derived from them (specification, Port budgets) | `constraints/` |
-| modes | func, mbist, shift, with full scan and clock gating | both levels are timed in all three at three corners by sign-off, and flat in all three at ss and ff | `runs/release_1_0.rst` |
+| modes | func, mbist, shift, with full scan and clock gating | both levels are timed in all three at three corners by sign-off, and flat in all three at ss and ff | `runs/pbc_closure_signoff.rst` |
 | throughput | one tile per cycle, 2,048 cycles a subframe | 2,048 (testbench `workload`) | `make bench` |
 | latency | at most 12 cycles, tile to pins | 9 at full rate, 12 at most over all runs (also with 2 units) | `make bench`, `make bench-units2` |
-| MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/release_1_0.rst` |
-| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/release_1_0.rst` |
-| outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is a listed miss | `runs/pbc_outline_attempts.rst` |
+| MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/pbc_closure_signoff.rst` |
+| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/pbc_closure_signoff.rst` |
+| outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is not met, a listed miss | `runs/pbc_outline_attempts.rst` |
 | cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 31,574 | sign-off's `size` |
-| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 72.6% after repair; top 20.6% placed, a listed miss | `make floorplan-check` |
+| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 66.2% placed and 71.0% of its core in cells at the end; top 20.7% placed, a listed miss | `make floorplan-check` |
 | channels | at most 25 um between partitions | 25.0 um | `make floorplan-check` |
 | pins | data, clock, reset at the bottom in column and lane order; test pins on top | as required at both levels | `make floorplan-check` |
-| layers | partitions met1 to met4, top met1 to met5 | as required; the top's last global route leaves 30 edges one track over the adjusted capacity on one layer (none over the raw track count), a listed miss; detailed routing has no violation | `runs/pbc_outline_attempts.rst` |
-| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.016% (18.3 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/release_1_0.rst` |
-| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF FAIL on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/release_1_0.rst` |
+| layers | partitions met1 to met4, top met1 to met5 | as required; the partition's last global route has no overflow; the top's leaves 13 edges one track over the adjusted capacity on one layer (none over the raw track count, 30 at release 1.0), a listed miss; detailed routing has no violation | `make flow-check`, `runs/pbc_route_overflow.rst` |
+| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.064% (19.2 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/pbc_closure_signoff.rst` |
+| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_closure_signoff.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget and the outline attempts, the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
+Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget and the outline attempts, the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the global route's one-track overflows at the top. The slices' registers are clocked about 0.3 ns before the top's at ss (0.695 ns of skew across the levels in the release's flat timing); three ways of balancing them each cost slack and were not kept (`runs/clock_balance.rst`). Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
+Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the top's last global route, which leaves 13 gcell edges one track over capacity (`runs/pbc_route_overflow.rst`); no overflow should remain before detailed routing. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
