@@ -80,6 +80,18 @@ The project's own checks, in the same run:
 - The four-state reset simulation passed (3 runs), and ``make handoff`` built every hand-off view.
 - After the run, ``make floorplan-check flow-check``: the partition passes both; the top passes every item but its utilization (20.7% against 55%) and the last global route's overflow (13 gcell edges, one track each), both listed as pending. The top's flow check reads setup +0.205 ns and hold +0.075 ns at its final stage.
 
+Clean checkout
+--------------
+
+Commit 5499b65, which holds the recorded figures, was then cloned into an empty folder with ``build/`` linked to an empty cache folder, and ``make -k -j2 signoff THREADS=4`` ran there without ``--record``. It rebuilt both levels from the RTL and took 30.5 minutes for every target, with exit status 0:
+
+::
+
+    SIGNOFF PASS pbc_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF OPEN pbc (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+``record`` passed at both levels against the committed ``runs/signoff.csv``. The final DEF and netlist of the top have the same SHA-256 as those of the run above, and the figures line is the same. Flat timing, the scan shift simulation and its broken copy, the MBIST simulation, the four-state reset simulation and the hand-off build passed again. ``.ci/run`` on another clean clone of the same commit, with an empty HOME, passed in 18 minutes.
+
 What stays open
 ---------------
 

@@ -262,3 +262,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13
      - 0 (DRC and LVS pass)
      - 501,326 um2 (20.7% of the free area), 6.97 mm2 die
+   * - `pbc_closure_signoff <pbc_closure_signoff.rst>`_, clean checkout of 5499b65, ``make -k signoff``
+     - sign-off
+     - 0.212 (sign-off), 0.205 (flat)
+     - 0
+     - 0.084 (sign-off), 0.080 (flat)
+     - 13
+     - 0 (DRC and LVS pass)
+     - 501,326 um2 (20.7% of the free area), 6.97 mm2 die
