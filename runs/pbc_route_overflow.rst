@@ -143,3 +143,4 @@ Not done
 - The count is not zero. ``flow_pbc_overflow`` stays in ``signoff/pending`` with the count of the build that the README names.
 - Each trial is one layout. The spread between layouts of the same settings was not measured, and the table shows that it is wide.
 - The IR figure for the straps at 81.42 and 108.56 um was not measured.
+- A trial that joins each rail to every other met4 strap that crosses it, alternating from row to row, would halve the via stacks on the strap columns where the edges left over lie. It was stopped at the power grid stage: in each of its four forms the grid's connectivity check failed, the last on one piece of VDD with two cells at x 1,247.5 to 1,272.8 um, y 535.6 to 548.8 um, and it never reached a global route.
