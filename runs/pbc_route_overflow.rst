@@ -116,6 +116,10 @@ Trials
      - 2
      - 13, then 15, 9, 9
      - 0.193
+   * - straps at 54.28 um (kept), each rail joined to every other long met4 strap that crosses it, alternating from row to row
+     - not run
+     - 22 (5 after the stage's first route)
+     - 0.241
 
 With no reserve at all the route reports nothing over, but that only removes the measure: the reserve stands for the pin access and detours of the detailed router, and the edges that were over before are as full as they were. It was not kept.
 
@@ -135,6 +139,8 @@ The last row came later, on the kept layout: after the stage's last route, every
 
 The remaining horizontal edges lie on or beside the columns of met4 straps: at the straps' offset of 13.57 um from the core and their spacing of 27.14 um between a VDD and a VSS strap, straps stand at x = 968.1, 1,266.6, 2,189.4 and 2,297.9 um, against edges at x 959 to 966, 1,262 to 1,269, 2,180 to 2,187 and 2,290 to 2,297 um.
 
+The last row tested that lead. Each via stack from a met4 strap down to a rail takes met2 and met3 tracks, so that trial removed every other stack along each rail, alternating from row to row, where the strap is a long one and the rail runs past at least two of them (38,795 shapes; the first three forms cut short rail pieces at the gap ends off the grid and failed its connectivity check). The stage's first route fell from 10 edges to 5, but its last route ended at 22, nearly all horizontal and spread along channel B and channel A, no longer on the strap columns. So the via stacks are not the cause of the edges left over: channel B's horizontal capacity is close to full along its length, and where the last one-track overflows fall moves with any change. It was not kept.
+
 Sign-off's IR check on the layout with the straps at twice the pitch gave 1.064% on VDD and 1.048% on VSS, against 1.016% and 0.989% before, both at the slices, which the met5 straps feed. We kept twice the pitch and not more: beyond it the count moved between 5 and 15 with no trend, and the further drop was not measured.
 
 Not done
@@ -143,4 +149,3 @@ Not done
 - The count is not zero. ``flow_pbc_overflow`` stays in ``signoff/pending`` with the count of the build that the README names.
 - Each trial is one layout. The spread between layouts of the same settings was not measured, and the table shows that it is wide.
 - The IR figure for the straps at 81.42 and 108.56 um was not measured.
-- A trial that joins each rail to every other met4 strap that crosses it, alternating from row to row, would halve the via stacks on the strap columns where the edges left over lie. It was stopped at the power grid stage: in each of its four forms the grid's connectivity check failed, the last on one piece of VDD with two cells at x 1,247.5 to 1,272.8 um, y 535.6 to 548.8 um, and it never reached a global route.
