@@ -135,11 +135,11 @@ We kept two changes:
 
 On the straps at twice the pitch, the route kept on the tracks ends at 11 edges instead of 508, and the normal route at 13. With 100 rounds on the tracks it settled at 11 (straps at 54.28 um) and 6 to 7 edges (108.56 um). The remaining edges are at the mouth of the gap between M0 and A2 in channel B (x 1,262 to 1,317 um), where channel B meets the spine on its right (x 2,249 to 2,297 um), and at the top of the gap between A4 and M2.
 
-The last row came later, on the kept layout: after the stage's last route, every net that the congestion report names at an edge over capacity (130 to 176 nets a round) was routed again with all other wires held. The count went from 13 to 15, 9 and 9, so the edges left over are not the work of a few nets that a second pass could move. It was not kept.
+The row of nets routed again came later, on the kept layout: after the stage's last route, every net that the congestion report names at an edge over capacity (130 to 176 nets a round) was routed again with all other wires held. The count went from 13 to 15, 9 and 9, so the edges left over are not the work of a few nets that a second pass could move. It was not kept.
 
 The remaining horizontal edges lie on or beside the columns of met4 straps: at the straps' offset of 13.57 um from the core and their spacing of 27.14 um between a VDD and a VSS strap, straps stand at x = 968.1, 1,266.6, 2,189.4 and 2,297.9 um, against edges at x 959 to 966, 1,262 to 1,269, 2,180 to 2,187 and 2,290 to 2,297 um.
 
-The last row tested that lead. Each via stack from a met4 strap down to a rail takes met2 and met3 tracks, so that trial removed every other stack along each rail, alternating from row to row, where the strap is a long one and the rail runs past at least two of them (38,795 shapes; the first three forms cut short rail pieces at the gap ends off the grid and failed its connectivity check). The stage's first route fell from 10 edges to 5, but its last route ended at 22, nearly all horizontal and spread along channel B and channel A, no longer on the strap columns. So the via stacks are not the cause of the edges left over: channel B's horizontal capacity is close to full along its length, and where the last one-track overflows fall moves with any change. It was not kept.
+The last row of the table tested that lead. Each via stack from a met4 strap down to a rail takes met2 and met3 tracks, so that trial removed every other stack along each rail, alternating from row to row, where the strap is a long one and the rail runs past at least two of them (38,795 shapes; five earlier forms cut pieces of rail or short strap ends near the gaps off the grid and failed its connectivity check). The stage's first route fell from 10 edges to 5, but its last route ended at 22, nearly all horizontal and spread along channel B and channel A, no longer on the strap columns. So the via stacks are not the cause of the edges left over: channel B's horizontal capacity is close to full along its length, and where the last one-track overflows fall moves with any change. It was not kept.
 
 Sign-off's IR check on the layout with the straps at twice the pitch gave 1.064% on VDD and 1.048% on VSS, against 1.016% and 0.989% before, both at the slices, which the met5 straps feed. We kept twice the pitch and not more: beyond it the count moved between 5 and 15 with no trend, and the further drop was not measured.
 
