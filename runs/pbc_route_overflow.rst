@@ -139,7 +139,7 @@ We kept two changes:
 
 On the straps at twice the pitch, the route kept on the tracks ends at 11 edges instead of 508, and the normal route at 13. With 100 rounds on the tracks it settled at 11 (straps at 54.28 um) and 6 to 7 edges (108.56 um). The remaining edges are at the mouth of the gap between M0 and A2 in channel B (x 1,262 to 1,317 um), where channel B meets the spine on its right (x 2,249 to 2,297 um), and at the top of the gap between A4 and M2.
 
-Routability-driven placement, which swells cells where the placer's own route finds congestion, left the placed DEF unchanged: at 38% density no gcell crossed its trigger. The row of nets routed again came later, on the kept layout: after the stage's last route, every net that the congestion report names at an edge over capacity (130 to 176 nets a round) was routed again with all other wires held. The count went from 13 to 15, 9 and 9, so the edges left over are not the work of a few nets that a second pass could move. It was not kept.
+Routability-driven placement, which swells cells where the placer's own route finds congestion, left the placed DEF byte for byte unchanged; why it changed nothing was not looked into. The row of nets routed again came later, on the kept layout: after the stage's last route, every net that the congestion report names at an edge over capacity (130 to 176 nets a round) was routed again with all other wires held. The count went from 13 to 15, 9 and 9, so the edges left over are not the work of a few nets that a second pass could move. It was not kept.
 
 The remaining horizontal edges lie on or beside the columns of met4 straps: at the straps' offset of 13.57 um from the core and their spacing of 27.14 um between a VDD and a VSS strap, straps stand at x = 968.1, 1,266.6, 2,189.4 and 2,297.9 um, against edges at x 959 to 966, 1,262 to 1,269, 2,180 to 2,187 and 2,290 to 2,297 um.
 
