@@ -622,6 +622,38 @@ proc net_group {net} {
     return [list "[regsub { [0-9]+$} $source ""] > $kind_label" "$source > $unit_label"]
 }
 
+# Bus of a net: the named register or cell that drives it, traced back through buffers and
+# inverters, with bit indices and synthesis suffixes removed. Cells without a name of their own
+# stand for their unit's logic.
+proc source_bus {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return "port [regsub {\[[0-9]+\]$} [$bterm getName] {}]"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[unit_of_name $name] ne ""} {
+            set name [regsub {\$.*$} $name {}]
+            set name [regsub -all {\\?\[[0-9]+\\?\]} $name {}]
+            set name [regsub {[./]_[0-9]+_$} $name { logic}]
+            set name [regsub {^(clkbuf|clkinv|clkload)_.*} $name {clock tree}]
+            if {[[$inst getMaster] isBlock]} {
+                set name "$name/[regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]"
+            }
+            return $name
+        }
+        set input [pin_net $inst in]
+        if {[passes_through $inst] && $input ne "NULL" && $depth < 100} {
+            return [source_bus $input [expr {$depth + 1}]]
+        }
+        return "[owner $inst] logic"
+    }
+    return undriven
+}
+
 # CROSSINGS
 # A wire crosses a cut line when its run spans the line within the cut. Guides are whole gcells,
 # so with guides every line moves to the nearest gcell boundary, which a run of guides crosses
@@ -778,6 +810,17 @@ foreach cut $present_cuts reference_cut $reference_cuts id [lsearch -all $presen
     }
     foreach {label count} [lrange $units 0 19] {
         puts [format "  unit  %5d  %s" $count $label]
+    }
+    # WIRE_BUDGET_BUSES=N lists the N largest buses of each cut
+    if {[info exists ::env(WIRE_BUDGET_BUSES)]} {
+        set buses [dict create]
+        foreach net $nets {
+            dict incr buses [source_bus $net]
+        }
+        set buses [lsort -stride 2 -index 1 -integer -decreasing $buses]
+        foreach {label count} [lrange $buses 0 [expr {2 * $::env(WIRE_BUDGET_BUSES) - 1}]] {
+            puts [format "  bus   %5d  %s" $count $label]
+        }
     }
     set top [lmap {label count} [lrange $kinds 0 5] {format "%s %d" $label $count}]
     lappend summary [list "$section: $name" [llength $nets] $own [total $now] [total $at_reference] $top]
