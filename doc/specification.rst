@@ -309,6 +309,118 @@ Vertical wires cross a macro row only in the gaps between macros, on met2 and me
 
 The partitions route on met1 to met4 with power straps and pins on met4. The top routes on met1 to met5 with power on met4 and met5, and its met5 straps cross the partitions and join their met4 straps. The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's supply ring meets the block at its left and right edges, and every met5 strap that spans the die is fed at its two ends. The IR-drop figures of the top use exactly these feed points.
 
+Structure for the 5.4 mm2 outline
+---------------------------------
+
+The column floorplan routes at 6.97 mm2 because the top's buses, not its cells, fill channels A and B. This section is the plan of the top's structure for the die-area goal of 5.4 mm2. The function, the ports, the pipeline depths and the memory maps stay as above and as the interface note gives them.
+
+Where the nets come from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We counted the nets that cross each cut of the routed top of commit b6ff805 by the register or unit that drives them (the wire budget script with ``WIRE_BUDGET_BUSES``, grouped by ``scripts/bus_groups.py``). The worst lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Nets
+     - Largest groups
+   * - channel A, spine left
+     - 416
+     - packer inputs 112, lane groups 104, join 69, commands 58, settings 23
+   * - channel A, slice 1 centre
+     - 344
+     - packer inputs 115, join 68, commands 55, lane groups 41, settings 23
+   * - channel B, slice 2 centre
+     - 579
+     - memory column 301, map control 86, commands 70, builder sequencer 62, BIST 15, ambient control 16
+   * - channel B, slice 1 centre
+     - 505
+     - memory column 213, map control 97, commands 73, builder sequencer 60
+   * - row 1, gap M0-A2
+     - 131
+     - map control 57, memory column 52, commands 11
+
+Of the 301 memory-column nets at slice 2's centre, 62 are the port 1 read data of A4 and A5 and 113 are the column's own logic, most of it the write data and operands of both macros, because one unit per column forms the read-modify-write and the builder's bit lengths of both macros' words. The packer's inputs are one 112-bit bus that reaches all four lane groups. The lane groups' 104 nets at the spine's left side are lane group 1's lanes on their way to slice 1, whose group was placed in the spine. The commands are the reply pipeline's stage 3 (address and data to A port 0 of every column, 41 to 47 nets) and the command word from slice 0 to the configuration in the spine.
+
+Changes
+~~~~~~~
+
+- Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word.
+- Packer relay. The shared values of units 0 and 1 of every slice reach the lane groups as one bundle per slice boundary. In any cycle only one lane group takes shared values (group 0 on a take, group ``position`` in 4x4 and ``position / 2`` in 8x4 on a merge), so each boundary carries the values of the slices on the far side of that group, towards it: 84, 56 and 84 nets at boundaries 0, 1 and 2 in place of 112 everywhere. The relay adds multiplexers, not registers, so the latency is unchanged.
+- Command copy in the columns. Each memory column already receives the M port 0 command bus (write flag, address and data) at depth 1. It delays that bus by two edges to form the A port 0 command at depth 3, so that only the A macro select and the ninth address bit reach it from the reply pipeline. This takes the reply pipeline's stage 3 (41 to 47 nets) out of channel B. The ambient control keeps the command's address for its hit compares.
+- No spine. The shared control leaves the middle of the rows. The configuration and the ingress stand above slice 0, where the command word arrives from slice 0 and the replies leave through lane group 0, so the command word no longer crosses channel A. The join stands over the boundary of slices 0 and 1, next to lane group 0, which takes its results. The builder sequencer, the ambient control, the MBIST engine and the map control's centre stand in the middle of channel B, between the memory columns that they drive. Lane group g and map column s stand over their own slice.
+- M1 and M3 turned over. The map macros of row 2 are mirrored, so that their read edge (the prefetch, port 1) faces channel B rather than the top strip, and their map words cross one macro row instead of two. Their port 0 edge, with the builder's writes and command accesses, then faces the top strip.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, left to right
+     - Orientation
+     - Edge towards channel B
+   * - 1
+     - A0 M0 A2 A4 M2 A6
+     - mirrored
+     - main edge (port 0)
+   * - 2
+     - A1 M1 A3 A5 M3 A7
+     - A macros unmirrored, M1 and M3 mirrored
+     - main edge of the A macros, read edge of M1 and M3
+
+Row 1's read edges face the slices, so the map words of M0 and M2 and the ambient reads of the row-1 macros meet the slices' taps in channel A. Each A(2s) and A(2s+1) stand one above the other, so that their accumulator units face each other across channel B and the column's histogram stands between them.
+
+Outline
+~~~~~~~
+
+Two rows of six macros are 3,692 um wide. With five gaps of 30 um per row and no spine, the core is 3,842 um wide, and at 5.4 mm2 the die is about 3,851 by 1,402 um (2.75:1). The bands from the bottom take 5.4 um of margin, a pin band of 21.8 um, the slices (321.0 um), both macro rows (833.1 um), and 5.4 um of margin, which leaves about 215 um for channel A, channel B and the top strip. We keep two rows rather than three, since a third row needs a third channel that every column's buses cross and gives an outline near 1.5:1. The aspect is therefore about 2.75:1, not 2.5:1. At this area the top's placed cells (about 500,000 um2 after repair at the present outline) fill about 46% of the area left by macros, partitions and halos.
+
+Wire plan
+~~~~~~~~~
+
+Tracks are the adjusted tracks of the wire budget (about 3.17 per um of channel height and 2.6 per um of gap width). We plan at most 80% of them in the channels and 90% in the gaps, the highest use that routes today. The planned nets start from the counts above and take out what each change removes. They are estimates, and the tries at placement and global route are the measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at the target outline
+     - Planned nets, by group
+     - Planned total
+     - Tracks (80% or 90%)
+   * - channel A (80 um), slice 1 centre
+     - packer relay 84, join 40, settings 23, lane groups 15, ingress 13, clock and test 15, taps 15, map control 10, commands 10
+     - 225
+     - 254 (203)
+   * - channel A, between slices 1 and 2
+     - packer relay 56, join 40, settings 23, lane groups 15, ingress 13, clock and test 15, taps 15, map control 10, commands 10
+     - 197
+     - 254 (203)
+   * - channel A, slice 0 or slice 3 centre
+     - packer relay 40, join 24, settings 23, and the rest as above
+     - 170
+     - 254 (203)
+   * - channel B (124 um), slice 1 or 2 centre
+     - memory column 120, builder sequencer 65, map control 40, commands 30, ambient control 16, BIST 15, ingress 13, clock and test 13
+     - 312
+     - 393 (314)
+   * - channel B, slice 0 or slice 3 centre
+     - memory column 60, builder sequencer 30, map control 25, commands 20, BIST 12, clock and test 13
+     - 160
+     - 393 (314)
+   * - row 1 gaps (30 um)
+     - accumulator read-modify-write of one macro 32 to 40, map words 32, commands 10 to 20
+     - 74 to 92
+     - 78 (70)
+   * - row 2 gaps (30 um)
+     - accumulator read-modify-write 32 to 40, M1 or M3 port 0 (builder writes and commands) 40 to 50
+     - 40 to 90
+     - 78 (70)
+
+The plan closes channel B at 5.4 mm2 but not channel A. With the 204 um that the outline leaves to the channels after an 11 um top strip, split as 80 um for channel A and 124 um for channel B, the worst lines are planned at 89% and 79% of the tracks. At 80% channel A needs about 89 um, 9 um more height, and four of the row gaps need 35 to 40 um rather than 30, so the plan predicts an outline of about 5.45 to 5.5 mm2 (up to 3,890 by 1,415 um). Most of what remains in channel A are the settings bus into the slices (23 nets, a port of the hardened partition), the join's inputs from slices 2 and 3 (40) and the packer relay. What remains in channel B is the broadcast from the shared control to the four columns: the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70 nets) and the MBIST collar bus (12 to 15). Narrowing these changes when a column sees each build step, and is not part of this plan.
+
 Budgets
 -------
 

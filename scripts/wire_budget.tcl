@@ -623,7 +623,7 @@ proc net_group {net} {
 }
 
 # Bus of a net: the named register or cell that drives it, traced back through buffers and
-# inverters, with bit indices and synthesis suffixes removed. Cells without a name of their own
+# inverters (repair's buffers included), with bit indices and synthesis suffixes removed. Cells without a name of their own
 # stand for their unit's logic.
 proc source_bus {net {depth 0}} {
     foreach bterm [$net getBTerms] {
@@ -635,19 +635,19 @@ proc source_bus {net {depth 0}} {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set name [$inst getName]
+        set input [pin_net $inst in]
+        if {[passes_through $inst] && $input ne "NULL" && $depth < 100} {
+            return [source_bus $input [expr {$depth + 1}]]
+        }
         if {[unit_of_name $name] ne ""} {
             set name [regsub {\$.*$} $name {}]
             set name [regsub -all {\\?\[[0-9]+\\?\]} $name {}]
-            set name [regsub {[./]_[0-9]+_$} $name { logic}]
+            set name [regsub {[./](_[0-9]+_|(remap|rebuffer|load_slew|split|wire|max_length)[0-9]+)$} $name { logic}]
             set name [regsub {^(clkbuf|clkinv|clkload)_.*} $name {clock tree}]
             if {[[$inst getMaster] isBlock]} {
                 set name "$name/[regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]"
             }
             return $name
-        }
-        set input [pin_net $inst in]
-        if {[passes_through $inst] && $input ne "NULL" && $depth < 100} {
-            return [source_bus $input [expr {$depth + 1}]]
         }
         return "[owner $inst] logic"
     }
