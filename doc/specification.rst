@@ -348,9 +348,8 @@ Changes
 
 - Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word.
 - Packer relay. The shared values of units 0 and 1 of every slice reach the lane groups as one bundle per slice boundary. In any cycle only one lane group takes shared values (group 0 on a take, group ``position`` in 4x4 and ``position / 2`` in 8x4 on a merge), so each boundary carries the values of the slices on the far side of that group, towards it: 84, 56 and 84 nets at boundaries 0, 1 and 2 in place of 112 everywhere. The relay adds multiplexers, not registers, so the latency is unchanged.
-- Command copy in the columns. Each memory column already receives the M port 0 command bus (write flag, address and data) at depth 1. It delays that bus by two edges to form the A port 0 command at depth 3, so that only the A macro select and the ninth address bit reach it from the reply pipeline. This takes the reply pipeline's stage 3 (41 to 47 nets) out of channel B. The ambient control keeps the command's address for its hit compares.
+- Command data copied in the columns. The command's write data already reaches every column on the M port 0 bus, and each map wrapper's input register holds it at depth 1 whatever the command's target. Each memory column delays that register by two edges to form the A port 0 data of depth 3, so that the reply pipeline's stage 3 sends only the A macro select, the address and the write flag (about 12 nets) in place of 44. The forward still takes the command data from each accumulator macro's own input register.
 - No spine. The shared control leaves the middle of the rows. The configuration and the ingress stand above slice 0, where the command word arrives from slice 0 and the replies leave through lane group 0, so the command word no longer crosses channel A. The join stands over the boundary of slices 0 and 1, next to lane group 0, which takes its results. The builder sequencer, the ambient control, the MBIST engine and the map control's centre stand in the middle of channel B, between the memory columns that they drive. Lane group g and map column s stand over their own slice.
-- M1 and M3 turned over. The map macros of row 2 are mirrored, so that their read edge (the prefetch, port 1) faces channel B rather than the top strip, and their map words cross one macro row instead of two. Their port 0 edge, with the builder's writes and command accesses, then faces the top strip.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -368,10 +367,10 @@ Macro arrangement
      - main edge (port 0)
    * - 2
      - A1 M1 A3 A5 M3 A7
-     - A macros unmirrored, M1 and M3 mirrored
-     - main edge of the A macros, read edge of M1 and M3
+     - unmirrored
+     - main edge (port 0)
 
-Row 1's read edges face the slices, so the map words of M0 and M2 and the ambient reads of the row-1 macros meet the slices' taps in channel A. Each A(2s) and A(2s+1) stand one above the other, so that their accumulator units face each other across channel B and the column's histogram stands between them.
+The arrangement is that of the column floorplan. Row 1's read edges face the slices, so the map words of M0 and M2 and the ambient reads of the row-1 macros meet the slices' taps in channel A. M1 and M3 keep their read edge towards the top strip: their port 0 edge carries about 78 nets (write data, read data for commands and bin-table reads, address and controls) to units in channel B, against 41 on port 1 (the prefetch's data, address and select), so turning them over would put more wires across row 2, not fewer. Each A(2s) and A(2s+1) stand one above the other, so that their accumulator units face each other across channel B and the column's histogram stands between them.
 
 Outline
 ~~~~~~~
@@ -403,8 +402,8 @@ Tracks are the adjusted tracks of the wire budget (about 3.17 per um of channel 
      - 170
      - 254 (203)
    * - channel B (124 um), slice 1 or 2 centre
-     - memory column 120, builder sequencer 65, map control 40, commands 30, ambient control 16, BIST 15, ingress 13, clock and test 13
-     - 312
+     - memory column 120, builder sequencer 65, map control 40, commands 40, ambient control 16, BIST 15, ingress 13, clock and test 13
+     - 322
      - 393 (314)
    * - channel B, slice 0 or slice 3 centre
      - memory column 60, builder sequencer 30, map control 25, commands 20, BIST 12, clock and test 13
@@ -415,11 +414,11 @@ Tracks are the adjusted tracks of the wire budget (about 3.17 per um of channel 
      - 74 to 92
      - 78 (70)
    * - row 2 gaps (30 um)
-     - accumulator read-modify-write 32 to 40, M1 or M3 port 0 (builder writes and commands) 40 to 50
-     - 40 to 90
+     - accumulator read-modify-write 32 to 40, M1 or M3 prefetch 41
+     - 40 to 81
      - 78 (70)
 
-The plan closes channel B at 5.4 mm2 but not channel A. With the 204 um that the outline leaves to the channels after an 11 um top strip, split as 80 um for channel A and 124 um for channel B, the worst lines are planned at 89% and 79% of the tracks. At 80% channel A needs about 89 um, 9 um more height, and four of the row gaps need 35 to 40 um rather than 30, so the plan predicts an outline of about 5.45 to 5.5 mm2 (up to 3,890 by 1,415 um). Most of what remains in channel A are the settings bus into the slices (23 nets, a port of the hardened partition), the join's inputs from slices 2 and 3 (40) and the packer relay. What remains in channel B is the broadcast from the shared control to the four columns: the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70 nets) and the MBIST collar bus (12 to 15). Narrowing these changes when a column sees each build step, and is not part of this plan.
+The plan does not close at 5.4 mm2, by a little in channel B and by more in channel A. With the 204 um that the outline leaves to the channels after an 11 um top strip, split as 80 um for channel A and 124 um for channel B, the worst lines are planned at 89% and 82% of the tracks. At 80% channel A needs about 89 um and channel B about 127 um, 12 um more height, and four of the row gaps need 35 to 40 um rather than 30, so the plan predicts an outline of about 5.45 to 5.5 mm2 (up to 3,890 by 1,415 um). Most of what remains in channel A are the settings bus into the slices (23 nets, a port of the hardened partition), the join's inputs from slices 2 and 3 (40) and the packer relay. What remains in channel B is the broadcast from the shared control to the four columns: the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70 nets) and the MBIST collar bus (12 to 15). Narrowing these changes when a column sees each build step, and is not part of this plan.
 
 Budgets
 -------
