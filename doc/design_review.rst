@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, and a review of the routed layout added L1. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,48 @@ Before design work the plan was reviewed against the requirements by working con
      - low
      - ``bist_start`` passes one register at the port, which feeds every one of those paths. A run starts one cycle later, and the interface note gives the start cycle with and without a run, in reset and after it.
      - testbench run ``bist``, start-cycle checks
+   * - S1
+     - Four 4x4 tiles of one gate: group 0 takes all eight shared values on the first and group 3 on the fourth. A relay of the shared values between neighbouring lane groups needs 84 nets towards group 0 and 28 towards group 3 at boundary 0 (56 and 56 at boundary 1), 112 in all, because a wire carries a value one way.
+     - high
+     - The relay was dropped and the wire plan counts the packer's 112 nets on every line of channel A.
+     - wire plan; tries of the outline
+   * - S2
+     - Without the spine, the buses between the control in channel A and the control in channel B (about 190 nets without the 238-bit histogram) cross row 1 in 30 um gaps that the plan gave 10 to 20 commands each.
+     - high
+     - A spine of about 80 um stays in both rows for these buses.
+     - tries of the outline
+   * - S3
+     - The configuration, ingress, join, lane group 0 and packer centre take about 194,000 um2 at 55%, about 2,800 um of an 80 um channel A, so they cannot stand above slice 0. At 5.4 mm2 the top's cells fill about 54% of the free area, not 46%.
+     - high
+     - The shared control stays in the middle. Channel A is sized from its cells as well as its wires (100 to 136 um), and the utilization figure is corrected.
+     - wire plan; floorplan check of each try
+   * - S4
+     - Memory write to A0: the M port 0 bus carries the bin-table address and no write flag when the command targets an A macro, so a copy of that bus delayed by two edges writes nothing and reads the wrong word.
+     - high
+     - The copy of the command in the columns was dropped; A port 0 keeps the reply pipeline's stage 3.
+     - testbench run ``packets`` (memory writes and reads of every macro)
+   * - S5
+     - The top has 7,534 flops for 8 chains of 1,000. The command copy (328) and a forward record pair per accumulator macro (256) would take it to 8,118.
+     - medium
+     - Only the records per macro are kept, about 7,790 flops; the flop count is checked at every synthesis.
+     - scan chain check of the floorplan check
+   * - S6
+     - Turning M1 and M3 over puts their port 0 and seven of eight prefetch address pins towards the top strip: at least 81 nets cross row 2 in place of 33, and row 1 still carries 64.
+     - medium
+     - M1 and M3 keep their orientation.
+     - wire plan
+   * - S7
+     - Gap A0-M0 is the only gap beside A0 and A1: the read data and tap of A0 (48), the tap of A1 (16), commands and M1's map words give 106 to 116 nets, which need about 50 um.
+     - medium
+     - The gaps beside M0 and M2 are planned at 50 um.
+     - wire plan; tries of the outline
+   * - S8
+     - An 11 um top strip leaves 5.56 um above row 2's halo, where no rows are made, so row 2's read-data flops and the top-edge port buffers have no place.
+     - medium
+     - The top strip stays at about 20 um.
+     - wire plan
+   * - S9
+     - Arithmetic of the first wire plan: a channel A total of 170 for 165, a row 2 gap minimum of 40 for 72, and the outline without the SRAM grid and row rounding.
+     - low
+     - Corrected in the wire plan, which now adds about 16 um of height for the grid and the rounding.
+     - wire plan

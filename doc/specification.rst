@@ -346,10 +346,11 @@ Of the 301 memory-column nets at slice 2's centre, 62 are the port 1 read data o
 Changes
 ~~~~~~~
 
-- Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word.
-- Packer relay. The shared values of units 0 and 1 of every slice reach the lane groups as one bundle per slice boundary. In any cycle only one lane group takes shared values (group 0 on a take, group ``position`` in 4x4 and ``position / 2`` in 8x4 on a merge), so each boundary carries the values of the slices on the far side of that group, towards it: 84, 56 and 84 nets at boundaries 0, 1 and 2 in place of 112 everywhere. The relay adds multiplexers, not registers, so the latency is unchanged.
-- Command data copied in the columns. The command's write data already reaches every column on the M port 0 bus, and each map wrapper's input register holds it at depth 1 whatever the command's target. Each memory column delays that register by two edges to form the A port 0 data of depth 3, so that the reply pipeline's stage 3 sends only the A macro select, the address and the write flag (about 12 nets) in place of 44. The forward still takes the command data from each accumulator macro's own input register.
-- No spine. The shared control leaves the middle of the rows. The configuration and the ingress stand above slice 0, where the command word arrives from slice 0 and the replies leave through lane group 0, so the command word no longer crosses channel A. The join stands over the boundary of slices 0 and 1, next to lane group 0, which takes its results. The builder sequencer, the ambient control, the MBIST engine and the map control's centre stand in the middle of channel B, between the memory columns that they drive. Lane group g and map column s stand over their own slice.
+- Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward with its own two records, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word. The records per macro add 256 flops, which takes the top from 7,534 to about 7,790 of the 8,000 that its eight chains hold.
+- Narrow spine. The middle gap of both rows narrows from 340 um to about 80 um. The configuration, the ingress and the join stay in the middle of channel A, and the builder sequencer, the ambient control, the MBIST engine and the map control's centre in the middle of channel B. The spine then carries only the buses between the two halves of the control across row 1 (about 190 nets without the histogram, which the configuration reads combinationally) and the control's buses to the top strip across row 2. Removing it altogether would put these nets into 30 um gaps.
+- Lane group g and map column s stand over their own slice, as before.
+
+We kept the packer's broadcast and the A port 0 command bus. A relay of the packer's shared values between neighbouring lane groups saves no nets, because a wire carries a value in one direction only: each boundary would need the values of the far slices towards group 0 and those of the near slices towards group 3, 112 nets in all, the same as the broadcast. A copy of the command's data in the columns would save 32 nets of channel B but needs the M port 0 bus's write flag and address driven for every memory command, and its 328 flops would take the top past 8,000 together with the accumulator units.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -370,12 +371,12 @@ Macro arrangement
      - unmirrored
      - main edge (port 0)
 
-The arrangement is that of the column floorplan. Row 1's read edges face the slices, so the map words of M0 and M2 and the ambient reads of the row-1 macros meet the slices' taps in channel A. M1 and M3 keep their read edge towards the top strip: their port 0 edge carries about 78 nets (write data, read data for commands and bin-table reads, address and controls) to units in channel B, against 41 on port 1 (the prefetch's data, address and select), so turning them over would put more wires across row 2, not fewer. Each A(2s) and A(2s+1) stand one above the other, so that their accumulator units face each other across channel B and the column's histogram stands between them.
+The arrangement is that of the column floorplan. Row 1's read edges face the slices, so the map words of M0 and M2 and the ambient reads of the row-1 macros meet the slices' taps in channel A. M1 and M3 keep their read edge towards the top strip. Turned over, their port 0 (write data, read data for commands and bin-table reads, address and controls) and seven of their eight prefetch address pins would face the top strip, so at least 81 nets would cross row 2 in place of 33, and row 1 would still carry 64. Each A(2s) and A(2s+1) stand one above the other, so that their accumulator units face each other across channel B and the column's histogram stands between them.
 
 Outline
 ~~~~~~~
 
-Two rows of six macros are 3,692 um wide. With five gaps of 30 um per row and no spine, the core is 3,842 um wide, and at 5.4 mm2 the die is about 3,851 by 1,402 um (2.75:1). The bands from the bottom take 5.4 um of margin, a pin band of 21.8 um, the slices (321.0 um), both macro rows (833.1 um), and 5.4 um of margin, which leaves about 215 um for channel A, channel B and the top strip. We keep two rows rather than three, since a third row needs a third channel that every column's buses cross and gives an outline near 1.5:1. The aspect is therefore about 2.75:1, not 2.5:1. At this area the top's placed cells (about 500,000 um2 after repair at the present outline) fill about 46% of the area left by macros, partitions and halos.
+Two rows of six macros are 3,692 um wide. We keep two rows rather than three, since a third row needs a third channel that every column's buses cross and gives an outline near 1.5:1. The bands from the bottom take 5.44 um of margin, a pin band of 21.76 um, the slices (320.96 um), channel A, row 1 (416.54 um), channel B, row 2 (416.54 um), a top strip and 5.44 um of margin. The top strip stays at about 20 um, because rows under 14 um beside a halo are dropped and the strip holds row 2's read-data flops and the test pins' buffers. The SRAM grid of 6.9 um and the row rounding add up to about 16 um of height. At 5.4 mm2 and a width of 3,851 um (five 30 um gaps) the die is about 1,402 um tall, which leaves about 180 um for channels A and B together. At that area the top's placed cells (about 501,000 um2 at the present outline) fill about 54% of the area left by macros, partitions and halos.
 
 Wire plan
 ~~~~~~~~~
@@ -385,40 +386,40 @@ Tracks are the adjusted tracks of the wire budget (about 3.17 per um of channel 
 .. list-table::
    :header-rows: 1
 
-   * - Cut at the target outline
+   * - Cut
      - Planned nets, by group
      - Planned total
-     - Tracks (80% or 90%)
-   * - channel A (80 um), slice 1 centre
-     - packer relay 84, join 40, settings 23, lane groups 15, ingress 13, clock and test 15, taps 15, map control 10, commands 10
-     - 225
-     - 254 (203)
-   * - channel A, between slices 1 and 2
-     - packer relay 56, join 40, settings 23, lane groups 15, ingress 13, clock and test 15, taps 15, map control 10, commands 10
-     - 197
-     - 254 (203)
+     - Height or width at 80% or 90%
+   * - channel A, slice 1 centre or the middle
+     - packer inputs 112, commands 58, join 40, settings 23, lane groups 15, clock and test 15, taps 15, ingress 13, map control 10
+     - 301
+     - 119 um
    * - channel A, slice 0 or slice 3 centre
-     - packer relay 40, join 24, settings 23, and the rest as above
-     - 170
-     - 254 (203)
-   * - channel B (124 um), slice 1 or 2 centre
-     - memory column 120, builder sequencer 65, map control 40, commands 40, ambient control 16, BIST 15, ingress 13, clock and test 13
-     - 322
-     - 393 (314)
+     - packer inputs 105, commands 10 to 67, settings 23, join 20, and the rest about 50
+     - 208 to 265
+     - 104 um
+   * - channel B, slice 1 or 2 centre
+     - memory column 120, commands 70, builder sequencer 65, map control 40, ambient control 16, BIST 15, ingress 13, clock and test 13
+     - 352
+     - 139 um
    * - channel B, slice 0 or slice 3 centre
-     - memory column 60, builder sequencer 30, map control 25, commands 20, BIST 12, clock and test 13
-     - 160
-     - 393 (314)
-   * - row 1 gaps (30 um)
-     - accumulator read-modify-write of one macro 32 to 40, map words 32, commands 10 to 20
-     - 74 to 92
-     - 78 (70)
-   * - row 2 gaps (30 um)
-     - accumulator read-modify-write 32 to 40, M1 or M3 prefetch 41
-     - 40 to 81
-     - 78 (70)
+     - memory column 60, commands 40, builder sequencer 30, map control 25, BIST 12, clock and test 13
+     - 180
+     - 71 um
+   * - row 1 gaps beside M0 and M2
+     - read data and tap of a row 1 accumulator macro 48, taps of a row 2 one 16, map words 32, commands 10 to 20
+     - 106 to 116
+     - 50 um
+   * - other row 1 and row 2 gaps
+     - read-modify-write or taps of one macro 16 to 48, map words of M1 or M3 32, commands up to 20
+     - 48 to 100
+     - 30 to 43 um
+   * - spine, row 1 and row 2
+     - the control's buses between channels A and B, and to the top strip
+     - about 190
+     - 80 um
 
-The plan does not close at 5.4 mm2, by a little in channel B and by more in channel A. With the 204 um that the outline leaves to the channels after an 11 um top strip, split as 80 um for channel A and 124 um for channel B, the worst lines are planned at 89% and 82% of the tracks. At 80% channel A needs about 89 um and channel B about 127 um, 12 um more height, and four of the row gaps need 35 to 40 um rather than 30, so the plan predicts an outline of about 5.45 to 5.5 mm2 (up to 3,890 by 1,415 um). Most of what remains in channel A are the settings bus into the slices (23 nets, a port of the hardened partition), the join's inputs from slices 2 and 3 (40) and the packer relay. What remains in channel B is the broadcast from the shared control to the four columns: the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70 nets) and the MBIST collar bus (12 to 15). Narrowing these changes when a column sees each build step, and is not part of this plan.
+Channel A is also sized by its cells: the configuration, the join, the ingress, the lane groups and the map columns take about 179,000 um2 as synthesized and grow to about 1.5 times that after repair, which at 55% needs 100 to 136 um of channel. Taken together (channel A of about 119 um, channel B of 139 um, a 20 um top strip, a spine of 80 um and two gaps of 50 um), the plan predicts an outline of about 3,950 by 1,475 um, 5.8 mm2 (2.7:1). It does not close at 5.4 mm2. What keeps channel B wide is the broadcast from the shared control to the four columns: the reply pipeline's stage 3 to A port 0 (41 to 47 nets), the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70) and the MBIST collar bus (12 to 15). What keeps channel A wide is the packer's broadcast (112), the command word from slice 0 to the configuration (58) and the cells of the shared control. Narrowing any of these changes when a unit sees a command, a build step or a result, and is not part of this plan.
 
 Budgets
 -------
