@@ -28,9 +28,13 @@ top-place: $(TOP_DIR)/place.stamp
 top-groute: $(TOP_DIR)/groute.stamp
 top-image: $(TOP_DIR)/place.png
 
+# A trial outline sets TOP_GAPS, TOP_CHANNEL_A, TOP_CHANNEL_B and TOP_STRIP in um (flow/pbc/floorplan.tcl).
+export TOP_GAPS TOP_CHANNEL_A TOP_CHANNEL_B TOP_STRIP
+# TOP_CONTROL_WIDTH widens the control's guide in the channels about a narrow spine (flow/pbc/regions.tcl).
+export TOP_CONTROL_WIDTH
 $(TOP_DIR)/floorplan.stamp: export NETLIST := $(SYNTH_DIR)/pbc.v
 $(TOP_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$(call run_stage,$(call layout,flow/pbc/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log),,$(NETLIST) $(TOP_COMMON) flow/pbc/floorplan.tcl)
+	$(call run_stage,$(call layout,flow/pbc/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log),$(TOP_GAPS) $(TOP_CHANNEL_A) $(TOP_CHANNEL_B) $(TOP_STRIP),$(NETLIST) $(TOP_COMMON) flow/pbc/floorplan.tcl)
 
 $(TOP_DIR)/pins.stamp: $(TOP_DIR)/floorplan.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/pins.tcl,$(TOP_DIR)/logs/pins.log),,$(TOP_DIR)/floorplan.odb $(TOP_COMMON) flow/common/pins.tcl flow/pbc/pins.tcl)
@@ -39,7 +43,7 @@ $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/pins.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/pdn.tcl,$(TOP_DIR)/logs/pdn.log),,$(TOP_DIR)/pins.odb $(TOP_COMMON) flow/pbc/pdn.tcl)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.stamp FORCE
-	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),,$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/pbc/regions.tcl flow/pbc/place.tcl)
+	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),$(TOP_CONTROL_WIDTH),$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/pbc/regions.tcl flow/pbc/place.tcl)
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/groute.tcl,$(TOP_DIR)/logs/groute.log),,$(TOP_DIR)/place.odb $(TOP_COMMON) flow/pbc/groute.tcl)

@@ -88,6 +88,16 @@ set slice_halo_y 5.44
 # pin band keeps six rows of port buffers below the slices' halos.
 set pin_band [expr {8 * $row_height}]
 
+# OUTLINE SETTINGS
+# A trial outline sets TOP_GAPS (five gaps, left to right), TOP_CHANNEL_A, TOP_CHANNEL_B or
+# TOP_STRIP in um in the environment; the values below are the column floorplan's.
+proc outline_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # GAPS AND SPINE
 # Gaps between neighbouring macros of a row, left to right. Vertical wires cross a row only
 # in its gaps, on met2 and met4, about 3 tracks per um. The gaps between M0 and A2 and
@@ -95,7 +105,7 @@ set pin_band [expr {8 * $row_height}]
 # macros and take 60 and 50 um, the others 50 and 40. The middle gap is the spine: the
 # shared control, which every column talks to, stands there between the two rows, so that its
 # own wires and its buses to both halves of the die leave the channels alone.
-set gaps {50.0 60.0 340.0 40.0 50.0}
+set gaps [outline_setting TOP_GAPS {50.0 60.0 340.0 40.0 50.0}]
 set spine_index 2
 
 # CHANNEL HEIGHTS
@@ -105,9 +115,9 @@ set spine_index 2
 # memory columns. With the tracks left after the rails and pins, global routes of the placed
 # columns fitted at 190 and 235 um. The top strip holds the test pins' buffers and row 2's
 # read registers.
-set channel_a 190.0
-set channel_b 235.0
-set top_strip 20.0
+set channel_a [outline_setting TOP_CHANNEL_A 190.0]
+set channel_b [outline_setting TOP_CHANNEL_B 235.0]
+set top_strip [outline_setting TOP_STRIP 20.0]
 
 set row_width [tcl::mathop::+ {*}$gaps]
 foreach inst $row1 {

@@ -75,7 +75,16 @@ foreach inst $srams {
     if {$right eq ""} continue
     set right_box [$right getBBox]
     # The spine holds rows and keeps its straps.
-    if {[$right_box xMin] - [$box xMax] > 100 * $units} continue
+    set holds_rows 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= [$box xMax] && [$row_box xMax] <= [$right_box xMin]
+            && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+            set holds_rows 1
+            break
+        }
+    }
+    if {$holds_rows} continue
     lappend gaps [list [$box xMax] [expr {max([$box yMin], [$right_box yMin]) + $margin}] \
         [$right_box xMin] [expr {min([$box yMax], [$right_box yMax]) - $margin}]]
 }

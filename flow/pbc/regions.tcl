@@ -125,6 +125,23 @@ proc column_spans {row core_left core_right} {
     return $spans
 }
 
+# Parts of a box outside a cut, each as {left bottom right top}
+proc box_less {box cut} {
+    lassign $box x0 y0 x1 y1
+    lassign $cut cx0 cy0 cx1 cy1
+    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$cy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $cy0] }
+    if {$cy1 < $y1} { lappend pieces [list $x0 $cy1 $x1 $y1] }
+    set low [expr {max($y0, $cy0)}]
+    set high [expr {min($y1, $cy1)}]
+    if {$cx0 > $x0} { lappend pieces [list $x0 $low $cx0 $high] }
+    if {$cx1 < $x1} { lappend pieces [list $cx1 $low $x1 $high] }
+    return $pieces
+}
+
 proc create_column_regions {pin_band_top} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -150,20 +167,50 @@ proc create_column_regions {pin_band_top} {
     set lower [column_spans $row1 [$core xMin] [$core xMax]]
     set upper [column_spans $row2 [$core xMin] [$core xMax]]
 
+    # Boxes of each guide as {left bottom right top}
+    lassign [lindex [dict get $lower control] 0] spine_left spine_right
+    set boxes [dict create control [list [list $spine_left $pin_band_top $spine_right [$core yMax]]]]
+    foreach column {0 1 2 3} {
+        set column_boxes {}
+        foreach span [dict get $lower $column] {
+            lappend column_boxes [list [lindex $span 0] $pin_band_top [lindex $span 1] $middle]
+        }
+        foreach span [dict get $upper $column] {
+            lappend column_boxes [list [lindex $span 0] $middle [lindex $span 1] [$core yMax]]
+        }
+        dict set boxes $column $column_boxes
+    }
+
+    # A spine narrower than the control's cells widens its guide in channels A and B to
+    # TOP_CONTROL_WIDTH um about the spine's centre, and the columns beside it give way there.
+    if {[info exists ::env(TOP_CONTROL_WIDTH)] && $::env(TOP_CONTROL_WIDTH) ne ""} {
+        set units [$block getDbUnitsPerMicron]
+        set centre [expr {($spine_left + $spine_right) / 2}]
+        set half [expr {round($::env(TOP_CONTROL_WIDTH) * $units / 2)}]
+        set row1_bottom [tcl::mathfunc::min {*}[lmap inst $row1 {[$inst getBBox] yMin}]]
+        set row2_top [tcl::mathfunc::max {*}[lmap inst $row2 {[$inst getBBox] yMax}]]
+        set widened [list [list [expr {$centre - $half}] $pin_band_top [expr {$centre + $half}] $row1_bottom] \
+                          [list [expr {$centre - $half}] $row1_top [expr {$centre + $half}] $row2_bottom]]
+        foreach column {0 1 2 3} {
+            set kept {}
+            foreach box [dict get $boxes $column] {
+                set pieces [list $box]
+                foreach cut $widened {
+                    set pieces [concat {*}[lmap piece $pieces {box_less $piece $cut}]]
+                }
+                lappend kept {*}$pieces
+            }
+            dict set boxes $column $kept
+        }
+        dict set boxes control [concat [dict get $boxes control] $widened]
+    }
+
     set groups [dict create]
     foreach column {0 1 2 3 control} {
         set region [odb::dbRegion_create $block column_$column]
         $region setRegionType EXCLUSIVE
-        if {$column eq "control"} {
-            lassign [lindex [dict get $lower control] 0] left right
-            odb::dbBox_create $region $left $pin_band_top $right [$core yMax]
-        } else {
-            foreach span [dict get $lower $column] {
-                odb::dbBox_create $region [lindex $span 0] $pin_band_top [lindex $span 1] $middle
-            }
-            foreach span [dict get $upper $column] {
-                odb::dbBox_create $region [lindex $span 0] $middle [lindex $span 1] [$core yMax]
-            }
+        foreach box [dict get $boxes $column] {
+            odb::dbBox_create $region {*}$box
         }
         dict set groups $column [odb::dbGroup_create $region column_$column]
     }
