@@ -96,10 +96,8 @@ $(SYNTH_DIR)/pbc.stamp: export SYNTH_FILES := $(TOP_RTL)
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_SDC := constraints/pbc.sdc
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_BLACKBOXES := pbc_slice
 # The column modules stay whole, so that each column is built apart and can be placed above
-# its slice: flattened, they shared decoders whose outputs crossed the die to every column. Each
-# accumulator stays whole inside its column for the same reason, so that its logic can sit at its
-# own macro, in the other macro row from its neighbour.
-$(SYNTH_DIR)/pbc.stamp: export SYNTH_KEEP_MODULES := pbc_memory_column pbc_accumulator pbc_map_column pbc_packer_group
+# its slice: flattened, they shared decoders whose outputs crossed the die to every column.
+$(SYNTH_DIR)/pbc.stamp: export SYNTH_KEEP_MODULES := pbc_memory_column pbc_map_column pbc_packer_group
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_DIR)/views/pbc_slice_ss_100C_1v60.lib
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_NETLIST := $(SYNTH_DIR)/pbc.v
 $(SYNTH_DIR)/pbc.stamp: export SYNTH_COUNTS := $(SYNTH_DIR)/pbc.counts

@@ -13,9 +13,9 @@
     "rtl/pbc_memory_pkg.sv",
     "rtl/pbc_sram256.sv",
     "rtl/pbc_sram512.sv",
-    "rtl/pbc_accumulator.sv",
     "rtl/pbc_mbist.sv",
     "rtl/pbc_ambient_control.sv",
+    "rtl/pbc_ambient.sv",
     "rtl/pbc_builder.sv",
     "rtl/pbc_builder_column.sv",
     "rtl/pbc_memory_column.sv",

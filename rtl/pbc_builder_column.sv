@@ -7,18 +7,19 @@ module pbc_builder_column (
   // SEQUENCER
   input  logic        enable,
   input  logic        abandon,
-  input  logic        count,              // the accumulators' lengths load at the next edge
-  input  logic        map,                // enabled holds a map read
+  input  logic        count,              // read_data holds a histogram read
+  input  logic        map,                // read_data holds a map read
   input  logic [2:0]  row,
   input  logic [5:0]  tile,
   input  logic        page,
   input  logic        histogram_clear,
   input  logic        histogram_shift,
+  input  logic [4:0]  hot_bin,
+  input  logic [15:0] saturation_limit,
   output logic [11:0] histogram_count,    // bin 16, then one bin lower per shift
 
-  // ACCUMULATORS
-  input  logic [19:0] length,             // bit lengths of a histogram read, five bits a value
-  input  logic [3:0]  enabled,            // enables of a map read
+  // A PORT 1 DATA FLOPS
+  input  logic [63:0] read_data,
 
   // M PORT 0
   input  logic        port_busy,          // a command or bin-table read takes the next edge
@@ -42,8 +43,25 @@ module pbc_builder_column (
     .gated_clock(build_clock)
   );
 
-  // HISTOGRAM COUNT
-  logic counted;
+  // BIT LENGTHS
+  // Bin b holds the values of bit length b. Bin 0 is left to the sequencer,
+  // which takes it from the total.
+  logic [15:0] value [VALUES];
+  logic [4:0]  length_next [VALUES];
+  logic [4:0]  length [VALUES];
+  logic        counted;
+
+  always_comb begin
+    for (int k = 0; k < VALUES; k++) begin
+      value[k] = read_data[16*k +: 16];
+      length_next[k] = 5'd0;
+      for (int j = 0; j < 16; j++) begin
+        if (value[k][j]) begin
+          length_next[k] = 5'(j + 1);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge build_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,11 +71,15 @@ module pbc_builder_column (
     end
   end
 
+  always_ff @(posedge build_clock) begin
+    if (count) begin
+      length <= length_next;
+    end
+  end
+
   // PARTIAL HISTOGRAM
-  // Bin b holds the values of bit length b. Bin 0 is left to the sequencer,
-  // which takes it from the total. The sequencer reads the histogram twice by
-  // rotating it out from bin 16 down, one bin per shift, so that sixteen shifts
-  // bring it back in place.
+  // The sequencer reads it twice by rotating it out from bin 16 down, one bin
+  // per shift, so that sixteen shifts bring it back in place.
   logic [2:0]  bin_count [1:BINS-1];
   logic [11:0] histogram [1:BINS-1];
 
@@ -65,7 +87,7 @@ module pbc_builder_column (
     for (int b = 1; b < BINS; b++) begin
       bin_count[b] = 3'd0;
       for (int k = 0; k < VALUES; k++) begin
-        bin_count[b] = bin_count[b] + {2'd0, length[5*k +: 5] == 5'(b)};
+        bin_count[b] = bin_count[b] + {2'd0, length[k] == 5'(b)};
       end
     end
   end
@@ -83,6 +105,21 @@ module pbc_builder_column (
   end
 
   assign histogram_count = histogram[BINS - 1];
+
+  // ENABLES
+  // A value is disabled from bit length hot_bin up, so bit j of the mask
+  // stands for bit length j + 1. Values at 65,535 pass the saturation limit too.
+  logic [15:0]       hot_mask;
+  logic [VALUES-1:0] enabled;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      hot_mask[j] = 5'(j + 1) >= hot_bin;
+    end
+    for (int k = 0; k < VALUES; k++) begin
+      enabled[k] = ((value[k] & hot_mask) == 16'd0) & (value[k] < saturation_limit);
+    end
+  end
 
   // MAP WORD
   // Row r of slice column k lands in bit 8k + r. The rows of a tile come in

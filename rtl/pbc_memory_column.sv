@@ -1,4 +1,4 @@
-// Memory column of one slice: its map macro with the map builder datapath, and its two accumulators.
+// Memory column of one slice: its map macro, its two accumulator macros and their local logic.
 module pbc_memory_column
   import pbc_memory_pkg::*;
 #(
@@ -43,68 +43,27 @@ module pbc_memory_column
   output logic [2:0]     bist_fail           // M(s), A(2s), A(2s+1)
 );
 
-  // ACCUMULATORS
-  logic [19:0] length;
-  logic [3:0]  enabled;
-  logic [31:0] accumulator_read_data [2];
+  localparam int AMBIENT = 2;
 
-  pbc_accumulator #(
-    .MACRO(2 * COLUMN)
-  ) u_accumulator0 (
+  // AMBIENT READ-MODIFY-WRITE
+  logic [63:0] accumulator_read_data;
+  logic [63:0] accumulator_write_data;
+  logic [31:0] command_data4;
+
+  pbc_ambient u_ambient (
     .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .command_request(command_request),
-    .command_write(command_write),
-    .command_select(command_select[0]),
-    .command_address(command_address),
-    .command_data(command_data),
-    .command_read_data(accumulator_read_data[0]),
-    .slots(slots),
-    .tap_data(tap_data[15:0]),
-    .build_enable(build.enable),
-    .build_read(build.read),
-    .build_read_address(build.read_address),
-    .build_clear(build.clear),
-    .build_clear_address(build.clear_address),
-    .count(build.count),
-    .hot_bin(build.hot_bin),
-    .saturation_limit(build.saturation_limit),
-    .length(length[9:0]),
-    .enabled(enabled[1:0]),
-    .collar(collar),
-    .bist_fail(bist_fail[1])
+    .valid1(slots.valid1),
+    .valid2(slots.valid2),
+    .replace2(slots.replace2),
+    .hit3(slots.hit3),
+    .hit4(slots.hit4),
+    .hit5(slots.hit5),
+    .tap_data(tap_data),
+    .command_select(command_select),
+    .command_data4(command_data4),
+    .read_data(accumulator_read_data),
+    .write_data(accumulator_write_data)
   );
-
-  pbc_accumulator #(
-    .MACRO(2 * COLUMN + 1)
-  ) u_accumulator1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .command_request(command_request),
-    .command_write(command_write),
-    .command_select(command_select[1]),
-    .command_address(command_address),
-    .command_data(command_data),
-    .command_read_data(accumulator_read_data[1]),
-    .slots(slots),
-    .tap_data(tap_data[31:16]),
-    .build_enable(build.enable),
-    .build_read(build.read),
-    .build_read_address(build.read_address),
-    .build_clear(build.clear),
-    .build_clear_address(build.clear_address),
-    .count(build.count),
-    .hot_bin(build.hot_bin),
-    .saturation_limit(build.saturation_limit),
-    .length(length[19:10]),
-    .enabled(enabled[3:2]),
-    .collar(collar),
-    .bist_fail(bist_fail[2])
-  );
-
-  assign command_read_data = command_read_odd ? accumulator_read_data[1] : accumulator_read_data[0];
 
   // MAP BUILDER DATAPATH
   logic        build_write;
@@ -124,17 +83,67 @@ module pbc_memory_column
     .page(build.page),
     .histogram_clear(build.histogram_clear),
     .histogram_shift(build.histogram_shift),
+    .hot_bin(build.hot_bin),
+    .saturation_limit(build.saturation_limit),
     .histogram_count(histogram_count),
-    .length(length),
-    .enabled(enabled),
+    .read_data(accumulator_read_data),
     .port_busy(map_port_busy),
     .write_request(build_write),
     .write_address(build_write_address),
     .write_data(build_write_data)
   );
 
-  // MAP MACRO
-  // The instance name carries the macro number, which the floorplan looks up.
+  // A PORT 0
+  // Ambient writes and commands own different slots, and the builder clears
+  // only where neither is.
+  logic [AMBIENT-1:0] ambient0_request;
+  logic               ambient0_write;
+  logic [8:0]         ambient0_address;
+  logic [31:0]        ambient0_data [AMBIENT];
+
+  always_comb begin
+    for (int m = 0; m < AMBIENT; m++) begin
+      if (slots.valid3) begin
+        ambient0_request[m] = 1'b1;
+        ambient0_data[m] = accumulator_write_data[32*m +: 32];
+      end else if (build.clear) begin
+        ambient0_request[m] = 1'b1;
+        ambient0_data[m] = 32'd0;
+      end else begin
+        ambient0_request[m] = command_request & command_select[m];
+        ambient0_data[m] = command_data;
+      end
+    end
+  end
+
+  always_comb begin
+    if (slots.valid3) begin
+      ambient0_write = 1'b1;
+      ambient0_address = slots.address3;
+    end else if (build.clear) begin
+      ambient0_write = 1'b1;
+      ambient0_address = build.clear_address;
+    end else begin
+      ambient0_write = command_write;
+      ambient0_address = command_address;
+    end
+  end
+
+  // A PORT 1
+  logic [AMBIENT-1:0] ambient1_request;
+  logic [8:0]         ambient1_address;
+
+  assign ambient1_request = ({AMBIENT{slots.read}} & ~({AMBIENT{slots.read_skip}} & command_select)) | {AMBIENT{build.read}};
+  assign ambient1_address = build.read ? build.read_address : slots.read_address;
+
+  // COMMAND READ DATA
+  logic [31:0] ambient0_read_data [AMBIENT];
+
+  assign command_read_data = command_read_odd ? ambient0_read_data[1] : ambient0_read_data[0];
+
+  // MACROS
+  // The instance names carry the macro numbers, which the floorplan looks up.
+  // The forward takes the command data from the even macro's input register.
   case (COLUMN)
     0: begin : g_macros
       pbc_sram256 u_sram_m0 (
@@ -161,6 +170,54 @@ module pbc_memory_column
         .bist_fail_clear(collar.fail_clear),
         .bist_fail(bist_fail[0])
       );
+
+      pbc_sram512 u_sram_a0 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[0]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[0]),
+        .port0_data_register(command_data4),
+        .port0_read_data(ambient0_read_data[0]),
+        .port1_request(ambient1_request[0]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[31:0]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[1])
+      );
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      pbc_sram512 u_sram_a1 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[1]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[1]),
+        .port0_data_register(),
+        .port0_read_data(ambient0_read_data[1]),
+        .port1_request(ambient1_request[1]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[63:32]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[2])
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
     end
 
     1: begin : g_macros
@@ -188,6 +245,54 @@ module pbc_memory_column
         .bist_fail_clear(collar.fail_clear),
         .bist_fail(bist_fail[0])
       );
+
+      pbc_sram512 u_sram_a2 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[0]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[0]),
+        .port0_data_register(command_data4),
+        .port0_read_data(ambient0_read_data[0]),
+        .port1_request(ambient1_request[0]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[31:0]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[1])
+      );
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      pbc_sram512 u_sram_a3 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[1]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[1]),
+        .port0_data_register(),
+        .port0_read_data(ambient0_read_data[1]),
+        .port1_request(ambient1_request[1]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[63:32]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[2])
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
     end
 
     2: begin : g_macros
@@ -215,6 +320,54 @@ module pbc_memory_column
         .bist_fail_clear(collar.fail_clear),
         .bist_fail(bist_fail[0])
       );
+
+      pbc_sram512 u_sram_a4 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[0]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[0]),
+        .port0_data_register(command_data4),
+        .port0_read_data(ambient0_read_data[0]),
+        .port1_request(ambient1_request[0]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[31:0]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[1])
+      );
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      pbc_sram512 u_sram_a5 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[1]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[1]),
+        .port0_data_register(),
+        .port0_read_data(ambient0_read_data[1]),
+        .port1_request(ambient1_request[1]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[63:32]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[2])
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
     end
 
     default: begin : g_macros
@@ -242,6 +395,54 @@ module pbc_memory_column
         .bist_fail_clear(collar.fail_clear),
         .bist_fail(bist_fail[0])
       );
+
+      pbc_sram512 u_sram_a6 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[0]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[0]),
+        .port0_data_register(command_data4),
+        .port0_read_data(ambient0_read_data[0]),
+        .port1_request(ambient1_request[0]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[31:0]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[1])
+      );
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      pbc_sram512 u_sram_a7 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .port0_request(ambient0_request[1]),
+        .port0_write(ambient0_write),
+        .port0_address(ambient0_address),
+        .port0_data(ambient0_data[1]),
+        .port0_data_register(),
+        .port0_read_data(ambient0_read_data[1]),
+        .port1_request(ambient1_request[1]),
+        .port1_address(ambient1_address),
+        .port1_read_data(accumulator_read_data[63:32]),
+        .bist_enable(collar.enable),
+        .bist_request(collar.request),
+        .bist_write(collar.write),
+        .bist_port1(collar.port1),
+        .bist_address(collar.address),
+        .bist_data(collar.data),
+        .bist_fail_clear(collar.fail_clear),
+        .bist_fail(bist_fail[2])
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
     end
   endcase
 
