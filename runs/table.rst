@@ -270,3 +270,43 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13
      - 0 (DRC and LVS pass)
      - 501,326 um2 (20.7% of the free area), 6.97 mm2 die
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, try 1: accumulator units, spine 80 um, control widened in the channels, 5.374 mm2
+     - global route
+     - -1.047 (placed)
+     - -67.1 (placed)
+     - 
+     - 109,048 edges short of tracks
+     - 
+     - 493,811 um2 (56.7%)
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, try 2: accumulator units, spine 190 um, 5.373 mm2
+     - global route
+     - 0.190 (placed)
+     - 0 (placed)
+     - 
+     - 109,422 edges short of tracks
+     - 
+     - 499,478 um2 (57.3%)
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, try 3: accumulator units, no spine, 5.395 mm2
+     - global route
+     - 0.105 (placed)
+     - 0 (placed)
+     - 
+     - 169,703 edges short of tracks
+     - 
+     - 515,895 um2 (56.4%)
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, the plan's outline (5.804 mm2), column RTL against accumulator units
+     - global route
+     - 0.192 / 0.369 (placed)
+     - 0 (placed)
+     - 
+     - 24,643 / 27,210 edges short of tracks
+     - 
+     - 
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, present outline (6.968 mm2), accumulator units
+     - route_global stage
+     - -0.263
+     - -0.349
+     - 0.114
+     - 35
+     - 
+     - 
