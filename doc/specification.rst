@@ -303,7 +303,7 @@ Every wide pin sits on the bottom edge under the four slices, and the macros fil
    * - top strip
      - the read edge of row 2, the MBIST engine, scan and BIST pins
 
-Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its accumulators. The macro rows alone are 4 x 683.1 + 2 x 479.78 = 3,692 um wide, which sets the die's width near 3.8 mm. The height follows from the partitions at 60% utilization, the channel heights that the top's cells need at 55%, and the two macro rows of 416.54 um. The first outline sized this way (4.0 by 1.33 mm) did not route, because wide buses of the shared logic crossed the die in thin channels. The routed outline is 4,241.2 by 1,642.9 um (6.97 mm2, 2.58:1). The middle gap of both macro rows widens to a spine of 340 um that holds the shared control (configuration, ingress, join, builder sequencer), each column's logic is guided into the width of its own macros, and channel A is 190 um, channel B 235 um and the top strip 20 um, all sized from global routes. The test pins stand on the top edge over the spine, and each slice's scan pins above that slice. The area is then set by the wiring, not the cells, so the top's utilization is about 21%, far below its 55% target. A wire budget of every cut and three attempts at the 5.4 mm2 goal (floorplan sized from the budget, wider strap pitch with met5 free, units held in their columns) found the channels about twice short of tracks at that area, so the outline stays as routed. The floorplan scripts derive these sizes, and the utilization is measured at every floorplan.
+Slice s lies under M(s), A(2s) and A(2s+1), which hold its map words and its accumulators. The macro rows alone are 4 x 683.1 + 2 x 479.78 = 3,692 um wide, which sets the die's width near 3.8 mm. The height follows from the partitions at 60% utilization, the channel heights that the top's cells need at 55%, and the two macro rows of 416.54 um. The first outline sized this way (4.0 by 1.33 mm) did not route, because wide buses of the shared logic crossed the die in thin channels. The routed outline is 4,241.2 by 1,642.9 um (6.97 mm2, 2.58:1). The middle gap of both macro rows widens to a spine of 340 um that holds the shared control (configuration, ingress, join, builder sequencer), each column's logic is guided into the width of its own macros, and channel A is 190 um, channel B 235 um and the top strip 20 um, all sized from global routes. The test pins stand on the top edge over the spine, and each slice's scan pins above that slice. The area is then set by the wiring, not the cells, so the top's utilization is about 21%, far below its 55% target. A wire budget of every cut and three attempts at the 5.4 mm2 goal (floorplan sized from the budget, wider strap pitch with met5 free, units held in their columns) found the channels about twice short of tracks at that area, and three tries of a changed structure (below) missed by more, so the outline stays as routed. The floorplan scripts derive these sizes, and the utilization is measured at every floorplan.
 
 Vertical wires cross a macro row only in the gaps between macros, on met2 and met4, because the macros block met1 to met4 and met5 runs horizontally. The nets that cross each row are counted and the gaps sized from a global route. The packed output climbs down through the slices as their feedthrough.
 
@@ -420,6 +420,11 @@ Tracks are the adjusted tracks of the wire budget (about 3.17 per um of channel 
      - 80 um
 
 Channel A is also sized by its cells: the configuration, the join, the ingress, the lane groups and the map columns take about 179,000 um2 as synthesized and grow to about 1.5 times that after repair, which at 55% needs 100 to 136 um of channel. Taken together (channel A of about 119 um, channel B of 139 um, a 20 um top strip, a spine of 80 um and two gaps of 50 um), the plan predicts an outline of about 3,950 by 1,475 um, 5.8 mm2 (2.7:1). It does not close at 5.4 mm2. What keeps channel B wide is the broadcast from the shared control to the four columns: the reply pipeline's stage 3 to A port 0 (41 to 47 nets), the builder sequencer's bus (read and clear addresses, tile, row, hot bin and saturation limit, 60 to 70) and the MBIST collar bus (12 to 15). What keeps channel A wide is the packer's broadcast (112), the command word from slice 0 to the configuration (58) and the cells of the shared control. Narrowing any of these changes when a unit sees a command, a build step or a result, and is not part of this plan.
+
+Tries
+~~~~~
+
+We built the accumulator units and made three tries on outlines of 5.37 to 5.40 mm2, with the shared control in an 80 um spine widened into the channels, in a 190 um spine, and in a middle stripe without a spine. All three left 109,000 to 170,000 gcell edges short of tracks at global route. On the plan's own outline of 5.8 mm2 the units left more edges short than the column RTL (27,210 against 24,643), and on the present outline they ended the global route with more overflow (35 edges against 13). The units took only 15 to 30% off the memory columns' nets in channel B, where the plan counted on 60%. They were therefore reverted, and the Structure section above describes the RTL as built. The runs are recorded in the tries of the structure for the 5.4 mm2 outline (runs).
 
 Budgets
 -------

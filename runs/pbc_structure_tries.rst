@@ -1,7 +1,7 @@
 Top level: tries of the structure for the 5.4 mm2 outline
 =========================================================
 
-The specification's plan for the die-area goal (Structure for the 5.4 mm2 outline) gives each accumulator macro a unit of its own at its pins and keeps a narrow spine. After its review (design review, S1 to S9) the plan itself predicted about 5.8 mm2, not 5.4. We built the accumulator units (commit a776ea2) and made three tries on outlines of at most 5.4 mm2, each with the shared control in a different place, judged at placement and global route. All three missed by a wide margin. Two further runs checked the structure against the column RTL at the plan's 5.8 mm2 outline and at the present outline, and found no gain there either. The structure was reverted (commit abd5e8c), and main keeps the RTL and layout of commit b6ff805.
+The specification's plan for the die-area goal (Structure for the 5.4 mm2 outline) gives each accumulator macro a unit of its own at its pins and keeps a narrow spine. After its review (design review, S1 to S9) the plan itself predicted about 5.8 mm2, not 5.4. We built the accumulator units (commit a776ea2) and made three tries on outlines of at most 5.4 mm2, each with the shared control in a different place, judged at placement and global route. All three missed by a wide margin. Two further runs checked the structure against the column RTL at the plan's 5.8 mm2 outline and at the present outline, and found no gain there either. The structure was reverted (commit a042931), and main keeps the RTL and layout of commit b6ff805.
 
 The accumulator units
 ---------------------

@@ -6,9 +6,9 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout; later commits change only documents and records. A clean checkout of commit 5499b65 rebuilt the same layout with `make -k signoff` and gave the same verdicts and figures, with the record check passing at both levels. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
+The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout. Later commits tried a changed structure for the die-area goal and reverted it, so the RTL is that of b6ff805, and made the floorplan's sizes settable for such tries, with the column floorplan's sizes as defaults (the placed and globally routed layouts of the defaults are identical to those of b6ff805). A clean checkout of commit 5499b65 rebuilt the same layout with `make -k signoff` and gave the same verdicts and figures, with the record check passing at both levels. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
 
-**The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS and IR drop included, and leaves one open, `goals`, on the die-area goal (SIGNOFF OPEN). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same run. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.7% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
+**The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS and IR drop included, and leaves one open, `goals`, on the die-area goal (SIGNOFF OPEN). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same run. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.7% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`), and three tries of a structure with one accumulator unit per macro missed by more and were reverted (`runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The current layout is that of commit b6ff805. Its figures come from `make -k sig
 | latency | at most 12 cycles, tile to pins | 9 at full rate, 12 at most over all runs (also with 2 units) | `make bench`, `make bench-units2` |
 | MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/pbc_closure_signoff.rst` |
 | scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/pbc_closure_signoff.rst` |
-| outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is not met, a listed miss | `runs/pbc_outline_attempts.rst` |
+| outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is not met, a listed miss | `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst` |
 | cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 31,574 | sign-off's `size` |
 | utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 66.2% placed and 71.0% of its core in cells at the end; top 20.7% placed, a listed miss | `make floorplan-check` |
 | channels | at most 25 um between partitions | 25.0 um | `make floorplan-check` |
@@ -30,7 +30,7 @@ The current layout is that of commit b6ff805. Its figures come from `make -k sig
 | IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.064% (19.2 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/pbc_closure_signoff.rst` |
 | sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_closure_signoff.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget and the outline attempts, the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
+Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal (specification, Structure for the 5.4 mm2 outline, with its review), the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
 Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the top's last global route, which leaves 13 gcell edges one track over capacity (`runs/pbc_route_overflow.rst`); no overflow should remain before detailed routing. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
