@@ -218,3 +218,69 @@ We then ran::
 The draw holds no mutant of the new register, and its survivor is the one listed above, the extra M0 read when a map build ends. The faulty copies above include the register's lost reset. Two more copies with the register stuck fail as well: at 0, ``pix_ready`` is high 2 cycles after the first ``bist_start``, and at 1, ``pix_ready`` never rises after the first reset.
 
 The bench ran on RTL only. The gate-level runs of sign-off were not repeated, since the netlists in the build folder still come from the RTL before the port register, and the new bench expects the later start there.
+
+Accumulator forward on every macro
+----------------------------------
+
+A command write to an accumulator word is forwarded to an ambient read of the same word in the three slots that follow it (specification, Memories). Each memory column does this for its two macros with three operands, ``take4``, ``take5`` and ``take6``, one for each distance. The top's testbench forwards four times in all, to A2 and A6, and never to an odd macro (A1, A3, A5, A7). In the draw of the accumulator units, bit 7 of A1's ``take5`` operand survived for that reason (run record *Top level: tries of the structure for the 5.4 mm2 outline*). The column RTL has the same gap, although its draw holds no mutant there. The top's testbench is locked, so we wrote a second testbench of the top, ``pbc_forward_tb``, and listed it as an ``[[extra_bench]]`` of the top's sign-off configuration.
+
+The bench drives the top's ports alone. ``FRAME_LENGTH`` is 255, so no map build starts, and each subframe ends with its ambient gate (gate 0 in one run and gate 2 in the other). Every reply is compared with the reference model and must arrive exactly 9 cycles after its command, and every beat is checked for values, tags and a latency of at most 12 cycles. The expected accumulator words come from the model, which adds the pixel counts that the bench sends. The bench computes no sums of its own. The cases are:
+
+- in the first gate of each phase, which writes the count in place of the sum, a write to every macro 1, 2 and 3 slots before the tile that reads the word
+- in the eight adding gates that follow, one in each phase, four writes to every macro at each distance, two of them with 0x5A5AA5A5 and 0xA5A55A5A (every bit once at 1 and once at 0, with no half that can saturate), one random and one with a half near saturation
+- between a write and its tile, idle cycles, the tiles in between, or other commands (reads of the same word, writes of the same word in another macro or of a word one address bit away, register accesses)
+- both macros of a column written in consecutive slots, in either order, three macros of three columns at distances 3, 2 and 1, and two or three writes of one word, of which the newest must win
+- a write one address bit away from the tile's word, for each of the nine bits, which must not be forwarded
+- the first case of each gate before its tile 0, which with gate 0 is the ``pix_sof`` tile
+- reads of the word in the slot after some tiles, and of all 4,096 accumulator words at the end
+
+The bench counts, for each macro and distance, the ambient tiles whose word was written by command that many slots earlier, and fails where a count is 0, in replacing gates and in adding gates alike. With 8 units the counts are 1 to 4 in replacing gates and 4 to 9 in adding ones. A throttled tile lengthens a tile gap past the forward, so every distance also has cases with idle or command gaps, and the counts hold with ``NORM_UNITS`` at 2. The two runs take 0.2 to 0.4 s each in Verilator (about 5,600 and 7,600 cycles). They also pass in the project's simulator from the unknown start. ``scripts/bench_units.sh`` now builds every ``[[extra_bench]]`` of both sign-off configurations, and with 2 units all 19 runs pass.
+
+To see the bench fail, we built scratch copies of the RTL with the forward broken and ran both testbenches on each. The copies were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL copy
+     - ``pbc_forward_tb``, 2 runs
+     - Top's testbench, 12 runs
+   * - ``take5`` operand 0 for the odd macro of every column
+     - both fail
+     - all pass
+   * - ``take6`` never set
+     - both fail
+     - all pass
+   * - bit 13 of the ``take5`` operand stuck at 0 for the odd macro of every column
+     - both fail
+     - all pass
+   * - bit 7 of the ``take5`` operand stuck at 0 for A1 alone
+     - both fail
+     - all pass
+
+The first error of the first copy is a read of A3 word 326 (phase 5, tile 6), which returns the pixel counts alone::
+
+    ERROR cycle 1202: reply 00cd00b80146df74, expected dfc235150146df74 (known bits ffffffffffffffff)
+
+The last copy first fails at the read of all words at the end, at A1 word 129 in one run and 344 in the other, where bit 7 of a half is missing (``dac18ed1`` for ``dac18f51``). We then ran the bench checks with the same draw as before::
+
+    signoff run signoff/pbc.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/pbc.bench
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock
+     - 3 of 3
+   * - design
+     - 14 of 14
+   * - bench
+     - 15 of 15, the top's 12 runs (the extra bench is not part of this check)
+   * - coverage
+     - 98.5% of lines (1,312 of 1,332), 97.6% of branches (498 of 510), as before
+   * - mutants, all modules
+     - 30 of 30 (bar 26), three proved equivalent, as before
+   * - mutants, control logic
+     - 19 of 20 (bar 14), one proved equivalent, as before
+
+The survivor is still the extra M0 read when a map build ends (see above). This draw holds no mutant of ``pbc_ambient``, and the top's testbench catches every drawn mutant first, so the new bench moves none of the figures. We did not try other draws, and the bench ran on RTL only.

@@ -37,31 +37,39 @@ for run in "${runs[@]}"; do
         echo "FAIL  $run: $(grep -m 1 -iE 'error|fail' "$log")"
     fi
 done
-# SLICE BENCH
-# The slice's own testbench, as its sign-off configuration lists it
-read -r -a slice_rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/pbc_slice.json"))["files"]))')"
-read -r -a slice_bench <<< "$(python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pbc_slice.toml", "rb"))["extra_bench"][0]["files"]))')"
-mapfile -t slice_runs < <(python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/pbc_slice.toml", "rb"))["extra_bench"][0]["plusargs"]))')
-if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module pbc_slice_tb -Mdir "$out/slice_obj" -o bench \
-        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${slice_rtl[@]}" "${slice_bench[@]}" > "$out/slice_build.log" 2>&1; then
-    tail -n 20 "$out/slice_build.log"
-    failed=$((failed + ${#slice_runs[@]}))
-    slice_runs=()
-fi
-for run in "${slice_runs[@]}"; do
-    name=slice_${run#+}
-    name=${name//=/_}
-    name=${name// +/_}
-    log="$out/$name.log"
-    timeout 120 "$out/slice_obj/bench" $run +period_ns=9.042 > "$log" 2>&1
-    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-        passed=$((passed + 1))
-        echo "pass  slice $run"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  slice $run: $(grep -m 1 -iE 'error|fail' "$log")"
-    fi
+
+# EXTRA BENCHES
+# Every [[extra_bench]] of each sign-off configuration, built with its level's RTL and macro models
+for config in signoff/pbc_slice.toml signoff/pbc.toml; do
+    read -r -a level_rtl <<< "$(python3 -c "import json, tomllib; c = tomllib.load(open('$config', 'rb')); print(' '.join(json.load(open(c['design']))['files']))")"
+    read -r -a models <<< "$(python3 -c "import tomllib; c = tomllib.load(open('$config', 'rb')); print(' '.join(f for m in c.get('macro', []) for f in m.get('model', [])))")"
+    extra=$(python3 -c "import tomllib; print(len(tomllib.load(open('$config', 'rb')).get('extra_bench', [])))")
+    for ((index = 0; index < extra; index++)); do
+        top=$(python3 -c "import tomllib; print(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['top'])")
+        read -r -a extra_files <<< "$(python3 -c "import tomllib; print(' '.join(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['files']))")"
+        mapfile -t extra_runs < <(python3 -c "import tomllib; print('\n'.join(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['plusargs']))")
+        if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
+                -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module "$top" -Mdir "$out/${top}_obj" -o bench \
+                "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" "${level_rtl[@]}" "${extra_files[@]}" > "$out/${top}_build.log" 2>&1; then
+            tail -n 20 "$out/${top}_build.log"
+            failed=$((failed + ${#extra_runs[@]}))
+            continue
+        fi
+        for run in "${extra_runs[@]}"; do
+            name=${top}_${run#+}
+            name=${name//=/_}
+            name=${name// +/_}
+            log="$out/$name.log"
+            timeout 120 "$out/${top}_obj/bench" $run +period_ns=9.042 > "$log" 2>&1
+            if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+                passed=$((passed + 1))
+                echo "pass  $top $run"
+            else
+                failed=$((failed + 1))
+                echo "FAIL  $top $run: $(grep -m 1 -iE 'error|fail' "$log")"
+            fi
+        done
+    done
 done
 
 echo "$passed passed, $failed failed"
