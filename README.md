@@ -30,7 +30,7 @@ The current layout is that of commit b6ff805. Its figures come from `make -k sig
 | IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.064% (19.2 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/pbc_closure_signoff.rst` |
 | sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_closure_signoff.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal (specification, Structure for the 5.4 mm2 outline, with its review), the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
+Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches), a second testbench of the top for the accumulator command forward on every macro (2 runs, on RTL only, `runs/mutants.rst`) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal (specification, Structure for the 5.4 mm2 outline, with its review), the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
 Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the top's last global route, which leaves 13 gcell edges one track over capacity (`runs/pbc_route_overflow.rst`); no overflow should remain before detailed routing. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
@@ -50,7 +50,7 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), the testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
+| `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), every testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
 | `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, the hand-off views, the scan shift and MBIST simulations, flat timing and the four-state reset simulation; `SIGNOFF_FLAGS=--release` applies the release bars, and `make -k signoff` goes on past a level that fails |
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff` | the project's own checks and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make synth`, `make slice-final`, `make top-place` | single stages; each reruns only when the content of its inputs changed |
