@@ -92,6 +92,16 @@ Conclusion
 
 Three different tries of the structure missed step one of the judgement, the global route, by 109,000 to 170,000 edges short of tracks, two to three times the shortfall of the column RTL's attempts, and the structure gave no gain at 5.8 mm2 or at the present outline. We stopped and reverted it. What limits the outline is what the plan names: the packer's 112-net broadcast and the command word in channel A, the shared control's broadcasts to the four memory columns in channel B, and the shared control's own area, which at 5.4 mm2 leaves either the inner columns or the channels short of room. The die-area goal and the top's utilization stay in ``signoff/pending``, with the layout of b6ff805 as the best.
 
+The flow after the revert
+-------------------------
+
+The floorplan's sizes became settable for the tries (``TOP_GAPS``, ``TOP_CHANNEL_A``, ``TOP_CHANNEL_B``, ``TOP_STRIP``, ``TOP_CONTROL_WIDTH``), and the power grid now keeps the met4 straps of any gap that holds rows in place of any gap over 100 um. With the defaults the layout is unchanged: a clean checkout of commit ee24ac6 ran ``make -k -j2 signoff THREADS=4`` in 28 min and rebuilt final DEFs and netlists of both levels with the same SHA-256 as those of b6ff805. It gave::
+
+    SIGNOFF PASS pbc_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF OPEN pbc (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+with flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build passing, and the same figures as the closure sign-off (setup 0.212 ns, hold 0.084 ns, 293.5 mW).
+
 Not checked
 -----------
 

@@ -310,3 +310,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 35
      - 
      - 
+   * - `pbc_structure_tries <pbc_structure_tries.rst>`_, clean checkout of ee24ac6 after the revert, ``make -k signoff``
+     - sign-off
+     - 0.212 (sign-off), 0.205 (flat)
+     - 0
+     - 0.084 (sign-off), 0.080 (flat)
+     - 13
+     - 0 (DRC and LVS pass)
+     - 501,326 um2 (20.7% of the free area), 6.97 mm2 die

@@ -6,7 +6,7 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout. Later commits tried a changed structure for the die-area goal and reverted it, so the RTL is that of b6ff805, and made the floorplan's sizes settable for such tries, with the column floorplan's sizes as defaults (the placed and globally routed layouts of the defaults are identical to those of b6ff805). A clean checkout of commit 5499b65 rebuilt the same layout with `make -k signoff` and gave the same verdicts and figures, with the record check passing at both levels. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
+The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout. Later commits tried a changed structure for the die-area goal and reverted it, so the RTL is that of b6ff805, and made the floorplan's sizes settable for such tries, with the column floorplan's sizes as defaults (a clean checkout of ee24ac6 rebuilt final layouts and netlists of both levels identical to those of b6ff805 with `make -k signoff`, and gave the same verdicts and figures, `runs/pbc_structure_tries.rst`). A clean checkout of commit 5499b65 rebuilt the same layout with `make -k signoff` and gave the same verdicts and figures, with the record check passing at both levels. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
 
 **The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS and IR drop included, and leaves one open, `goals`, on the die-area goal (SIGNOFF OPEN). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same run. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.7% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`), and three tries of a structure with one accumulator unit per macro missed by more and were reverted (`runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
 
