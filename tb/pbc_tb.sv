@@ -26,6 +26,11 @@ typedef struct {
   longint      due;
   logic [63:0] value;
   logic [63:0] mask;
+  int          choices;                      // replies allowed while the map build may be ending
+  logic [63:0] choice_value [3];
+  longint      choice_low [3];
+  longint      choice_high [3];
+  int          build_serial;
 } reply_record_t;
 
 class pbc_bench;
@@ -309,6 +314,10 @@ class pbc_bench;
     end else begin
       model.command(command, cycle, reply.value);
       reply.mask = model.last_reply_mask();
+      reply.choices = model.reply_choices();
+      for (int index = 0; index < reply.choices; index++)
+        model.reply_choice(index, reply.choice_value[index], reply.choice_low[index], reply.choice_high[index],
+                           reply.build_serial);
       note_model();
     end
     replies_in_flight.push_back(reply);
@@ -338,8 +347,38 @@ class pbc_bench;
     replies_checked++;
     if (reply.due != cycle)
       error($sformatf("reply %h at cycle %0d, due at %0d", mp_count[63:0], cycle, reply.due));
-    if (((mp_count[63:0] ^ reply.value) & reply.mask) !== '0)
+    if (reply.choices > 0)
+      check_choices(reply);
+    else if (((mp_count[63:0] ^ reply.value) & reply.mask) !== '0)
       error($sformatf("reply %h, expected %h (known bits %h)", mp_count[63:0], reply.value, reply.mask));
+  endfunction
+
+  // A read while the map build may be ending must give the reply of one of the ranges of its end
+  // that the model still allows, and it narrows the range for every later reply.
+  function void check_choices(input reply_record_t reply);
+    bit     matched;
+    longint low;
+    longint high;
+    string  text;
+
+    matched = 0;
+    text = "";
+    for (int index = 0; index < reply.choices; index++) begin
+      text = {text, $sformatf(" %h (end %0d to %0d)", reply.choice_value[index], reply.choice_low[index],
+                              reply.choice_high[index])};
+      if (((mp_count[63:0] ^ reply.choice_value[index]) & reply.mask) === '0) begin
+        if (!matched || reply.choice_low[index] < low)
+          low = reply.choice_low[index];
+        if (!matched || reply.choice_high[index] > high)
+          high = reply.choice_high[index];
+        matched = 1;
+      end
+    end
+    if (!matched)
+      error($sformatf("reply %h while the map build may be ending, expected one of%s", mp_count[63:0], text));
+    else if (model != null && !model.observe_end(reply.build_serial, low, high))
+      error($sformatf("reply %h puts the end of the map build at %0d to %0d, against the earlier replies",
+                      mp_count[63:0], low, high));
   endfunction
 
   function void check_beat();
@@ -492,6 +531,10 @@ class pbc_bench;
   endfunction
 
   function void check_bist();
+    // The run abandons a map build from its first cycle, after the last beat of the request cycle.
+    if (bist_running && cycle == bist_request + 1 && model != null)
+      model.bist_abandon(cycle);
+
     if (bist_running) begin
       if (pix_ready)
         error($sformatf("pix_ready high during BIST, %0d cycles after bist_start", cycle - bist_request + 1));
@@ -532,6 +575,8 @@ class pbc_bench;
       bist_running = 1;
       bist_held = 0;
       bist_request = cycle;
+      if (model != null)
+        model.bist_request(cycle);
       bist_request_ready = pix_ready;
       waiting_ready = 0;
     end
@@ -602,6 +647,7 @@ class pbc_bench;
           accept_tile();
       end
     end
+    watch_builder();
     if (errors != 0 && cycle > first_error + 200)
       finish_run();
     if (cycle > cycle_limit) begin
@@ -2142,6 +2188,405 @@ class pbc_bench;
     idle(20);
   endtask
 
+  // ABANDONED MAP BUILDS
+  // The A0 macro model counts the builder's reads and the M models its map writes, so the passes of
+  // a build are timed at the macro pins. The events are the first read, the last read of the histogram
+  // pass, the first and the last read of the map pass, and the last map write.
+  localparam int WATCH_EVENTS = 5;
+  localparam int READ_SEEN = 2;               // edges from a read's issue to the model's count
+  localparam int COUNT_CYCLES = 5;            // after the histogram pass, before the histogram sums
+  localparam int RESULTS_CYCLES = 18;         // histogram stream, ending with the edge that takes the results
+
+  bit     watching;
+  longint watch_trigger;
+  longint watch_until;
+  int     watch_reads_base;
+  int     watch_writes_base;
+  int     watch_reads;
+  int     watch_writes;
+  longint watch_event [WATCH_EVENTS];
+
+  // Offsets from the trigger of a build that ran to its end, and of that end
+  longint calibration [WATCH_EVENTS];
+  longint calibration_end;
+
+  function int accumulator_reads();
+    if (!pbc_tb_pkg::port1_reads.exists(macro_path[4]))
+      return 0;
+    return pbc_tb_pkg::port1_reads[macro_path[4]];
+  endfunction
+
+  function int map_writes();
+    int total;
+    total = 0;
+    for (int memory = 0; memory < 4; memory++)
+      if (pbc_tb_pkg::writes.exists(macro_path[memory]))
+        total += pbc_tb_pkg::writes[macro_path[memory]];
+    return total;
+  endfunction
+
+  function void start_watch();
+    watching = 1;
+    watch_trigger = build_trigger;
+    watch_until = -1;
+    watch_reads_base = accumulator_reads();
+    watch_writes_base = map_writes();
+    watch_reads = 0;
+    watch_writes = 0;
+    foreach (watch_event[index])
+      watch_event[index] = -1;
+  endfunction
+
+  function void watch_builder();
+    int reads;
+    int writes;
+    if (!watching || (watch_until >= 0 && cycle >= watch_until))
+      return;
+    reads = accumulator_reads() - watch_reads_base;
+    writes = map_writes() - watch_writes_base;
+    if (watch_reads < 1 && reads >= 1)
+      watch_event[0] = cycle;
+    if (watch_reads < 512 && reads >= 512)
+      watch_event[1] = cycle;
+    if (watch_reads < 513 && reads >= 513)
+      watch_event[2] = cycle;
+    if (watch_reads < 1024 && reads >= 1024)
+      watch_event[3] = cycle;
+    if (writes != watch_writes)
+      watch_event[4] = cycle;
+    watch_reads = reads;
+    watch_writes = writes;
+  endfunction
+
+  task wait_event(input int index);
+    while (watch_event[index] < 0 && cycle <= watch_trigger + BUILD_DELAY + BUILD_LONGEST)
+      idle(1);
+    if (watch_event[index] < 0)
+      error($sformatf("the map build triggered at %0d never reached event %0d at the macros", watch_trigger, index));
+  endtask
+
+  // Stage of the builder in the cycle that ends with the edge 'offset' cycles after the trigger, from
+  // the calibration build. Position counts the cycles of the stage from 1, and the last stage has no length.
+  function string stage_at(input longint offset, output int position, output int length);
+    string  names [8];
+    longint first [8];
+    int     stage;
+
+    names = '{"IDLE with the build pending", "HISTOGRAM", "COUNT", "SUMS", "MAP", "FINISH", "RESULTS",
+              "IDLE after the build ended"};
+    first[0] = 1;
+    first[1] = calibration[0] - READ_SEEN;
+    first[2] = calibration[1] - READ_SEEN + 1;
+    first[3] = calibration[1] - READ_SEEN + COUNT_CYCLES + 1;
+    first[4] = calibration[2] - READ_SEEN;
+    first[5] = calibration[3] - READ_SEEN + 1;
+    first[6] = calibration_end - RESULTS_CYCLES + 1;
+    first[7] = calibration_end + 1;
+    position = 0;
+    length = 0;
+    if (offset < first[0])
+      return "IDLE before the trigger";
+    stage = 0;
+    while (stage < 7 && offset >= first[stage + 1])
+      stage++;
+    position = int'(offset - first[stage]) + 1;
+    if (stage < 7)
+      length = int'(first[stage + 1] - first[stage]);
+    return names[stage];
+  endfunction
+
+  // Reads a few registers of the build's results as the run goes
+  task read_some(input int count);
+    for (int index = 0; index < count; index++)
+      case ($urandom_range(0, 2))
+        0: request_register(REG_STATUS);
+        1: request_register(REG_HOT_BIN);
+        default: request_register(REG_HISTOGRAM + $urandom_range(0, 16));
+      endcase
+  endtask
+
+  task read_results();
+    request_register(REG_HOT_BIN);
+    request_register(REG_STATUS);
+    for (int bin = 0; bin <= 16; bin++)
+      request_register(REG_HISTOGRAM + bin);
+    idle(REPLY_DELAY + 1);
+  endtask
+
+  // Every pixel takes one sample a frame, from 0 to 'high'. HOT_LIMIT 0 masks none of them, so the
+  // words of an early pix_sof tile equal those fetched for it.
+  function void plan_levels(input int high);
+    for (int row = 0; row < 64; row++)
+      for (int column = 0; column < 128; column++)
+        plan[row][column] = 8'($urandom_range(0, high));
+  endfunction
+
+  // A frame of 8 subframes, each of gate 0 alone, whose last tile triggers the build
+  task send_frame(input int high);
+    plan_levels(high);
+    repeat (8)
+      send_gates(1, 0);
+    idle(3);
+    start_watch();
+  endtask
+
+  task abandon_setup();
+    find_macros();
+    write_register(REG_HOT_LIMIT, 0);
+    pbc_tb_pkg::counting = 1;
+  endtask
+
+  // A build that runs to its end, with STATUS read in every cycle around it to find its end edge
+  task calibrate();
+    int     serial;
+    longint low;
+    longint high;
+
+    send_frame(31);
+    wait_event(3);
+    for (int poll = 0; poll < 200; poll++) begin
+      void'(model.build_end_range(serial, low, high));
+      if (low == high)
+        break;
+      request_register(REG_STATUS);
+    end
+    idle(REPLY_DELAY + 1);
+    void'(model.build_end_range(serial, low, high));
+    if (low != high)
+      error($sformatf("STATUS reads left the end of the calibration build between %0d and %0d", low, high));
+    foreach (calibration[index]) begin
+      calibration[index] = watch_event[index] - watch_trigger;
+      if (watch_event[index] < 0)
+        error($sformatf("the calibration build showed no event %0d at the macros", index));
+    end
+    calibration_end = low - watch_trigger;
+    watching = 0;
+    $display("NOTE calibration build: reads %0d to %0d and %0d to %0d, last map write %0d, end %0d cycles after the trigger",
+             calibration[0], calibration[1], calibration[2], calibration[3], calibration[4], calibration_end);
+  endtask
+
+  // The build is abandoned at edge 'at_edge'. STATUS is read in the five cycles before it, and bist_start
+  // comes with the fourth read, so the last read is the beat accepted in the request cycle.
+  task abandon_at(input longint at_edge);
+    if (cycle > at_edge - 6)
+      error($sformatf("the abandon at cycle %0d comes too late to aim", at_edge));
+    watch_until = at_edge;
+    wait_cycles_until(at_edge - 6);
+    for (int ahead = 5; ahead >= 1; ahead--) begin
+      if (ahead == 2)
+        vif.bist_start = 1;
+      request_register(REG_STATUS);
+      vif.bist_start = 0;
+      if (cycle != at_edge - ahead)
+        error($sformatf("STATUS read for cycle %0d accepted at %0d", at_edge - ahead, cycle));
+    end
+  endtask
+
+  // The build must have run as the calibration build up to the abandon, which must reach 'stage' in the
+  // cycle given by 'position' (0 any, -1 its last).
+  function void check_aim(input longint at_edge, input string stage, input int position);
+    string  reached;
+    int     reached_position;
+    int     length;
+    longint expected;
+
+    foreach (calibration[index]) begin
+      expected = watch_trigger + calibration[index];
+      if (expected < at_edge && watch_event[index] != expected)
+        error($sformatf("event %0d of the build came at cycle %0d, the calibration build's at %0d", index,
+                        watch_event[index], expected));
+    end
+    reached = stage_at(at_edge - watch_trigger, reached_position, length);
+    $display("NOTE abandon at cycle %0d, %0d cycles after the trigger: %s, cycle %0d%s", at_edge,
+             at_edge - watch_trigger, reached, reached_position, (length > 0) ? $sformatf(" of %0d", length) : "");
+    if (reached != stage || (position > 0 && reached_position != position)
+        || (position < 0 && reached_position != length))
+      error($sformatf("the abandon was meant for %s, cycle %0d", stage, position));
+  endfunction
+
+  // The abandoned build's histogram and hot bin must differ from those in place before it.
+  function void check_results_differ();
+    bit differ;
+    differ = 0;
+    foreach (model.histogram[bin])
+      if (model.histogram[bin] != model.build_histogram[bin])
+        differ = 1;
+    if (!differ || model.hot_bin == model.build_hot_bin)
+      error($sformatf("the build's histogram or hot bin %0d equals the one in place, hot bin %0d",
+                      model.build_hot_bin, model.hot_bin));
+  endfunction
+
+  // After the run the model must know which results the block holds.
+  task results_after_run(input bit ended);
+    int     serial;
+    longint low;
+    longint high;
+    string  which;
+
+    wait_bist_done();
+    track_clear();
+    if (model.build_end_range(serial, low, high))
+      error($sformatf("after the run the build may have ended at %0d to %0d, so its results are unknown", low, high));
+    if (ended)
+      which = "that ended before the abandon";
+    else
+      which = "before the abandoned one";
+    $display("NOTE after the run HISTOGRAM and HOT_BIN must hold the results of the build %s (hot bin %0d)",
+             which, model.hot_bin);
+    if ((model.hot_bin == model.build_hot_bin) != ended)
+      error("the model expects the other build's results");
+    read_results();
+  endtask
+
+  // A build after the abandon, which runs to its end
+  task next_build(input int high);
+    send_frame(high);
+    watching = 0;
+    read_some(4);
+    wait_build_done();
+    read_results();
+  endtask
+
+  task abandon_stage(input string stage, input longint offset, input int position);
+    longint at_edge;
+    send_frame(254);
+    check_results_differ();
+    at_edge = watch_trigger + offset;
+    abandon_at(at_edge);
+    check_aim(at_edge, stage, position);
+    results_after_run(0);
+    next_build(63);
+  endtask
+
+  task run_abandon(input string aim);
+    longint middle;
+    int     sums;
+
+    abandon_setup();
+    calibrate();
+    sums = int'(calibration[2] - calibration[1]) - COUNT_CYCLES - 1;
+    case (aim)
+      "histogram": abandon_stage("HISTOGRAM", (calibration[0] + calibration[1]) / 2 - READ_SEEN, 0);
+      "count": abandon_stage("COUNT", calibration[1] - READ_SEEN + 3, 3);
+      "sums": abandon_stage("SUMS", calibration[1] - READ_SEEN + COUNT_CYCLES + 1 + sums / 2, 0);
+      "map": abandon_stage("MAP", (calibration[2] + calibration[3]) / 2 - READ_SEEN, 0);
+      "finish": abandon_stage("FINISH", calibration_end - RESULTS_CYCLES - 1, 0);
+      "results_first": abandon_stage("RESULTS", calibration_end - RESULTS_CYCLES + 1, 1);
+      "results": abandon_stage("RESULTS", calibration_end - RESULTS_CYCLES / 2, 0);
+      "results_last": abandon_stage("RESULTS", calibration_end, -1);
+      default: error($sformatf("unknown abandon aim %s", aim));
+    endcase
+    idle(20);
+  endtask
+
+  // BIST in IDLE after a build has ended, then a build triggered by the beat of the request cycle
+  task run_abandon_idle();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    at_edge = watch_trigger + calibration_end + 40;
+    abandon_at(at_edge);
+    check_aim(at_edge, "IDLE after the build ended", 40);
+    results_after_run(1);
+
+    plan_levels(254);
+    repeat (7)
+      send_gates(1, 0);
+    send_planned_tile(1);
+    while (next_tile != 63)
+      send_planned_tile(0);
+    while (vif.pix_ready !== 1'b1)
+      idle(1);
+    vif.bist_start = 1;
+    request_register(REG_STATUS);
+    vif.bist_start = 0;
+    at_edge = cycle + 2;
+    send_planned_tile(0);
+    if (cycle != at_edge - 1 || build_trigger != cycle)
+      error($sformatf("the last ambient tile was accepted at cycle %0d, meant as the trigger at %0d", cycle, at_edge - 1));
+    start_watch();
+    watch_until = at_edge;
+    check_results_differ();
+    check_aim(at_edge, "IDLE with the build pending", 1);
+    results_after_run(0);
+    next_build(63);
+    idle(20);
+  endtask
+
+  // The abandon reaches the builder in the cycle after the end, then bist_start comes in the cycle of
+  // the end, so that the run starts two cycles after it.
+  task run_abandon_end();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    for (int part = 1; part <= 2; part++) begin
+      send_frame(part == 1 ? 254 : 100);
+      check_results_differ();
+      at_edge = watch_trigger + calibration_end + part;
+      abandon_at(at_edge);
+      check_aim(at_edge, "IDLE after the build ended", part);
+      results_after_run(1);
+    end
+    next_build(63);
+    idle(20);
+  endtask
+
+  // Reset in the middle of RESULTS
+  task run_abandon_reset();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    send_frame(254);
+    check_results_differ();
+    at_edge = watch_trigger + calibration_end - RESULTS_CYCLES / 2;
+    watch_until = at_edge;
+    read_some(4);
+    wait_cycles_until(at_edge - 1);
+    check_aim(at_edge, "RESULTS", 0);
+    apply_reset(2);
+    read_results();
+    write_register(REG_HOT_LIMIT, 0);
+    next_build(63);
+    idle(20);
+  endtask
+
+  // HISTOGRAM, HOT_BIN and STATUS read in both passes and in every cycle around the end of two builds
+  task run_abandon_reads();
+    int     serial;
+    longint low;
+    longint high;
+
+    abandon_setup();
+    for (int frame = 0; frame < 2; frame++) begin
+      send_frame(frame == 0 ? 31 : 254);
+      wait_event(0);
+      read_some(20);
+      wait_event(2);
+      read_some(20);
+      wait_event(3);
+      for (int index = 0; index < 80; index++)
+        if (index % 2 == 0)
+          request_register(REG_STATUS);
+        else if (index % 38 == 37)
+          request_register(REG_HOT_BIN);
+        else
+          request_register(REG_HISTOGRAM + (index / 2) % 17);
+      idle(REPLY_DELAY + 1);
+      void'(model.build_end_range(serial, low, high));
+      $display("NOTE build %0d ended %0d to %0d cycles after its trigger", frame + 1, low - watch_trigger,
+               high - watch_trigger);
+      if (high - low > 1)
+        error($sformatf("the reads left the end of the build between %0d and %0d", low, high));
+      watching = 0;
+      wait_build_done();
+    end
+    read_results();
+    idle(20);
+  endtask
+
   // ENTRY POINT
   task run();
     vif.rst_n = 1;
@@ -2170,6 +2615,7 @@ class pbc_bench;
     ambiguity_reported = 0;
     command_noise = 0;
     stall_noise = 0;
+    watching = 0;
     pbc_tb_pkg::stuck_enable = 0;
     track_reset();
 
@@ -2200,6 +2646,18 @@ class pbc_bench;
       "resets": run_resets();
       "gaps": run_gaps();
       "map_rules": run_map_rules();
+      "abandon_idle": run_abandon_idle();
+      "abandon_histogram": run_abandon("histogram");
+      "abandon_count": run_abandon("count");
+      "abandon_sums": run_abandon("sums");
+      "abandon_map": run_abandon("map");
+      "abandon_finish": run_abandon("finish");
+      "abandon_results_first": run_abandon("results_first");
+      "abandon_results": run_abandon("results");
+      "abandon_results_last": run_abandon("results_last");
+      "abandon_end": run_abandon_end();
+      "abandon_reset": run_abandon_reset();
+      "abandon_reads": run_abandon_reads();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     idle(LATENCY_LIMIT + 4);
