@@ -318,3 +318,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13
      - 0 (DRC and LVS pass)
      - 501,326 um2 (20.7% of the free area), 6.97 mm2 die
+   * - `builder_abandon <builder_abandon.rst>`_, abandoned map builds on the RTL of aafa535
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 31 runs pass at 8 and at 2 units, 4 abandon runs fail

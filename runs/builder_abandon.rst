@@ -1,0 +1,108 @@
+Abandoned map builds
+====================
+
+``HISTOGRAM`` and ``HOT_BIN`` change only when a map build ends, and a build that is abandoned leaves them as they were (Moorhen-PBC interface note, Ambient statistics and the enable map). A BIST run abandons a build from the cycle after its request cycle, and a reset abandons it at once (Memory BIST, Requests that meet). In ``pbc_builder`` the abandon kills every stage but SUMS and RESULTS. A build that BIST cuts short in RESULTS therefore still shifts its histogram into the result registers and loads ``HOT_BIN``, while ``build_done`` stays low and its map is never used. No run had seen this, because after a BIST run that cut a build short the model accepted any histogram, and a read of the results during a build was only reported as a window the model left open.
+
+We made the model exact there and added twelve runs that abandon a build in each stage of the builder. These runs fail on the present RTL. The RTL was not changed.
+
+Model
+-----
+
+The model keeps the range of the edge at which the last build takes its results, from 1,030 to 1,200 cycles after its start plus 2 for each memory command accepted while it runs. A read of ``HISTOGRAM``, ``HOT_BIN`` or ``STATUS`` gets the reply of each part of that range that is still open (before the end, in the end cycle with the swap not yet pending, after it), and every reply narrows the range for the later ones. A reply that is neither the old nor the new value fails, and so does one that contradicts an earlier reply. After a BIST run the results are the build's only if the range ends before the run's first cycle, and the old values if it starts at or after it. A reset gives the reset values.
+
+Runs
+----
+
+The runs are extra runs of the top's testbench, listed as an extra bench in the top's sign-off configuration, because the design file's own list is full at twelve runs. Each run first lets a build run to its end as a calibration. The A0 macro model counts the builder's reads and the M models its map writes, which times both passes, and ``STATUS`` is read in every cycle around the end to find the end edge. A second frame with different ambient counts then triggers a build whose histogram and hot bin differ from the first (hot bin 9 against 6, with ``HOT_LIMIT`` = 0). ``bist_start`` is aimed from the calibration, with ``STATUS`` read in the five cycles up to the request cycle. The run checks that the build repeated the calibration up to the abandon, reports the stage and cycle that the abandon reached, and fails if that is not the intended one. It then reads ``HOT_BIN``, ``STATUS`` and ``HISTOGRAM0`` to ``HISTOGRAM16`` by packet, and lets one more build run to its end and reads its results.
+
+The stage boundaries come from the builder's sequence: a read shows at the macro model two edges after it is issued, COUNT takes 5 cycles after the last histogram read, and RESULTS the 18 cycles that end with the edge that takes the results. We checked every aim once against a probe of the builder's state outside the repository, on the present RTL, and each run hit the stage and cycle that it reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - The abandon reaches the builder in
+     - Expected after the run
+     - Present RTL
+   * - ``abandon_idle``
+     - IDLE 40 cycles after a build ended, then IDLE with a build pending, triggered by the tile accepted in the request cycle
+     - that build's results, then the previous ones
+     - pass
+   * - ``abandon_histogram``
+     - HISTOGRAM, cycle 256 of 512
+     - previous results
+     - pass
+   * - ``abandon_count``
+     - COUNT, cycle 3 of 5
+     - previous results
+     - pass
+   * - ``abandon_sums``
+     - SUMS, cycle 10 of 18
+     - previous results
+     - pass
+   * - ``abandon_map``
+     - MAP, cycle 256 of 512
+     - previous results
+     - pass
+   * - ``abandon_finish``
+     - FINISH, cycle 4 of 5
+     - previous results
+     - pass
+   * - ``abandon_results_first``
+     - RESULTS, cycle 1 of 18
+     - previous results
+     - fail
+   * - ``abandon_results``
+     - RESULTS, cycle 9 of 18
+     - previous results
+     - fail
+   * - ``abandon_results_last``
+     - RESULTS, cycle 18 of 18, the cycle in which the build would end
+     - previous results
+     - fail
+   * - ``abandon_end``
+     - IDLE in the cycle after the end, then ``bist_start`` in the end cycle
+     - the build's results, both times
+     - pass
+   * - ``abandon_reset``
+     - reset in RESULTS, cycle 9 of 18
+     - reset values
+     - pass
+   * - ``abandon_reads``
+     - no abandon: reads in both passes and in every cycle around the end of two builds
+     - old values before the end, new values after it
+     - fail
+
+Results on the present RTL
+--------------------------
+
+We ran every run of the top's testbench, the slice's and both extra benches on commit aafa535 with ``scripts/bench_units.sh 8`` and ``make bench-units2`` (logs in ``build/bench_units8/`` and ``build/bench_units2/``). Both gave 27 passed and 4 failed. The same four abandon runs fail at both sizes, in the same way. All twelve existing runs of the top, the slice's five and the forward bench's two pass with the new model.
+
+An abandon in RESULTS, at any of the three cycles, leaves the abandoned build's hot bin and histogram in place of the previous ones. From ``abandon_results_last`` at 8 units (``HOT_BIN``, then ``HISTOGRAM0`` to ``HISTOGRAM2``, with the ``STATUS`` read between them passing):
+
+.. code-block:: text
+
+   NOTE calibration build: reads 9 to 520 and 544 to 1055, last map write 1059, end 1076 cycles after the trigger
+   NOTE abandon at cycle 3522, 1076 cycles after the trigger: RESULTS, cycle 18 of 18
+   NOTE after the run HISTOGRAM and HOT_BIN must hold the results of the build before the abandoned one (hot bin 6)
+   ERROR cycle 13790: reply 0000000900423202, expected 0000000600423202 (known bits ffffffffffffffff)
+   ERROR cycle 13792: reply 0000001c00503402, expected 0000012700503402 (known bits ffffffffffffffff)
+   ERROR cycle 13793: reply 0000001a00513502, expected 000000fa00513502 (known bits ffffffffffffffff)
+   ERROR cycle 13794: reply 0000004f00523602, expected 0000021100523602 (known bits ffffffffffffffff)
+
+``abandon_reads`` shows a second effect of the same stage. While RESULTS shifts the histogram in, a read of ``HISTOGRAM`` returns another bin's value, old or new, which is neither value of the bin that was read. Here ``HISTOGRAM2``, read 14 cycles before the end of the second build, returns the old ``HISTOGRAM0``:
+
+.. code-block:: text
+
+   ERROR cycle 3517: reply 000001270052b402 while the map build may be ending, expected one of 000002110052b402 (end 3509 to 3652) 000000510052b402 (end 3482 to 3508)
+   ERROR cycle 3519: reply 000000000053b602 while the map build may be ending, expected one of 000003fd0053b602 (end 3511 to 3652) 000000740053b602 (end 3482 to 3510)
+
+An abandon in SUMS left no trace at the pins, neither in the results after the run nor in the build that followed it.
+
+What these runs do not cover
+----------------------------
+
+- Sign-off's bench check and its netlist simulations run only the design file's twelve runs. The abandon runs count in its coverage and mutant checks, and in the two-unit script, but they have not been run on a netlist.
+- A build cannot be triggered in the cycle in which a BIST run ends, because ``pix_ready`` is low in that cycle and a frame must start after the run. ``abandon_idle`` takes the nearest case, a trigger in the request cycle.
+- The aims rest on the builder's sequence as it stands. A change to its stage lengths moves them, and the runs then report another stage and fail.
+- No build in these runs has traffic or memory commands while it runs, so none is stretched by throttling or commands.
