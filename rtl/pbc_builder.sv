@@ -330,16 +330,15 @@ module pbc_builder
   // RESULTS
   // Bins 16 to 1 collect in a staging register, and HISTOGRAM and HOT_BIN
   // take them only in the cycle that the build ends, since an abandon can
-  // come in any cycle of the stream.
+  // come in any cycle of the stream. The staging register shifts on every
+  // builder clock: the stream's 16 totals are the last it holds at bin0.
   logic [14*(BINS-1)-1:0] staged_histogram;
   logic                   results_end;
 
   assign results_end = (state == RESULTS) & bin0 & ~abandon;
 
   always_ff @(posedge build_clock) begin
-    if (state == RESULTS && total_valid) begin
-      staged_histogram <= {staged_histogram[14*(BINS-2)-1:0], bin_total};
-    end
+    staged_histogram <= {staged_histogram[14*(BINS-2)-1:0], bin_total};
   end
 
   always_ff @(posedge build_clock or negedge rst_n) begin
