@@ -412,6 +412,7 @@ Requests that meet
 - A command access to the accumulators while a map build runs happens in slot order with the build's reads and clears. A value written before the build's second read of that word takes part in the map, one written after the build clears the word survives, and one written between the two is lost.
 - A command access to the accumulators while an ambient gate runs happens in slot order with the ambient updates, so an ambient tile accepted after a command write adds to the written value.
 - ``bist_start`` during traffic or during a build: beats accepted up to cycle k+1 are completed, the run starts testing after the pipeline drains, the build is abandoned, and the map is invalid afterwards.
+- ``bist_start`` in cycle k near the end of a build: a build that ends in cycle k+1 or earlier is complete and keeps its ``HISTOGRAM`` and ``HOT_BIN``. One that would end in cycle k+2 or later is abandoned and leaves them as they were. Either way the map is invalid after the run, and a read never sees a mix of two builds.
 - Reset during a build: the build is abandoned and the map is invalid.
 
 Partition ports

@@ -348,7 +348,7 @@ Of the 301 memory-column nets at slice 2's centre, 62 are the port 1 read data o
 Changes
 ~~~~~~~
 
-- Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward with its own two records, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word. The records per macro add 256 flops, which takes the top from 7,534 to about 7,790 of the 8,000 that its eight chains hold.
+- Accumulator units. Each accumulator macro gets a unit of its own (``pbc_accumulator``) with the macro's wrapper, its port 0 multiplexer, the read-modify-write of its two pixels, the command forward with its own two records, and the builder's bit lengths and enables of its two values. The unit's port 1 read data, operands and write data stay at the macro's own pins. Only the two bit lengths (10 bits), two enables and the command read word leave it. The memory column keeps M(s), the partial histogram, the map word and the choice of the reply word. The records per macro add 256 flops. That took the top from 7,534 to about 7,790 of the 8,000 that its eight chains hold, but with the staging register of the builder's results (Map build timing) it would come to about 8,015, over the chains' limit, so a later try of these units must first find flops to spare.
 - Narrow spine. The middle gap of both rows narrows from 340 um to about 80 um. The configuration, the ingress and the join stay in the middle of channel A, and the builder sequencer, the ambient control, the MBIST engine and the map control's centre in the middle of channel B. The spine then carries only the buses between the two halves of the control across row 1 (about 190 nets without the histogram, which the configuration reads combinationally) and the control's buses to the top strip across row 2. Removing it altogether would put these nets into 30 um gaps.
 - Lane group g and map column s stand over their own slice, as before.
 
