@@ -106,3 +106,35 @@ What these runs do not cover
 - A build cannot be triggered in the cycle in which a BIST run ends, because ``pix_ready`` is low in that cycle and a frame must start after the run. ``abandon_idle`` takes the nearest case, a trigger in the request cycle.
 - The aims rest on the builder's sequence as it stands. A change to its stage lengths moves them, and the runs then report another stage and fail.
 - No build in these runs has traffic or memory commands while it runs, so none is stretched by throttling or commands.
+
+After the fix
+-------------
+
+The builder now collects bins 16 to 1 in a staging register, and ``HISTOGRAM`` and ``HOT_BIN`` take them with bin 0 and the hot bin at the edge that sets ``build_done`` (specification, Map build timing). We ran the same benches on commit 80f5aaf, which has the fix in its final form, without the staging register's load enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - aafa535 (before the fix)
+     - 80f5aaf (fix)
+   * - ``scripts/bench_units.sh 8``: every run of the top's, the slice's and both extra benches at 8 units
+     - 27 passed, 4 failed
+     - 31 passed, 0 failed
+   * - ``make bench-units2``: the same at 2 units
+     - 27 passed, 4 failed
+     - 31 passed, 0 failed
+   * - ``make bench-top`` checks (lock, design, bench, coverage, mutants), run with ``-j 4``
+     - mutants fail on the abandon runs
+     - all 5 pass
+   * - ``make bench-slice``
+     - not run
+     - all 5 pass
+   * - ``make xcheck`` (four-state reset simulation)
+     - not run
+     - 3 passed
+   * - ``make mbist-sim-rtl`` (March C- on every macro, a stuck cell in each)
+     - not run
+     - 14 passed
+
+Coverage at the top over all its benches is 98.5% of lines (1,311 of 1,331) and 97.8% of branches (496 of 507), and 98.5% and 97.6% by the design's own twelve runs alone. The abandon in SUMS now takes the branch that sends the builder back to idle at the end of the sums. Of the mutants, 30 of 30 and 19 of 20 of the control are caught. The survivor is the one listed before (``runs/mutants.rst``), and no new one appeared. Still not covered: the builder's reads never wait for a command in flight (``rtl/pbc_builder.sv`` lines 240 and 261, else branches), so no build here is stretched by commands or throttling.

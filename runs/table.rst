@@ -326,3 +326,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 27 of 31 runs pass at 8 and at 2 units, 4 abandon runs fail
+   * - `builder_abandon <builder_abandon.rst>`_, abandoned map builds on the RTL of 80f5aaf (fix)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31 of 31 runs pass at 8 and at 2 units; coverage 98.5% lines, 97.8% branches; mutants 30 of 30, 19 of 20
