@@ -94,6 +94,8 @@ package pbc_model_pkg;
     logic [31:0] build_words[4][64];
     logic [13:0] build_histogram[17];
     logic [4:0]  build_hot_bin;
+    int          kept_macro[$];               // words a command rewrote while the build ran
+    int          kept_word[$];
 
     // END OF THE LAST BUILD
     // The build takes its results at an edge E from end_low to end_high. Replies narrow the range.
@@ -217,6 +219,8 @@ package pbc_model_pkg;
       stale_map_valid = 0;
       stale_page = 0;
       build_active = 0;
+      kept_macro.delete();
+      kept_word.delete();
     endfunction
 
     // AMBIGUITY
@@ -319,6 +323,8 @@ package pbc_model_pkg;
       end_high = build_start + BUILD_LONGEST;
       results_cut = CYCLE_NEVER;
       build_page = !active_page;
+      kept_macro.delete();
+      kept_word.delete();
       samples_limit = 255 * (int'(frame_length_active) + 1);
 
       // Histogram
@@ -373,6 +379,10 @@ package pbc_model_pkg;
         accumulator_memory[m][w] = '0;
         accumulator_known[m][w] = 1;
       end
+      foreach (kept_macro[index])
+        accumulator_known[kept_macro[index]][kept_word[index]] = 0;
+      kept_macro.delete();
+      kept_word.delete();
       foreach (histogram[b])
         histogram[b] = build_histogram[b];
       hot_bin = build_hot_bin;
@@ -571,9 +581,9 @@ package pbc_model_pkg;
 
     // MEMORY ACCESS
 
-    function void memory_check(int macro, int word, longint cycle, string kind);
+    function void memory_check(int macro, int word, longint cycle, string kind, logic [31:0] data = '0);
       if (macro >= 4) begin
-        if (build_active && cycle > build_trigger)
+        if (build_active && cycle > build_trigger && !settled_access(macro - 4, word, kind == "write", data))
           note_ambiguity($sformatf("accumulator %s of A%0d word %0d at cycle %0d during the map build started at %0d",
                                    kind, macro - 4, word, cycle, build_start));
       end else if (word < 128) begin
@@ -583,8 +593,26 @@ package pbc_model_pkg;
       end
     endfunction
 
+    // An accumulator access during a build gives the same result in every slot order when it reads a
+    // word of 0, or writes the value that the word holds. The build's histogram and map are then those
+    // of the word's value, and a read replies 0. A word written with another value than 0 holds 0 or
+    // that value after the build, depending on whether the build cleared it before or after the write.
+    function bit settled_access(int macro, int word, bit write, logic [31:0] data);
+      if (!accumulator_known[macro][word] || $isunknown(accumulator_memory[macro][word]))
+        return 0;
+      if (!write)
+        return accumulator_memory[macro][word] == '0;
+      if (data != accumulator_memory[macro][word])
+        return 0;
+      if (data != '0) begin
+        kept_macro.push_back(macro);
+        kept_word.push_back(word);
+      end
+      return 1;
+    endfunction
+
     function void memory_write(int macro, int word, logic [31:0] data, longint cycle);
-      memory_check(macro, word, cycle, "write");
+      memory_check(macro, word, cycle, "write", data);
       if (macro < 4) begin
         map_memory[macro][word] = data;
         map_known[macro][word] = 1;
