@@ -138,3 +138,118 @@ The builder now collects bins 16 to 1 in a staging register, and ``HISTOGRAM`` a
      - 14 passed
 
 Coverage at the top over all its benches is 98.5% of lines (1,311 of 1,331) and 97.8% of branches (496 of 507), and 98.5% and 97.6% by the design's own twelve runs alone. The abandon in SUMS now takes the branch that sends the builder back to idle at the end of the sums. Of the mutants, 30 of 30 and 19 of 20 of the control are caught. The survivor is the one listed before (``runs/mutants.rst``), and no new one appeared. Still not covered: the builder's reads never wait for a command in flight (``rtl/pbc_builder.sv`` lines 240 and 261, else branches), so no build here is stretched by commands or throttling.
+
+Stretched builds
+----------------
+
+The runs above leave every build without traffic, so the builder's reads never waited in them and the ``if (issue)`` branches of HISTOGRAM and MAP in ``pbc_builder`` were never false. A memory command accepted while a build runs makes the reads wait one cycle in the histogram pass and up to two in the map pass, where the map writes also wait for the bin-table reads of the tiles. We added five runs, on the RTL with the fix, whose builds are stretched in this way. They stand as a second extra bench of the top's testbench in the sign-off configuration, since the first one is full at twelve runs.
+
+The traffic of a stretched build starts at its trigger:
+
+- tiles of gates 1 to 31 of the subframe that triggered it, which are not ambient tiles
+- 40 cycles after the first read of each pass, a burst of 24 memory commands back to back
+- then three memory commands and a register read in every eight beats, up to the last read of the histogram pass and for 360 cycles of the map pass
+- the memory commands in turn: an accumulator read of a word that the plan holds at 0, an accumulator write of the value that a word holds, a write of 0 to a word at 0, a bin-table write and its read-back, and a write or read-back of the active page
+
+The model reported every accumulator access during a build as a window that it leaves open. It now checks two kinds exactly, because they give one result in every slot order against the build's reads and clears: a read of a word at 0, which replies 0, and a write of the value that a word holds, which leaves the build's histogram and map as they are. A word rewritten with a value other than 0 holds 0 or that value after the build, so the model marks it unknown and the runs clear it. Any other accumulator access during a build is still reported. ``HISTOGRAM``, ``HOT_BIN`` and ``STATUS`` are checked as before, and the window of the end grows by 2 cycles for each memory command accepted while the build runs.
+
+The traffic of each pass is keyed to the build's own reads at the A0 model, so a build with the same traffic repeats the calibration build. Each run checks that the abandoned build read at every edge as the calibration build did, up to the abandon. A cycle waits when the A0 model shows no read two edges later. The histogram and map runs aim at the middle of the first wait of 8 cycles or more in their pass, which is the burst, and fail unless the reads wait in the abandon cycle in both builds. The calibration fails unless both passes wait and the build ends later than 1,205 cycles after its trigger, the last end that a build without commands may have. We checked every aim at 8 and at 2 units against a probe of the builder's state in a copy of the testbench outside the repository. Each abandon reached the state and cycle that its run reports, with ``issue`` and ``read_free`` low in the two wait aims, and the stage boundaries matched those that the runs take from the reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - The abandon reaches the builder in (8 units, 2 units)
+     - Expected after the run
+     - Result
+   * - ``stretch_histogram``
+     - HISTOGRAM, cycle 60 of 814 and 66 of 616, cycle 13 of a 24-cycle wait
+     - previous results
+     - pass
+   * - ``stretch_map``
+     - MAP, cycle 59 of 759 and 63 of 625, cycle 13 of a 25-cycle wait
+     - previous results
+     - pass
+   * - ``stretch_results``
+     - RESULTS, cycle 9 of 18
+     - previous results
+     - pass
+   * - ``stretch_end``
+     - RESULTS, cycle 18 of 18, the cycle in which the build would end, then IDLE in the cycle after the end
+     - previous results, then the build's results
+     - pass
+   * - ``stretch_reads``
+     - no abandon: reads in both passes and in every cycle around the end
+     - old values before the end, new values after it
+     - pass
+
+The calibration build of each run, against the build without traffic above (reads 9 to 520 and 544 to 1055, end 1076):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Memory commands
+     - Histogram pass reads
+     - Map pass reads
+     - Wait cycles (histogram, map)
+     - End after the trigger
+   * - 8
+     - 440
+     - 9 to 822
+     - 846 to 1604
+     - 302, 247
+     - 1625
+   * - 2
+     - 174
+     - 9 to 624
+     - 648 to 1272
+     - 104, 113
+     - 1293
+
+The runs are in commit a5f1b41, whose RTL is that of 80f5aaf. ``scripts/bench_units.sh 8`` and ``make bench-units2`` gave 36 passed and 0 failed at both sizes: the twelve runs of the design file, the slice's five, the forward bench's two, the twelve abandon runs and the five new runs. ``signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants -j 4`` passed every check it ran (``SIGNOFF PARTIAL``, the other checks not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b1b94b9, without the new runs
+     - a5f1b41
+   * - Lines
+     - 98.497% (1,311 of 1,331)
+     - 98.497% (1,311 of 1,331)
+   * - Branches
+     - 97.83% (496 of 507)
+     - 98.225% (498 of 507)
+   * - Mutants, all
+     - 30 of 30
+     - 30 of 30 (3 proved equivalent)
+   * - Mutants, control
+     - 19 of 20
+     - 19 of 20
+
+The two branches gained are the wait branches, ``pbc_builder.sv`` lines 240 and 261. The coverage of b1b94b9 comes from the coverage check alone, run on an export of that commit, and its mutant figures from After the fix. The control survivor, ``build_done && issue_next_subframe`` stuck at 0 in ``pbc_map_control.sv`` line 160, is the one that After the fix lists, so the new runs neither add nor remove it.
+
+Each new check was seen to fail once on a bad input, at 8 units, in copies outside the repository:
+
+- a model whose ``HISTOGRAM5`` read is one too high while a build runs fails ``stretch_reads`` and ``stretch_histogram``
+- an aim two cycles before the burst's wait fails ``stretch_histogram`` and ``stretch_map``
+- an accumulator write of the word's value plus one fails ``stretch_results``
+- traffic of tiles alone, without memory commands, fails ``stretch_results`` and ``stretch_reads`` (no waits, end at 1076)
+- one memory command more ahead of the abandoned build's traffic fails ``stretch_map``, whose reads then differ from the calibration build's
+
+.. code-block:: text
+
+   ERROR cycle 2844: reply 00000fdc0055c802 while the map build may be ending, expected one of 00000fdd0055c802 (end 3511 to 3841)
+   ERROR cycle 3009: the reads did not wait at the abandon at cycle 3007
+   ERROR cycle 744: stimulus entered a window the model leaves open: accumulator write of A3 word 11 at cycle 744 during the map build started at 698
+   ERROR cycle 1788: the calibration build did not wait in both passes
+   ERROR cycle 1788: the calibration build ended 1076 cycles after its trigger, inside the window of a build without commands
+   ERROR cycle 3859: the build's reads at cycle 2965 differ from the calibration build's
+
+These runs leave out:
+
+- Ambient tiles during a build, which make the reads wait through the ambient ports. The model leaves them open, and at full rate a build without commands ends before the next ambient gate.
+- Accumulator writes of another value and reads of a word other than 0 during a build, whose result depends on the slot order against the build's reads, which the pins do not show.
+- Traffic in FINISH and RESULTS, and memory commands in the first 40 cycles of each pass.
+- Netlist simulation, as for the runs above.

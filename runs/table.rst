@@ -334,3 +334,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 31 of 31 runs pass at 8 and at 2 units; coverage 98.5% lines, 97.8% branches; mutants 30 of 30, 19 of 20
+   * - `builder_abandon <builder_abandon.rst>`_, builds stretched by memory commands and tiles, runs of a5f1b41 on the RTL of 80f5aaf
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36 of 36 runs pass at 8 and at 2 units; branch coverage 98.225%, the builder's wait branches covered
