@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ Before design work the plan was reviewed against the requirements by working con
      - low
      - Corrected in the wire plan, which now adds about 16 um of height for the grid and the rounding.
      - wire plan
+   * - B1
+     - Abandon in RESULTS. The builder's abandon stopped every stage but SUMS and RESULTS, so a build that a BIST run abandoned in RESULTS still shifted its histogram into ``HISTOGRAM`` and loaded ``HOT_BIN``, while ``build_done`` stayed low and its map was never used. A read of ``HISTOGRAM`` during RESULTS, with no abandon, returned another bin's value, since the registers shifted one bin a cycle.
+     - high
+     - Bins 16 to 1 collect in a staging register of 224 flops, and ``HISTOGRAM`` and ``HOT_BIN`` take them with bin 0 and the hot bin only at the edge that sets ``build_done``.
+     - ``abandon_results_first``, ``abandon_results``, ``abandon_results_last``, ``abandon_reads`` (all four failed before the fix)
+   * - B2
+     - After a BIST run that met a build, the reference model accepted any histogram, even for a request long before the build could end, and it only noted reads of the results during a build. No run could see B1.
+     - medium
+     - The model keeps the range of the build's end edge and narrows it with every reply. Before that range the old values are checked exactly, inside it the old or the build's values and nothing else, and after an abandon the build's values only if it ended before the run's first cycle.
+     - ``abandon_idle``, ``abandon_histogram``, ``abandon_count``, ``abandon_sums``, ``abandon_map``, ``abandon_finish``, ``abandon_end``, ``abandon_reset``
+   * - B3
+     - ``bist_start`` in cycle k in the last cycles of a build. The builder sees the run from cycle k+2, so a build that ends in cycle k+1 or earlier completes and keeps its results, though ``STATUS`` still showed it busy when ``bist_start`` was given. The interface note did not say where the boundary lies.
+     - low
+     - The interface note (Requests that meet) gives the boundary: a build that ends in cycle k+1 or earlier keeps its results, and one that would end later is abandoned, never a mix.
+     - ``abandon_end`` (``bist_start`` in the end cycle), ``abandon_results_last``
+   * - B4
+     - The staging register's load enable was redundant, since the stream's 16 totals come in the 16 cycles right before the end with no stall. It cost an enable flop for each of the 224 bits.
+     - low
+     - The staging register shifts on every builder clock, as plain flops.
+     - every run of the top's testbenches on the RTL with the change
+   * - B5
+     - Flop budget. The fix takes the top from 7,535 to 7,759 flops of the 8,000 that its eight chains hold. The accumulator units of the structure for the 5.4 mm2 outline would then need about 8,015.
+     - low
+     - The specification (Structure for the 5.4 mm2 outline) says so. The units are not in the RTL.
+     - scan chain check of the floorplan check
+   * - B6
+     - No run made the builder's reads wait for a command in flight, so a build stretched by memory commands or by throttling with two units per slice was never abandoned.
+     - low
+     - Runs whose builds take memory commands and tiles while they run, abandoned while the reads of each pass wait, in RESULTS and in the end cycle, at 8 and at 2 units.
+     - ``stretch_histogram``, ``stretch_map``, ``stretch_results``, ``stretch_end``, ``stretch_reads``

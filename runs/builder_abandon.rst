@@ -137,7 +137,7 @@ The builder now collects bins 16 to 1 in a staging register, and ``HISTOGRAM`` a
      - not run
      - 14 passed
 
-Coverage at the top over all its benches is 98.5% of lines (1,311 of 1,331) and 97.8% of branches (496 of 507), and 98.5% and 97.6% by the design's own twelve runs alone. The abandon in SUMS now takes the branch that sends the builder back to idle at the end of the sums. Of the mutants, 30 of 30 and 19 of 20 of the control are caught. The survivor is the one listed before (``runs/mutants.rst``), and no new one appeared. Still not covered: the builder's reads never wait for a command in flight (``rtl/pbc_builder.sv`` lines 240 and 261, else branches), so no build here is stretched by commands or throttling.
+Coverage at the top over all its benches is 98.5% of lines (1,311 of 1,331) and 97.8% of branches (496 of 507), and 98.5% and 97.6% by the design's own twelve runs alone. The abandon in SUMS now takes the branch that sends the builder back to idle at the end of the sums. Of the mutants, 30 of 30 and 19 of 20 of the control are caught. The survivor is the one listed before (``runs/mutants.rst``), and no new one appeared. In these runs the builder's reads never wait for a command in flight (``rtl/pbc_builder.sv`` lines 240 and 261, else branches), so no build is stretched by commands or throttling. The runs of the next section cover them.
 
 Stretched builds
 ----------------
