@@ -29,3 +29,6 @@ scan_simulation = bash tools/scan_shift.sh
 # mbist_simulation: the March C- runs through the top's pins, clean and with stuck cells, driven by the
 # MBIST_* variables
 mbist_simulation = bash tools/mbist_sim.sh
+
+# ECO_UPDATE: the top's ECO stage sources this to take the routed base onto the new netlist
+ECO_UPDATE := tools/eco_update.tcl
