@@ -227,14 +227,16 @@ bench-units2:
 	scripts/bench_units.sh 2
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed layout of each level against the floorplan and scan targets of the specification.
+# The placed layout of each level against the floorplan and scan targets of the specification. At the top,
+# where the layout comes from an ECO on a routed base, the flow names the stage that is checked.
 floorplan-check: floorplan-check-slice floorplan-check-top
 floorplan-check-slice: $(SLICE_DIR)/place.stamp
 	LEVEL=pbc_slice DEF=$(SLICE_DIR)/place.def MACRO_LEFS="" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(SLICE_DIR)/reports/floorplan_check.rpt 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(SLICE_DIR)/reports/floorplan_check.rpt; exit $$status
-floorplan-check-top: top-place
-	LEVEL=pbc DEF=$(BUILD)/pbc/place.def MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
+TOP_CHECKED_STAGE ?= place
+floorplan-check-top:
+	LEVEL=pbc DEF=$(BUILD)/pbc/$(TOP_CHECKED_STAGE).def MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/pbc/reports/floorplan_check.rpt 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(BUILD)/pbc/reports/floorplan_check.rpt; exit $$status
 
@@ -245,11 +247,13 @@ floorplan-check-top: top-place
 TOP_LAST_STAGE ?= place
 flow-check: flow-check-slice flow-check-top
 flow-check-slice: $(SLICE_DIR)/final.stamp
-	LEVEL=pbc_slice STAGE=final LEVEL_DIR=$(SLICE_DIR) MACRO_LEFS="" \
+	LEVEL=pbc_slice STAGE=final LEVEL_DIR=$(SLICE_DIR) GUIDE_STAGE=route_global MACRO_LEFS="" \
 	    openroad -exit -no_init scripts/check_flow.tcl > $(SLICE_DIR)/reports/flow_check.rpt 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(SLICE_DIR)/reports/flow_check.rpt; exit $$status
-flow-check-top: $(BUILD)/pbc/$(TOP_LAST_STAGE).stamp
-	LEVEL=pbc STAGE=$(TOP_LAST_STAGE) LEVEL_DIR=$(BUILD)/pbc MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
+TOP_GUIDE_STAGE ?= route_global
+flow-check-top:
+	LEVEL=pbc STAGE=$(TOP_LAST_STAGE) LEVEL_DIR=$(BUILD)/pbc GUIDE_STAGE=$(TOP_GUIDE_STAGE) \
+	    MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
 	    openroad -exit -no_init scripts/check_flow.tcl > $(BUILD)/pbc/reports/flow_check.rpt 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(BUILD)/pbc/reports/flow_check.rpt; exit $$status
 

@@ -154,8 +154,8 @@ proc driven_net {inst} {
     }
     return NULL
 }
-# A chain may pass repair buffers and inverter pairs between flops: search the tree of such cells behind a
-# net for the next scan input or the chain's output port.
+# A chain may pass repair buffers, inverter pairs and, in a routed layout, hold buffers between flops:
+# search the tree of such cells behind a net for the next scan input or the chain's output port.
 proc follow {net out_name} {
     set frontier [list $net]
     set flops {}
@@ -172,7 +172,7 @@ proc follow {net out_name} {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SCD"} {
                     lappend flops $inst
-                } elseif {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^sky130_fd_sc_hd__((clk)?(buf|inv|bufinv|bufbuf)|dlygate4sd[123]|clkdlybuf4s[0-9]+|dlymetal6s[246]s)_[0-9]+$} [[$inst getMaster] getName]]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                     }

@@ -100,10 +100,11 @@ if {[string match "route*" $stage] || $stage eq "final"} {
 }
 
 # GLOBAL ROUTE OVERFLOW
-# Detailed routing follows the guides of the route_global stage, whose report ends with the
-# overflow of its last global route. No gcell edge may be over its adjusted capacity.
+# Detailed routing follows the guides of the route_global stage, or of the ECO stage in a layout
+# made by an ECO, whose report ends with the overflow of its last global route. No gcell edge may
+# be over its adjusted capacity.
 if {$stage in {route_detail route_repair final}} {
-    set report $level_dir/reports/route_global.rpt
+    set report $level_dir/reports/$::env(GUIDE_STAGE).rpt
     set edges ""
     set tracks ""
     if {[file exists $report]} {
