@@ -141,6 +141,27 @@ $(eval $(call top_stage,$(TOP_DIR),route_detail,eco,flow/common/routed_edit.tcl)
 $(eval $(call top_stage,$(TOP_DIR),route_repair,route_detail,$(ROUTE_REPAIR_INPUTS)))
 $(eval $(call top_stage,$(TOP_DIR),final,route_repair,$(TOP_BACK_END_COMMON)))
 
+# ECO REPORT
+# What the ECO changed between the final layouts of the base and of the ECO: cells added, removed,
+# resized and moved, nets routed again, the stages' worst slack, and flat timing of both in func
+# mode at ss and ff with the clock skew across the levels (scripts/flat_timing.tcl). The two
+# corners of a layout run side by side, four threads each.
+ECO_REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO_FLAT_DIR := $(TOP_DIR)/eco_flat
+.PHONY: top-eco-report
+top-eco-report: $(TOP_DIR)/eco_report.stamp
+eco_flat = export LEVEL=pbc LEVEL_DIR=$(ECO_FLAT_DIR)/$(1) TOP_DIR=$(2) SLICE_DIR=$(SLICE_DIR) MACRO_LEFS="$(SRAM_LEFS)" \
+    MACRO_LIBS="$(SRAM_LIBS)" MODE=func; sessions=""; for corner in $(ECO_REPORT_CORNERS); do \
+    ( export CORNER=$$corner && $(call layout,scripts/flat_timing.tcl,$(ECO_FLAT_DIR)/$(1)/logs/func_$$corner.log) ) & \
+    sessions="$$sessions $$!"; done; for session in $$sessions; do wait $$session || exit 1; done
+$(TOP_DIR)/eco_report.stamp: private THREADS := 4
+$(TOP_DIR)/eco_report.stamp: $(BASE_DIR)/final.stamp $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp $(SLICE_DIR)/views.stamp FORCE
+	$(call run_stage,rm -rf $(ECO_FLAT_DIR) && ( $(call eco_flat,base,$(BASE_DIR)) ) && ( $(call eco_flat,eco,$(TOP_DIR)) ) && \
+	    python3 scripts/eco_report.py $(BASE_DIR) $(TOP_DIR) $(ECO_FLAT_DIR)/base $(ECO_FLAT_DIR)/eco "$(ECO_REPORT_CORNERS)" \
+	    $(TOP_DIR)/reports/eco_summary.rpt,$(ECO_REPORT_CORNERS),$(BASE_DIR)/final.def $(TOP_DIR)/final.def $(BASE_DIR)/final.v \
+	    $(TOP_DIR)/final.v $(SLICE_DIR)/final.v $(TOP_DIR)/reports/final.rpt scripts/eco_report.py scripts/flat_timing.tcl \
+	    flow/common/setup.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl constraints/pbc_func.sdc)
+
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
 # viewer. The slices' GDS already carries its pin shapes on the drawing datatype.
 SRAM_GDS := $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
@@ -174,14 +195,14 @@ $(BASE_DIR)/place.png: $(BASE_DIR)/place.stamp flow/pbc/image.tcl
 .PHONY: top-signoff
 top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp
 	signoff run signoff/pbc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc
-SIGNOFF_TARGETS += top-signoff
+SIGNOFF_TARGETS += top-signoff top-eco-report
 
 # EARLY SIGN-OFF
 top-early: $(BASE_DIR)/place.stamp
 	signoff run signoff/pbc.toml --early $(BASE_DIR)/place.def
 
 early: top-early
-CI_TARGETS += top-groute top-final top-early
+CI_TARGETS += top-groute top-final top-eco-report top-early
 
 # The last stage of the top's flow, for the flow check and the equivalence proof. The ECO's layout
 # follows the guides of its own stage, and the floorplan and scan check reads its final DEF.
