@@ -45,9 +45,9 @@ Scan
 
 Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. The tester must hold ``rst_n`` at 1 while it shifts, because with ``test_mode`` = 1 the pin resets the block directly. Every clock gate is an ``sdlclkp`` cell whose test enable is ``scan_en``, so every gated clock runs during shift. The shift path is timed in the ``shift`` mode at 40 ns, and the functional and BIST paths in the ``func`` and ``mbist`` modes at 9.042 ns.
 
-Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 942 flops, so a full load or unload takes 942 shift cycles.
+Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 990 flops, so a full load or unload takes 990 shift cycles.
 
-The table comes from the chain listing of the final netlists of the layout of commit b6ff805 (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The port register of ``bist_start`` added one flop to the top's chains (it lies on chain 23), and chain 20 has 942 flops where it had 941 before that register. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Closure sign-off*). Pin x positions are the pin centres in the hand-off abstract.
+The table comes from the chain listing of the final netlists of the ECO layout (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The ECO for the builder's staging register took the routed layout of commit b6ff805 onto the netlist of the changed RTL. It kept that layout's chain order and put each of the 224 new flops just ahead of the flop of that layout which it feeds, a flop of the builder on the base's chain 23. Chains 16 to 18 keep their lengths and ends, and chains 19 to 23 were cut again into lengths of 981 to 990, each ending on a lightly loaded flop near its output pin. The slices' chains are those of the partition's own layout. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Top ECO*). Pin x positions are the pin centres in the hand-off abstract.
 
 .. list-table::
    :header-rows: 1
@@ -156,29 +156,29 @@ The table comes from the chain listing of the final netlists of the layout of co
      - ``scan_in[19]``, 2,130.03
      - ``scan_out[19]``, 2,139.69
      - top
-     - 942
+     - 981
    * - 20
      - ``scan_in[20]``, 2,149.35
      - ``scan_out[20]``, 2,158.55
      - top
-     - 942
+     - 988
    * - 21
      - ``scan_in[21]``, 2,168.21
      - ``scan_out[21]``, 2,177.87
      - top
-     - 942
+     - 990
    * - 22
      - ``scan_in[22]``, 2,187.07
      - ``scan_out[22]``, 2,196.73
      - top
-     - 942
+     - 987
    * - 23
      - ``scan_in[23]``, 2,206.39
      - ``scan_out[23]``, 2,216.05
      - top
-     - 942
+     - 988
 
-The chains hold 17,251 flops, 2,429 in each slice and 7,535 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. The final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no scan flop off a chain. What is not on a chain:
+The chains hold 17,475 flops, 2,429 in each slice and 7,759 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. The final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no scan flop off a chain. What is not on a chain:
 
 - The SRAM arrays and the macros' own registers. The macros are tested by the memory BIST below, and a pattern generator must treat them as black boxes whose outputs are unknown in capture.
 - The enable latch inside each clock-gate cell (53 in each slice, 35 at the top). It is not a scan element. Its test enable, ``scan_en``, holds the gate open while the chains shift.
