@@ -53,6 +53,7 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 | `make ci` | the test command: testbench at both levels (lock, design, bench, coverage, mutants), every testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing, the early sign-off of each placed layout, the floorplan and scan check, the flow-result check, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
 | `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of each level, the hand-off views, the scan shift and MBIST simulations, flat timing and the four-state reset simulation; `SIGNOFF_FLAGS=--release` applies the release bars, and `make -k signoff` goes on past a level that fails |
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff` | the project's own checks and the hand-off views for chip integration in `build/handoff/pbc` |
+| `make top-base`, `make top-final`, `make top-eco-report` | the frozen top layout of commit b6ff805 rebuilt in `build/pbc_base` from its own netlist, which is synthesized from the RTL with the ECO's patch in `eco/` taken back out (netlist and final DEF held to their SHA-256); the ECO that takes it onto today's RTL in `build/pbc`, which sign-off and the checks read; and the ECO's report of changed cells and nets, slack and clock skew against the base |
 | `make synth`, `make slice-final`, `make top-place` | single stages; each reruns only when the content of its inputs changed |
 
 Misses that are known stand in `signoff/pending` with their figures.
