@@ -115,9 +115,38 @@ Checks on the ECO layout of commit a01006e (run at commit 6263e66, whose flow fi
 
 CI from a clean clone of commit 6030549 (``CI=true bash .ci/run``, with the build folder inside the clone) passed in 16 min 24 s, against about 14 min before the ECO. It rebuilt the base with both SHA-256 checks passing and an ECO final DEF identical to the one above. From the stamps' times, the base's layout took 4 min 39 s and the ECO's stages 108 s (update 8 s, detailed route 5 s, ``route_repair`` 70 s, ``final`` 10 s, report 15 s).
 
+Whole sign-off run
+------------------
+
+``make top-signoff`` (the whole run of ``signoff/pbc.toml``, without ``--record``) at commit 6c48bfb took 24 min 38 s. 28 checks passed, DRC, antenna, IR drop, clocks, routing, rtl, equiv, gatesim, crossings and frozen among them, and goals stays open on the die area alone, as before. Three failed:
+
+.. code-block:: text
+
+   ERROR lvs          12 of 13 items passed, 792 s
+           error inside/pbc_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pbc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 17 items passed, 0 s
+           fail power_mw: 199.03, recorded as 293.5 (within 5.87)
+           fail timed_endpoints: 68380, recorded as 66364 (within 1.33e+03)
+
+The slice's own run had not been made in this build folder, whose slice layout was copied from the closure build, so lvs and levels had no verdict on it, and the top's power lacked the slices' share: the top's cells and SRAMs gave 72.55 and 66.48 mW, against 72.48 and 66.48 mW in the closure run. ``make slice-signoff`` then gave SIGNOFF PASS in 4 min 38 s, on a slice GDS with the same SHA-256 as that of b6ff805, and the top's run of the checks that had lacked it passed:
+
+.. code-block:: text
+
+   signoff run signoff/pbc.toml --only lvs,levels,power,record --out build/signoff/eco_levels
+   PASS  power        3 of 3 items passed, 182 s
+   PASS  lvs          12 of 12 items passed, 576 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       2 of 2 items passed, 0 s
+   figures: power_mw=293.56
+
+So the ECO layout fails no check of the top but ``record``, on the timed endpoints, which grew by the new flops and their scan and clock pins, and ``goals`` stays open on the die area. The figures must be recorded again once the whole ``make signoff`` has run.
+
 What was not run
 ----------------
 
-- The whole sign-off run (``make signoff``) was not run, so the checks beyond ``slack``, ``electrical`` and ``frozen`` (DRC, LVS, IR drop, clocks, crossings and the rest) are not known for the ECO layout, and the figures were not recorded with ``--record``. The ``record`` check will fail until they are.
+- ``make signoff`` as one run from a clean checkout. The CI run above covers the flow to the final layout, and the sign-off runs above were made one level at a time in the working build folder.
+- The figures were not recorded with ``--record``, and ``runs/table.rst`` has no row for the ECO.
 - The layout picture in the README and its figures are those of b6ff805.
 - The ECO's global route overflow cannot be told apart from what the base's routed edits left in the guides, since the route is incremental.
