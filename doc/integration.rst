@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-The figures below come from the top's layout of commit b6ff805. Against release 1.0 it has no rows and no met4 straps in the gaps between SRAMs, met4 straps at twice the met5 pitch, a clock tree balanced on its extracted wires with buffers at the slices' clock pins, and timing repair that keeps 0.2 ns of setup on the layout program's extraction. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the top's whole sign-off run on it (``make -k signoff SIGNOFF_FLAGS=--record``, run record *Closure sign-off*). ``make handoff`` rebuilds every view from the final layouts of both levels.
+The figures below come from the top's layout of release 1.1, an ECO that takes the layout of commit b6ff805 onto the RTL with the builder's staging register (run record *Top ECO: the builder's staging register*). The ECO adds 224 scan flops and their logic in the top's control and keeps every other cell and wire that still serves, so the outline, pins, straps and partitions are those of b6ff805. Against release 1.0 that layout has no rows and no met4 straps in the gaps between SRAMs, met4 straps at twice the met5 pitch, a clock tree balanced on its extracted wires with buffers at the slices' clock pins, and timing repair that keeps 0.2 ns of setup on the layout program's extraction. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the top's whole sign-off run on it (``make -k signoff SIGNOFF_FLAGS=--record``, run record *Top ECO: the builder's staging register*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Hand-off views
 --------------
@@ -114,7 +114,7 @@ Supplies
 
 The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 1.0 and 4,240.2 um (``make top-feeds`` prints them, and the sign-off configuration takes them as its supply sources). The ring's met5 meets the strap ends at the die's edge. The previous layout stopped the straps at the core's edge, 4.6 um inside the outline under the abstract's met5 obstruction, where the ring could not reach them. That hazard is gone.
 
-The whole sign-off run on the layout of commit b6ff805 (run record *Closure sign-off*) measured a static drop at the workload of 1.064% (19.2 mV) on ``VDD`` and 1.048% (18.9 mV) on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. Release 1.0, with met4 straps at the met5 pitch, had 1.016% and 0.989%. The slices take the other 1%. The ring's own drop comes on top of these figures.
+The whole sign-off run on the ECO layout measured a static drop at the workload of 1.064% (19.2 mV) on ``VDD`` and 1.048% (18.9 mV) on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. Release 1.0, with met4 straps at the met5 pitch, had 1.016% and 0.989%. The slices take the other 1%. The ring's own drop comes on top of these figures.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -126,7 +126,7 @@ Layers, halos and keep-outs
 Clock
 -----
 
-The clock tree starts at the ``clk`` pin and drives the top's 7,535 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. list-table::
    :header-rows: 1
@@ -135,16 +135,16 @@ The clock tree starts at the ``clk`` pin and drives the top's 7,535 registers, t
      - Earliest register (ns)
      - Latest register (ns)
    * - ss_100C_1v60
-     - 5.783
-     - 6.166
+     - 5.782
+     - 6.169
    * - tt_025C_1v80
-     - 3.154
-     - 3.364
+     - 3.153
+     - 3.363
    * - ff_n40C_1v95
      - 2.094
-     - 2.233
+     - 2.236
 
-These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 6.157 and 6.541 ns at 1.0 ns. At ss the earliest register is clocked 0.62 ns later than at release 1.0 and the latest 0.34 ns later, mostly because the tree is now balanced on its extracted wires, which delays its early branches toward the late ones. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
+These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 6.157 and 6.544 ns at 1.0 ns. At ss the earliest register is clocked 0.62 ns later than at release 1.0 and the latest 0.34 ns later, mostly because the tree is now balanced on its extracted wires, which delays its early branches toward the late ones. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
 
 Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver, at ss and ff. Of a slice register's arrival, about 2.28 ns at ss and 0.82 ns at ff lie in the slice's own tree.
 
@@ -156,31 +156,31 @@ Flat timing gives the late arrival at every clock pin of both levels, with the a
      - ss_100C_1v60, min to max (mean) (ns)
      - ff_n40C_1v95, min to max (mean) (ns)
    * - top registers
-     - 7,535
-     - 6.276 to 6.508 (6.388)
-     - 2.227 to 2.347 (2.303)
+     - 7,759
+     - 6.275 to 6.512 (6.392)
+     - 2.227 to 2.374 (2.306)
    * - ``u_slice0``
      - 2,429
-     - 6.311 to 6.550 (6.438)
-     - 2.288 to 2.370 (2.328)
+     - 6.308 to 6.546 (6.435)
+     - 2.287 to 2.369 (2.327)
    * - ``u_slice1``
      - 2,429
-     - 6.206 to 6.444 (6.333)
-     - 2.249 to 2.332 (2.290)
+     - 6.202 to 6.441 (6.329)
+     - 2.248 to 2.331 (2.289)
    * - ``u_slice2``
      - 2,429
-     - 6.262 to 6.501 (6.389)
-     - 2.259 to 2.341 (2.299)
+     - 6.262 to 6.500 (6.389)
+     - 2.258 to 2.341 (2.298)
    * - ``u_slice3``
      - 2,429
-     - 6.147 to 6.386 (6.274)
-     - 2.225 to 2.307 (2.265)
+     - 6.146 to 6.385 (6.273)
+     - 2.224 to 2.307 (2.265)
    * - SRAM clock pins
      - 24
-     - 6.301 to 6.549 (6.394)
-     - 2.245 to 2.345 (2.295)
+     - 6.301 to 6.554 (6.395)
+     - 2.245 to 2.346 (2.295)
 
-The skew across the levels, over every register and SRAM clock pin, is 0.403 ns at ss and 0.146 ns at ff (0.695 and 0.229 ns at release 1.0), and the worst clock slew is 0.303 ns at ss and 0.127 ns at ff. Each slice's mean arrival lies between 0.114 ns before and 0.050 ns after the mean of the top's registers at ss, and flat timing passes with that.
+The skew across the levels, over every register and SRAM clock pin, is 0.407 ns at ss and 0.149 ns at ff (0.403 and 0.146 ns on the layout of b6ff805, 0.695 and 0.229 ns at release 1.0), and the worst clock slew is 0.303 ns at ss and 0.127 ns at ff. Each slice's mean arrival lies between 0.118 ns before and 0.043 ns after the mean of the top's registers at ss, and flat timing passes with that.
 
 The port budgets below count from the mean clock arrival at the top's registers, which the constraints take at a register's clock pin. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
 
@@ -263,7 +263,7 @@ A Liberty model holds no period, so the shift period is in the constraints only.
 Flat timing
 -----------
 
-The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the layout of commit b6ff805 it passes in every mode, with a worst setup slack of 0.205 ns at ss (``func`` and ``mbist``) and a worst hold slack of 0.080 ns at ff (``make flat-timing``). The top's whole sign-off run, which takes the slices by their timing models, gives 0.212 ns and 0.084 ns.
+The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the ECO layout it passes in every mode, with a worst setup slack of 0.235 ns at ss (``func`` and ``mbist``) and a worst hold slack of 0.081 ns at ff (``make flat-timing``). The top's whole sign-off run, which takes the slices by their timing models, gives 0.211 ns and 0.087 ns.
 
 Reset
 -----
@@ -287,7 +287,7 @@ In ``shift`` mode ``test_mode`` takes every register's reset straight from the p
 Power
 -----
 
-The top's whole sign-off run on the layout of commit b6ff805 measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
+The top's whole sign-off run on the ECO layout measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +298,10 @@ The top's whole sign-off run on the layout of commit b6ff805 measured the power 
      - 126.5
    * - four slices, 23.63 each from the slice's own sign-off run
      - 94.5
-   * - the top's own cells, of which 19.2 in the clock tree
+   * - the top's own cells, clock tree included
      - 72.5
    * - total
-     - 293.5
+     - 293.6
 
 The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -318,10 +318,10 @@ The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
 Open items
 ----------
 
-The partition passes its whole sign-off (SIGNOFF PASS). The top's whole run on the layout of commit b6ff805 passed every check and left ``goals`` open on the die-area goal (SIGNOFF OPEN), so the block is not signed off. These misses stand in the sign-off configuration's pending list:
+The partition passes its whole sign-off (SIGNOFF PASS). The top's whole run on the ECO layout passed every check and left ``goals`` open on the die-area goal (SIGNOFF OPEN), so the block is not signed off. These misses stand in the sign-off configuration's pending list:
 
-- The top's utilization is 20.7% against 55% (``make floorplan-check`` on the placed layout), because the banded floorplan needs wide channels and a control spine to route.
-- The top's last global route leaves 13 gcell edges one track over their adjusted capacity (``make flow-check``). None is over its raw track count, and detailed routing ends with no violation (run record *Global route overflow at the top*).
+- The top's utilization is 22.5% against 55% (``make floorplan-check`` on the final layout; 20.7% in the placement of b6ff805), because the banded floorplan needs wide channels and a control spine to route.
+- The base layout's last global route leaves 13 gcell edges one track over their adjusted capacity, and the ECO's incremental route 263 edges (299 tracks), on the guides that the base's routed edits left (``make flow-check``). None is over its raw track count, and detailed routing ends with no violation (run records *Global route overflow at the top* and *Top ECO: the builder's staging register*).
 - The outline is 6.97 mm2 against the goal of 5.4 mm2. Three attempts at 5.4 mm2 found the channels about twice short of tracks (run record *Top level: attempts at a 5.4 mm2 outline*), so the outline stays as routed.
 
 No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection to the met5 strap ends has not been drawn or checked at the chip.

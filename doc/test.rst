@@ -47,7 +47,7 @@ Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. Th
 
 Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 990 flops, so a full load or unload takes 990 shift cycles.
 
-The table comes from the chain listing of the final netlists of the ECO layout (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The ECO for the builder's staging register took the routed layout of commit b6ff805 onto the netlist of the changed RTL. It kept that layout's chain order and put each of the 224 new flops just ahead of the flop of that layout which it feeds, a flop of the builder on the base's chain 23. Chains 16 to 18 keep their lengths and ends, and chains 19 to 23 were cut again into lengths of 981 to 990, each ending on a lightly loaded flop near its output pin. The slices' chains are those of the partition's own layout. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Top ECO*). Pin x positions are the pin centres in the hand-off abstract.
+The table comes from the chain listing of the final netlists of the ECO layout (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The ECO for the builder's staging register took the routed layout of commit b6ff805 onto the netlist of the changed RTL. It kept that layout's chain order and put each of the 224 new flops just ahead of the flop of that layout which it feeds, a flop of the builder on the base's chain 23. Chains 16 to 18 keep their lengths and ends, and chains 19 to 23 were cut again into lengths of 981 to 990, each ending on a lightly loaded flop near its output pin. The slices' chains are those of the partition's own layout. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Top ECO: the builder's staging register*). Pin x positions are the pin centres in the hand-off abstract.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The BIST engine ``pbc_mbist`` drives all twelve macros in parallel through a col
      - up
      - read 0
 
-A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the RTL and on the final netlists of the layout of commit b6ff805 (run record *Closure sign-off*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
+A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the RTL and on the final netlists of the ECO layout (run record *Top ECO: the builder's staging register*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
 
 Running a test
 ~~~~~~~~~~~~~~

@@ -1,12 +1,12 @@
 Top ECO: the builder's staging register
 =======================================
 
-The builder change (a staging register of 16 by 14 bits without reset, and the logic that loads ``HISTOGRAM`` and ``HOT_BIN`` from it when a build ends) reaches the top only. It came as an ECO on the routed top of commit b6ff805, the closure layout, so that the layout keeps every cell and wire that still serves. The partition ``pbc_slice`` is not touched. This draft gives the figures of the runs made on branch ``layout-eco``. Every layout session used four threads.
+The builder change (a staging register of 16 by 14 bits without reset, and the logic that loads ``HISTOGRAM`` and ``HOT_BIN`` from it when a build ends) reaches the top only. It came as an ECO on the routed top of commit b6ff805, the closure layout, so that the layout keeps every cell and wire that still serves. The partition ``pbc_slice`` is not touched. Every layout session used four threads.
 
 Base
 ----
 
-The base is rebuilt from the repository, not taken from a cache. ``make top-base`` synthesizes the top from a copy of the RTL with ``eco/builder_abandon.patch`` taken back out, checks the netlist against the SHA-256 of the netlist of b6ff805 (``5e9f8e5d...``), runs the stages from ``floorplan`` to ``final`` in ``build/pbc_base`` and checks the final DEF against the SHA-256 of that of b6ff805 (``e27e8cdb...``). Both matched at commit a01006e, and the base's layout took 4 min 48 s.
+The base is rebuilt from the repository, not taken from a cache. ``make top-base`` synthesizes the top from a copy of the RTL with ``eco/builder_abandon.patch`` taken back out, checks the netlist against the SHA-256 of the netlist of b6ff805 (``5e9f8e5d...``), runs the stages from ``floorplan`` to ``final`` in ``build/pbc_base`` and checks the final DEF against the SHA-256 of that of b6ff805 (``e27e8cdb...``). Both matched at commit a01006e, and again with the patch of the final RTL (commit 3994a6b). The base's layout took 4 min 48 s.
 
 How the ECO is made
 -------------------
@@ -50,103 +50,115 @@ The chains were first cut again into equal lengths. That ended chain 16 on flops
 Results
 -------
 
-The ECO stage, at commit a01006e (``make top-final top-eco-report``, ``build/pbc/reports/eco_summary.rpt``):
+The RTL change first had a load enable on the staging register (commit 2b7189c). The review of the fix found it redundant (design review, B4), and the final RTL (commit 80f5aaf) shifts the register on every builder clock. The clock-leaf and chain trials above, and a first ECO and sign-off on branch ``layout-eco`` (commits a01006e to 334e96a), ran on the first form. That ECO added 436 cells, removed 69, resized 23 and moved 62, and gave setup +0.183 ns and hold +0.086 ns in sign-off's slack check, with every other check of the top passing but ``record``. The figures below are those of the final form, from the stage scripts as committed, at commit 4fccefc (``make top-final top-eco-report``, ``build/pbc/reports/eco_summary.rpt``):
 
 .. code-block:: text
 
    CELLS
-   base 82116, ECO 82483
-   added 436, removed 69, resized 23, moved 62
-   kept in place at their size: 81970
+   base 82116, ECO 82434
+   added 337, removed 19, resized 53, moved 24
+   kept in place at their size: 82029
 
    NETS
-   base 52526, ECO 52892
-   new 416, gone 50, with other pins 591
-   routed again: 1075 (416 new, 659 of the base's with other wires)
-   wires unchanged: 51817
+   base 52526, ECO 52844
+   new 331, gone 13, with other pins 350
+   routed again: 970 (331 new, 639 of the base's with other wires)
+   wires unchanged: 51874
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base (b6ff805)
-     - ECO
+     - ECO (4fccefc)
    * - setup / hold, final stage, extracted (ns)
      - +0.205 / +0.075
-     - +0.205 / +0.081
+     - +0.252 / +0.080
+   * - sign-off setup / hold, every mode and corner (ns)
+     - +0.212 / +0.084
+     - +0.211 / +0.087
    * - flat setup / hold, func, ss (ns)
      - +0.205 / +0.340
-     - +0.205 / +0.342
+     - +0.235 / +0.341
    * - flat setup / hold, func, ff (ns)
      - +2.904 / +0.080
-     - +2.937 / +0.082
+     - +2.915 / +0.081
    * - skew across the levels, ss / ff (ns)
      - 0.403 / 0.146
-     - 0.413 / 0.161
+     - 0.407 / 0.149
    * - worst clock-tree slew, flat, ss (ns)
      - 0.303
      - 0.303
    * - top chains (flops)
      - 941 to 942
      - 941, 942, 942, 981, 988, 990, 987, 988
+   * - top utilization, final layout
+     - 20.7% (placed)
+     - 22.5%
+   * - cell area (sign-off)
+     - 501,326 um2
+     - 508,254 um2
+   * - power at the workload (sign-off)
+     - 293.5 mW
+     - 293.6 mW
    * - detailed-route violations, antenna violations
      - 0, 0
      - 0, 0
 
-Added cells are the 224 scan flops, the new logic and its repair buffers, 23 copies of leaf buffers, and the antenna diodes of the ECO's routes (33 nets needed them after its detailed route). Resized cells are seven clock trunk buffers and repair cells. The ECO's incremental global route leaves 288 gcell edges over the capacity after the layer adjustments (330 tracks), on the guides that the base's routed edits left in its database, which the router read as 595 tracks over before the ECO's own route. Detailed routing ended with no violation, which the flow check reads. The overflow row of the pending list takes these figures.
-
-Checks on the ECO layout of commit a01006e (run at commit 6263e66, whose flow files are the same):
-
-- ``make equiv-top``: the final netlist equals today's RTL (eqcheck exit 0, EQUIVALENT). The same proof of the base's final netlist against today's RTL ended with no answer (exit 2), which fails the target, so the check does not pass a netlist without the change. It found no counterexample either.
-- ``make flow-check-top floorplan-check-top``: pass, with the utilization (22.7%) and overflow listed as pending.
-- ``make scan-sim scan-sim-broken``: all 24 chains shift with their listed lengths, and chain 19 broken on purpose fails alone.
-- ``make mbist-sim-netlist``: 13 runs passed.
-- ``make flat-timing``: every mode at ss and ff passes.
-- ``make handoff``: complete, with the chain listing of the ECO layout.
-- ``signoff run signoff/pbc.toml --only slack,electrical --out build/signoff/eco_quick``: PASS on both (69 and 28 items), setup +0.183 ns and hold +0.086 ns, against +0.212 / +0.084 ns for the base in the closure sign-off.
-
-.. code-block:: text
-
-   PASS  electrical   28 of 28 items passed, 101 s
-   PASS  slack        69 of 69 items passed, 102 s
-   figures: period_ns=9.042 setup_slack_ns=0.18288 hold_slack_ns=0.085799
-
-- ``signoff run`` with the ``[frozen]`` table of commit 6c48bfb, ``--only frozen``: PASS (ports, pin shapes, pin order and outline as in the base), counting 435 cells added, 69 removed, 23 resized, 62 moved and 1,124 nets routed again. Its counts of added cells and of nets differ from the stage report's by its own definitions (the stage counts 50 nets that are gone apart).
-
-CI from a clean clone of commit 6030549 (``CI=true bash .ci/run``, with the build folder inside the clone) passed in 16 min 24 s, against about 14 min before the ECO. It rebuilt the base with both SHA-256 checks passing and an ECO final DEF identical to the one above. From the stamps' times, the base's layout took 4 min 39 s and the ECO's stages 108 s (update 8 s, detailed route 5 s, ``route_repair`` 70 s, ``final`` 10 s, report 15 s).
+Added cells are the 224 scan flops, the new logic and its repair and hold buffers, 23 copies of leaf buffers of the builder's gated clock, and antenna diodes. Resized cells are seven clock trunk buffers above the copies (six ``clkbuf_8`` to ``clkbuf_16``, one ``clkbuf_4`` to ``clkbuf_8``) and repair cells. Removed cells are repair buffers and inverters that the new logic no longer needs, two gates of the old histogram load, and four of the scan output buffers of the chains that were cut again. The ECO's incremental global route leaves 263 gcell edges over the capacity after the layer adjustments (299 tracks, every one with free raw tracks), on the guides that the base's routed edits left in its database, which the router read as 595 tracks over before the ECO's own route. Detailed routing ended with no violation, which the flow check reads. The overflow row of the pending list takes these figures.
 
 Whole sign-off run
 ------------------
 
-``make top-signoff`` (the whole run of ``signoff/pbc.toml``, without ``--record``) at commit 6c48bfb took 24 min 38 s. 28 checks passed, DRC, antenna, IR drop, clocks, routing, rtl, equiv, gatesim, crossings and frozen among them, and goals stays open on the die area alone, as before. Three failed:
+``make -k -j2 signoff SIGNOFF_FLAGS=--record THREADS=4`` at commit 4fccefc, in a build folder whose slice layout and the base were built by the same scripts, ran both levels' sign-off, the ECO report, flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build (the top's sign-off took 23 min 18 s):
 
 .. code-block:: text
 
-   ERROR lvs          12 of 13 items passed, 792 s
-           error inside/pbc_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail pbc_slice: no run of its own has judged this GDS; see 'signoff help levels'
-   FAIL  record       15 of 17 items passed, 0 s
-           fail power_mw: 199.03, recorded as 293.5 (within 5.87)
-           fail timed_endpoints: 68380, recorded as 66364 (within 1.33e+03)
+   SIGNOFF PASS pbc_slice: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   PASS  frozen       4 of 4 items passed, 314 s
+   PASS  lvs          12 of 12 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 1241 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 6.9678e+06 (at most 5.4e+06) [open: ...]
+   figures: ... cell_area_um2=5.0825e+05 wire_length_um=4.6141e+06 power_mw=293.56 period_ns=9.042 setup_slack_ns=0.21129 hold_slack_ns=0.086559 timed_endpoints=67708 ...
+   SIGNOFF OPEN pbc (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
 
-The slice's own run had not been made in this build folder, whose slice layout was copied from the closure build, so lvs and levels had no verdict on it, and the top's power lacked the slices' share: the top's cells and SRAMs gave 72.55 and 66.48 mW, against 72.48 and 66.48 mW in the closure run. ``make slice-signoff`` then gave SIGNOFF PASS in 4 min 38 s, on a slice GDS with the same SHA-256 as that of b6ff805, and the top's run of the checks that had lacked it passed:
+The run wrote these figures to ``runs/signoff.csv``. Flat timing passed in every mode at ss and ff (worst setup +0.235 ns at ss, to ``scan_out[10]``; worst hold +0.081 ns at ff). The scan shift simulation passed through all 24 chains, and the copy with chain 19 broken on purpose failed on that chain alone (``expected length 981, measured 980``). The MBIST simulation passed on the RTL and on the final netlists (14 and 13 runs), and the run with a wrong expectation failed as it must. The four-state reset simulation passed (3 runs). ``make flow-check floorplan-check`` passed, with the top's utilization (22.5%) and overflow (263 edges) listed as pending. ``make equiv-top`` proved the ECO's final netlist equal to the RTL under the conditions of functional mode (``scan_en`` and ``test_mode`` at 0, exit 0 after 7 s), and sign-off's own ``equiv`` and ``rtl`` checks passed too.
 
-.. code-block:: text
+From the RTL without the ECO
+----------------------------
 
-   signoff run signoff/pbc.toml --only lvs,levels,power,record --out build/signoff/eco_levels
-   PASS  power        3 of 3 items passed, 182 s
-   PASS  lvs          12 of 12 items passed, 576 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  record       2 of 2 items passed, 0 s
-   figures: power_mw=293.56
+For the next derivative we also ran the whole top flow from the final RTL without the ECO (``make top-gds THREADS=4`` in a worktree at commit 979c6ca, whose RTL and flow were those of 80f5aaf, with the slice's layout of b6ff805), and the whole sign-off run of the top on it.
 
-So the ECO layout fails no check of the top but ``record``, on the timed endpoints, which grew by the new flops and their scan and clock pins, and ``goals`` stays open on the die area. The figures must be recorded again once the whole ``make signoff`` has run.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO on the base
+     - Flow from the RTL
+   * - last global route overflow (edges, tracks)
+     - 263, 299 (incremental, on the base's guides); 13, 13 in the base's own route
+     - 32, 33
+   * - setup / hold, final stage (ns)
+     - +0.252 / +0.080
+     - +0.253 / +0.117
+   * - sign-off setup / hold (ns)
+     - +0.211 / +0.087
+     - +0.374 / +0.087
+   * - cell area (sign-off)
+     - 508,254 um2
+     - 520,300 um2
+   * - power at the workload (sign-off)
+     - 293.6 mW
+     - 293.3 mW
+   * - sign-off verdict of the top
+     - SIGNOFF OPEN (30 passed, goals open)
+     - SIGNOFF FAIL (28 passed; levels and record failed; goals open)
+
+The flow from the RTL failed ``levels`` only because the slice's own report in that folder predated the RTL change. The slice's run there then passed (SIGNOFF PASS) and ``--only levels`` passed. ``record`` failed because ``runs/signoff.csv`` held the figures of b6ff805 (cell area 5.203e+05 against 5.0133e+05, timed endpoints 67,709 against 66,364, excepted endpoints 5,061 against 5,058). Its global route left 32 edges over, against 13 for the base, so a derivative that starts from the RTL gets a placement of its own with more overflow and more cell area, though more setup slack. The ECO keeps the closure layout and its clock tree, at the cost of an incremental route whose overflow count cannot be told apart from the guides left by the base's routed edits.
 
 What was not run
 ----------------
 
-- ``make signoff`` as one run from a clean checkout. The CI run above covers the flow to the final layout, and the sign-off runs above were made one level at a time in the working build folder.
-- The figures were not recorded with ``--record``, and ``runs/table.rst`` has no row for the ECO.
-- The layout picture in the README and its figures are those of b6ff805.
+- The whole ``make signoff`` from a clean checkout of this form is the release run (run record *Release 1.1*).
 - The ECO's global route overflow cannot be told apart from what the base's routed edits left in the guides, since the route is incremental.

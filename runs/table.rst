@@ -342,3 +342,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 36 of 36 runs pass at 8 and at 2 units; branch coverage 98.225%, the builder's wait branches covered
+   * - `pbc_eco <pbc_eco.rst>`_, ECO of the builder's staging register on the routed base of b6ff805, 4fccefc, ``make -k signoff SIGNOFF_FLAGS=--record``
+     - sign-off
+     - 0.211 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     - 263 (incremental, on the base's guides)
+     - 0 (DRC and LVS pass)
+     - 508,254 um2 (22.5% of the free area), 6.97 mm2 die
+   * - `pbc_eco <pbc_eco.rst>`_, the same RTL through the whole flow without the ECO, 979c6ca
+     - sign-off
+     - 0.374 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     - 32
+     - 0 (DRC and LVS pass)
+     - 520,300 um2, 6.97 mm2 die
