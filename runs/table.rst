@@ -358,3 +358,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 32
      - 0 (DRC and LVS pass)
      - 520,300 um2, 6.97 mm2 die
+   * - `release_1_1 <release_1_1.rst>`_, clean checkout of d98b765, ``make -k signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.211 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     - 263 (incremental, on the base's guides)
+     - 0 (DRC and LVS pass)
+     - 508,254 um2 (22.5% of the free area), 6.97 mm2 die

@@ -6,33 +6,33 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-The current layout is that of commit b6ff805. Its figures come from `make -k signoff SIGNOFF_FLAGS=--record` on that commit (`runs/pbc_closure_signoff.rst`) and from the runs named in `runs/table.rst`. Commit c23e62b adds the last global route's overflow to the flow check and changes no layout. Later commits tried a changed structure for the die-area goal and reverted it, so the RTL is that of b6ff805, and made the floorplan's sizes settable for such tries, with the column floorplan's sizes as defaults (a clean checkout of ee24ac6 rebuilt final layouts and netlists of both levels identical to those of b6ff805 with `make -k signoff`, and gave the same verdicts and figures, `runs/pbc_structure_tries.rst`). A clean checkout of commit 5499b65 rebuilt the same layout with `make -k signoff` and gave the same verdicts and figures, with the record check passing at both levels. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline, with the clock skew and route overflow given below as its figures.
+Release 1.1 is commit d98b765 (`runs/release_1_1.rst`). Its top layout is an ECO on the routed top of commit b6ff805, the closure layout, which takes it onto the RTL with the builder's staging register: `HISTOGRAM` and `HOT_BIN` now change only when a map build ends, and a build that a BIST run or a reset abandons in any stage leaves them as they were (`runs/builder_abandon.rst`, `runs/pbc_eco.rst`). `make` rebuilds the base layout from the RTL with the ECO's patch in `eco/` taken back out, holds its netlist and final DEF to the SHA-256 of those of b6ff805, and then runs the ECO, which keeps every cell and wire that still serves. The partition's layout is that of b6ff805. The figures below come from the release run, `make -k signoff SIGNOFF_FLAGS=--release` on a clean checkout of d98b765, and from the runs named in `runs/table.rst`. Release 1.0 (commit b4b7cd8, `runs/release_1_0.rst`) had the same outline and is built from its own commit; its clock skew and route overflow are given below beside release 1.1's.
 
-**The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS and IR drop included, and leaves one open, `goals`, on the die-area goal (SIGNOFF OPEN). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation and the hand-off build all pass in the same run. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 20.7% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`), and three tries of a structure with one accumulator unit per macro missed by more and were reverted (`runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed once after, to register `bist_start` at the port (specification, RTL freeze).
+**The block is not signed off, and the outline target is not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc`, with the four partitions merged into its GDS, passes 31 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop, the ECO's `frozen` check against the base and the record of its figures included, and fails one, `goals`, on the die-area goal, which the release bars count as failed since it is pending (SIGNOFF OPEN without them). Flat timing, the scan shift and MBIST simulations, the four-state reset simulation, equivalence and the hand-off build all pass. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2, and its utilization at 22.5% against 55%: a wire budget of every cut and three attempts at 5.38 mm2 found the channels about twice short of tracks there (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`), and three tries of a structure with one accumulator unit per macro missed by more and were reverted (`runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed twice after, to register `bist_start` at the port and to stage the builder's results (specification, RTL freeze; Map build timing).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.205 ns at ss, hold +0.080 ns at ff, every mode; sign-off with partition views: top +0.212 / +0.084 ns, partition +0.468 / +0.111 ns | `runs/pbc_closure_signoff.rst` |
-| clock skew | not set by the requirements | across both levels 0.403 ns at ss and 0.146 ns at ff (0.695 and 0.229 ns at release 1.0); each slice's mean within 0.114 ns before and 0.050 ns after the top's registers at ss | `runs/clock_balance.rst` |
-| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/pbc_closure_signoff.rst` |
+| clock | 110.592 MHz (9.042 ns) at ss_100C_1v60 | flat, both levels: setup slack +0.235 ns at ss, hold +0.081 ns at ff, every mode; sign-off with partition views: top +0.211 / +0.087 ns, partition +0.468 / +0.111 ns | `runs/release_1_1.rst` |
+| clock skew | not set by the requirements | across both levels 0.407 ns at ss and 0.149 ns at ff (0.403 and 0.146 ns before the ECO, 0.695 and 0.229 ns at release 1.0); each slice's mean within 0.118 ns before and 0.043 ns after the top's registers at ss | `runs/pbc_eco.rst`, `runs/clock_balance.rst` |
+| uncertainty | 270 ps setup, 50 ps hold | in the constraints of both levels; sign-off's `sdc` check passes at both | `runs/release_1_1.rst` |
 | I/O delays | pixel 3.6 ns, macropixel out 4.1 ns, test and BIST 4.5 ns | top constraints, checked by sign-off's port budgets; partition budgets derived from them (specification, Port budgets) | `constraints/` |
-| modes | func, mbist, shift, with full scan and clock gating | both levels are timed in all three at three corners by sign-off, and flat in all three at ss and ff | `runs/pbc_closure_signoff.rst` |
+| modes | func, mbist, shift, with full scan and clock gating | both levels are timed in all three at three corners by sign-off, and flat in all three at ss and ff | `runs/release_1_1.rst` |
 | throughput | one tile per cycle, 2,048 cycles a subframe | 2,048 (testbench `workload`) | `make bench` |
 | latency | at most 12 cycles, tile to pins | 9 at full rate, 12 at most over all runs (also with 2 units) | `make bench`, `make bench-units2` |
-| MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/pbc_closure_signoff.rst` |
-| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 942; all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/pbc_closure_signoff.rst` |
+| MBIST | March C- on both ports of all 12 macros, result per macro by packet | passes on all 12 macros on RTL and on the final netlists in 10,248 cycles, and a stuck cell in any one macro sets exactly that macro's result bit (`make mbist-sim`); the testbench's `bist` run checks the start cycle exactly | `runs/mbist_simulation.rst`, `runs/release_1_1.rst` |
+| scan | 24 chains of at most 1,000 flops, none crossing a partition | partition 4 chains of 607 to 608, top 8 chains of 941 to 990 (7,759 flops); all 24 shift in simulation of the final netlists, and a chain broken on purpose fails | `runs/scan_shift.rst`, `runs/release_1_1.rst` |
 | outline | near 2.5:1, long edge at the bottom, inside 7 mm2; die-area goal 5.4 mm2 | 4,241.2 x 1,642.9 um, 6.97 mm2, 2.58:1; the goal is not met, a listed miss | `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst` |
-| cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 31,574 | sign-off's `size` |
-| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 66.2% placed and 71.0% of its core in cells at the end; top 20.7% placed, a listed miss | `make floorplan-check` |
+| cells | planned about 15,150 per partition and 90,300 in all as synthesized with `NORM_UNITS` = 8, the largest size (first estimates 20,000 and 108,000, made before the RTL); ceilings 30,000 and 56,000 | partition 15,151, top 31,732 | sign-off's `size` |
+| utilization | 60% in the partitions, 55% at the top | partition sized at 60%, 66.2% placed and 71.0% of its core in cells at the end; top 22.5% in the final layout (20.7% placed before the ECO), a listed miss | `make floorplan-check` |
 | channels | at most 25 um between partitions | 25.0 um | `make floorplan-check` |
 | pins | data, clock, reset at the bottom in column and lane order; test pins on top | as required at both levels | `make floorplan-check` |
-| layers | partitions met1 to met4, top met1 to met5 | as required; the partition's last global route has no overflow; the top's leaves 13 edges one track over the adjusted capacity on one layer (none over the raw track count, 30 at release 1.0), a listed miss; detailed routing has no violation | `make flow-check`, `runs/pbc_route_overflow.rst` |
-| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.064% (19.2 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/pbc_closure_signoff.rst` |
-| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone; flat timing, scan shift and MBIST on the netlists pass | `runs/pbc_closure_signoff.rst` |
+| layers | partitions met1 to met4, top met1 to met5 | as required; the partition's last global route has no overflow; the top's base leaves 13 edges one track over the adjusted capacity (30 at release 1.0), and the ECO's incremental route 263 edges on the guides that the base's routed edits left, none over the raw track count, a listed miss; detailed routing has no violation | `make flow-check`, `runs/pbc_route_overflow.rst`, `runs/pbc_eco.rst` |
+| IR drop | 3% per rail: 1% partition, 2% top | partition 0.011%; top 1.064% (19.2 mV), fed at both ends of each met5 strap, which runs to the die's edge where the chip's ring meets the block | `runs/release_1_1.rst` |
+| sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; top fails the die-area goal alone under the release bars; flat timing, scan shift and MBIST on the netlists pass | `runs/release_1_1.rst` |
 
-Closed: the specification and interface, the design review table, the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches), a second testbench of the top for the accumulator command forward on every macro (2 runs, on RTL only, `runs/mutants.rst`) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, flat timing, the scan shift and MBIST simulations, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal (specification, Structure for the 5.4 mm2 outline, with its review), the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
+Closed: the specification and interface, the design review table (with B1 to B6 from the review of the builder's fix), the reference model, the RTL of both levels with the top's testbench (12 runs; coverage at the top 98.5% of lines and 97.6% of branches by these alone, 98.5% and 98.2% with the extra runs), 17 extra runs of the top's testbench that abandon map builds in every stage of the builder, also with builds stretched by commands and tiles (on RTL only, `runs/builder_abandon.rst`), a second testbench of the top for the accumulator command forward on every macro (2 runs, on RTL only, `runs/mutants.rst`) and the slice's own testbench (5 runs, on RTL only), mutants at both levels, equivalence of each level's last netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS, the top's ECO on the routed base with its report (`make top-eco-report`) and the same RTL through the whole flow without it for comparison (`runs/pbc_eco.rst`), flat timing, the scan shift and MBIST simulations, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal (specification, Structure for the 5.4 mm2 outline, with its review), the clock balance between the levels (balanced on the routed tree, `runs/clock_balance.rst`), the hand-off views and notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the top's last global route, which leaves 13 gcell edges one track over capacity (`runs/pbc_route_overflow.rst`); no overflow should remain before detailed routing. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
+Open, each in `signoff/pending` with its figure: the outline against the die-area goal, the top's utilization, and the top's last global route, which leaves 13 gcell edges one track over capacity in the base and 263 in the ECO's incremental route (`runs/pbc_route_overflow.rst`, `runs/pbc_eco.rst`); no overflow should remain before detailed routing. The ECO is signed off in the top's own configuration, with a `[frozen]` table against the base, and not in a configuration of its own; the RTL holds the change, and the base is rebuilt with the patch in `eco/` taken back out. The extra runs of the top's testbench have not run on a netlist, since sign-off's netlist simulation takes the design file's twelve runs. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist.
 
 ## Documents
 
