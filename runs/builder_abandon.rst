@@ -110,7 +110,7 @@ What these runs do not cover
 After the fix
 -------------
 
-The builder now collects bins 16 to 1 in a staging register, and ``HISTOGRAM`` and ``HOT_BIN`` take them with bin 0 and the hot bin at the edge that sets ``build_done`` (specification, Map build timing). We ran the same benches on commit 80f5aaf, which has the fix in its final form, without the staging register's load enable.
+The builder now collects bins 16 to 1 in a staging register, and ``HISTOGRAM`` and ``HOT_BIN`` take them with bin 0 and the hot bin at the edge that sets ``build_done`` (specification, Map build timing). We ran the same benches on commit 80f5aaf, which has the fix in its final form, without the staging register's load enable. The fix costs 224 flops, which take the top from 7,535 to 7,759 of the 8,000 that its chains hold. Synthesized, the top grows from 31,590 to 31,748 cells and by 4,453 um2 of cell area (``make synth-top``, ``build/synth/pbc.counts`` at 5769085 and 80f5aaf), most of it the 224 flops, since the result registers lose their shift multiplexers.
 
 .. list-table::
    :header-rows: 1
