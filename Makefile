@@ -203,13 +203,14 @@ early: slice-early
 # SIGN-OFF
 # The whole sign-off run of each level, and the project's own checks of its layout
 SIGNOFF_OUT := $(BUILD)/signoff
-# SIGNOFF_FLAGS=--release applies the release bars in the whole runs of both levels.
+# SIGNOFF_FLAGS=--release applies the release bars in the whole run of every configuration.
 SIGNOFF_FLAGS ?=
 slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
 	signoff run signoff/pbc_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc_slice
 
 # TESTBENCH
-# The lock, the design description, every run of the testbench, its coverage and the mutants, at each level.
+# The lock, the design description, every run of the testbench, its coverage and the mutants, in each
+# configuration: the slice, the frozen top and the top's ECO (flow/pbc_eco.mk adds bench-eco).
 # The partition is tested where it stands, in the top's testbench, and alone at its ports by its own.
 # Coverage is checked from RTL freeze on.
 .PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
@@ -227,35 +228,38 @@ bench-units2:
 	scripts/bench_units.sh 2
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed layout of each level against the floorplan and scan targets of the specification. At the top,
-# where the layout comes from an ECO on a routed base, the flow names the stage that is checked.
-floorplan-check: floorplan-check-slice floorplan-check-top
+# The placed layout of each level against the floorplan and scan targets of the specification: the
+# slice's and the frozen top's placement, and the final layout of the top's ECO, which is handed off.
+# A miss listed in signoff/pending under the configuration's name is reported and passes.
+.PHONY: floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-eco
+floorplan-check: floorplan-check-slice floorplan-check-top floorplan-check-eco
+# floorplan_check(LEVEL,CONFIGURATION,DEF,MACRO LEFS,REPORT)
+floorplan_check = LEVEL=$(1) CHECK_NAME=$(2) DEF=$(3) MACRO_LEFS="$(4)" \
+    openroad -exit -no_init scripts/check_floorplan.tcl > $(5) 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(5); exit $$status
 floorplan-check-slice: $(SLICE_DIR)/place.stamp
-	LEVEL=pbc_slice DEF=$(SLICE_DIR)/place.def MACRO_LEFS="" \
-	    openroad -exit -no_init scripts/check_floorplan.tcl > $(SLICE_DIR)/reports/floorplan_check.rpt 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(SLICE_DIR)/reports/floorplan_check.rpt; exit $$status
-TOP_CHECKED_STAGE ?= place
-floorplan-check-top:
-	LEVEL=pbc DEF=$(BUILD)/pbc/$(TOP_CHECKED_STAGE).def MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
-	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/pbc/reports/floorplan_check.rpt 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOORPLAN)' $(BUILD)/pbc/reports/floorplan_check.rpt; exit $$status
+	$(call floorplan_check,pbc_slice,pbc_slice,$(SLICE_DIR)/place.def,,$(SLICE_DIR)/reports/floorplan_check.rpt)
+floorplan-check-top: $(BUILD)/pbc/place.stamp
+	$(call floorplan_check,pbc,pbc,$(BUILD)/pbc/place.def,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef,$(BUILD)/pbc/reports/floorplan_check.rpt)
+floorplan-check-eco:
+	$(call floorplan_check,pbc,pbc_eco,$(TOP_OUT_DIR)/$(TOP_CHECKED_STAGE).def,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef,$(TOP_OUT_DIR)/reports/floorplan_check.rpt)
 
 # FLOW RESULTS
-# The last stage of each level: slack, placement, supplies and, once routed, wires on every net. A miss
-# listed in signoff/pending is reported and passes.
-.PHONY: flow-check flow-check-slice flow-check-top
-TOP_LAST_STAGE ?= place
-flow-check: flow-check-slice flow-check-top
+# The last stage of each level: slack, placement, supplies and, once routed, wires on every net and the
+# overflow of the global route whose guides it followed. A miss listed in signoff/pending under the
+# configuration's name is reported and passes.
+.PHONY: flow-check flow-check-slice flow-check-top flow-check-eco
+flow-check: flow-check-slice flow-check-top flow-check-eco
+# flow_check(LEVEL,CONFIGURATION,FOLDER,STAGE,GUIDE STAGE,MACRO LEFS)
+flow_check = LEVEL=$(1) CHECK_NAME=$(2) LEVEL_DIR=$(3) STAGE=$(4) GUIDE_STAGE=$(5) MACRO_LEFS="$(6)" \
+    openroad -exit -no_init scripts/check_flow.tcl > $(3)/reports/flow_check.rpt 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(3)/reports/flow_check.rpt; exit $$status
 flow-check-slice: $(SLICE_DIR)/final.stamp
-	LEVEL=pbc_slice STAGE=final LEVEL_DIR=$(SLICE_DIR) GUIDE_STAGE=route_global MACRO_LEFS="" \
-	    openroad -exit -no_init scripts/check_flow.tcl > $(SLICE_DIR)/reports/flow_check.rpt 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(SLICE_DIR)/reports/flow_check.rpt; exit $$status
-TOP_GUIDE_STAGE ?= route_global
-flow-check-top:
-	LEVEL=pbc STAGE=$(TOP_LAST_STAGE) LEVEL_DIR=$(BUILD)/pbc GUIDE_STAGE=$(TOP_GUIDE_STAGE) \
-	    MACRO_LEFS="$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef" \
-	    openroad -exit -no_init scripts/check_flow.tcl > $(BUILD)/pbc/reports/flow_check.rpt 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL|PENDING|FLOW)' $(BUILD)/pbc/reports/flow_check.rpt; exit $$status
+	$(call flow_check,pbc_slice,pbc_slice,$(SLICE_DIR),final,route_global,)
+flow-check-top: $(BUILD)/pbc/final.stamp
+	$(call flow_check,pbc,pbc,$(BUILD)/pbc,final,route_global,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
+flow-check-eco:
+	$(call flow_check,pbc,pbc_eco,$(TOP_OUT_DIR),$(TOP_LAST_STAGE),$(TOP_GUIDE_STAGE),$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
 
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
@@ -264,6 +268,7 @@ CI_TARGETS := slice-groute slice-route slice-views slice-early top-synth-early
 SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
+include flow/pbc_eco.mk
 include flow/scan_sim.mk
 include flow/mbist_sim.mk
 include flow/flat.mk
@@ -278,8 +283,9 @@ signoff: $(SIGNOFF_TARGETS)
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL. Scan shift is held off and the scan outputs are
-# left out, since the chains are stitched only in the layout. Once the top's flow writes a netlist
-# later than synthesis, it names it in TOP_LAST_NETLIST and its stamp in TOP_LAST_STAMP.
+# left out, since the chains are stitched only in the layout. At the top that is the netlist of the
+# layout that is handed off (TOP_LAST_NETLIST, with its stamp in TOP_LAST_STAMP), the ECO's final
+# netlist, against the patched RTL (TOP_OUT_RTL), both named by flow/pbc_eco.mk.
 EQUIV_ROOT := $(BUILD)/equiv
 EQUIV_BUDGET := 600
 TOP_LAST_NETLIST ?= $(SYNTH_DIR)/pbc.v
@@ -305,7 +311,7 @@ equiv-slice: $(SLICE_DIR)/final.stamp
 # while it switches.
 equiv-top: export EQUIV_DIR := $(EQUIV_ROOT)/pbc
 equiv-top: export EQUIV_TOP := pbc
-equiv-top: export EQUIV_RTL := $(TOP_RTL)
+equiv-top: export EQUIV_RTL := $(TOP_OUT_RTL)
 equiv-top: export EQUIV_NETLIST := $(TOP_LAST_NETLIST)
 equiv-top: export EQUIV_BLACKBOXES := pbc_slice
 equiv-top: export EQUIV_LIBS := $(LIB_SLOW) $(SRAM_LIBS)
@@ -315,17 +321,17 @@ equiv-top: $(TOP_LAST_STAMP) $(SRAM_LIBS)
 	$(equivalence)
 
 # FOUR-STATE RESET SIMULATION
-# The whole top from an unknown state and unknown SRAM contents, with a minimum-length reset and a
-# tile offered as it ends. A second run draws a random start in two states and must give the same
-# outputs.
+# The whole top, in the RTL of the layout that is handed off (the ECO's patched copy), from an
+# unknown state and unknown SRAM contents, with a minimum-length reset and a tile offered as it
+# ends. A second run draws a random start in two states and must give the same outputs.
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 xcheck: export XCHECK_DIR := $(BUILD)/xcheck
 xcheck: export XCHECK_BENCH := pbc_xcheck_tb
 xcheck: export XCHECK_PART := pbc
-xcheck: export XCHECK_FILES := tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v) $(TOP_RTL) tb/pbc_xcheck_tb.sv
+xcheck: export XCHECK_FILES := tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v) $(TOP_OUT_RTL) tb/pbc_xcheck_tb.sv
 xcheck: export XCHECK_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 xcheck: export XCHECK_SEED := 1
-xcheck:
+xcheck: $(TOP_OUT_SRC)/patch.stamp
 	$(reset_simulation)
 
 ci: equiv xcheck bench bench-units2 floorplan-check flow-check

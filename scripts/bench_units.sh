@@ -1,74 +1,77 @@
 #!/usr/bin/env bash
-# Runs every testbench run with NORM_UNITS set to the first argument, so that throttling is exercised.
+# Runs every testbench run with NORM_UNITS set to the first argument, so that throttling is exercised:
+# the design file's runs of the frozen top and of its ECO, and every [[extra_bench]] of each sign-off
+# configuration, each built with its configuration's RTL and macro models. The ECO's configuration
+# reads the patched copy of the sources that make writes (make eco-sources).
 set -u
 units=${1:?units}
 out=build/bench_units$units
 mkdir -p "$out"
+configs=(signoff/pbc_slice.toml signoff/pbc.toml signoff/pbc_eco.toml)
 
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/pbc.json"))["files"]))')"
-read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/pbc.json"))["bench"]["files"]))')"
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/pbc.json"))["bench"]["plusargs"]))')
-
-# BUILD
 # The clock gate's cell comes from the kit's own functional models.
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module pbc_tb -Mdir "$out/obj" -o bench \
-        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sram/*.v "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
-    tail -n 20 "$out/build.log"
-    echo "0 passed, ${#runs[@]} failed"
-    exit 1
-fi
-
-# RUNS
 passed=0
 failed=0
-for run in "${runs[@]}"; do
-    name=${run#+}
-    name=${name//=/_}
-    log="$out/$name.log"
-    timeout 120 "$out/obj/bench" $run +period_ns=9.042 > "$log" 2>&1
-    # The simulator's own report lines start with "- " and follow the bench's last line.
-    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-        passed=$((passed + 1))
-        echo "pass  $run ($(grep -h '^FIGURE' "$log" | tr '\n' ' '))"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $run: $(grep -m 1 -iE 'error|fail' "$log")"
-    fi
-done
+declare -A built
 
-# EXTRA BENCHES
-# Every [[extra_bench]] of each sign-off configuration, built with its level's RTL and macro models
-for config in signoff/pbc_slice.toml signoff/pbc.toml; do
-    read -r -a level_rtl <<< "$(python3 -c "import json, tomllib; c = tomllib.load(open('$config', 'rb')); print(' '.join(json.load(open(c['design']))['files']))")"
-    read -r -a models <<< "$(python3 -c "import tomllib; c = tomllib.load(open('$config', 'rb')); print(' '.join(f for m in c.get('macro', []) for f in m.get('model', [])))")"
-    extra=$(python3 -c "import tomllib; print(len(tomllib.load(open('$config', 'rb')).get('extra_bench', [])))")
-    for ((index = 0; index < extra; index++)); do
-        top=$(python3 -c "import tomllib; print(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['top'])")
-        read -r -a extra_files <<< "$(python3 -c "import tomllib; print(' '.join(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['files']))")"
-        mapfile -t extra_runs < <(python3 -c "import tomllib; print('\n'.join(tomllib.load(open('$config', 'rb'))['extra_bench'][$index]['plusargs']))")
-        if ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
-                -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module "$top" -Mdir "$out/${top}_obj" -o bench \
-                "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" "${level_rtl[@]}" "${extra_files[@]}" > "$out/${top}_build.log" 2>&1; then
-            tail -n 20 "$out/${top}_build.log"
-            failed=$((failed + ${#extra_runs[@]}))
-            continue
+# field(CONFIG, PYTHON EXPRESSION): a value from a configuration (c) and its design file (d)
+field() {
+    python3 -c "import json, sys, tomllib; c = tomllib.load(open('$1', 'rb')); d = json.load(open(c['design'])); print($2)"
+}
+
+# build_and_run(CONFIG, LABEL, TOP, FILES, RUNS...)
+build_and_run() {
+    local config=$1 label=$2 top=$3 files=$4
+    shift 4
+    local -a level_rtl models bench
+    read -r -a level_rtl <<< "$(field "$config" '" ".join(d["files"])')"
+    read -r -a models <<< "$(field "$config" '" ".join(f for m in c.get("macro", []) for f in m.get("model", []))')"
+    read -r -a bench <<< "$files"
+    # Runs of one bench on the same sources share one build.
+    local key obj=$label
+    key=$(printf '%s\n' "$top" "${models[@]}" "${level_rtl[@]}" "${bench[@]}" | sha256sum | cut -c 1-16)
+    if [ -n "${built[$key]:-}" ]; then
+        obj=${built[$key]}
+    elif ! verilator --binary --timing -j 4 -O1 -Wno-fatal -Wno-lint -Wno-style \
+            -DFUNCTIONAL -DUNIT_DELAY= +define+PBC_NORM_UNITS="$units" --top-module "$top" -Mdir "$out/${obj}_obj" -o bench \
+            "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" "${level_rtl[@]}" "${bench[@]}" > "$out/${label}_build.log" 2>&1; then
+        tail -n 20 "$out/${label}_build.log"
+        echo "FAIL  $label: build failed, $# runs not run"
+        failed=$((failed + $#))
+        return
+    else
+        built[$key]=$label
+    fi
+    for run in "$@"; do
+        local name=${label}_${run#+}
+        name=${name//=/_}
+        name=${name// +/_}
+        local log="$out/$name.log"
+        timeout 120 "$out/${obj}_obj/bench" $run +period_ns=9.042 > "$log" 2>&1
+        # The simulator's own report lines start with "- " and follow the bench's last line.
+        if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+            passed=$((passed + 1))
+            echo "pass  $label $run ($(grep -h '^FIGURE' "$log" | tr '\n' ' '))"
+        else
+            failed=$((failed + 1))
+            echo "FAIL  $label $run: $(grep -m 1 -iE 'error|fail' "$log")"
         fi
-        for run in "${extra_runs[@]}"; do
-            name=${top}_${run#+}
-            name=${name//=/_}
-            name=${name// +/_}
-            log="$out/$name.log"
-            timeout 120 "$out/${top}_obj/bench" $run +period_ns=9.042 > "$log" 2>&1
-            if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-                passed=$((passed + 1))
-                echo "pass  $top $run"
-            else
-                failed=$((failed + 1))
-                echo "FAIL  $top $run: $(grep -m 1 -iE 'error|fail' "$log")"
-            fi
-        done
+    done
+}
+
+for config in "${configs[@]}"; do
+    name=$(basename "$config" .toml)
+    if [ "$name" != pbc_slice ]; then
+        mapfile -t runs < <(field "$config" '"\n".join(d["bench"]["plusargs"])')
+        build_and_run "$config" "$name" "$(field "$config" 'd["bench"]["top"]')" \
+            "$(field "$config" '" ".join(d["bench"]["files"])')" "${runs[@]}"
+    fi
+    extra=$(field "$config" 'len(c.get("extra_bench", []))')
+    for ((index = 0; index < extra; index++)); do
+        mapfile -t runs < <(field "$config" "'\n'.join(c['extra_bench'][$index]['plusargs'])")
+        build_and_run "$config" "${name}_extra$index" "$(field "$config" "c['extra_bench'][$index]['top']")" \
+            "$(field "$config" "' '.join(c['extra_bench'][$index]['files'])")" "${runs[@]}"
     done
 done
 

@@ -3,8 +3,10 @@ set level $::env(LEVEL)
 set failures 0
 set checks 0
 
-# A miss whose key (floorplan_LEVEL_CHECK, without colons) stands in signoff/pending is reported as
-# pending and does not fail the run.
+# A miss whose key (floorplan_NAME_CHECK, without colons) stands in signoff/pending is reported as
+# pending and does not fail the run. NAME is the sign-off configuration's (CHECK_NAME), by default
+# the level's.
+set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : $level}]
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -16,7 +18,7 @@ if {[file exists signoff/pending]} {
 
 proc result {name ok text} {
     incr ::checks
-    set key "floorplan_${::level}_[string map {{ } _ - _} $name]"
+    set key "floorplan_${::check_name}_[string map {{ } _ - _} $name]"
     if {$ok} {
         puts "pass  $name: $text"
     } elseif {$key in $::pending} {

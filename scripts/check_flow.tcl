@@ -3,7 +3,9 @@ set stage $::env(STAGE)
 set level_dir $::env(LEVEL_DIR)
 set failures 0
 
-# A miss whose key (flow_LEVEL_CHECK) stands in signoff/pending is reported as pending.
+# A miss whose key (flow_NAME_CHECK) stands in signoff/pending is reported as pending. NAME is the
+# sign-off configuration's (CHECK_NAME), by default the level's.
+set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : $level}]
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -14,7 +16,7 @@ if {[file exists signoff/pending]} {
 }
 
 proc result {name ok text} {
-    set key "flow_${::level}_$name"
+    set key "flow_${::check_name}_$name"
     if {$ok} {
         puts "pass  $name: $text"
     } elseif {$key in $::pending} {

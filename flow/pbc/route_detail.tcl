@@ -1,8 +1,7 @@
 source flow/common/setup.tcl
 source flow/common/routed_edit.tcl
 set ::clock_tree_built 1
-# The global route of the layout's own flow, or that of an ECO on a routed layout
-open_stage $::env(ROUTE_INPUT)
+open_stage route_global
 
 # DETAILED ROUTE
 # The router's own check ends the run. The database is saved either way, and the stage fails on
