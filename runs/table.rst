@@ -366,3 +366,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 263 (incremental, on the base's guides)
      - 0 (DRC and LVS pass)
      - 508,254 um2 (22.5% of the free area), 6.97 mm2 die
+   * - `pbc_eco_configuration <pbc_eco_configuration.rst>`_, the ECO in a configuration of its own, 0c0c291, whole sign-off runs of ``pbc`` and ``pbc_eco`` with ``--record``
+     - sign-off
+     - 0.212 (``pbc``), 0.211 (``pbc_eco``)
+     - 0
+     - 0.084 (``pbc``), 0.087 (``pbc_eco``)
+     - 13 (``pbc``), 263 (``pbc_eco``, incremental); from scratch 7 and 2
+     - 0 (DRC and LVS pass)
+     - 501,326 um2 (``pbc``), 508,254 um2 (``pbc_eco``), 6.97 mm2 die
