@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-The figures below come from the top's layout of release 1.1, an ECO that takes the layout of commit b6ff805 onto the RTL with the builder's staging register (run record *Top ECO: the builder's staging register*). The ECO adds 224 scan flops and their logic in the top's control and keeps every other cell and wire that still serves, so the outline, pins, straps and partitions are those of b6ff805. Against release 1.0 that layout has no rows and no met4 straps in the gaps between SRAMs, met4 straps at twice the met5 pitch, a clock tree balanced on its extracted wires with buffers at the slices' clock pins, and timing repair that keeps 0.2 ns of setup on the layout program's extraction. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the top's whole sign-off run on it (``make -k signoff SIGNOFF_FLAGS=--record``, run record *Top ECO: the builder's staging register*). ``make handoff`` rebuilds every view from the final layouts of both levels.
+The figures below come from the top's layout of release 1.1.1, an ECO that takes the layout of the frozen design, commit b6ff805, onto its RTL with the builder's staging register (run records *Top ECO: the builder's staging register* and *Top ECO in a configuration of its own*). That layout is the one that is handed off; it equals release 1.1's byte for byte. The ECO adds 224 scan flops and their logic in the top's control and keeps every other cell and wire that still serves, so the outline, pins, straps and partitions are those of b6ff805. Against release 1.0 that layout has no rows and no met4 straps in the gaps between SRAMs, met4 straps at twice the met5 pitch, a clock tree balanced on its extracted wires with buffers at the slices' clock pins, and timing repair that keeps 0.2 ns of setup on the layout program's extraction. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the whole sign-off run of the ECO's configuration, ``pbc_eco``, on it (run record *Release 1.1.1*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Hand-off views
 --------------
@@ -287,7 +287,7 @@ In ``shift`` mode ``test_mode`` takes every register's reset straight from the p
 Power
 -----
 
-The top's whole sign-off run on the ECO layout measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
+The ECO's whole sign-off run measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ The top's whole sign-off run on the ECO layout measured the power at tt_025C_1v8
      - 126.5
    * - four slices, 23.63 each from the slice's own sign-off run
      - 94.5
-   * - the top's own cells, clock tree included
+   * - the top's own cells, of which 19.2 in the clock tree
      - 72.5
    * - total
      - 293.6
@@ -318,10 +318,10 @@ The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
 Open items
 ----------
 
-The partition passes its whole sign-off (SIGNOFF PASS). The top's whole run on the ECO layout passed every check and left ``goals`` open on the die-area goal (SIGNOFF OPEN), so the block is not signed off. These misses stand in the sign-off configuration's pending list:
+The partition passes its whole sign-off (SIGNOFF PASS). The whole runs of the frozen top (``pbc``) and of the ECO (``pbc_eco``) each passed every check but ``goals``, which they leave open on the die-area goal (SIGNOFF OPEN), so the block is not signed off. These misses stand in the pending list for both:
 
-- The top's utilization is 22.5% against 55% (``make floorplan-check`` on the final layout; 20.7% in the placement of b6ff805), because the banded floorplan needs wide channels and a control spine to route.
-- The base layout's last global route leaves 13 gcell edges one track over their adjusted capacity, and the ECO's incremental route 263 edges (299 tracks), on the guides that the base's routed edits left (``make flow-check``). None is over its raw track count, and detailed routing ends with no violation (run records *Global route overflow at the top* and *Top ECO: the builder's staging register*).
+- The top's utilization is 22.5% against 55% (``make floorplan-check`` on the ECO's final layout; 20.7% in the placement of b6ff805), because the banded floorplan needs wide channels and a control spine to route.
+- The frozen layout's last global route leaves 13 gcell edges one track over their adjusted capacity, and the ECO's incremental route 263 edges (299 tracks), on the guides that the frozen layout's routed edits left (``make flow-check``). None is over its raw track count, and detailed routing ends with no violation. Global routes from scratch of the final databases, which only count, leave 7 edges in the frozen layout and 2 in the ECO's (run records *Global route overflow at the top* and *Top ECO in a configuration of its own*).
 - The outline is 6.97 mm2 against the goal of 5.4 mm2. Three attempts at 5.4 mm2 found the channels about twice short of tracks (run record *Top level: attempts at a 5.4 mm2 outline*), so the outline stays as routed.
 
 No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection to the met5 strap ends has not been drawn or checked at the chip.

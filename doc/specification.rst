@@ -205,7 +205,7 @@ Map build timing
 
 The build reads each of the 512 words of the eight accumulator macros twice (histogram, then map and clears), about 1,030 to 1,200 cycles in all. It starts once the frame's last ambient write has landed. The next ambient gate of the same index comes 2,048 - 64 = 1,984 cycles later at full rate, so the build ends before it. A new ``AMBIENT_GATE`` is applied only when no build is running or pending, because a lower index could otherwise bring the next gate forward into the build.
 
-The columns stream their partial histograms to the sequencer twice, after the histogram pass for the hot bin and after the map pass for the result registers. The second stream fills a staging register with bins 16 to 1, and ``HISTOGRAM`` and ``HOT_BIN`` take the staged bins, bin 0 and the hot bin together in the cycle that the build ends, the same edge at which ``build_done`` is set. A build that a BIST run or a reset abandons in any stage, RESULTS included, therefore leaves them as they were, and a read during a build never sees a mix of two builds. The staging register holds 224 flops without reset, which takes the top from 7,535 to 7,759 of the 8,000 flops that its eight chains hold.
+The columns stream their partial histograms to the sequencer twice, after the histogram pass for the hot bin and after the map pass for the result registers. The second stream fills a staging register with bins 16 to 1, and ``HISTOGRAM`` and ``HOT_BIN`` take the staged bins, bin 0 and the hot bin together in the cycle that the build ends, the same edge at which ``build_done`` is set. A build that a BIST run or a reset abandons in any stage, RESULTS included, therefore leaves them as they were, and a read during a build never sees a mix of two builds. The staging register holds 224 flops without reset, which takes the top from 7,535 to 7,759 of the 8,000 flops that its eight chains hold. The frozen design in ``rtl/`` has no staging register; the ECO adds it (RTL freeze).
 
 The frame length sets how many samples each pixel gets, from 1 (8 subframes) to 256 (2,048 subframes). A pixel whose every sample is 255 reaches 255 x samples, at most 65,280, so the 16-bit accumulator cannot saturate in a legal frame. The builder therefore disables a pixel at 255 x samples (every sample saturated), and also at 65,535, which only a command can preload.
 
@@ -457,3 +457,4 @@ The RTL was frozen at commit 41443c0. Both levels have been routed to GDS from i
 Changes after the freeze:
 
 - ``bist_start`` passes a port register. A review of the landed layout found that the pin reached the map columns' prefetch enable through logic, as well as ``pix_ready`` and the BIST engine's clock gate, so its 4.27 ns budget held only because the pin stands over the control spine. The register makes a run start one cycle later (Moorhen-PBC interface note, Memory BIST). The change touches only the top, so the partition's layout and sign-off stand.
+- The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. This change is an ECO on the routed layout of the frozen design (commit b6ff805): ``rtl/``, the testbench and the reference model keep the frozen design, and the change of all three stands as one patch in ``eco/``, which the build applies to a copy of them. The ECO has a sign-off configuration of its own, and its layout is the one that is handed off. The partition is not touched.

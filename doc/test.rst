@@ -217,7 +217,7 @@ The BIST engine ``pbc_mbist`` drives all twelve macros in parallel through a col
      - up
      - read 0
 
-A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the RTL and on the final netlists of the ECO layout (run record *Top ECO: the builder's staging register*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
+A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the ECO's patched RTL and on the final netlists of the ECO layout (run records *Top ECO: the builder's staging register* and *Top ECO in a configuration of its own*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
 
 Running a test
 ~~~~~~~~~~~~~~
