@@ -335,4 +335,4 @@ xcheck: $(TOP_OUT_SRC)/patch.stamp
 	$(reset_simulation)
 
 ci: equiv xcheck bench bench-units2 floorplan-check flow-check
-signoff: xcheck
+signoff: xcheck equiv floorplan-check flow-check

@@ -58,7 +58,7 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench of the slice, the frozen top and the ECO (lock, design, bench, coverage, mutants), every testbench again with two units per slice, the four-state reset simulation, the flow of every level through detailed routing and the ECO to its final layout with its report and the overflow count, the early sign-off of each placed layout, the floorplan and scan check and the flow-result check of the slice, the frozen top and the ECO, the runs of the fix on the ECO's netlists and the frozen top's, the scan shift and MBIST simulations, and equivalence of each level's last netlist with its RTL |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of `pbc_slice`, `pbc` (the frozen top) and `pbc_eco` (the ECO), each into its own folder under `build/signoff`, and on the ECO the hand-off views, the scan shift and MBIST simulations, flat timing, the four-state reset simulation and the runs of the fix; `SIGNOFF_FLAGS=--release` applies the release bars, and `make -k signoff` goes on past a configuration that fails |
+| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` of `pbc_slice`, `pbc` (the frozen top) and `pbc_eco` (the ECO), each into its own folder under `build/signoff`, and on the ECO the hand-off views, the scan shift and MBIST simulations, flat timing, the four-state reset simulation, equivalence and the runs of the fix, with the floorplan and flow checks of every configuration; `SIGNOFF_FLAGS=--release` applies the release bars, and `make -k signoff` goes on past a configuration that fails |
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff`, `make eco-netlist-runs` | the project's own checks of the ECO and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make top-final`, `make eco-sources`, `make top-eco-final`, `make top-eco-report`, `make top-eco-overflow` | the frozen top's layout in `build/pbc` (netlist and final DEF held to the SHA-256 of b6ff805's); the patched copy of the sources in `build/pbc_eco/src`; the ECO's layout in `build/pbc_eco`; the ECO's report of changed cells and nets, slack and clock skew against the frozen top; and the overflow of global routes from scratch of both final databases |
 | `make synth`, `make slice-final`, `make top-place` | single stages; each reruns only when the content of its inputs changed |
