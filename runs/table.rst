@@ -374,3 +374,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13 (``pbc``), 263 (``pbc_eco``, incremental); from scratch 7 and 2
      - 0 (DRC and LVS pass)
      - 501,326 um2 (``pbc``), 508,254 um2 (``pbc_eco``), 6.97 mm2 die
+   * - `release_1_1_1 <release_1_1_1.rst>`_, clean checkout of 3615684, ``make -k signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.212 (``pbc``), 0.211 (``pbc_eco``)
+     - 0
+     - 0.084 (``pbc``), 0.087 (``pbc_eco``)
+     - 13 (``pbc``), 263 (``pbc_eco``, incremental); from scratch 7 and 2
+     - 0 (DRC and LVS pass)
+     - 501,326 um2 (``pbc``), 508,254 um2 (``pbc_eco``), 6.97 mm2 die
