@@ -120,6 +120,8 @@ The project's own checks, in the same run, all on the ECO unless named:
 - Equivalence: the slice's final netlist with its RTL, and the ECO's final netlist with the patched RTL, with ``scan_en`` and ``test_mode`` at 0 (exit 0 each).
 - ``make floorplan-check`` and ``make flow-check`` pass for the slice, the frozen top and the ECO, with the top's utilization and overflow pending under ``pbc`` and ``pbc_eco``.
 
+CI (``.ci/run`` on a clean clone of 43ef099, this record's commit before this line, with an empty HOME) passed in 21 min 56 s alone on the machine.
+
 What failed or was not run
 --------------------------
 
