@@ -30,9 +30,6 @@ scan_simulation = bash tools/scan_shift.sh
 # MBIST_* variables
 mbist_simulation = bash tools/mbist_sim.sh
 
-# ECO_UPDATE: the top's ECO stage sources this to take the routed base onto the new netlist
-ECO_UPDATE := tools/eco_update.tcl
-
 # netlist_bench: runs of a testbench on the final netlists from an unknown state, driven by the
 # NETLIST_BENCH_* variables
 netlist_bench = bash tools/netlist_bench.sh
