@@ -210,7 +210,7 @@ slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc
 
 # TESTBENCH
 # The lock, the design description, every run of the testbench, its coverage and the mutants, in each
-# configuration: the slice, the frozen top and the top's ECO (flow/pbc_eco.mk adds bench-eco).
+# configuration: the slice and the top.
 # The partition is tested where it stands, in the top's testbench, and alone at its ports by its own.
 # Coverage is checked from RTL freeze on.
 .PHONY: bench bench-slice bench-top floorplan-check floorplan-check-slice floorplan-check-top
@@ -228,11 +228,10 @@ bench-units2:
 	scripts/bench_units.sh 2
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed layout of each level against the floorplan and scan targets of the specification: the
-# slice's and the frozen top's placement, and the final layout of the top's ECO, which is handed off.
-# A miss listed in signoff/pending under the configuration's name is reported and passes.
-.PHONY: floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-eco
-floorplan-check: floorplan-check-slice floorplan-check-top floorplan-check-eco
+# The placed layout of each level against the floorplan and scan targets of the specification. A miss
+# listed in signoff/pending under the configuration's name is reported and passes.
+.PHONY: floorplan-check floorplan-check-slice floorplan-check-top
+floorplan-check: floorplan-check-slice floorplan-check-top
 # floorplan_check(LEVEL,CONFIGURATION,DEF,MACRO LEFS,REPORT)
 floorplan_check = LEVEL=$(1) CHECK_NAME=$(2) DEF=$(3) MACRO_LEFS="$(4)" \
     openroad -exit -no_init scripts/check_floorplan.tcl > $(5) 2>&1; \
@@ -241,15 +240,13 @@ floorplan-check-slice: $(SLICE_DIR)/place.stamp
 	$(call floorplan_check,pbc_slice,pbc_slice,$(SLICE_DIR)/place.def,,$(SLICE_DIR)/reports/floorplan_check.rpt)
 floorplan-check-top: $(BUILD)/pbc/place.stamp
 	$(call floorplan_check,pbc,pbc,$(BUILD)/pbc/place.def,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef,$(BUILD)/pbc/reports/floorplan_check.rpt)
-floorplan-check-eco:
-	$(call floorplan_check,pbc,pbc_eco,$(TOP_OUT_DIR)/$(TOP_CHECKED_STAGE).def,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef,$(TOP_OUT_DIR)/reports/floorplan_check.rpt)
 
 # FLOW RESULTS
 # The last stage of each level: slack, placement, supplies and, once routed, wires on every net and the
 # overflow of the global route whose guides it followed. A miss listed in signoff/pending under the
 # configuration's name is reported and passes.
-.PHONY: flow-check flow-check-slice flow-check-top flow-check-eco
-flow-check: flow-check-slice flow-check-top flow-check-eco
+.PHONY: flow-check flow-check-slice flow-check-top
+flow-check: flow-check-slice flow-check-top
 # flow_check(LEVEL,CONFIGURATION,FOLDER,STAGE,GUIDE STAGE,MACRO LEFS)
 flow_check = LEVEL=$(1) CHECK_NAME=$(2) LEVEL_DIR=$(3) STAGE=$(4) GUIDE_STAGE=$(5) MACRO_LEFS="$(6)" \
     openroad -exit -no_init scripts/check_flow.tcl > $(3)/reports/flow_check.rpt 2>&1; \
@@ -257,9 +254,7 @@ flow_check = LEVEL=$(1) CHECK_NAME=$(2) LEVEL_DIR=$(3) STAGE=$(4) GUIDE_STAGE=$(
 flow-check-slice: $(SLICE_DIR)/final.stamp
 	$(call flow_check,pbc_slice,pbc_slice,$(SLICE_DIR),final,route_global,)
 flow-check-top: $(BUILD)/pbc/final.stamp
-	$(call flow_check,pbc,pbc,$(BUILD)/pbc,final,route_global,$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
-flow-check-eco:
-	$(call flow_check,pbc,pbc_eco,$(TOP_OUT_DIR),$(TOP_LAST_STAGE),$(TOP_GUIDE_STAGE),$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
+	$(call flow_check,pbc,pbc,$(BUILD)/pbc,$(TOP_LAST_STAGE),$(TOP_GUIDE_STAGE),$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
 
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
@@ -268,7 +263,6 @@ CI_TARGETS := slice-groute slice-route slice-views slice-early top-synth-early
 SIGNOFF_TARGETS := slice-signoff
 
 -include flow/pbc.mk
-include flow/pbc_eco.mk
 include flow/scan_sim.mk
 include flow/mbist_sim.mk
 include flow/flat.mk
@@ -283,9 +277,8 @@ signoff: $(SIGNOFF_TARGETS)
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL. Scan shift is held off and the scan outputs are
-# left out, since the chains are stitched only in the layout. At the top that is the netlist of the
-# layout that is handed off (TOP_LAST_NETLIST, with its stamp in TOP_LAST_STAMP), the ECO's final
-# netlist, against the patched RTL (TOP_OUT_RTL), both named by flow/pbc_eco.mk.
+# left out, since the chains are stitched only in the layout. At the top that is the final netlist
+# (TOP_LAST_NETLIST, with its stamp in TOP_LAST_STAMP, named by flow/pbc.mk).
 EQUIV_ROOT := $(BUILD)/equiv
 EQUIV_BUDGET := 600
 TOP_LAST_NETLIST ?= $(SYNTH_DIR)/pbc.v
@@ -311,7 +304,7 @@ equiv-slice: $(SLICE_DIR)/final.stamp
 # while it switches.
 equiv-top: export EQUIV_DIR := $(EQUIV_ROOT)/pbc
 equiv-top: export EQUIV_TOP := pbc
-equiv-top: export EQUIV_RTL := $(TOP_OUT_RTL)
+equiv-top: export EQUIV_RTL := $(TOP_RTL)
 equiv-top: export EQUIV_NETLIST := $(TOP_LAST_NETLIST)
 equiv-top: export EQUIV_BLACKBOXES := pbc_slice
 equiv-top: export EQUIV_LIBS := $(LIB_SLOW) $(SRAM_LIBS)
@@ -321,17 +314,16 @@ equiv-top: $(TOP_LAST_STAMP) $(SRAM_LIBS)
 	$(equivalence)
 
 # FOUR-STATE RESET SIMULATION
-# The whole top, in the RTL of the layout that is handed off (the ECO's patched copy), from an
-# unknown state and unknown SRAM contents, with a minimum-length reset and a tile offered as it
-# ends. A second run draws a random start in two states and must give the same outputs.
+# The whole top in RTL, from an unknown state and unknown SRAM contents, with a minimum-length reset
+# and a tile offered as it ends. A second run draws a random start in two states and must give the same outputs.
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 xcheck: export XCHECK_DIR := $(BUILD)/xcheck
 xcheck: export XCHECK_BENCH := pbc_xcheck_tb
 xcheck: export XCHECK_PART := pbc
-xcheck: export XCHECK_FILES := tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v) $(TOP_OUT_RTL) tb/pbc_xcheck_tb.sv
+xcheck: export XCHECK_FILES := tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v) $(TOP_RTL) tb/pbc_xcheck_tb.sv
 xcheck: export XCHECK_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 xcheck: export XCHECK_SEED := 1
-xcheck: $(TOP_OUT_SRC)/patch.stamp
+xcheck:
 	$(reset_simulation)
 
 ci: equiv xcheck bench bench-units2 floorplan-check flow-check

@@ -1,20 +1,19 @@
 # FLAT TIMING
-# The top as handed off (the ECO's layout, TOP_OUT_DIR) and its four slices linked as netlists, each
-# level with its own extracted wires, in every mode at the slow and fast corners: slack, clock
-# arrival in each level and the slew of every clock-tree pin. The two corners of a mode run side by
-# side, four threads each. A miss fails the target unless signoff/pending lists it. The clock
-# balance between the levels, the worst paths between them and the paths through each slice's reset
-# pin are reported beside, and the slice's timing views are read for the insertion delay that the
-# top's tree took behind each slice.
+# The top and its four slices linked as netlists, each level with its own extracted wires, in every
+# mode at the slow and fast corners: slack, clock arrival in each level and the slew of every
+# clock-tree pin. The two corners of a mode run side by side, four threads each. A miss fails the
+# target unless signoff/pending lists it. The clock balance between the levels, the worst paths
+# between them and the paths through each slice's reset pin are reported beside, and the slice's
+# timing views are read for the insertion delay that the top's tree took behind each slice.
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
-FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(FLAT_DIR) TOP_DIR=$(TOP_OUT_DIR) SLICE_DIR=$(SLICE_DIR) \
+FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(FLAT_DIR) TOP_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) \
     MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
 
 .PHONY: flat-timing
 flat-timing: private THREADS := 4
-flat-timing: $(TOP_OUT_DIR)/final.stamp $(SLICE_DIR)/final.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS)
+flat-timing: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS)
 	@rm -rf $(FLAT_DIR)/reports && mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/reports
 	@for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \

@@ -1,6 +1,6 @@
 # MBIST SIMULATION
 # March C- on all twelve macros through the top's pins, on the RTL and on the final netlists of both
-# levels of the layout that is handed off (the ECO's, with its patched RTL): one clean run, then one run with a stuck cell in each macro in turn. Every run reads
+# levels: one clean run, then one run with a stuck cell in each macro in turn. Every run reads
 # BIST_RESULT by packet and checks bist_done, bist_fail and the cycles from the request.
 MBIST_ROOT := $(BUILD)/mbist_sim
 MBIST_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -34,15 +34,15 @@ mbist-sim-rtl mbist-sim-netlist: export MBIST_THREADS := $(MBIST_THREADS)
 
 # The RTL also runs a fault in A3 against the result bit of A4, which must fail.
 mbist-sim-rtl: export MBIST_DIR = $(MBIST_ROOT)/rtl
-mbist-sim-rtl: export MBIST_FILES = $(MBIST_BENCH_FILES) $(TOP_OUT_RTL) tb/pbc_mbist_tb.sv
+mbist-sim-rtl: export MBIST_FILES = $(MBIST_BENCH_FILES) $(TOP_RTL) tb/pbc_mbist_tb.sv
 mbist-sim-rtl: export MBIST_RUNS = clean $(MBIST_FAULTS)
 mbist-sim-rtl: export MBIST_WRONG_RUNS = a3_wrong:7:300:30:1:0:100
-mbist-sim-rtl: $(TOP_OUT_SRC)/patch.stamp
+mbist-sim-rtl:
 	$(mbist_simulation)
 
 mbist-sim-netlist: export MBIST_DIR = $(MBIST_ROOT)/netlist
-mbist-sim-netlist: export MBIST_FILES = $(MBIST_BENCH_FILES) $(SLICE_DIR)/final.v $(TOP_OUT_DIR)/final.v tb/pbc_mbist_tb.sv
+mbist-sim-netlist: export MBIST_FILES = $(MBIST_BENCH_FILES) $(SLICE_DIR)/final.v $(TOP_DIR)/final.v tb/pbc_mbist_tb.sv
 mbist-sim-netlist: export MBIST_RUNS = clean $(MBIST_FAULTS)
 mbist-sim-netlist: export MBIST_WRONG_RUNS =
-mbist-sim-netlist: $(TOP_OUT_DIR)/final.stamp $(SLICE_DIR)/final.stamp
+mbist-sim-netlist: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp
 	$(mbist_simulation)

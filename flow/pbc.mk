@@ -1,7 +1,6 @@
 # TOP LAYOUT
 # The top places the four slices by their abstract (LEF and slow Liberty) and the twelve SRAMs by
-# their run-time views. This is the frozen design: its netlist and final DEF must be those of commit
-# b6ff805 byte for byte, since the ECO (flow/pbc_eco.mk) is made on this routed layout.
+# their run-time views.
 TOP_DIR := $(BUILD)/pbc
 SLICE_VIEWS := $(SLICE_DIR)/views
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_VIEWS)/pbc_slice.lef
@@ -33,17 +32,9 @@ top-image: $(TOP_DIR)/place.png
 export TOP_GAPS TOP_CHANNEL_A TOP_CHANNEL_B TOP_STRIP
 # TOP_CONTROL_WIDTH widens the control's guide in the channels about a narrow spine (flow/pbc/regions.tcl).
 export TOP_CONTROL_WIDTH
-# The netlist of b6ff805 (make synth-top there) and the final DEF of its layout
-BASE_NETLIST_SHA256 := 5e9f8e5d0bbbfa54f57fa53f20a798d607164f4af32644a305cf52a7b6e44280
-BASE_DEF_SHA256 := e27e8cdb71ae7215377aea40c6486e79d39d0bfece9c8c3304a63626920a52e4
-define sha256_check
-echo "$(1)  $(2)" | sha256sum --check --quiet || { echo "$(2): not the SHA-256 of $(3)"; exit 1; }
-endef
-
 $(TOP_DIR)/floorplan.stamp: export NETLIST := $(SYNTH_DIR)/pbc.v
 $(TOP_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$(call run_stage,$(call sha256_check,$(BASE_NETLIST_SHA256),$(NETLIST),the netlist of b6ff805) && \
-	    $(call layout,flow/pbc/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log),$(TOP_GAPS) $(TOP_CHANNEL_A) $(TOP_CHANNEL_B) $(TOP_STRIP),$(NETLIST) $(TOP_COMMON) flow/pbc/floorplan.tcl)
+	$(call run_stage,$(call layout,flow/pbc/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log),$(TOP_GAPS) $(TOP_CHANNEL_A) $(TOP_CHANNEL_B) $(TOP_STRIP),$(NETLIST) $(TOP_COMMON) flow/pbc/floorplan.tcl)
 
 $(TOP_DIR)/pins.stamp: $(TOP_DIR)/floorplan.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/pins.tcl,$(TOP_DIR)/logs/pins.log),,$(TOP_DIR)/floorplan.odb $(TOP_COMMON) flow/common/pins.tcl flow/pbc/pins.tcl)
@@ -79,8 +70,7 @@ $(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON) flow/comm
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
 $(TOP_DIR)/route_repair.stamp: export ROUTED_CLOCK_BALANCE := $(ROUTED_CLOCK_BALANCE)
 $(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl $(ROUTED_CLOCK_BALANCE)))
-$(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON), && \
-    $$(call sha256_check,$(BASE_DEF_SHA256),$(TOP_DIR)/final.def,the final DEF of b6ff805)))
+$(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
 
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
 # viewer. The slices' GDS already carries its pin shapes on the drawing datatype.
@@ -103,7 +93,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image.log; exit 1; }
 
 # SIGN-OFF
-# The whole sign-off run of the frozen top, on its final layout and GDS. It reads the slices by their
+# The whole sign-off run of the top, on its final layout and GDS. It reads the slices by their
 # views and needs their own run to have passed.
 .PHONY: top-signoff
 top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp
@@ -117,3 +107,132 @@ top-early: $(TOP_DIR)/place.stamp
 early: top-early
 CI_TARGETS += top-groute top-final top-early
 
+# Picture of the routed top, drawn by the open viewer from the final DEF
+top-image-final: doc/images/pbc.png
+doc/images/pbc.png: $(TOP_DIR)/final.stamp flow/pbc/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=4 MACRO_LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/pbc/image.tcl > $(TOP_DIR)/logs/image_final.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/image_final.log; exit 1; }
+
+# NETLIST RUNS OF THE FIX
+# Sign-off's netlist simulation takes only the design file's runs, so the runs on abandoned and
+# stretched map builds (the [[extra_bench]] entries of top pbc_tb in signoff/pbc.toml) run here on
+# the top's final netlist and the slice's, from an unknown state.
+TOP_NETLIST_RUNS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/pbc.toml", "rb")); \
+    print(" ".join(run for bench in c.get("extra_bench", []) if bench["top"] == "pbc_tb" for run in bench["plusargs"]))')
+NETLIST_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+.PHONY: top-netlist-runs
+top-netlist-runs: export NETLIST_BENCH_TOP := pbc_tb
+top-netlist-runs: export NETLIST_BENCH_MODELS := $(NETLIST_CELL_MODELS)/primitives.v $(NETLIST_CELL_MODELS)/sky130_fd_sc_hd.v
+top-netlist-runs: export NETLIST_BENCH_SEED := 1
+top-netlist-runs: export NETLIST_BENCH_PERIOD := 9.042
+top-netlist-runs: export NETLIST_BENCH_DIR := $(TOP_DIR)/netlist_runs
+top-netlist-runs: export NETLIST_BENCH_FILES := tb/pbc_tb_pkg.sv model/pbc_model_pkg.sv $(SRAMS:%=tb/sram/%.v) \
+    $(SLICE_DIR)/final.v $(TOP_DIR)/final.v tb/pbc_tb.sv
+top-netlist-runs: export NETLIST_BENCH_RUNS := $(TOP_NETLIST_RUNS)
+top-netlist-runs: export NETLIST_BENCH_EXPECT := pass
+top-netlist-runs: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp
+	$(netlist_bench)
+CI_TARGETS += top-netlist-runs
+SIGNOFF_TARGETS += top-netlist-runs
+
+# THE PROJECT'S CHECKS
+# The flow check reads the final layout and the guides of its global route, the equivalence proof
+# its final netlist.
+TOP_LAST_STAGE := final
+TOP_GUIDE_STAGE := route_global
+TOP_LAST_NETLIST := $(TOP_DIR)/final.v
+TOP_LAST_STAMP := $(TOP_DIR)/final.stamp
+
+# HAND-OFF
+# The top's views for chip integration, each made from the final layouts of the top and the slice: GDS,
+# abstract LEF, netlists, pin order, scan chains and the clock's insertion delay, the SPEF of both
+# levels for each corner, and for each mode and corner a timing model and the constraints as the
+# timer resolved them. Each text view names its maker at its head, and the manifest lists every
+# file with its checksum and the sources.
+HANDOFF_DIR := $(BUILD)/handoff/pbc
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func mbist shift
+HANDOFF_SOURCES = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+handoff_libs = $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$(1).lib
+HANDOFF_FILES := pbc.gds pbc.lef pbc.v pbc_slice.v pbc_pin_order.txt pbc_scan_chains.txt pbc_scan_order.txt pbc_clock.rpt \
+    $(foreach corner,$(HANDOFF_CORNERS),pbc_$(corner).spef pbc_slice_$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),pbc_$(mode)_$(corner).lib pbc_$(mode)_$(corner).sdc))
+
+# handoff_label(FILE,COMMENT START,MAKER,COMMENT END)
+handoff_label = sed -i '1i $(2) Moorhen-PBC hand-off view of the sources of $(HANDOFF_SOURCES), made by $(3)$(4)' $(HANDOFF_DIR)/$(1)
+
+# Every view must be there, each timing model must carry the clock's insertion delay, and the
+# abstract must give its supply pins and an obstruction on every layer up to met5.
+define handoff_check
+missing=0; \
+for file in $(HANDOFF_FILES); do \
+    [ -s $(HANDOFF_DIR)/$$file ] || { echo "hand-off: $$file missing"; missing=1; }; \
+done; \
+for file in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=pbc_%_$(corner).lib)); do \
+    [ -s $(HANDOFF_DIR)/$$file ] && awk -v file=$$file '/^ *pin\(/ { clock = /pin\("clk"\)/ } \
+        clock && /timing_type : min_clock_tree_path/ { early = 1 } clock && /timing_type : max_clock_tree_path/ { late = 1 } \
+        END { if (!early || !late) print "hand-off: " file " has no min and max clock tree path at clk"; exit !(early && late) }' \
+        $(HANDOFF_DIR)/$$file || missing=1; \
+done; \
+[ -s $(HANDOFF_DIR)/pbc.lef ] && awk '/^ *PIN / { pin = $$2 } /^ *OBS/ { pin = ""; obstruction = 1 } \
+    pin == "VDD" && /USE POWER/ { power = 1 } pin == "VSS" && /USE GROUND/ { ground = 1 } \
+    obstruction && /LAYER met[1-5] ;/ { layers[$$2] = 1 } \
+    END { if (!power) print "hand-off: pbc.lef has no VDD pin of USE POWER"; \
+          if (!ground) print "hand-off: pbc.lef has no VSS pin of USE GROUND"; \
+          if (length(layers) != 5) print "hand-off: pbc.lef obstructs " length(layers) " of met1 to met5"; \
+          exit !(power && ground && length(layers) == 5) }' $(HANDOFF_DIR)/pbc.lef || missing=1; \
+[ $$missing -eq 0 ] && echo "hand-off: $(HANDOFF_DIR) complete"
+endef
+
+# Each session has one thread, and at most THREADS sessions run at once.
+HANDOFF_JOBS := $(THREADS)
+handoff: private override THREADS := 1
+
+.PHONY: handoff handoff-check
+handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
+	@failed=0; running=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        ( export LEVEL=pbc LEVEL_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	            MACRO_LIBS="$(call handoff_libs,$$corner)" CORNER=$$corner MODE=$$mode && \
+	            $(call layout,flow/pbc/handoff.tcl,$(HANDOFF_DIR)/logs/$${corner}_$${mode}.log) ) & \
+	        running=$$((running + 1)); \
+	        if [ $$running -ge $(HANDOFF_JOBS) ]; then wait -n || failed=1; running=$$((running - 1)); fi; \
+	    done; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || failed=1; running=$$((running - 1)); done; \
+	[ $$failed -eq 0 ] || { echo "hand-off: a session failed, see $(HANDOFF_DIR)/logs"; exit 1; }
+	cat $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/work/pbc_clock_%.rpt) > $(HANDOFF_DIR)/pbc_clock.rpt
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pbc.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pbc.v
+	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/pbc_slice.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SLICE_VIEWS)/pbc_slice_$(corner).spef $(HANDOFF_DIR)/pbc_slice_$(corner).spef &&) true
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/pbc_pin_order.txt > $(HANDOFF_DIR)/logs/pin_order.log \
+	    || { cat $(HANDOFF_DIR)/logs/pin_order.log; exit 1; }
+	python3 scripts/scan_chains.py list $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
+	    $(HANDOFF_DIR)/pbc_scan_chains.txt > $(HANDOFF_DIR)/logs/scan_chains.log || { cat $(HANDOFF_DIR)/logs/scan_chains.log; exit 1; }
+	python3 scripts/scan_chains.py describe $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
+	    $(HANDOFF_DIR)/pbc_scan_order.txt > $(HANDOFF_DIR)/logs/scan_order.log || { cat $(HANDOFF_DIR)/logs/scan_order.log; exit 1; }
+
+# LABELS
+	$(call handoff_label,pbc.lef,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
+	$(call handoff_label,pbc.v,//,flow/pbc/final.tcl)
+	$(call handoff_label,pbc_slice.v,//,flow/pbc_slice/final.tcl)
+	$(call handoff_label,pbc_clock.rpt,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
+	$(call handoff_label,pbc_scan_chains.txt,#,scripts/scan_chains.py from pbc.v and pbc_slice.v)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_label,pbc_$(corner).spef,//,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb) && \
+	    $(call handoff_label,pbc_slice_$(corner).spef,//,flow/common/views.tcl from $(SLICE_DIR)/final.odb) && \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_label,pbc_$(mode)_$(corner).lib,/*,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb and constraints/pbc_$(mode).sdc without set_driving_cell, */) && \
+	        $(call handoff_label,pbc_$(mode)_$(corner).sdc,#,flow/pbc/handoff.tcl from constraints/pbc_$(mode).sdc) &&)) true
+
+# MANIFEST
+	cd $(HANDOFF_DIR) && { echo "# Moorhen-PBC hand-off views from the sources of $(HANDOFF_SOURCES), made by make handoff"; \
+	    echo "# pbc.gds: flow/common/gds.py from $(TOP_DIR)/final.def, with the slices' and SRAMs' layouts merged in"; \
+	    sha256sum $(HANDOFF_FILES); } > pbc_manifest.txt
+	@$(handoff_check)
+
+handoff-check:
+	@$(handoff_check)
+SIGNOFF_TARGETS += handoff

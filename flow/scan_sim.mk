@@ -1,16 +1,16 @@
 # SCAN SHIFT SIMULATION
-# Every chain of the final netlists of the layout that is handed off (the ECO's, TOP_OUT_DIR) is
-# listed from the stitched netlists, and the whole top shifts a random stream through all 24 chains
-# at once, each of which must return its own stream delayed by exactly its listed length.
+# Every chain of the final netlists is listed from the stitched netlists, and the whole top shifts a
+# random stream through all 24 chains at once, each of which must return its own stream delayed by
+# exactly its listed length.
 SCAN_ROOT := $(BUILD)/scan
-SCAN_TOP_NETLIST := $(TOP_OUT_DIR)/final.v
+SCAN_TOP_NETLIST := $(TOP_DIR)/final.v
 SCAN_SLICE_NETLIST := $(SLICE_DIR)/final.v
 SCAN_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_BENCH_FILES = tb/pbc_tb_pkg.sv $(SRAMS:%=tb/sram/%.v)
 SCAN_BROKEN := 19
 
 .PHONY: scan-chains scan-sim scan-sim-broken
-scan-chains: $(TOP_OUT_DIR)/final.stamp $(SLICE_DIR)/final.stamp
+scan-chains: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp
 	@mkdir -p $(SCAN_ROOT)
 	python3 scripts/scan_chains.py list $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_ROOT)/chains.txt
 

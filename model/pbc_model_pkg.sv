@@ -14,6 +14,8 @@ package pbc_model_pkg;
   localparam longint BUILD_START_DELAY = 5;   // last ambient write lands this long after acceptance
   localparam longint BUILD_SHORTEST = 1030;
   localparam longint BUILD_LONGEST = 1200;
+  localparam longint BUILD_COMMAND_DELAY = 2; // for each memory command accepted while a build runs
+  localparam longint CYCLE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PREFETCH_SPAN = 16;          // tiles that may use stale words after an early pix_sof
 
   // REGISTER ADDRESSES
@@ -53,6 +55,7 @@ package pbc_model_pkg;
     logic [11:0] table_active[33];
     logic [11:0] bist_result;
     bit          bist_done;
+    longint      bist_requested;              // a read in the request cycle shows the run as started
     logic [4:0]  hot_bin;
     logic [13:0] histogram[17];
 
@@ -60,7 +63,6 @@ package pbc_model_pkg;
     bit map_valid;
     bit active_page;
     bit swap_pending;
-    bit histogram_unsure;                     // BIST may have cut a build short
 
     // COUNTERS
     int next_gate;
@@ -87,13 +89,31 @@ package pbc_model_pkg;
     bit          build_active;
     longint      build_trigger;
     longint      build_start;
+    int          build_serial;
     bit          build_page;
     logic [31:0] build_words[4][64];
     logic [13:0] build_histogram[17];
     logic [4:0]  build_hot_bin;
+    int          kept_macro[$];               // words a command rewrote while the build ran
+    int          kept_word[$];
+
+    // END OF THE LAST BUILD
+    // The build takes its results at an edge E from end_low to end_high. Replies narrow the range.
+    // HISTOGRAM and HOT_BIN may still take the build's values while results_open is set, and a
+    // BIST run that abandons the build leaves E only up to results_cut.
+    bit          results_open;
+    longint      end_low;
+    longint      end_high;
+    longint      results_cut;
+
+    // REPLY CHOICES
+    // A read while the build may be ending has one reply for each range of E that it allows.
+    int          choice_count;
+    logic [63:0] choice_value[3];
+    longint      choice_low[3];
+    longint      choice_high[3];
 
     // BOOKKEEPING
-    longint      last_event_cycle;
     logic [63:0] reply_mask;
     bit          ambiguity_seen;
     string       ambiguity_text;
@@ -102,8 +122,9 @@ package pbc_model_pkg;
       this.norm_units = norm_units;
       ambiguity_seen = 0;
       ambiguity_text = "";
-      last_event_cycle = 0;
       reply_mask = '1;
+      build_serial = 0;
+      choice_count = 0;
       reset();
       memory_word_unknown();
     endfunction
@@ -131,26 +152,38 @@ package pbc_model_pkg;
       end
       bist_result = '0;
       bist_done = 0;
+      bist_requested = CYCLE_NEVER;
       hot_bin = '0;
       foreach (histogram[b])
         histogram[b] = '0;
       active_page = 0;
-      histogram_unsure = 0;
+      results_open = 0;
       clear_state();
     endfunction
 
+    function void bist_request(longint cycle);
+      bist_requested = cycle;
+    endfunction
+
+    // A BIST run abandons the build from cycle 'cycle' on, so the build has ended only if E came before it.
+    function void bist_abandon(longint cycle);
+      if (!build_active)
+        return;
+      results_cut = cycle - 1;
+      if (end_high <= results_cut)
+        apply_build();
+      else if (end_low > results_cut)
+        results_open = 0;
+      build_active = 0;
+    endfunction
+
     function void bist_end(longint cycle);
-      if (build_active) begin
-        // The request came at or after the last accepted beat.
-        if (build_start + BUILD_LONGEST <= last_event_cycle)
-          apply_build();
-        else
-          histogram_unsure = 1;
-      end
-      last_event_cycle = cycle;
+      if (build_active)
+        note_ambiguity($sformatf("BIST ended at cycle %0d with no abandon of the map build started at %0d", cycle, build_start));
       bin_table_valid = 0;
       memory_word_unknown();
       bist_done = 1;
+      bist_requested = CYCLE_NEVER;
       clear_state();
     endfunction
 
@@ -186,6 +219,8 @@ package pbc_model_pkg;
       stale_map_valid = 0;
       stale_page = 0;
       build_active = 0;
+      kept_macro.delete();
+      kept_word.delete();
     endfunction
 
     // AMBIGUITY
@@ -214,22 +249,53 @@ package pbc_model_pkg;
     function int build_phase(longint cycle);
       if (!build_active)
         return 0;
-      if (cycle < build_start + BUILD_SHORTEST)
+      if (cycle < end_low)
         return 1;
-      if (cycle <= build_start + BUILD_LONGEST)
+      if (cycle <= end_high)
         return 2;
       return 0;
     endfunction
 
     function bit build_window(output longint earliest, output longint latest);
-      earliest = build_start + BUILD_SHORTEST;
-      latest = build_start + BUILD_LONGEST;
+      earliest = end_low;
+      latest = end_high;
       return build_active;
     endfunction
 
     function void advance(longint cycle);
-      if (build_active && cycle > build_start + BUILD_LONGEST)
+      if (build_active && cycle > end_high)
         apply_build();
+    endfunction
+
+    // Range of E of the last build, and whether its results are still open
+    function bit build_end_range(output int serial, output longint low, output longint high);
+      serial = build_serial;
+      low = end_low;
+      high = end_high;
+      return results_open;
+    endfunction
+
+    // A reply of a read of build 'serial' showed E from 'low' to 'high'. Returns 0 where that
+    // contradicts what earlier replies and the cycles showed.
+    function bit observe_end(int serial, longint low, longint high);
+      if (serial != build_serial)
+        return 1;
+      if (low > end_low)
+        end_low = low;
+      if (high < end_high)
+        end_high = high;
+      if (end_low > end_high)
+        return 0;
+      if (results_open && !build_active) begin
+        if (end_high <= results_cut) begin
+          foreach (histogram[b])
+            histogram[b] = build_histogram[b];
+          hot_bin = build_hot_bin;
+          results_open = 0;
+        end else if (end_low > results_cut)
+          results_open = 0;
+      end
+      return 1;
     endfunction
 
     function void start_build(longint cycle);
@@ -246,10 +312,19 @@ package pbc_model_pkg;
       unknown_seen = 0;
       if (swap_pending)
         note_ambiguity($sformatf("map build at cycle %0d starts while the previous swap is still pending", cycle));
+      if (results_open)
+        note_ambiguity($sformatf("map build at cycle %0d starts before the results of the abandoned build are known", cycle));
       build_active = 1;
       build_trigger = cycle;
       build_start = cycle + BUILD_START_DELAY;
+      build_serial++;
+      results_open = 1;
+      end_low = build_start + BUILD_SHORTEST;
+      end_high = build_start + BUILD_LONGEST;
+      results_cut = CYCLE_NEVER;
       build_page = !active_page;
+      kept_macro.delete();
+      kept_word.delete();
       samples_limit = 255 * (int'(frame_length_active) + 1);
 
       // Histogram
@@ -304,10 +379,14 @@ package pbc_model_pkg;
         accumulator_memory[m][w] = '0;
         accumulator_known[m][w] = 1;
       end
+      foreach (kept_macro[index])
+        accumulator_known[kept_macro[index]][kept_word[index]] = 0;
+      kept_macro.delete();
+      kept_word.delete();
       foreach (histogram[b])
         histogram[b] = build_histogram[b];
       hot_bin = build_hot_bin;
-      histogram_unsure = 0;
+      results_open = 0;
       swap_pending = 1;
       build_active = 0;
     endfunction
@@ -329,12 +408,12 @@ package pbc_model_pkg;
       int          word;
 
       advance(cycle);
-      last_event_cycle = cycle;
       opcode = cmd[3:0];
       memory_field = cmd[7:4];
       data = '0;
       error = 0;
       reply_mask = '1;
+      choice_count = 0;
 
       case (opcode)
         4'd0: ;
@@ -346,6 +425,8 @@ package pbc_model_pkg;
           data = register_read(int'(cmd[23:16]), cycle);
         4'd3, 4'd4: begin
           word = (memory_field < 4) ? int'(cmd[23:16]) : int'(cmd[24:16]);
+          if (memory_field < 12 && build_active && cycle >= build_start && cycle < end_high)
+            end_high += BUILD_COMMAND_DELAY;
           if (memory_field >= 12)
             error = 1;
           else if (opcode == 4'd3) begin
@@ -359,6 +440,64 @@ package pbc_model_pkg;
       endcase
 
       reply = {data, 3'b000, error, 3'b000, cmd[24:16], cmd[15:8], memory_field, opcode};
+      if (opcode == 4'd2)
+        read_choices(int'(cmd[23:16]), reply, cycle);
+    endfunction
+
+    // CHOICES WHILE THE BUILD MAY BE ENDING
+
+    function void add_choice(logic [63:0] value, longint low, longint high);
+      if (low < end_low)
+        low = end_low;
+      if (high > end_high)
+        high = end_high;
+      if (low > high)
+        return;
+      choice_value[choice_count] = value;
+      choice_low[choice_count] = low;
+      choice_high[choice_count] = high;
+      choice_count++;
+    endfunction
+
+    // A read at cycle c sees the results when E <= c, and after an abandon at most what the build
+    // took before it. STATUS shows the swap pending from the cycle after E.
+    function void read_choices(int address, logic [63:0] reply, longint cycle);
+      logic [63:0] ended;
+      logic [63:0] swapped;
+      longint      seen;
+
+      if (!results_open)
+        return;
+      seen = (cycle < results_cut) ? cycle : results_cut;
+      ended = reply;
+      if (address >= ADDRESS_HISTOGRAM && address <= ADDRESS_HISTOGRAM + 16)
+        ended[45:32] = build_histogram[address - ADDRESS_HISTOGRAM];
+      else if (address == ADDRESS_HOT_BIN)
+        ended[36:32] = build_hot_bin;
+      else if (address == ADDRESS_STATUS && build_active) begin
+        ended[32 + 3] = 0;
+        swapped = ended;
+        swapped[32 + 2] = 1;
+        add_choice(reply, seen + 1, CYCLE_NEVER);
+        add_choice(ended, seen, seen);
+        add_choice(swapped, 0, seen - 1);
+        return;
+      end else
+        return;
+      add_choice(reply, seen + 1, CYCLE_NEVER);
+      add_choice(ended, 0, seen);
+    endfunction
+
+    function int reply_choices();
+      return choice_count;
+    endfunction
+
+    function void reply_choice(int index, output logic [63:0] value, output longint low, output longint high,
+                               output int serial);
+      value = choice_value[index];
+      low = choice_low[index];
+      high = choice_high[index];
+      serial = build_serial;
     endfunction
 
     // Bits of the last reply that the model knows; the rest come from unknown memory words.
@@ -406,10 +545,8 @@ package pbc_model_pkg;
           return status(cycle);
         ADDRESS_BIST_RESULT:
           return {20'b0, bist_result};
-        ADDRESS_HOT_BIN: begin
-          histogram_access(cycle, "HOT_BIN");
+        ADDRESS_HOT_BIN:
           return {27'b0, hot_bin};
-        end
         default: begin
           if (address >= ADDRESS_GAIN_SET && address < ADDRESS_GAIN_SET + 4)
             return gain_set_pending[address - ADDRESS_GAIN_SET];
@@ -417,38 +554,26 @@ package pbc_model_pkg;
             return {24'b0, offset_pending[address - ADDRESS_OFFSET_SET]};
           if (address >= ADDRESS_GAIN_TABLE && address < ADDRESS_GAIN_TABLE + 32)
             return {20'b0, table_pending[address - ADDRESS_GAIN_TABLE + 1]};
-          if (address >= ADDRESS_HISTOGRAM && address <= ADDRESS_HISTOGRAM + 16) begin
-            histogram_access(cycle, "HISTOGRAM");
+          if (address >= ADDRESS_HISTOGRAM && address <= ADDRESS_HISTOGRAM + 16)
             return {18'b0, histogram[address - ADDRESS_HISTOGRAM]};
-          end
           return '0;
         end
       endcase
-    endfunction
-
-    function void histogram_access(longint cycle, string name);
-      if (build_active && cycle > build_trigger)
-        note_ambiguity($sformatf("%s read at cycle %0d during the map build started at %0d", name, cycle, build_start));
-      else if (histogram_unsure)
-        note_ambiguity($sformatf("%s read at cycle %0d after BIST may have cut a map build short", name, cycle));
     endfunction
 
     function logic [31:0] status(longint cycle);
       logic [31:0] value;
       bit          busy;
 
-      if (build_phase(cycle) == 2)
-        note_ambiguity($sformatf("STATUS read at cycle %0d while the map build may be ending (%0d to %0d)",
-                                 cycle, build_start + BUILD_SHORTEST, build_start + BUILD_LONGEST));
       busy = build_active;
       value = '0;
       value[0] = map_valid;
       value[1] = active_page;
       value[2] = swap_pending;
       value[3] = busy;
-      value[4] = 0;
-      value[5] = bist_done;
-      value[6] = bist_done && (bist_result != 0);
+      value[4] = cycle >= bist_requested;
+      value[5] = bist_done && cycle < bist_requested;
+      value[6] = value[5] && (bist_result != 0);
       value[12:8] = ambient_gate_active;
       value[23:16] = frame_length_active;
       return value;
@@ -456,9 +581,9 @@ package pbc_model_pkg;
 
     // MEMORY ACCESS
 
-    function void memory_check(int macro, int word, longint cycle, string kind);
+    function void memory_check(int macro, int word, longint cycle, string kind, logic [31:0] data = '0);
       if (macro >= 4) begin
-        if (build_active && cycle > build_trigger)
+        if (build_active && cycle > build_trigger && !settled_access(macro - 4, word, kind == "write", data))
           note_ambiguity($sformatf("accumulator %s of A%0d word %0d at cycle %0d during the map build started at %0d",
                                    kind, macro - 4, word, cycle, build_start));
       end else if (word < 128) begin
@@ -468,8 +593,26 @@ package pbc_model_pkg;
       end
     endfunction
 
+    // An accumulator access during a build gives the same result in every slot order when it reads a
+    // word of 0, or writes the value that the word holds. The build's histogram and map are then those
+    // of the word's value, and a read replies 0. A word written with another value than 0 holds 0 or
+    // that value after the build, depending on whether the build cleared it before or after the write.
+    function bit settled_access(int macro, int word, bit write, logic [31:0] data);
+      if (!accumulator_known[macro][word] || $isunknown(accumulator_memory[macro][word]))
+        return 0;
+      if (!write)
+        return accumulator_memory[macro][word] == '0;
+      if (data != accumulator_memory[macro][word])
+        return 0;
+      if (data != '0) begin
+        kept_macro.push_back(macro);
+        kept_word.push_back(word);
+      end
+      return 1;
+    endfunction
+
     function void memory_write(int macro, int word, logic [31:0] data, longint cycle);
-      memory_check(macro, word, cycle, "write");
+      memory_check(macro, word, cycle, "write", data);
       if (macro < 4) begin
         map_memory[macro][word] = data;
         map_known[macro][word] = 1;
@@ -576,7 +719,7 @@ package pbc_model_pkg;
       phase = build_phase(cycle);
       if (phase == 2)
         note_ambiguity($sformatf("pix_sof tile at cycle %0d while the map build may be ending (%0d to %0d)",
-                                 cycle, build_start + BUILD_SHORTEST, build_start + BUILD_LONGEST));
+                                 cycle, end_low, end_high));
       if (ambient_partial)
         note_ambiguity($sformatf("pix_sof tile at cycle %0d cuts short the first ambient gate of a phase", cycle));
       ambient_partial = 0;
@@ -625,7 +768,6 @@ package pbc_model_pkg;
       bit               mask_known;
 
       advance(cycle);
-      last_event_cycle = cycle;
 
       // Position, and the prefetch stream when pix_sof comes early
       if (sof) begin

@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
 # Runs every testbench run with NORM_UNITS set to the first argument, so that throttling is exercised:
-# the design file's runs of the frozen top and of its ECO, and every [[extra_bench]] of each sign-off
-# configuration, each built with its configuration's RTL and macro models. The ECO's configuration
-# reads the patched copy of the sources that make writes (make eco-sources).
+# the design file's runs and every [[extra_bench]] of each sign-off configuration, each built with its
+# configuration's RTL and macro models.
 set -u
 units=${1:?units}
 out=build/bench_units$units
 mkdir -p "$out"
-configs=(signoff/pbc_slice.toml signoff/pbc.toml signoff/pbc_eco.toml)
+configs=(signoff/pbc_slice.toml signoff/pbc.toml)
 
 # The clock gate's cell comes from the kit's own functional models.
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog

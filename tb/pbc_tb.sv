@@ -26,6 +26,11 @@ typedef struct {
   longint      due;
   logic [63:0] value;
   logic [63:0] mask;
+  int          choices;                      // replies allowed while the map build may be ending
+  logic [63:0] choice_value [3];
+  longint      choice_low [3];
+  longint      choice_high [3];
+  int          build_serial;
 } reply_record_t;
 
 class pbc_bench;
@@ -309,6 +314,10 @@ class pbc_bench;
     end else begin
       model.command(command, cycle, reply.value);
       reply.mask = model.last_reply_mask();
+      reply.choices = model.reply_choices();
+      for (int index = 0; index < reply.choices; index++)
+        model.reply_choice(index, reply.choice_value[index], reply.choice_low[index], reply.choice_high[index],
+                           reply.build_serial);
       note_model();
     end
     replies_in_flight.push_back(reply);
@@ -338,8 +347,38 @@ class pbc_bench;
     replies_checked++;
     if (reply.due != cycle)
       error($sformatf("reply %h at cycle %0d, due at %0d", mp_count[63:0], cycle, reply.due));
-    if (((mp_count[63:0] ^ reply.value) & reply.mask) !== '0)
+    if (reply.choices > 0)
+      check_choices(reply);
+    else if (((mp_count[63:0] ^ reply.value) & reply.mask) !== '0)
       error($sformatf("reply %h, expected %h (known bits %h)", mp_count[63:0], reply.value, reply.mask));
+  endfunction
+
+  // A read while the map build may be ending must give the reply of one of the ranges of its end
+  // that the model still allows, and it narrows the range for every later reply.
+  function void check_choices(input reply_record_t reply);
+    bit     matched;
+    longint low;
+    longint high;
+    string  text;
+
+    matched = 0;
+    text = "";
+    for (int index = 0; index < reply.choices; index++) begin
+      text = {text, $sformatf(" %h (end %0d to %0d)", reply.choice_value[index], reply.choice_low[index],
+                              reply.choice_high[index])};
+      if (((mp_count[63:0] ^ reply.choice_value[index]) & reply.mask) === '0) begin
+        if (!matched || reply.choice_low[index] < low)
+          low = reply.choice_low[index];
+        if (!matched || reply.choice_high[index] > high)
+          high = reply.choice_high[index];
+        matched = 1;
+      end
+    end
+    if (!matched)
+      error($sformatf("reply %h while the map build may be ending, expected one of%s", mp_count[63:0], text));
+    else if (model != null && !model.observe_end(reply.build_serial, low, high))
+      error($sformatf("reply %h puts the end of the map build at %0d to %0d, against the earlier replies",
+                      mp_count[63:0], low, high));
   endfunction
 
   function void check_beat();
@@ -492,6 +531,10 @@ class pbc_bench;
   endfunction
 
   function void check_bist();
+    // The run abandons a map build from its first cycle, after the last beat of the request cycle.
+    if (bist_running && cycle == bist_request + 1 && model != null)
+      model.bist_abandon(cycle);
+
     if (bist_running) begin
       if (pix_ready)
         error($sformatf("pix_ready high during BIST, %0d cycles after bist_start", cycle - bist_request + 1));
@@ -532,6 +575,8 @@ class pbc_bench;
       bist_running = 1;
       bist_held = 0;
       bist_request = cycle;
+      if (model != null)
+        model.bist_request(cycle);
       bist_request_ready = pix_ready;
       waiting_ready = 0;
     end
@@ -602,6 +647,7 @@ class pbc_bench;
           accept_tile();
       end
     end
+    watch_builder();
     if (errors != 0 && cycle > first_error + 200)
       finish_run();
     if (cycle > cycle_limit) begin
@@ -2142,6 +2188,853 @@ class pbc_bench;
     idle(20);
   endtask
 
+  // ABANDONED MAP BUILDS
+  // The A0 macro model counts the builder's reads and the M models its map writes, so the passes of
+  // a build are timed at the macro pins. The events are the first read, the last read of the histogram
+  // pass, the first and the last read of the map pass, and the last map write.
+  localparam int WATCH_EVENTS = 5;
+  localparam int READ_SEEN = 2;               // edges from a read's issue to the model's count
+  localparam int COUNT_CYCLES = 5;            // after the histogram pass, before the histogram sums
+  localparam int RESULTS_CYCLES = 18;         // histogram stream, ending with the edge that takes the results
+  localparam int WATCH_SPAN = 4000;
+
+  bit     watching;
+  longint watch_trigger;
+  longint watch_until;
+  int     watch_reads_base;
+  int     watch_writes_base;
+  int     watch_reads;
+  int     watch_writes;
+  longint watch_event [WATCH_EVENTS];
+  int     watch_count [longint];              // reads seen at each edge, by its offset from the trigger
+
+  // Offsets from the trigger of a build that ran to its end, and of that end
+  longint calibration [WATCH_EVENTS];
+  longint calibration_end;
+  int     calibration_count [longint];
+
+  function int accumulator_reads();
+    if (!pbc_tb_pkg::port1_reads.exists(macro_path[4]))
+      return 0;
+    return pbc_tb_pkg::port1_reads[macro_path[4]];
+  endfunction
+
+  function int map_writes();
+    int total;
+    total = 0;
+    for (int memory = 0; memory < 4; memory++)
+      if (pbc_tb_pkg::writes.exists(macro_path[memory]))
+        total += pbc_tb_pkg::writes[macro_path[memory]];
+    return total;
+  endfunction
+
+  function void start_watch();
+    watching = 1;
+    watch_trigger = build_trigger;
+    watch_until = -1;
+    watch_reads_base = accumulator_reads();
+    watch_writes_base = map_writes();
+    watch_reads = 0;
+    watch_writes = 0;
+    foreach (watch_event[index])
+      watch_event[index] = -1;
+    watch_count.delete();
+  endfunction
+
+  function void watch_builder();
+    int reads;
+    int writes;
+    if (!watching)
+      return;
+    reads = accumulator_reads() - watch_reads_base;
+    if (cycle - watch_trigger <= WATCH_SPAN)
+      watch_count[cycle - watch_trigger] = reads;
+    if (watch_until >= 0 && cycle >= watch_until)
+      return;
+    writes = map_writes() - watch_writes_base;
+    if (watch_reads < 1 && reads >= 1)
+      watch_event[0] = cycle;
+    if (watch_reads < 512 && reads >= 512)
+      watch_event[1] = cycle;
+    if (watch_reads < 513 && reads >= 513)
+      watch_event[2] = cycle;
+    if (watch_reads < 1024 && reads >= 1024)
+      watch_event[3] = cycle;
+    if (writes != watch_writes)
+      watch_event[4] = cycle;
+    watch_reads = reads;
+    watch_writes = writes;
+  endfunction
+
+  task wait_event(input int index);
+    while (watch_event[index] < 0 && cycle <= watch_trigger + BUILD_DELAY + BUILD_LONGEST)
+      idle(1);
+    if (watch_event[index] < 0)
+      error($sformatf("the map build triggered at %0d never reached event %0d at the macros", watch_trigger, index));
+  endtask
+
+  // Stage of the builder in the cycle that ends with the edge 'offset' cycles after the trigger, from
+  // the calibration build. Position counts the cycles of the stage from 1, and the last stage has no length.
+  function string stage_at(input longint offset, output int position, output int length);
+    string  names [8];
+    longint first [8];
+    int     stage;
+
+    names = '{"IDLE with the build pending", "HISTOGRAM", "COUNT", "SUMS", "MAP", "FINISH", "RESULTS",
+              "IDLE after the build ended"};
+    first[0] = 1;
+    first[1] = calibration[0] - READ_SEEN;
+    first[2] = calibration[1] - READ_SEEN + 1;
+    first[3] = calibration[1] - READ_SEEN + COUNT_CYCLES + 1;
+    first[4] = calibration[2] - READ_SEEN;
+    first[5] = calibration[3] - READ_SEEN + 1;
+    first[6] = calibration_end - RESULTS_CYCLES + 1;
+    first[7] = calibration_end + 1;
+    position = 0;
+    length = 0;
+    if (offset < first[0])
+      return "IDLE before the trigger";
+    stage = 0;
+    while (stage < 7 && offset >= first[stage + 1])
+      stage++;
+    position = int'(offset - first[stage]) + 1;
+    if (stage < 7)
+      length = int'(first[stage + 1] - first[stage]);
+    return names[stage];
+  endfunction
+
+  // Reads a few registers of the build's results as the run goes
+  task read_some(input int count);
+    for (int index = 0; index < count; index++)
+      case ($urandom_range(0, 2))
+        0: request_register(REG_STATUS);
+        1: request_register(REG_HOT_BIN);
+        default: request_register(REG_HISTOGRAM + $urandom_range(0, 16));
+      endcase
+  endtask
+
+  task read_results();
+    request_register(REG_HOT_BIN);
+    request_register(REG_STATUS);
+    for (int bin = 0; bin <= 16; bin++)
+      request_register(REG_HISTOGRAM + bin);
+    idle(REPLY_DELAY + 1);
+  endtask
+
+  // Every pixel takes one sample a frame, from 0 to 'high'. HOT_LIMIT 0 masks none of them, so the
+  // words of an early pix_sof tile equal those fetched for it.
+  function void plan_levels(input int high);
+    for (int row = 0; row < 64; row++)
+      for (int column = 0; column < 128; column++)
+        plan[row][column] = 8'($urandom_range(0, high));
+  endfunction
+
+  // A frame of 8 subframes, each of gate 0 alone, whose last tile triggers the build
+  task send_frame(input int high);
+    plan_levels(high);
+    repeat (8)
+      send_gates(1, 0);
+    idle(3);
+    start_watch();
+  endtask
+
+  task abandon_setup();
+    find_macros();
+    write_register(REG_HOT_LIMIT, 0);
+    pbc_tb_pkg::counting = 1;
+  endtask
+
+  // A build that runs to its end, with STATUS read in every cycle around it to find its end edge
+  task calibrate();
+    send_frame(31);
+    wait_event(3);
+    find_calibration_end();
+  endtask
+
+  task find_calibration_end();
+    int     serial;
+    longint low;
+    longint high;
+
+    for (int poll = 0; poll < 200; poll++) begin
+      void'(model.build_end_range(serial, low, high));
+      if (low == high)
+        break;
+      request_register(REG_STATUS);
+    end
+    idle(REPLY_DELAY + 1);
+    void'(model.build_end_range(serial, low, high));
+    if (low != high)
+      error($sformatf("STATUS reads left the end of the calibration build between %0d and %0d", low, high));
+    foreach (calibration[index]) begin
+      calibration[index] = watch_event[index] - watch_trigger;
+      if (watch_event[index] < 0)
+        error($sformatf("the calibration build showed no event %0d at the macros", index));
+    end
+    calibration_end = low - watch_trigger;
+    calibration_count = watch_count;
+    watching = 0;
+    $display("NOTE calibration build: reads %0d to %0d and %0d to %0d, last map write %0d, end %0d cycles after the trigger",
+             calibration[0], calibration[1], calibration[2], calibration[3], calibration[4], calibration_end);
+  endtask
+
+  // The build is abandoned at edge 'at_edge'. STATUS is read in the five cycles before it, and bist_start
+  // comes with the fourth read, so the last read is the beat accepted in the request cycle.
+  task abandon_at(input longint at_edge);
+    if (cycle > at_edge - 6)
+      error($sformatf("the abandon at cycle %0d comes too late to aim", at_edge));
+    watch_until = at_edge;
+    wait_cycles_until(at_edge - 6);
+    for (int ahead = 5; ahead >= 1; ahead--) begin
+      if (ahead == 2)
+        vif.bist_start = 1;
+      request_register(REG_STATUS);
+      vif.bist_start = 0;
+      if (cycle != at_edge - ahead)
+        error($sformatf("STATUS read for cycle %0d accepted at %0d", at_edge - ahead, cycle));
+    end
+  endtask
+
+  // The build must have run as the calibration build up to the abandon, which must reach 'stage' in the
+  // cycle given by 'position' (0 any, -1 its last).
+  function void check_aim(input longint at_edge, input string stage, input int position);
+    string  reached;
+    int     reached_position;
+    int     length;
+    longint expected;
+
+    foreach (calibration[index]) begin
+      expected = watch_trigger + calibration[index];
+      if (expected < at_edge && watch_event[index] != expected)
+        error($sformatf("event %0d of the build came at cycle %0d, the calibration build's at %0d", index,
+                        watch_event[index], expected));
+    end
+    reached = stage_at(at_edge - watch_trigger, reached_position, length);
+    $display("NOTE abandon at cycle %0d, %0d cycles after the trigger: %s, cycle %0d%s", at_edge,
+             at_edge - watch_trigger, reached, reached_position, (length > 0) ? $sformatf(" of %0d", length) : "");
+    if (reached != stage || (position > 0 && reached_position != position)
+        || (position < 0 && reached_position != length))
+      error($sformatf("the abandon was meant for %s, cycle %0d", stage, position));
+  endfunction
+
+  // The abandoned build's histogram and hot bin must differ from those in place before it.
+  function void check_results_differ();
+    bit differ;
+    differ = 0;
+    foreach (model.histogram[bin])
+      if (model.histogram[bin] != model.build_histogram[bin])
+        differ = 1;
+    if (!differ || model.hot_bin == model.build_hot_bin)
+      error($sformatf("the build's histogram or hot bin %0d equals the one in place, hot bin %0d",
+                      model.build_hot_bin, model.hot_bin));
+  endfunction
+
+  // After the run the model must know which results the block holds.
+  task results_after_run(input bit ended);
+    int     serial;
+    longint low;
+    longint high;
+    string  which;
+
+    wait_bist_done();
+    track_clear();
+    if (model.build_end_range(serial, low, high))
+      error($sformatf("after the run the build may have ended at %0d to %0d, so its results are unknown", low, high));
+    if (ended)
+      which = "that ended before the abandon";
+    else
+      which = "before the abandoned one";
+    $display("NOTE after the run HISTOGRAM and HOT_BIN must hold the results of the build %s (hot bin %0d)",
+             which, model.hot_bin);
+    if ((model.hot_bin == model.build_hot_bin) != ended)
+      error("the model expects the other build's results");
+    read_results();
+  endtask
+
+  // A build after the abandon, which runs to its end
+  task next_build(input int high);
+    send_frame(high);
+    watching = 0;
+    read_some(4);
+    wait_build_done();
+    read_results();
+  endtask
+
+  task abandon_stage(input string stage, input longint offset, input int position);
+    longint at_edge;
+    send_frame(254);
+    check_results_differ();
+    at_edge = watch_trigger + offset;
+    abandon_at(at_edge);
+    check_aim(at_edge, stage, position);
+    results_after_run(0);
+    next_build(63);
+  endtask
+
+  task run_abandon(input string aim);
+    longint middle;
+    int     sums;
+
+    abandon_setup();
+    calibrate();
+    sums = int'(calibration[2] - calibration[1]) - COUNT_CYCLES - 1;
+    case (aim)
+      "histogram": abandon_stage("HISTOGRAM", (calibration[0] + calibration[1]) / 2 - READ_SEEN, 0);
+      "count": abandon_stage("COUNT", calibration[1] - READ_SEEN + 3, 3);
+      "sums": abandon_stage("SUMS", calibration[1] - READ_SEEN + COUNT_CYCLES + 1 + sums / 2, 0);
+      "map": abandon_stage("MAP", (calibration[2] + calibration[3]) / 2 - READ_SEEN, 0);
+      "finish": abandon_stage("FINISH", calibration_end - RESULTS_CYCLES - 1, 0);
+      "results_first": abandon_stage("RESULTS", calibration_end - RESULTS_CYCLES + 1, 1);
+      "results": abandon_stage("RESULTS", calibration_end - RESULTS_CYCLES / 2, 0);
+      "results_last": abandon_stage("RESULTS", calibration_end, -1);
+      default: error($sformatf("unknown abandon aim %s", aim));
+    endcase
+    idle(20);
+  endtask
+
+  // BIST in IDLE after a build has ended, then a build triggered by the beat of the request cycle
+  task run_abandon_idle();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    at_edge = watch_trigger + calibration_end + 40;
+    abandon_at(at_edge);
+    check_aim(at_edge, "IDLE after the build ended", 40);
+    results_after_run(1);
+
+    plan_levels(254);
+    repeat (7)
+      send_gates(1, 0);
+    send_planned_tile(1);
+    while (next_tile != 63)
+      send_planned_tile(0);
+    while (vif.pix_ready !== 1'b1)
+      idle(1);
+    vif.bist_start = 1;
+    request_register(REG_STATUS);
+    vif.bist_start = 0;
+    at_edge = cycle + 2;
+    send_planned_tile(0);
+    if (cycle != at_edge - 1 || build_trigger != cycle)
+      error($sformatf("the last ambient tile was accepted at cycle %0d, meant as the trigger at %0d", cycle, at_edge - 1));
+    start_watch();
+    watch_until = at_edge;
+    check_results_differ();
+    check_aim(at_edge, "IDLE with the build pending", 1);
+    results_after_run(0);
+    next_build(63);
+    idle(20);
+  endtask
+
+  // The abandon reaches the builder in the cycle after the end, then bist_start comes in the cycle of
+  // the end, so that the run starts two cycles after it.
+  task run_abandon_end();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    for (int part = 1; part <= 2; part++) begin
+      send_frame(part == 1 ? 254 : 100);
+      check_results_differ();
+      at_edge = watch_trigger + calibration_end + part;
+      abandon_at(at_edge);
+      check_aim(at_edge, "IDLE after the build ended", part);
+      results_after_run(1);
+    end
+    next_build(63);
+    idle(20);
+  endtask
+
+  // Reset in the middle of RESULTS
+  task run_abandon_reset();
+    longint at_edge;
+
+    abandon_setup();
+    calibrate();
+    send_frame(254);
+    check_results_differ();
+    at_edge = watch_trigger + calibration_end - RESULTS_CYCLES / 2;
+    watch_until = at_edge;
+    read_some(4);
+    wait_cycles_until(at_edge - 1);
+    check_aim(at_edge, "RESULTS", 0);
+    apply_reset(2);
+    read_results();
+    write_register(REG_HOT_LIMIT, 0);
+    next_build(63);
+    idle(20);
+  endtask
+
+  // HISTOGRAM, HOT_BIN and STATUS read in both passes and in every cycle around the end of two builds
+  task run_abandon_reads();
+    int     serial;
+    longint low;
+    longint high;
+
+    abandon_setup();
+    for (int frame = 0; frame < 2; frame++) begin
+      send_frame(frame == 0 ? 31 : 254);
+      wait_event(0);
+      read_some(20);
+      wait_event(2);
+      read_some(20);
+      wait_event(3);
+      for (int index = 0; index < 80; index++)
+        if (index % 2 == 0)
+          request_register(REG_STATUS);
+        else if (index % 38 == 37)
+          request_register(REG_HOT_BIN);
+        else
+          request_register(REG_HISTOGRAM + (index / 2) % 17);
+      idle(REPLY_DELAY + 1);
+      void'(model.build_end_range(serial, low, high));
+      $display("NOTE build %0d ended %0d to %0d cycles after its trigger", frame + 1, low - watch_trigger,
+               high - watch_trigger);
+      if (high - low > 1)
+        error($sformatf("the reads left the end of the build between %0d and %0d", low, high));
+      watching = 0;
+      wait_build_done();
+    end
+    read_results();
+    idle(20);
+  endtask
+
+  // STRETCHED MAP BUILDS
+  // Memory commands accepted while a build runs make its reads wait, one cycle each in the histogram
+  // pass and up to two in the map pass, where the map writes also wait for the bin-table reads of the
+  // tiles. The traffic of a build is keyed to its first reads at the A0 model, so that a build with the
+  // same traffic repeats the calibration build cycle for cycle up to an abandon.
+  localparam int COMMAND_STRETCH = 2;         // cycles a build may lose to each memory command
+  localparam int STRETCH_BURST = 24;          // memory commands back to back in each pass
+  localparam int STRETCH_LEAD = 40;           // cycles from the first read of a pass to its burst
+  localparam int STRETCH_MAP_SPAN = 360;      // cycles of traffic after the first read of the map pass
+  localparam int WAIT_RUN = 8;                // shortest wait to aim an abandon into
+  localparam longint DRIVE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  longint drive_stop;                         // last edge at which a beat may be accepted
+  longint drive_bist;                         // edge that samples bist_start high, or -1
+  int     stretch_commands;
+  int     stretch_beats;
+  int     stretch_reads;
+  logic [3:0] table_memory;                   // last bin-table word written
+  int     table_word;
+  logic [3:0] page_memory;                    // last word of the active page written
+  int     page_word;
+  int     kept_macro [$];                     // accumulators rewritten with their own value
+  int     kept_word [$];
+
+  // Words of every A macro that the plan holds at 0
+  function int zero_word(input int index);
+    case (index % 4)
+      0: return 64 * 1 + 5;
+      1: return 64 * 3 + 20;
+      2: return 64 * 6 + 41;
+      default: return 64 * 7 + 62;
+    endcase
+  endfunction
+
+  function bit is_zero_word(input int word);
+    for (int index = 0; index < 4; index++)
+      if (zero_word(index) == word)
+        return 1;
+    return 0;
+  endfunction
+
+  // Both pixels of each zero word, in all eight A macros, show 0 in every subframe
+  function void plant_zero_words();
+    int phase;
+    int tile;
+    for (int index = 0; index < 4; index++) begin
+      phase = zero_word(index) / 64;
+      tile = zero_word(index) % 64;
+      for (int column = 0; column < 16; column++)
+        plan[8 * (tile / 8) + phase][16 * (tile % 8) + column] = 8'd0;
+    end
+  endfunction
+
+  // BEATS ON A SCHEDULE
+  // Each beat waits for pix_ready, but none is accepted after edge 'drive_stop', and bist_start is
+  // raised for edge 'drive_bist' whatever the beat is doing.
+  task drive_wait();
+    vif.bist_start = (cycle + 1 == drive_bist);
+    @(negedge vif.clk);
+    vif.bist_start = 0;
+  endtask
+
+  task drive_beat(input logic [1023:0] data, input bit command, output bit taken);
+    longint start;
+    start = cycle;
+    taken = 0;
+    while (!taken && cycle < drive_stop) begin
+      vif.pix_data = data;
+      vif.pix_sof = 0;
+      vif.pix_cmd = command;
+      vif.pix_valid = 1;
+      drive_wait();
+      taken = accepted;
+      if (cycle - start > 3 * BIST_LIMIT) begin
+        error("a beat waited too long for pix_ready");
+        finish_run();
+      end
+    end
+    vif.pix_valid = 0;
+    vif.pix_cmd = 0;
+  endtask
+
+  task drive_command(input logic [63:0] command, output bit taken);
+    logic [1023:0] beat;
+    beat = '0;
+    beat[63:0] = command;
+    beat[15:8] = next_tag;
+    drive_beat(beat, 1, taken);
+    if (taken) begin
+      reply_log.delete(int'(next_tag));
+      next_tag++;
+    end
+  endtask
+
+  task drive_finish();
+    while (drive_bist >= 0 && cycle < drive_bist)
+      drive_wait();
+  endtask
+
+  // TRAFFIC OF A STRETCHED BUILD
+  function longint stretch_limit();
+    return watch_trigger + BUILD_DELAY + BUILD_LONGEST + COMMAND_STRETCH * stretch_commands + WINDOW_MARGIN;
+  endfunction
+
+  function bit stretch_over();
+    if (cycle >= drive_stop)
+      return 1;
+    if (cycle > stretch_limit()) begin
+      error($sformatf("the map build triggered at %0d is still reading at cycle %0d, after %0d memory commands",
+                      watch_trigger, cycle, stretch_commands));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function bit event_passed(input int index, input int lead);
+    return watch_event[index] >= 0 && cycle >= watch_event[index] + lead;
+  endfunction
+
+  task wait_stretch_event(input int index);
+    while (watch_event[index] < 0 && cycle <= stretch_limit())
+      idle(1);
+    if (watch_event[index] < 0)
+      error($sformatf("the map build triggered at %0d never reached event %0d at the macros", watch_trigger, index));
+  endtask
+
+  // Tiles of the gates after the ambient gate, in the subframe whose last ambient tile triggered the build
+  task stretch_tile();
+    bit taken;
+    if (next_gate == 0) begin
+      error("the traffic of a stretched build reached the ambient gate");
+      drive_stop = cycle;
+      return;
+    end
+    drive_beat(random_tile(), 0, taken);
+    if (taken)
+      count_tile(0);
+  endtask
+
+  // Accumulator reads of zero words, accumulator writes of the value a word holds, bin-table writes and
+  // reads, and writes and reads of the active page, in turn
+  task stretch_memory();
+    logic [63:0] command;
+    logic [3:0]  memory;
+    int          word;
+    int          round;
+    bit          taken;
+
+    round = stretch_commands / 6;
+    case (stretch_commands % 6)
+      0: command = command_word(OP_MEMORY_READ, 4'(4 + round % 8), zero_word(round), '0, 8'd0);
+      1: begin
+        memory = 4'(4 + (round + 3) % 8);
+        word = (37 * round + 11) % 512;
+        if (is_zero_word(word))
+          word++;
+        command = command_word(OP_MEMORY_WRITE, memory, word, model.memory(int'(memory), word), 8'd0);
+      end
+      2: command = command_word(OP_MEMORY_WRITE, 4'(4 + (round + 5) % 8), zero_word(round + 1), '0, 8'd0);
+      3: begin
+        table_memory = 4'(round % 4);
+        table_word = 128 + (7 * round) % 128;
+        command = command_word(OP_MEMORY_WRITE, table_memory, table_word, {16'(round), ~16'(round)}, 8'd0);
+      end
+      4: command = command_word(OP_MEMORY_READ, table_memory, table_word, '0, 8'd0);
+      default: begin
+        if (round % 2 == 0) begin
+          page_memory = 4'((round / 2) % 4);
+          page_word = 64 * model.active_page + (5 * round) % 64;
+          command = command_word(OP_MEMORY_WRITE, page_memory, page_word, ~(32'h1 << (round % 32)), 8'd0);
+        end else
+          command = command_word(OP_MEMORY_READ, page_memory, page_word, '0, 8'd0);
+      end
+    endcase
+    drive_command(command, taken);
+    if (!taken)
+      return;
+    stretch_commands++;
+    if (command[3:0] == OP_MEMORY_WRITE && command[7:4] >= 4 && command[63:32] != '0) begin
+      kept_macro.push_back(int'(command[7:4]));
+      kept_word.push_back(int'(command[24:16]));
+    end
+  endtask
+
+  task stretch_read();
+    bit taken;
+    case (stretch_reads % 3)
+      0: drive_command(command_word(OP_READ, 4'd0, REG_STATUS, '0, 8'd0), taken);
+      1: drive_command(command_word(OP_READ, 4'd0, REG_HOT_BIN, '0, 8'd0), taken);
+      default: drive_command(command_word(OP_READ, 4'd0, REG_HISTOGRAM + (5 * stretch_reads) % 17, '0, 8'd0), taken);
+    endcase
+    if (taken)
+      stretch_reads++;
+  endtask
+
+  // Three memory commands and a register read in every eight beats, the rest tiles
+  task stretch_mixed();
+    case (stretch_beats % 8)
+      1, 3, 7: stretch_memory();
+      5: stretch_read();
+      default: stretch_tile();
+    endcase
+    stretch_beats++;
+  endtask
+
+  task stretch_traffic();
+    stretch_commands = 0;
+    stretch_beats = 0;
+    stretch_reads = 0;
+    kept_macro.delete();
+    kept_word.delete();
+
+    // Histogram pass
+    while (!event_passed(0, STRETCH_LEAD) && !stretch_over())
+      stretch_tile();
+    for (int index = 0; index < STRETCH_BURST && !stretch_over(); index++)
+      stretch_memory();
+    while (watch_event[1] < 0 && !stretch_over())
+      stretch_mixed();
+
+    // Map pass
+    while (!event_passed(2, STRETCH_LEAD) && !stretch_over())
+      stretch_tile();
+    for (int index = 0; index < STRETCH_BURST && !stretch_over(); index++)
+      stretch_memory();
+    while (!event_passed(2, STRETCH_MAP_SPAN) && !stretch_over())
+      stretch_mixed();
+    drive_finish();
+  endtask
+
+  // A frame as send_frame sends it, with the zero words
+  task stretch_frame(input int high);
+    plan_levels(high);
+    plant_zero_words();
+    repeat (8)
+      send_gates(1, 0);
+    idle(3);
+    start_watch();
+  endtask
+
+  // Accumulators that a command rewrote during the build hold 0 or the written value after it. They are
+  // cleared once the build has ended, so that the next frame adds to known words.
+  task clear_kept_words();
+    foreach (kept_macro[index])
+      write_memory(kept_macro[index], kept_word[index], '0);
+    kept_macro.delete();
+    kept_word.delete();
+  endtask
+
+  // Wait cycles of each pass: cycles of the pass, from its first read to its last, beyond its 512 reads
+  function void pass_waits(input longint events [WATCH_EVENTS], output int histogram_waits, output int map_waits);
+    histogram_waits = int'(events[1] - events[0]) + 1 - 512;
+    map_waits = int'(events[3] - events[2]) + 1 - 512;
+  endfunction
+
+  task calibrate_stretch();
+    int histogram_waits;
+    int map_waits;
+
+    stretch_frame(31);
+    drive_stop = DRIVE_NEVER;
+    drive_bist = -1;
+    stretch_traffic();
+    wait_stretch_event(3);
+    find_calibration_end();
+    pass_waits(calibration, histogram_waits, map_waits);
+    $display("NOTE calibration build stretched by %0d memory commands: %0d wait cycles in the histogram pass, %0d in the map pass",
+             stretch_commands, histogram_waits, map_waits);
+    if (histogram_waits <= 0 || map_waits <= 0)
+      error("the calibration build did not wait in both passes");
+    if (calibration_end <= BUILD_DELAY + BUILD_LONGEST)
+      error($sformatf("the calibration build ended %0d cycles after its trigger, inside the window of a build without commands",
+                      calibration_end));
+    clear_kept_words();
+  endtask
+
+  // Wait of the calibration build's reads: cycle 'offset' waits when the A0 model shows no read
+  // READ_SEEN edges later. Returns the length of the wait that holds 'offset' and its cycle in it.
+  function bit read_waits(ref int counts [longint], input longint offset);
+    return counts.exists(offset + READ_SEEN) && counts.exists(offset + READ_SEEN - 1)
+        && counts[offset + READ_SEEN] == counts[offset + READ_SEEN - 1];
+  endfunction
+
+  function int wait_around(input longint offset, output int position);
+    longint first;
+    longint last;
+    first = offset;
+    last = offset;
+    while (read_waits(calibration_count, first - 1))
+      first--;
+    while (read_waits(calibration_count, last + 1))
+      last++;
+    position = int'(offset - first) + 1;
+    return int'(last - first) + 1;
+  endfunction
+
+  // The middle of the first wait of at least WAIT_RUN cycles in 'stage'
+  function longint wait_aim(input string stage);
+    int position;
+    int length;
+    int run;
+    for (longint offset = 1; offset < calibration_end; offset++) begin
+      if (stage_at(offset, position, length) != stage || !read_waits(calibration_count, offset))
+        continue;
+      run = wait_around(offset, position);
+      if (run >= WAIT_RUN)
+        return offset + run / 2;
+    end
+    error($sformatf("the calibration build has no wait of %0d cycles in %s", WAIT_RUN, stage));
+    return calibration_end / 2;
+  endfunction
+
+  // Up to the abandon the build must read as the calibration build did. For an aim at a wait, its
+  // reads must wait in the abandon cycle, in both builds.
+  function void check_replay(input longint at_edge, input bit waiting);
+    longint offset;
+    int     position;
+    int     length;
+
+    offset = at_edge - watch_trigger;
+    if (!calibration_count.exists(offset + READ_SEEN - 1))
+      error($sformatf("the calibration build has no reads recorded at cycle %0d", at_edge + READ_SEEN - 1));
+    for (longint edge_offset = 1; edge_offset < offset + READ_SEEN; edge_offset++)
+      if (calibration_count.exists(edge_offset)
+          && (!watch_count.exists(edge_offset) || watch_count[edge_offset] != calibration_count[edge_offset])) begin
+        error($sformatf("the build's reads at cycle %0d differ from the calibration build's", watch_trigger + edge_offset));
+        break;
+      end
+    if (!waiting)
+      return;
+    if (!read_waits(calibration_count, offset) || !read_waits(watch_count, offset)) begin
+      error($sformatf("the reads did not wait at the abandon at cycle %0d", at_edge));
+      return;
+    end
+    length = wait_around(offset, position);
+    $display("NOTE the reads wait in the abandon cycle, cycle %0d of a wait of %0d", position, length);
+  endfunction
+
+  // BIST aimed into a wait of the histogram or the map pass, while the traffic runs
+  task stretch_abandon_wait(input string stage);
+    longint offset;
+    longint at_edge;
+
+    offset = wait_aim(stage);
+    stretch_frame(254);
+    check_results_differ();
+    at_edge = watch_trigger + offset;
+    watch_until = at_edge;
+    drive_stop = at_edge - 1;
+    drive_bist = at_edge - 2;
+    stretch_traffic();
+    idle(READ_SEEN + 1);
+    check_aim(at_edge, stage, 0);
+    check_replay(at_edge, 1);
+    results_after_run(0);
+  endtask
+
+  // BIST aimed at a cycle after the traffic, from 'offset' cycles after the trigger
+  task stretch_abandon_late(input int high, input longint offset, input string stage, input int position, input bit ended);
+    longint at_edge;
+
+    stretch_frame(high);
+    check_results_differ();
+    at_edge = watch_trigger + offset;
+    drive_stop = DRIVE_NEVER;
+    drive_bist = -1;
+    stretch_traffic();
+    abandon_at(at_edge);
+    idle(READ_SEEN + 1);
+    check_aim(at_edge, stage, position);
+    check_replay(at_edge, 0);
+    results_after_run(ended);
+  endtask
+
+  task run_stretch_abandon(input string aim);
+    abandon_setup();
+    calibrate_stretch();
+    case (aim)
+      "histogram": stretch_abandon_wait("HISTOGRAM");
+      "map": stretch_abandon_wait("MAP");
+      "results": stretch_abandon_late(254, calibration_end - RESULTS_CYCLES / 2, "RESULTS", RESULTS_CYCLES / 2, 0);
+      "end": begin
+        stretch_abandon_late(254, calibration_end, "RESULTS", -1, 0);
+        stretch_abandon_late(100, calibration_end + 1, "IDLE after the build ended", 1, 1);
+      end
+      default: error($sformatf("unknown abandon aim %s", aim));
+    endcase
+    next_build(63);
+    idle(20);
+  endtask
+
+  // A stretched build that runs to its end, with HISTOGRAM, HOT_BIN and STATUS read during both passes
+  // and in every cycle around the end
+  task run_stretch_reads();
+    int     serial;
+    longint low;
+    longint high;
+    int     histogram_waits;
+    int     map_waits;
+
+    abandon_setup();
+    send_frame(31);
+    watching = 0;
+    wait_build_done();
+    read_results();
+
+    stretch_frame(254);
+    drive_stop = DRIVE_NEVER;
+    drive_bist = -1;
+    stretch_traffic();
+    wait_stretch_event(3);
+    for (int index = 0; index < 80; index++)
+      if (index % 2 == 0)
+        request_register(REG_STATUS);
+      else if (index % 38 == 37)
+        request_register(REG_HOT_BIN);
+      else
+        request_register(REG_HISTOGRAM + (index / 2) % 17);
+    idle(REPLY_DELAY + 1);
+    void'(model.build_end_range(serial, low, high));
+    pass_waits(watch_event, histogram_waits, map_waits);
+    $display("NOTE build stretched by %0d memory commands: %0d wait cycles in the histogram pass, %0d in the map pass, end %0d to %0d cycles after its trigger",
+             stretch_commands, histogram_waits, map_waits, low - watch_trigger, high - watch_trigger);
+    if (histogram_waits <= 0 || map_waits <= 0)
+      error("the build did not wait in both passes");
+    if (high - low > 1)
+      error($sformatf("the reads left the end of the build between %0d and %0d", low, high));
+    if (low - watch_trigger <= BUILD_DELAY + BUILD_LONGEST)
+      error("the build ended inside the window of a build without commands");
+    watching = 0;
+    idle(20);
+    read_results();
+    idle(20);
+  endtask
+
   // ENTRY POINT
   task run();
     vif.rst_n = 1;
@@ -2170,6 +3063,7 @@ class pbc_bench;
     ambiguity_reported = 0;
     command_noise = 0;
     stall_noise = 0;
+    watching = 0;
     pbc_tb_pkg::stuck_enable = 0;
     track_reset();
 
@@ -2200,6 +3094,23 @@ class pbc_bench;
       "resets": run_resets();
       "gaps": run_gaps();
       "map_rules": run_map_rules();
+      "abandon_idle": run_abandon_idle();
+      "abandon_histogram": run_abandon("histogram");
+      "abandon_count": run_abandon("count");
+      "abandon_sums": run_abandon("sums");
+      "abandon_map": run_abandon("map");
+      "abandon_finish": run_abandon("finish");
+      "abandon_results_first": run_abandon("results_first");
+      "abandon_results": run_abandon("results");
+      "abandon_results_last": run_abandon("results_last");
+      "abandon_end": run_abandon_end();
+      "abandon_reset": run_abandon_reset();
+      "abandon_reads": run_abandon_reads();
+      "stretch_histogram": run_stretch_abandon("histogram");
+      "stretch_map": run_stretch_abandon("map");
+      "stretch_results": run_stretch_abandon("results");
+      "stretch_end": run_stretch_abandon("end");
+      "stretch_reads": run_stretch_reads();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     idle(LATENCY_LIMIT + 4);
