@@ -229,7 +229,7 @@ bench-units2:
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed layout of each level against the floorplan and scan targets of the specification. A miss
-# listed in signoff/pending under the configuration's name is reported and passes.
+# listed in tb/pending under the configuration's name is reported and passes.
 .PHONY: floorplan-check floorplan-check-slice floorplan-check-top
 floorplan-check: floorplan-check-slice floorplan-check-top
 # floorplan_check(LEVEL,CONFIGURATION,DEF,MACRO LEFS,REPORT)
@@ -243,7 +243,7 @@ floorplan-check-top: $(BUILD)/pbc/place.stamp
 
 # FLOW RESULTS
 # The last stage of each level: slack, placement, supplies and, once routed, wires on every net and the
-# overflow of the global route whose guides it followed. A miss listed in signoff/pending under the
+# overflow of the global route whose guides it followed. A miss listed in tb/pending under the
 # configuration's name is reported and passes.
 .PHONY: flow-check flow-check-slice flow-check-top
 flow-check: flow-check-slice flow-check-top

@@ -2,7 +2,7 @@
 # The top and its four slices linked as netlists, each level with its own extracted wires, in every
 # mode at the slow and fast corners: slack, clock arrival in each level and the slew of every
 # clock-tree pin. The two corners of a mode run side by side, four threads each. A miss fails the
-# target unless signoff/pending lists it. The clock balance between the levels, the worst paths
+# target unless tb/pending lists it. The clock balance between the levels, the worst paths
 # between them and the paths through each slice's reset pin are reported beside, and the slice's
 # timing views are read for the insertion delay that the top's tree took behind each slice.
 FLAT_DIR := $(BUILD)/flat

@@ -3,13 +3,13 @@ set level $::env(LEVEL)
 set failures 0
 set checks 0
 
-# A miss whose key (floorplan_NAME_CHECK, without colons) stands in signoff/pending is reported as
+# A miss whose key (floorplan_NAME_CHECK, without colons) stands in tb/pending is reported as
 # pending and does not fail the run. NAME is the sign-off configuration's (CHECK_NAME), by default
 # the level's.
 set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : $level}]
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
+if {[file exists tb/pending]} {
+    set channel [open tb/pending]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending $key }
     }

@@ -3,12 +3,12 @@ set stage $::env(STAGE)
 set level_dir $::env(LEVEL_DIR)
 set failures 0
 
-# A miss whose key (flow_NAME_CHECK) stands in signoff/pending is reported as pending. NAME is the
+# A miss whose key (flow_NAME_CHECK) stands in tb/pending is reported as pending. NAME is the
 # sign-off configuration's (CHECK_NAME), by default the level's.
 set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : $level}]
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
+if {[file exists tb/pending]} {
+    set channel [open tb/pending]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending $key }
     }

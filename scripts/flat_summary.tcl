@@ -2,10 +2,10 @@ lassign $argv flat_dir modes corners
 set level pbc
 set failures 0
 
-# A miss whose key (flat_LEVEL_CHECK_MODE_CORNER) stands in signoff/pending is reported as pending.
+# A miss whose key (flat_LEVEL_CHECK_MODE_CORNER) stands in tb/pending is reported as pending.
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
+if {[file exists tb/pending]} {
+    set channel [open tb/pending]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending $key }
     }
