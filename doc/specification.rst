@@ -311,6 +311,147 @@ Vertical wires cross a macro row only in the gaps between macros, on met2 and me
 
 The partitions route on met1 to met4 with power straps and pins on met4. The top routes on met1 to met5 with power on met4 and met5, and its met5 straps cross the partitions and join their met4 straps. The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's supply ring meets the block at its left and right edges, and every met5 strap that spans the die is fed at its two ends. The IR-drop figures of the top use exactly these feed points.
 
+Clock distribution
+------------------
+
+One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,759 registers, 35 clock gates, both clock pins of the twelve SRAMs and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
+
+The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, so no net of the trunk is planned much over 1.1 mm. The leaves are ``clkbuf_8``, which drives 24 flops within 200 um at about the same delay as a ``clkbuf_16`` and switches half its internal power.
+
+Top tree
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed
+     - Drives
+   * - root
+     - 1
+     - in the pin band above ``clk``
+     - hub A, hub B and the slice feeds, up the channel between slices 1 and 2
+   * - hubs
+     - 2
+     - at the spine's centre, hub A at the foot of channel A and hub B beside it, whose net climbs the spine to channel B
+     - the side buffers of channel A and row 1 (hub A), of channel B and row 2 (hub B), and the gate buffers
+   * - slice feeds
+     - 2
+     - at hub A
+     - the clock pins of slices 0 and 1 (west) and 2 and 3 (east), along the foot of channel A
+   * - sides
+     - 4 channel sides, 2 rows
+     - at the hubs
+     - a channel side drives the segment buffers of its inner and outer half, a row side its row's segment
+   * - gate buffers
+     - 8
+     - at the hubs
+     - the clock gates of one segment's taps, moved onto the channel's middle line
+   * - segments
+     - 8 in the channels, 2 in the rows
+     - on the channel's middle line, the inner one in the middle of its half and the outer one where the halves meet, or at the foot of the row
+     - six taps along the segment, every 177 um, or four taps up the spine's centre, every 105 um
+   * - taps
+     - up to 56
+     - on the segment
+     - the leaf buffers of the sinks nearest to the tap, the top strip's through the gaps of row 2
+   * - leaves
+     - about 600
+     - in the middle of their sinks
+     - up to 24 register or SRAM clock pins within 200 um (x plus y)
+   * - balance cells
+     - about 150
+     - in series at the input of an early branch, or of a part of the tree that is early as a whole
+     - the next cell
+
+Every register of the top is so six cells below ``clk`` (root, hub, side, segment, tap, leaf), and a gated one as many (root, hub, gate buffer, gate, driver, leaf), or one fewer where its gate drives its leaves itself. The trunk's nets (root, hubs, feeds, sides, gate buffers, segments) are routed on met4 and met5 only, with met5 along the channels, at twice the layers' spacing. The local nets (taps, leaves, gates) take the clock's layer range of the placement, met3 to met5.
+
+The slew target is 0.2 ns at ss at every register and SRAM clock pin and at every leaf's input. The trunk's long nets reach 0.5 to 0.8 ns at ss, below the constraints' limit of 1.0 ns, which every pin of the tree must meet at every corner and mode.
+
+Clock gates
+~~~~~~~~~~~
+
+The top's 35 gates are the 24 SRAM read gates (32 flops each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), two join units' (119 each), the configuration register gate (28) and the BIST engine's (37). A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves drives them itself. A larger one drives ``clkbuf_16`` cells, each beside the middle leaf of a part of up to four leaves, which it drives. The spread of the gate's sinks then lies on the gate's own net, whose wire delay is small, and no driver's net is long. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+
+A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The enables are decoded from a few registers beside the gate, and sign-off's setup check covers them in every mode.
+
+SRAMs
+~~~~~
+
+Both clock pins of every SRAM are sinks of the nearest tap's leaves like any register: ``clk0`` on the main edge in channel B, ``clk1`` on the read edge in channel A (row 1) or the top strip (row 2). The SRAMs read on the falling edge, so their clock arrives with the registers around them, and the read paths keep their half cycle.
+
+Slices
+~~~~~~
+
+A slice's pin is two cells below ``clk`` (root and slice feed). Its registers are clocked at the pin's arrival plus the insertion delay that the slice's view gives at the pin's slew, which the balance below counts at each corner. The slices' own trees are built from the same cells as the top's, so the two levels scale alike between corners.
+
+Balance
+~~~~~~~
+
+The plan puts every sink at one depth, but the levels' nets differ in length, so the branches (taps, gates and slice pins) still differ by up to 1.2 ns at ss. Each branch therefore gets ``clkbuf_2`` cells in series at its input, placed as high in the tree as the counts of the branches below allow, so that an early part of the tree shares them. The count of each branch is chosen for both corners at once: it makes the largest gap to the latest branch, as a share of the skew that the corner allows (0.41 ns at ss, 0.15 ns at ff), smallest. No branch is taken more than a quarter of a corner's limit past the latest branch, so the balance does not add latency. The tree stage balances on placement estimates, twice. The repair on extracted wires balances again in routed edits, up to three rounds, because extraction slows the long trunk nets by about 0.4 ns at ss against the estimate, and routing the edited nets again moves arrivals by up to 0.3 ns. A round may also take off a branch's own cells where it has come out late. Between the stages the tree's cells and nets are dont_touch, so that no repair buffers, resizes or moves them, and the tree builder's own balancing is not run on it.
+
+Estimate
+~~~~~~~~
+
+The stage delays below are the kit's Liberty at ss and ff on the placement's wire estimates, from a trial of this plan on the placed baseline. The route adds about 0.4 ns at ss, mostly on the trunk's long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ss (ns)
+     - ff (ns)
+   * - assumed driver and port net
+     - 0.10
+     - 0.04
+   * - root
+     - 0.30
+     - 0.12
+   * - hub B (its net climbs the spine), hub A
+     - 0.38, 0.27
+     - 0.16, 0.10
+   * - channel side
+     - 0.47 to 0.53
+     - 0.20 to 0.22
+   * - segment
+     - 0.52 to 0.54
+     - 0.20 to 0.21
+   * - tap
+     - 0.36
+     - 0.14
+   * - leaf
+     - 0.39
+     - 0.15
+   * - channel B register, sum
+     - 2.60
+     - 1.04
+   * - slice pin (root, slice feed)
+     - 0.91
+     - 0.36
+
+A slice's registers come about 1.8 ns at ss and 0.64 ns at ff behind its pin (Slice tree below), so about 2.7 ns and 1.0 ns after ``clk``. The balance brings the top's early branches up to the latest, which puts the latest register near 2.8 ns at ss on the estimate and near 3.3 to 3.6 ns once routed, against the specification's 4.0 ns, and about 1.3 ns at ff.
+
+Tracks
+~~~~~~
+
+The trunk adds at most four nets to any cut of channel B (a side, a segment and up to two gate buffers, on met5), two to the spine's gap in each row (hub B's climb and the row's side on met4, with the row's segment), and two to the channel between slices 1 and 2 (the port's net and the root's, on met4). The local nets of taps, leaves and gates cross a cut where their sinks do. The wire budget leaves about 740 adjusted tracks at each cut of channel B and 880 in the spine's gaps, and the baseline's tree already crossed them with up to 18 and 19 clock nets, so the plan takes under 3% of any cut. Channel B is close to full along its length, so the trunk takes met5, which the signal routes there use least, and the global route of every attempt is held to the baseline's overflow with no clock net on an overflowing edge.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's pin is on its top edge, 389 um from its west side. Of its 2,429 registers 2,305 sit behind its 53 gates: 32 settings-table entries of 12 registers, eight settings set gates of 8 or 17, eight normalization units of about 80, and the input (256), pair (152), adder (175), output (104) and settings active-set (484) gates. So the slice's tree is planned around its gates:
+
+- a root buffer beside the pin drives twelve taps on a met3/met4 spine along the slice's middle, each of which feeds the gates of one twelfth of the slice from west to east
+- each gate drives one branch buffer beside it, which drives leaf buffers of at most 20 registers of that gate within 200 um
+- a gate whose registers spread over more than eight leaves or 150 um is copied, each copy with the same enable, test enable and clock, and stands between its leaves and the spine, so that no gate drives a long wire
+- the 124 ungated registers get a small buffer in the place of a gate, so that every register is five cells below the pin (root, tap, gate, branch, leaf)
+- early gates get ``clkbuf_1`` or ``clkbuf_2`` cells in series at their input, and the cells of a gate's path are sized on the slow extraction rules so that its leaves come with the latest
+
+The leaves are sized by their load, from ``clkbuf_4`` up, and the slew target is 0.2 ns at ss at every pin of the tree. The slice's registers then come about 1.8 to 2.1 ns after its pin at ss (2.25 to 2.49 today) and 0.67 to 0.75 ns at ff. The settings table's gates are clocked about 1 ns before their registers at ss, against 1.7 ns today, which the enable's setup pays.
+
+The view of each corner carries the insertion behind the pin, written in a session of its own, so that the top's balance and flat timing see each corner's own delays.
+
 Structure for the 5.4 mm2 outline
 ---------------------------------
 
