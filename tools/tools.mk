@@ -12,9 +12,6 @@ SYNTH_SCRIPTS := tools/synth.tcl
 # layout(SCRIPT,LOG): one layout stage
 layout = mkdir -p $(dir $(2)) && $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
 
-# ROUTED_CLOCK_BALANCE: the top's route_repair stage sources this to balance its routed clock tree
-ROUTED_CLOCK_BALANCE := tools/routed_clock_balance.tcl
-
 # EQUIVALENCE AND SIMULATION PROGRAMS
 # equivalence: the proof of EQUIV_NETLIST against the RTL, driven by the EQUIV_* variables
 equivalence = bash tools/equiv.sh
