@@ -144,7 +144,7 @@ define slice_stage
 $(SLICE_DIR)/$(1).stamp: $(SLICE_DIR)/$(2).stamp FORCE
 	$$(call run_stage,$$(call layout,flow/pbc_slice/$(1).tcl,$(SLICE_DIR)/logs/$(1).log),,$(SLICE_DIR)/$(2).odb $(SLICE_COMMON) flow/pbc_slice/$(1).tcl $(3))
 endef
-$(eval $(call slice_stage,cts,place,flow/common/clock_report.tcl))
+$(eval $(call slice_stage,cts,place,flow/common/clock_report.tcl $(RC_RULES_SLOW)))
 $(eval $(call slice_stage,cts_repair,cts,flow/common/corners.tcl $(LIB_FAST)))
 $(eval $(call slice_stage,route_global,cts_repair,flow/common/corners.tcl flow/common/overflow.tcl $(LIB_FAST)))
 $(eval $(call slice_stage,route_detail,route_global,flow/common/routed_edit.tcl))

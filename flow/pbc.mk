@@ -64,12 +64,11 @@ define top_stage
 $(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(2).stamp FORCE
 	$$(call run_stage,$$(call layout,flow/pbc/$(1).tcl,$(TOP_DIR)/logs/$(1).log)$(4),,$(TOP_DIR)/$(2).odb $(TOP_COMMON) flow/pbc/$(1).tcl $(3))
 endef
-$(eval $(call top_stage,cts,place,flow/common/clock_report.tcl))
+$(eval $(call top_stage,cts,place,flow/common/clock_report.tcl flow/common/clock_tree.tcl flow/common/view_delays.tcl))
 $(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON) flow/common/overflow.tcl))
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
-$(TOP_DIR)/route_repair.stamp: export ROUTED_CLOCK_BALANCE := $(ROUTED_CLOCK_BALANCE)
-$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl $(ROUTED_CLOCK_BALANCE)))
+$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl flow/common/clock_tree.tcl))
 $(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
 
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
@@ -236,3 +235,30 @@ handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
 handoff-check:
 	@$(handoff_check)
 SIGNOFF_TARGETS += handoff
+
+# CLOCK TREE REPORTS
+# The routed trees of the slice and the top at the slow and fast corners, a session each: stages,
+# clock gates, delay stages, block clock pins, and the clock's tracks at the wire budget's cuts.
+# The slice reads its views' SPEF, and the top is extracted in the session. The power of each
+# level's tree is split from sign-off's own power run, so it follows make signoff.
+CLOCK_TREE_DIR := $(BUILD)/clock_tree
+CLOCK_TREE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+.PHONY: clock-tree-report clock-power
+clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
+	@for corner in $(CLOCK_TREE_CORNERS); do \
+	    ( export LEVEL=pbc_slice LEVEL_DIR=$(CLOCK_TREE_DIR) FLOW_SDC=constraints/pbc_slice.sdc MACRO_LIBS= CORNER=$$corner \
+	        CLOCK_TREE_DB=$(SLICE_DIR)/final.odb CLOCK_TREE_SPEF=$(SLICE_VIEWS)/pbc_slice_$$corner.spef && \
+	        $(call layout,scripts/clock_tree_report.tcl,$(CLOCK_TREE_DIR)/logs/pbc_slice_$$corner.log) ) || exit 1; \
+	    ( export LEVEL=pbc LEVEL_DIR=$(CLOCK_TREE_DIR) FLOW_SDC=constraints/pbc.sdc CORNER=$$corner \
+	        MACRO_LIBS="$(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$$corner.lib" CLOCK_TREE_DB=$(TOP_DIR)/final.odb && \
+	        $(call layout,scripts/clock_tree_report.tcl,$(CLOCK_TREE_DIR)/logs/pbc_$$corner.log) ) || exit 1; \
+	done
+clock-power:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@for level in pbc_slice pbc; do \
+	    [ -f $(SIGNOFF_OUT)/$$level/power/power.tcl ] || { echo "clock power: no sign-off power run of $$level"; exit 1; }; \
+	    SIGNOFF_POWER_DIR=$(SIGNOFF_OUT)/$$level/power CLOCK_POWER_REPORT=$(abspath $(CLOCK_TREE_DIR))/clock_power_$$level.rpt \
+	        openroad -exit -no_init -no_splash -threads $(THREADS) scripts/clock_power.tcl > $(CLOCK_TREE_DIR)/clock_power_$$level.log 2>&1 \
+	        || { tail -n 20 $(CLOCK_TREE_DIR)/clock_power_$$level.log; exit 1; }; \
+	done
+SIGNOFF_TARGETS += clock-tree-report clock-power

@@ -25,6 +25,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
+# Hold buffers on the feedthrough's port inputs can land at the port end of a 300 um net and break
+# the slew limit there, so slew is repaired once more.
+repair_design
 detailed_placement
 global_route -end_incremental
 

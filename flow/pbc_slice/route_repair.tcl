@@ -15,6 +15,7 @@ begin_routed_edit
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+repair_design
 end_routed_edit $level_dir/reports/route_repair_drc.rpt
 check_antennas -report_file $level_dir/reports/route_repair_antenna.rpt
 
