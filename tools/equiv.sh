@@ -50,6 +50,11 @@ log_file: eqcheck.log
 threads: $THREADS
 budget_wall_s: $EQUIV_BUDGET
 EOF
+# EQUIV_KEYS adds job keys, separated by semicolons, for example to allow copies of clock gates.
+IFS=';' read -r -a keys <<< "${EQUIV_KEYS:-}"
+for key in "${keys[@]}"; do
+    [ -n "${key// /}" ] && echo "${key# }" >> "$work/job.yaml"
+done
 
 # PROOF
 # Only exit 0 is a pass: 2 (no answer) also covers a real difference that the budget cut short.
