@@ -253,6 +253,10 @@ clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
 	        MACRO_LIBS="$(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$$corner.lib" CLOCK_TREE_DB=$(TOP_DIR)/final.odb && \
 	        $(call layout,scripts/clock_tree_report.tcl,$(CLOCK_TREE_DIR)/logs/pbc_$$corner.log) ) || exit 1; \
 	done
+# The trees of the top and the four slices take at most CLOCK_POWER_LIMIT mW together (specification,
+# Clock distribution), counted as their cells' internal power and their nets' switching. A miss
+# fails unless tb/pending lists the key clock_power.
+CLOCK_POWER_LIMIT := 33
 clock-power:
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@for level in pbc_slice pbc; do \
@@ -261,4 +265,6 @@ clock-power:
 	        openroad -exit -no_init -no_splash -threads $(THREADS) scripts/clock_power.tcl > $(CLOCK_TREE_DIR)/clock_power_$$level.log 2>&1 \
 	        || { tail -n 20 $(CLOCK_TREE_DIR)/clock_power_$$level.log; exit 1; }; \
 	done
+	@python3 scripts/clock_power_total.py $(CLOCK_TREE_DIR)/clock_power_pbc.rpt $(CLOCK_TREE_DIR)/clock_power_pbc_slice.rpt \
+	    $(CLOCK_POWER_LIMIT) tb/pending
 SIGNOFF_TARGETS += clock-tree-report clock-power

@@ -25,6 +25,13 @@ proc result {name run ok text} {
     }
 }
 
+# Targets of the clock trees and the slack floors (specification, Clock distribution): the latest
+# clock arrival at a register or SRAM and the skew across both levels, by corner, and the setup and
+# hold slack that every mode keeps.
+set tree_targets {ss_100C_1v60 {insertion 4.0 skew 0.41} ff_n40C_1v95 {skew 0.15}}
+set setup_floor 0.20
+set hold_floor 0.05
+
 proc span {times} {
     format "%.2f-%.2f" [lindex $times 0] [lindex $times 2]
 }
@@ -60,6 +67,18 @@ foreach mode $modes {
 
         result setup $run [expr {$setup >= 0}] [format "%.3f ns, %d violating endpoints" $setup $setup_count]
         result hold $run [expr {$hold >= 0}] [format "%.3f ns, %d violating endpoints" $hold $hold_count]
+        result setup_floor $run [expr {$setup >= $setup_floor}] [format "%.3f ns against %.2f ns" $setup $setup_floor]
+        result hold_floor $run [expr {$hold >= $hold_floor}] [format "%.3f ns against %.2f ns" $hold $hold_floor]
+        if {[dict exists $tree_targets $corner]} {
+            set targets [dict get $tree_targets $corner]
+            set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex [dict get $arrival $group] 2}]]
+            if {[dict exists $targets insertion]} {
+                result insertion $run [expr {$latest <= [dict get $targets insertion]}] \
+                    [format "latest clock arrival %.3f ns against %.2f ns" $latest [dict get $targets insertion]]
+            }
+            result skew $run [expr {[dict get $figures skew] <= [dict get $targets skew]}] \
+                [format "%.3f ns against %.2f ns" [dict get $figures skew] [dict get $targets skew]]
+        }
         set unconstrained [dict get $figures unconstrained]
         result unconstrained $run [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
         set named [join [lmap entry $over { format "%s (%.3f)" [lindex $entry 1] [lindex $entry 0] }] ", "]
