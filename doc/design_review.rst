@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,28 @@ Before design work the plan was reviewed against the requirements by working con
      - low
      - Runs whose builds take memory commands and tiles while they run, abandoned while the reads of each pass wait, in RESULTS and in the end cycle, at 8 and at 2 units.
      - ``stretch_histogram``, ``stretch_map``, ``stretch_results``, ``stretch_end``, ``stretch_reads``
+   * - C1
+     - Row 2's read edge in the top strip. A1's port-1 read gate would move onto channel B's middle line, 550 um below its 32 flops, and drive its two leaves itself over about 0.77 mm: 0.9 ns and 0.7 ns of slew at ss. Six of the 24 read gates are so, and the clock pins of row 2's port 1 hang on channel B's taps with stubs of 0.65 mm through the gaps.
+     - medium
+     - A gate drives its leaves itself only where they lie within 150 um of it. Otherwise it drives ``clkbuf_16`` cells beside it, each over up to four leaves, and each driver's cell is then sized so that near parts come with the far ones. The strip's flops and clock pins take their leaves from channel B's taps, whose nets the balance counts like any other.
+     - the tree stage's clock report and ``make clock-tree-report`` (slew and delay at every pin), ``make flat-timing`` (clock slew, ``sram_top`` setup), sign-off's ``clocks`` and ``electrical`` checks
+   * - C2
+     - The slice's root drives twelve taps over about 0.9 mm, 0.3 pF, so 0.45 to 0.5 ns of slew at ss against a 0.2 ns target. The top's ``clkbuf_8`` leaf with 24 flops and 260 um of wire carries 0.087 pF, 0.25 ns of slew. The estimate of the slice's insertion was about 0.3 ns low, and the 4.0 ns that it was compared with stood nowhere in the specification.
+     - medium
+     - The slice's tree starts from one root at the pin whose net feeds its taps on a trunk with a slew target of its own (Slice tree). Leaf cells are sized by load. The targets of the trees (insertion, skew, power) now stand in the specification, and the estimate gives the routed figures of the trials.
+     - ``make clock-tree-report``, the slice's clock reports at every corner and mode (``make slice-clocks``), ``make flat-timing``
+   * - C3
+     - The slice feeds run from hub A to both slice pins of their side, 1.3 to 1.4 mm, 0.35 pF: 0.7 ns and 0.55 ns of slew at ss, more than the plan's 1.1 mm rule allows, and the pins' slew moves the views' insertion.
+     - low
+     - Kept. The slices' pins are the tree's earliest branches and take balance cells anyway, and the balance reads each pin's slew at each corner and the view's insertion at that slew. The trunk's rule is restated as about 0.2 pF or 0.8 mm of met5 for a 0.45 ns stage, with the longer sides and feeds allowed up to 0.55 ns of slew.
+     - the tree report's block clock pins at ss and ff, the slice clock lines of ``make flat-timing``
+   * - C4
+     - Tracks. Channel B's met5 has about 34 tracks between straps, and the trunk's four nets at twice spacing take 8 of them (24%), channel A's five nets 10 of 28 (36%), not the plan's 3% of all layers.
+     - medium
+     - The trunk keeps met4 and met5 and twice spacing, since the spacing took 0.05 to 0.09 ns off each long stage in a trial, and the global route judges it: no more overflowing edges than the baseline's 32, and none with a clock net. The router may drop the spacing where an edge is full.
+     - the route_global stage's overflow line, which counts the edges with a clock net, and the flow check of ``flow_pbc_overflow``
+   * - C5
+     - Clock gates' enables from afar. The builders', configuration's, join's and BIST's gates take the reset into their enable, and the column builders' enable comes from the sequencer 1.8 mm away, so a gate clocked 1.5 ns before its registers leaves those paths about 7 ns.
+     - medium
+     - The enable's setup is timed by sign-off in every mode, with the gate's own early clock, and the closing repair keeps 0.2 ns on it like any path. The clock tree report gives each gate's clock against its launching registers and the worst enable slack.
+     - sign-off's ``slack`` check in func and mbist, ``make clock-tree-report``

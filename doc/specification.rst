@@ -316,7 +316,7 @@ Clock distribution
 
 One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,759 registers, 35 clock gates, both clock pins of the twelve SRAMs and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
 
-The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, so no net of the trunk is planned much over 1.1 mm. The leaves are ``clkbuf_8``, which drives 24 flops within 200 um at about the same delay as a ``clkbuf_16`` and switches half its internal power.
+The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. The leaves are ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``; with 24 flops and 260 um of wire it gives about 0.25 ns of slew at ss.
 
 Top tree
 ~~~~~~~~
@@ -367,12 +367,12 @@ Top tree
 
 Every register of the top is so six cells below ``clk`` (root, hub, side, segment, tap, leaf), and a gated one as many (root, hub, gate buffer, gate, driver, leaf), or one fewer where its gate drives its leaves itself. The trunk's nets (root, hubs, feeds, sides, gate buffers, segments) are routed on met4 and met5 only, with met5 along the channels, at twice the layers' spacing. The local nets (taps, leaves, gates) take the clock's layer range of the placement, met3 to met5.
 
-The slew target is 0.2 ns at ss at every register and SRAM clock pin and at every leaf's input. The trunk's long nets reach 0.5 to 0.8 ns at ss, below the constraints' limit of 1.0 ns, which every pin of the tree must meet at every corner and mode.
+The slew target is about 0.2 ns at ss at every register and SRAM clock pin and at every leaf's input, and up to 0.3 ns where a leaf carries 24 flops. The trunk's long nets reach 0.5 to 0.8 ns at ss, below the constraints' limit of 1.0 ns, which every pin of the tree must meet at every corner and mode.
 
 Clock gates
 ~~~~~~~~~~~
 
-The top's 35 gates are the 24 SRAM read gates (32 flops each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), two join units' (119 each), the configuration register gate (28) and the BIST engine's (37). A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves drives them itself. A larger one drives ``clkbuf_16`` cells, each beside the middle leaf of a part of up to four leaves, which it drives. The spread of the gate's sinks then lies on the gate's own net, whose wire delay is small, and no driver's net is long. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+The top's 35 gates are the 24 SRAM read gates (32 flops each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), two join units' (119 each), the configuration register gate (28) and the BIST engine's (37). A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
 A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The enables are decoded from a few registers beside the gate, and sign-off's setup check covers them in every mode.
 
@@ -430,7 +430,7 @@ The stage delays below are the kit's Liberty at ss and ff on the placement's wir
      - 0.91
      - 0.36
 
-A slice's registers come about 1.8 ns at ss and 0.64 ns at ff behind its pin (Slice tree below), so about 2.7 ns and 1.0 ns after ``clk``. The balance brings the top's early branches up to the latest, which puts the latest register near 2.8 ns at ss on the estimate and near 3.3 to 3.6 ns once routed, against the specification's 4.0 ns, and about 1.3 ns at ff.
+A slice's registers come 1.8 to 2.1 ns at ss and 0.67 to 0.75 ns at ff behind its pin (Slice tree below), so about 2.8 ns and 1.1 ns after ``clk``. The balance brings the early branches up to the latest, which puts the latest register near 3.2 ns at ss on the estimate and, from the trials, near 3.6 to 3.9 ns once routed, against the target of 4.0 ns (Targets below), and about 1.3 to 1.4 ns at ff.
 
 Tracks
 ~~~~~~
@@ -440,17 +440,22 @@ The trunk adds at most four nets to any cut of channel B (a side, a segment and 
 Slice tree
 ~~~~~~~~~~
 
-The slice's pin is on its top edge, 389 um from its west side. Of its 2,429 registers 2,305 sit behind its 53 gates: 32 settings-table entries of 12 registers, eight settings set gates of 8 or 17, eight normalization units of about 80, and the input (256), pair (152), adder (175), output (104) and settings active-set (484) gates. So the slice's tree is planned around its gates:
+The slice's pin is on its top edge, 389 um from its west side. Of its 2,429 registers 2,305 sit behind its 53 gates: 32 settings-table entries of 12 registers, eight settings set gates of 8 or 17, eight normalization units of about 80, and the input (256), pair (152), adder (175), output (104) and settings active-set (484) gates. So the slice's tree is planned around its gates, five cells deep from the pin:
 
-- a root buffer beside the pin drives twelve taps on a met3/met4 spine along the slice's middle, each of which feeds the gates of one twelfth of the slice from west to east
-- each gate drives one branch buffer beside it, which drives leaf buffers of at most 20 registers of that gate within 200 um
-- a gate whose registers spread over more than eight leaves or 150 um is copied, each copy with the same enable, test enable and clock, and stands between its leaves and the spine, so that no gate drives a long wire
+- seven root buffers stand side by side just inside the pin, each driving two neighbouring taps of twelve on a met3/met4 spine along the slice's middle (the two outermost taps a root each, since their trunks are the longest), and each tap feeds the gates of one twelfth of the slice from west to east
+- each gate drives one branch buffer, which drives leaf buffers of at most 20 registers of that gate within 200 um
+- a gate whose branch would drive more than eight leaves or span more than 150 um is copied, each copy with the same enable, test enable and clock, and stands halfway between its leaves and the spine, so that no gate drives a long wire
 - the 124 ungated registers get a small buffer in the place of a gate, so that every register is five cells below the pin (root, tap, gate, branch, leaf)
-- early gates get ``clkbuf_1`` or ``clkbuf_2`` cells in series at their input, and the cells of a gate's path are sized on the slow extraction rules so that its leaves come with the latest
+- early gates get ``clkbuf_1`` cells in series at their input, and each gate's path is sized on the slow extraction rules so that its leaves come with the latest, except the ungated registers that face the ports, which aim halfway between the mean and the latest so that the feedthrough's inputs keep their hold
 
-The leaves are sized by their load, from ``clkbuf_4`` up, and the slew target is 0.2 ns at ss at every pin of the tree. The slice's registers then come about 1.8 to 2.1 ns after its pin at ss (2.25 to 2.49 today) and 0.67 to 0.75 ns at ff. The settings table's gates are clocked about 1 ns before their registers at ss, against 1.7 ns today, which the enable's setup pays.
+The seven roots put about 52 fF on the pin, which the top's slice feed drives. The slew target is 0.2 ns at ss at every pin of the tree below the roots. The slice's registers then come about 1.8 to 2.1 ns after its pin at ss (2.25 to 2.49 ns with the stock tree) and 0.67 to 0.75 ns at ff. The settings table's gates are clocked about 1 ns before their registers at ss, against 1.7 ns with the stock tree, which the enable's setup pays.
 
 The view of each corner carries the insertion behind the pin, written in a session of its own, so that the top's balance and flat timing see each corner's own delays.
+
+Targets
+~~~~~~~
+
+Flat, over both levels, with the assumed driver at ``clk``: the latest clock arrival at a register or SRAM clock pin at most 4.0 ns at ss, the skew over every register and SRAM clock pin at most 0.41 ns at ss and 0.15 ns at ff, and at least +0.20 ns of setup and +0.05 ns of hold slack in every mode, at each level in sign-off and flat. The clock trees of the top and the four slices together take at most 33 mW at the workload, counted as their cells' internal power and their nets' switching. The global route before detailed routing overflows no more gcell edges than the stock tree's 32, and no clock net crosses an overflowing edge. ``make flat-timing`` checks the timing figures, ``make clock-power`` the power, and the global route stage counts the edges.
 
 Structure for the 5.4 mm2 outline
 ---------------------------------

@@ -2,7 +2,8 @@ lassign $argv flat_dir modes corners
 set level pbc
 set failures 0
 
-# A miss whose key (flat_LEVEL_CHECK_MODE_CORNER) stands in tb/pending is reported as pending.
+# A miss whose key (flat_LEVEL_CHECK_MODE_CORNER, where a row may hold * for any part) stands in
+# tb/pending is reported as pending.
 set pending {}
 if {[file exists tb/pending]} {
     set channel [open tb/pending]
@@ -13,11 +14,20 @@ if {[file exists tb/pending]} {
 }
 
 set results {}
+proc listed {key} {
+    foreach pattern $::pending {
+        if {[string match $pattern $key]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc result {name run ok text} {
     set key "flat_${::level}_${name}_$run"
     if {$ok} {
         lappend ::results "pass  $name $run: $text"
-    } elseif {$key in $::pending} {
+    } elseif {[listed $key]} {
         lappend ::results "PENDING  $name $run: $text (listed as $key)"
     } else {
         incr ::failures
