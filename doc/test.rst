@@ -45,9 +45,9 @@ Scan
 
 Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. The tester must hold ``rst_n`` at 1 while it shifts, because with ``test_mode`` = 1 the pin resets the block directly. Every clock gate is an ``sdlclkp`` cell whose test enable is ``scan_en``, so every gated clock runs during shift. The shift path is timed in the ``shift`` mode at 40 ns, and the functional and BIST paths in the ``func`` and ``mbist`` modes at 9.042 ns.
 
-Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 990 flops, so a full load or unload takes 990 shift cycles.
+Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 970 flops, so a full load or unload takes 970 shift cycles.
 
-The table comes from the chain listing of the final netlists of the ECO layout (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The ECO for the builder's staging register took the routed layout of commit b6ff805 onto the netlist of the changed RTL. It kept that layout's chain order and put each of the 224 new flops just ahead of the flop of that layout which it feeds, a flop of the builder on the base's chain 23. Chains 16 to 18 keep their lengths and ends, and chains 19 to 23 were cut again into lengths of 981 to 990, each ending on a lightly loaded flop near its output pin. The slices' chains are those of the partition's own layout. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone (run record *Top ECO: the builder's staging register*). Pin x positions are the pin centres in the hand-off abstract.
+The table comes from the chain listing of the final netlists of release 1.2 (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The top was laid out anew from its RTL with the builder's staging register, so its eight chains were stitched by location over all 7,759 flops and cut into lengths of 969 and 970, each ending away from the reset synchronizer's first stage. The slices' chains are those of the partition's own layout, whose stitching the planned clock tree does not change. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone. Pin x positions are the pin centres in the hand-off abstract.
 
 .. list-table::
    :header-rows: 1
@@ -141,47 +141,47 @@ The table comes from the chain listing of the final netlists of the ECO layout (
      - ``scan_in[16]``, 2,072.99
      - ``scan_out[16]``, 2,082.65
      - top
-     - 941
+     - 969
    * - 17
      - ``scan_in[17]``, 2,091.85
      - ``scan_out[17]``, 2,101.51
      - top
-     - 942
+     - 970
    * - 18
      - ``scan_in[18]``, 2,111.17
      - ``scan_out[18]``, 2,120.83
      - top
-     - 942
+     - 970
    * - 19
      - ``scan_in[19]``, 2,130.03
      - ``scan_out[19]``, 2,139.69
      - top
-     - 981
+     - 970
    * - 20
      - ``scan_in[20]``, 2,149.35
      - ``scan_out[20]``, 2,158.55
      - top
-     - 988
+     - 970
    * - 21
      - ``scan_in[21]``, 2,168.21
      - ``scan_out[21]``, 2,177.87
      - top
-     - 990
+     - 970
    * - 22
      - ``scan_in[22]``, 2,187.07
      - ``scan_out[22]``, 2,196.73
      - top
-     - 987
+     - 970
    * - 23
      - ``scan_in[23]``, 2,206.39
      - ``scan_out[23]``, 2,216.05
      - top
-     - 988
+     - 970
 
 The chains hold 17,475 flops, 2,429 in each slice and 7,759 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. The final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no scan flop off a chain. What is not on a chain:
 
 - The SRAM arrays and the macros' own registers. The macros are tested by the memory BIST below, and a pattern generator must treat them as black boxes whose outputs are unknown in capture.
-- The enable latch inside each clock-gate cell (53 in each slice, 35 at the top). It is not a scan element. Its test enable, ``scan_en``, holds the gate open while the chains shift.
+- The enable latch inside each clock-gate cell (53 in each slice and 29 copies of them, 35 at the top). It is not a scan element. Its test enable, ``scan_en``, holds the gate open while the chains shift, in every copy as in the gate it copies.
 
 The first stage of each reset synchronizer (``u_reset_sync`` at the top and in every slice) is on a chain but never its last flop, so no ``scan_out`` pin is driven straight from a flop that samples the release of ``rst_n``.
 
@@ -217,7 +217,7 @@ The BIST engine ``pbc_mbist`` drives all twelve macros in parallel through a col
      - up
      - read 0
 
-A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the ECO's patched RTL and on the final netlists of the ECO layout (run records *Top ECO: the builder's staging register* and *Top ECO in a configuration of its own*). Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
+A word takes one cycle for each operation, so a pass takes 10 x 512 = 5,120 cycles and a run 10,240 cycles plus a few cycles for the port register, the drain and the compare pipeline. ``bist_start`` passes one register at the port, so the request takes effect one cycle after ``bist_start``. The interface limits a run to 10,400 cycles from the rising edge that samples ``bist_start`` = 1 to the first one that samples ``bist_done`` = 1. ``make mbist-sim`` ran on the RTL and on the final netlists of release 1.2. Every run, clean and with a stuck cell in each macro, took 10,248 cycles, one more than before the port register (run record *MBIST simulation on all twelve macros*, which gives the method).
 
 Running a test
 ~~~~~~~~~~~~~~

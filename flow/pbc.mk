@@ -268,3 +268,12 @@ clock-power:
 	@python3 scripts/clock_power_total.py $(CLOCK_TREE_DIR)/clock_power_pbc.rpt $(CLOCK_TREE_DIR)/clock_power_pbc_slice.rpt \
 	    $(CLOCK_POWER_LIMIT) tb/pending
 SIGNOFF_TARGETS += clock-tree-report clock-power
+
+# COMPARISON WITH RELEASE 1.1.1
+# The hand-off abstract's pins, the outline and the places of the SRAMs and slices against a build of
+# release 1.1.1 (commit 3615684, make handoff there), named by REFERENCE_BUILD.
+.PHONY: compare-release
+compare-release: $(TOP_DIR)/final.stamp
+	@[ -n "$(REFERENCE_BUILD)" ] || { echo "compare-release: set REFERENCE_BUILD to a build of 3615684"; exit 1; }
+	python3 scripts/compare_layouts.py $(REFERENCE_BUILD)/handoff/pbc/pbc.lef $(HANDOFF_DIR)/pbc.lef \
+	    $(REFERENCE_BUILD)/pbc_eco/final.def $(TOP_DIR)/final.def
