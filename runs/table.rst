@@ -382,3 +382,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 13 (``pbc``), 263 (``pbc_eco``, incremental); from scratch 7 and 2
      - 0 (DRC and LVS pass)
      - 501,326 um2 (``pbc``), 508,254 um2 (``pbc_eco``), 6.97 mm2 die
+   * - `clock_baseline <clock_baseline.rst>`_, the top from 54f8679 with the stock trees, flat
+     - final, flat timing
+     - 0.253
+     - 0
+     - 0.081
+     - 32 (12 with a clock net)
+     - 0
+     - skew 0.311 / 0.128 ns, latest clock 6.157 ns at ss
+   * - `clock_distribution <clock_distribution.rst>`_, attempt 4, planned trees (c518140), flat
+     - final, flat timing
+     - 0.024
+     - 0
+     - 0.108
+     - 10 (5 with a clock net); slice 13
+     - 0
+     - skew 0.574 / 0.196 ns, latest clock 4.031 ns at ss, trees 42.10 mW
