@@ -603,4 +603,4 @@ The RTL was frozen at commit 41443c0. Both levels have been routed to GDS from i
 Changes after the freeze:
 
 - ``bist_start`` passes a port register. A review of the landed layout found that the pin reached the map columns' prefetch enable through logic, as well as ``pix_ready`` and the BIST engine's clock gate, so its 4.27 ns budget held only because the pin stands over the control spine. The register makes a run start one cycle later (Moorhen-PBC interface note, Memory BIST). The change touches only the top, so the partition's layout and sign-off stand.
-- The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. This change is an ECO on the routed layout of the frozen design (commit b6ff805): ``rtl/``, the testbench and the reference model keep the frozen design, and the change of all three stands as one patch in ``eco/``, which the build applies to a copy of them. The ECO has a sign-off configuration of its own, and its layout is the one that is handed off. The partition is not touched.
+- The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. Releases 1.1 and 1.1.1 made this change as an ECO on the routed layout of the frozen design (commit b6ff805). From release 1.2 it stands in ``rtl/``, the testbench and the reference model, and the top is laid out anew from them with the same floorplan, pins, grid and macro places. The partition is not touched by it.
