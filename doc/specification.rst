@@ -374,7 +374,7 @@ Clock gates
 
 The top's 35 gates are the 24 SRAM read gates (32 flops each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), two join units' (119 each), the configuration register gate (28) and the BIST engine's (37). A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
-A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The enables are decoded from a few registers beside the gate, and sign-off's setup check covers them in every mode.
+A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
 
 SRAMs
 ~~~~~
@@ -384,7 +384,7 @@ Both clock pins of every SRAM are sinks of the nearest tap's leaves like any reg
 Slices
 ~~~~~~
 
-A slice's pin is two cells below ``clk`` (root and slice feed). Its registers are clocked at the pin's arrival plus the insertion delay that the slice's view gives at the pin's slew, which the balance below counts at each corner. The slices' own trees are built from the same cells as the top's, so the two levels scale alike between corners.
+A slice's pin is two cells below ``clk`` (root and slice feed). Its registers are clocked at the pin's arrival plus the insertion delay that the slice's view gives at the pin's slew, which the balance below counts at each corner. The slices' own trees are built from the same kinds of clock buffers as the top's, so the two levels scale alike between corners.
 
 Balance
 ~~~~~~~
