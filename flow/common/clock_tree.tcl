@@ -1,9 +1,12 @@
 # Clock tree cells and nets placed by the flow's own plan. The trunk, taps and gate drivers are
-# clkbuf_16 and the leaves clkbuf_8, so that each level has one delay per load and the levels scale
+# clkbuf_16, and so are the leaves of more than twelve sinks, since sign-off holds the slew at a
+# register's clock pin to 0.15 ns at the typical corner and a clkbuf_8 with 24 flops gave 0.19 ns.
+# Lighter leaves are clkbuf_8. Each level so has about one delay per load, and the levels scale
 # alike from one corner to another. The cells that balance the tree are clkbuf_2, which switch
 # little power.
 set clock_tree_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_light 12
 
 proc clock_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -118,7 +121,8 @@ proc leaf_buffers {name sinks leaf_fanout} {
     set index 0
     foreach group [leaf_groups $sinks $leaf_fanout $::leaf_span] {
         lassign [sinks_centre $group] x y
-        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_leaf_cell] ${name}_leaf_$index]
+        set cell [expr {[llength $group] > $::clock_leaf_light ? $::clock_tree_cell : $::clock_leaf_cell}]
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] ${name}_leaf_$index]
         $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create [ord::get_db_block] ${name}_leaf_${index}_out]
