@@ -46,7 +46,7 @@ Attempts
      - 0.62 / 0.19
      - 15.45
    * - 4
-     - attempt 3 with the slice's tree of the specification (commit c518140), which is kept
+     - attempt 3 with the slice's tree of the specification (commit c518140)
      - 4.031
      - 0.574 / 0.196
      - 15.70
@@ -55,10 +55,17 @@ Attempts
      - 4.034
      - 0.619 / 0.232
      - 
+   * - 6
+     - as 4, with ``clkbuf_16`` leaves where a leaf has more than twelve sinks (commit f41e35b), which is kept
+     - 4.305
+     - 0.601 / 0.202
+     - 18.07
 
 Between attempts 1 and 2 a run without the dont_touch mark showed why it is needed: the repair buffered a gate's clock net, which put a register 0.55 ns behind the rest (skew 1.40 ns at ss). Two runs after attempt 3 failed before flat timing and do not count: resizing the drivers behind each gate to the latest of its parts moved the slices' balance cells, and the hold repair of the pins into slices 2 and 3 then crowded the pin band until the first global route stopped; aiming the slices' pins at the top's mean arrival and letting that route overflow left the detailed route with violations.
 
-Attempt 4 is the layout of the release: the top's tree as in attempt 3 and the slice's tree of the specification, whose views the top was synthesized and placed with again. Its global route before detailed routing left 10 gcell edges over the adjusted capacity, 5 of them with a leaf net of the clock, against the baseline's 32 and 12. Flat setup slack at ss is +0.024 ns in func and mbist, on ``pix_cmd`` into the map control's current word, whose capturing register sits 0.28 ns before the top's mean arrival, from which the port budgets count; hold at ff is +0.108 ns. Its trees take 15.70 mW at the top (cells 5.24, gates 0.13, wire 6.42, register and SRAM pins 3.90) and 6.60 mW in each slice (2.86, 0.39, 1.80, 1.55), 42.10 mW together against the stock trees' 40.78 mW (``make clock-power`` on sign-off's power runs of both levels). The slice's tree takes more than the stock tree's 5.55 mW because each gate drives a branch buffer and the gates whose leaves spread are copied. A second pass on the slice (one root at the pin, leaves sized by load, no branch level) reached 6.16 mW with more skew (0.29 ns at ss) and 74 copies, and was not kept. Attempt 5 moved the routed balance's cells to the branches' outputs. The trunk's routes then stayed, but the latest arrival and the skew came out no better, and setup rose to +0.123 ns, so the change was not kept.
+Attempt 4 was the layout of the first release run (commit a1843ef). Its top failed sign-off's ``clocks`` check: a register's clock pin may see at most 0.15 ns of slew at tt, and 345 pins behind ``clkbuf_8`` leaves of up to 24 flops saw up to 0.19 ns. Attempt 6 gives the leaves of more than twelve sinks a ``clkbuf_16``, which passes the check and is the layout of release 1.2. Its larger inputs slow the taps, so the latest arrival rose to 4.305 ns at ss and the top's tree takes 18.07 mW, but sign-off setup rose from +0.050 to +0.190 ns, flat setup from +0.024 to +0.123 ns, and the global route before detailed routing left 12 edges (29 tracks), none with a clock net.
+
+Attempt 4: the top's tree as in attempt 3 and the slice's tree of the specification, whose views the top was synthesized and placed with again. Its global route before detailed routing left 10 gcell edges over the adjusted capacity, 5 of them with a leaf net of the clock, against the baseline's 32 and 12. Flat setup slack at ss is +0.024 ns in func and mbist, on ``pix_cmd`` into the map control's current word, whose capturing register sits 0.28 ns before the top's mean arrival, from which the port budgets count; hold at ff is +0.108 ns. Its trees take 15.70 mW at the top (cells 5.24, gates 0.13, wire 6.42, register and SRAM pins 3.90) and 6.60 mW in each slice (2.86, 0.39, 1.80, 1.55), 42.10 mW together against the stock trees' 40.78 mW (``make clock-power`` on sign-off's power runs of both levels). The slice's tree takes more than the stock tree's 5.55 mW because each gate drives a branch buffer and the gates whose leaves spread are copied. A second pass on the slice (one root at the pin, leaves sized by load, no branch level) reached 6.16 mW with more skew (0.29 ns at ss) and 74 copies, and was not kept. Attempt 5 moved the routed balance's cells to the branches' outputs. The trunk's routes then stayed, but the latest arrival and the skew came out no better, and setup rose to +0.123 ns, so the change was not kept.
 
 What limits the skew is the spread inside the large gates' branches (up to 0.34 ns at ss across the 281 to 600 registers of a builder or configuration gate, whose leaves lie up to 1 mm from the gate) and the balance's steps of one ``clkbuf_2``, about 0.27 ns at ss and 0.09 ns at ff, with a ratio between the corners that differs from the trunk's long nets. Routing the edited nets again moves arrivals by up to 0.3 ns, so the routed rounds converge slowly.
 

@@ -1,19 +1,19 @@
 name,figure,value
 pbc,bench_latency_cycles,9
 pbc,bench_subframe_cycles,2048
-pbc,cell_area_um2,494896
+pbc,cell_area_um2,503888
 pbc,core_area_um2,6.90662e+06
 pbc,die_area_um2,6.96778e+06
 pbc,excepted_endpoints,5058
 pbc,exceptions,12
-pbc,hold_slack_ns,0.113945
+pbc,hold_slack_ns,0.095356
 pbc,max_delays_ns,49
 pbc,period_ns,9.042
-pbc,power_mw,293.822
-pbc,setup_slack_ns,0.050104
+pbc,power_mw,297.49
+pbc,setup_slack_ns,0.189545
 pbc,synth_cells,31417
 pbc,timed_endpoints,67708
-pbc,wire_length_um,4.55645e+06
+pbc,wire_length_um,4.56775e+06
 pbc_slice,bench_latency_cycles,9
 pbc_slice,bench_subframe_cycles,2048
 pbc_slice,cell_area_um2,199066

@@ -398,3 +398,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 10 (5 with a clock net); slice 13
      - 0
      - skew 0.574 / 0.196 ns, latest clock 4.031 ns at ss, trees 42.10 mW
+   * - `clock_distribution <clock_distribution.rst>`_, attempt 6, release layout (f41e35b), flat
+     - final, flat timing
+     - 0.123
+     - 0
+     - 0.108
+     - 12 (none with a clock net); slice 13
+     - 0
+     - skew 0.601 / 0.202 ns, latest clock 4.305 ns at ss, trees 44.48 mW
