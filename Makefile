@@ -296,7 +296,6 @@ equiv-slice: export EQUIV_BLACKBOXES :=
 equiv-slice: export EQUIV_LIBS := $(LIB_SLOW)
 equiv-slice: export EQUIV_HOLD := scan_en=0 test_mode=0
 equiv-slice: export EQUIV_REMOVED_PORTS := scan_out
-equiv-slice: export EQUIV_KEYS := registers: paired; cloned_gates: allow; control_rule: off
 equiv-slice: $(SLICE_DIR)/final.stamp
 	$(equivalence)
 
@@ -311,7 +310,6 @@ equiv-top: export EQUIV_BLACKBOXES := pbc_slice
 equiv-top: export EQUIV_LIBS := $(LIB_SLOW) $(SRAM_LIBS)
 equiv-top: export EQUIV_HOLD := scan_en=0 test_mode=0
 equiv-top: export EQUIV_REMOVED_PORTS := scan_out
-equiv-top: export EQUIV_KEYS :=
 equiv-top: $(TOP_LAST_STAMP) $(SRAM_LIBS)
 	$(equivalence)
 

@@ -16,6 +16,10 @@ layout = mkdir -p $(dir $(2)) && $(PNR) -exit -no_init -no_splash -threads $(THR
 # equivalence: the proof of EQUIV_NETLIST against the RTL, driven by the EQUIV_* variables
 equivalence = bash tools/equiv.sh
 
+# The slice's clock tree copies some of its clock gates, so its proof pairs the registers, lets them
+# take copies of their gates and leaves the control rule out (README.rst, Equivalence).
+equiv-slice: export EQUIV_KEYS := registers: paired; cloned_gates: allow; control_rule: off
+
 # reset_simulation: the four-state reset run of the top and its twin from a random two-state start,
 # driven by the XCHECK_* variables
 reset_simulation = bash tools/xcheck.sh
