@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-The figures below come from the top's layout of release 1.1.1, an ECO that takes the layout of the frozen design, commit b6ff805, onto its RTL with the builder's staging register (run records *Top ECO: the builder's staging register* and *Top ECO in a configuration of its own*). That layout is the one that is handed off; it equals release 1.1's byte for byte. The ECO adds 224 scan flops and their logic in the top's control and keeps every other cell and wire that still serves, so the outline, pins, straps and partitions are those of b6ff805. Against release 1.0 that layout has no rows and no met4 straps in the gaps between SRAMs, met4 straps at twice the met5 pitch, a clock tree balanced on its extracted wires with buffers at the slices' clock pins, and timing repair that keeps 0.2 ns of setup on the layout program's extraction. The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the whole sign-off run of the ECO's configuration, ``pbc_eco``, on it (run record *Release 1.1.1*). ``make handoff`` rebuilds every view from the final layouts of both levels.
+The figures below come from the layouts of release 1.2, commit d5af112, which builds the top from its RTL with the builder's staging register and gives both levels clock trees planned from the floorplan (specification, Clock distribution; run record *Clock distribution: planned trees at both levels*). The outline, pins, straps, macro places and the partition's abstract are those of release 1.1.1 (``make compare-release`` against a build of 3615684 finds no pin, outline or macro place changed). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.2*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Hand-off views
 --------------
@@ -114,7 +114,7 @@ Supplies
 
 The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 1.0 and 4,240.2 um (``make top-feeds`` prints them, and the sign-off configuration takes them as its supply sources). The ring's met5 meets the strap ends at the die's edge. The previous layout stopped the straps at the core's edge, 4.6 um inside the outline under the abstract's met5 obstruction, where the ring could not reach them. That hazard is gone.
 
-The whole sign-off run on the ECO layout measured a static drop at the workload of 1.064% (19.2 mV) on ``VDD`` and 1.048% (18.9 mV) on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. Release 1.0, with met4 straps at the met5 pitch, had 1.016% and 0.989%. The slices take the other 1%. The ring's own drop comes on top of these figures.
+The whole sign-off run of release 1.2 measured a static drop at the workload of 1.116% on ``VDD`` and 1.101% on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. Release 1.1.1 had 1.064% and 1.048%, release 1.0, with met4 straps at the met5 pitch, 1.016% and 0.989%. The slices take the other 1%. The ring's own drop comes on top of these figures.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -126,7 +126,7 @@ Layers, halos and keep-outs
 Clock
 -----
 
-The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. Both trees are planned from the floorplan (specification, Clock distribution): at the top a trunk up the channel between slices 1 and 2 to hubs in channels A and B, sides and segments along the channels and taps, with the slices' pins two cells below ``clk``; in each slice a spine of taps through its clock gates. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +135,18 @@ The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, t
      - Earliest register (ns)
      - Latest register (ns)
    * - ss_100C_1v60
-     - 5.782
-     - 6.169
+     - 3.383
+     - 3.955
    * - tt_025C_1v80
-     - 3.153
-     - 3.363
+     - 1.813
+     - 2.102
    * - ff_n40C_1v95
-     - 2.094
-     - 2.236
+     - 1.186
+     - 1.379
 
-These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included. They grow with the edge's transition, at ss to 6.157 and 6.544 ns at 1.0 ns. At ss the earliest register is clocked 0.62 ns later than at release 1.0 and the latest 0.34 ns later, mostly because the tree is now balanced on its extracted wires, which delays its early branches toward the late ones. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
+These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included, against 5.782 to 6.169 ns at ss, 3.153 to 3.363 ns at tt and 2.094 to 2.236 ns at ff at release 1.1.1. They grow with the edge's transition, at ss to 3.756 and 4.329 ns at 1.0 ns. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
 
-Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver, at ss and ff. Of a slice register's arrival, about 2.28 ns at ss and 0.82 ns at ff lie in the slice's own tree.
+Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver, at ss and ff. Of a slice register's arrival, about 2.01 ns at ss and 0.69 ns at ff lie in the slice's own tree.
 
 .. list-table::
    :header-rows: 1
@@ -157,30 +157,30 @@ Flat timing gives the late arrival at every clock pin of both levels, with the a
      - ff_n40C_1v95, min to max (mean) (ns)
    * - top registers
      - 7,759
-     - 6.275 to 6.512 (6.392)
-     - 2.227 to 2.374 (2.306)
+     - 3.704 to 4.305 (3.930)
+     - 1.298 to 1.501 (1.405)
    * - ``u_slice0``
      - 2,429
-     - 6.308 to 6.546 (6.435)
-     - 2.287 to 2.369 (2.327)
+     - 3.897 to 4.145 (4.053)
+     - 1.388 to 1.468 (1.439)
    * - ``u_slice1``
      - 2,429
-     - 6.202 to 6.441 (6.329)
-     - 2.248 to 2.331 (2.289)
+     - 3.897 to 4.144 (4.053)
+     - 1.388 to 1.468 (1.439)
    * - ``u_slice2``
      - 2,429
-     - 6.262 to 6.500 (6.389)
-     - 2.258 to 2.341 (2.298)
+     - 3.789 to 4.037 (3.945)
+     - 1.358 to 1.439 (1.409)
    * - ``u_slice3``
      - 2,429
-     - 6.146 to 6.385 (6.273)
-     - 2.224 to 2.307 (2.265)
+     - 3.792 to 4.039 (3.948)
+     - 1.360 to 1.441 (1.411)
    * - SRAM clock pins
      - 24
-     - 6.301 to 6.554 (6.395)
-     - 2.245 to 2.346 (2.295)
+     - 3.780 to 4.009 (3.891)
+     - 1.358 to 1.434 (1.396)
 
-The skew across the levels, over every register and SRAM clock pin, is 0.407 ns at ss and 0.149 ns at ff (0.403 and 0.146 ns on the layout of b6ff805, 0.695 and 0.229 ns at release 1.0), and the worst clock slew is 0.303 ns at ss and 0.127 ns at ff. Each slice's mean arrival lies between 0.118 ns before and 0.043 ns after the mean of the top's registers at ss, and flat timing passes with that.
+The latest clock pin, a top register's, is clocked 4.305 ns after ``clk`` at ss and 1.501 ns at ff, against 6.554 and 2.374 ns at release 1.1.1. The skew across the levels, over every register and SRAM clock pin, is 0.601 ns at ss and 0.202 ns at ff (0.407 and 0.149 ns at release 1.1.1), both over the specification's targets, and the worst clock slew is 0.841 ns at ss and 0.402 ns at ff, at the input of a balancing pad ahead of an SRAM's read-port clock gate in memory column 0. Each slice's mean arrival lies between 0.015 ns and 0.123 ns after the mean of the top's registers at ss, and flat timing passes with that.
 
 The port budgets below count from the mean clock arrival at the top's registers, which the constraints take at a register's clock pin. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
 
@@ -263,7 +263,7 @@ A Liberty model holds no period, so the shift period is in the constraints only.
 Flat timing
 -----------
 
-The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the ECO layout it passes in every mode, with a worst setup slack of 0.235 ns at ss (``func`` and ``mbist``) and a worst hold slack of 0.081 ns at ff (``make flat-timing``). The top's whole sign-off run, which takes the slices by their timing models, gives 0.211 ns and 0.087 ns.
+The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the layout of release 1.2 it passes in every mode, with a worst setup slack of 0.123 ns at ss (``func`` and ``mbist``, from the adder tree's held mode to a normalizer's gain register in ``u_slice0``) and a worst hold slack of 0.108 ns at ff (``make flat-timing``), under the specification's floor of 0.20 ns for setup. The top's whole sign-off run, which takes the slices by their timing models, gives 0.190 ns and 0.095 ns.
 
 Reset
 -----
@@ -287,7 +287,7 @@ In ``shift`` mode ``test_mode`` takes every register's reset straight from the p
 Power
 -----
 
-The ECO's whole sign-off run measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (56.1 us of traffic).
+The top's whole sign-off run measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -296,14 +296,14 @@ The ECO's whole sign-off run measured the power at tt_025C_1v80 in ``func`` mode
      - Power (mW)
    * - twelve SRAMs: 66.5 from their Liberty and 5 mW each at full access
      - 126.5
-   * - four slices, 23.63 each from the slice's own sign-off run
-     - 94.5
-   * - the top's own cells, of which 19.2 in the clock tree
-     - 72.5
+   * - four slices, 25.02 each from the slice's own sign-off run, of which 6.60 in its clock tree
+     - 100.1
+   * - the top's own cells, of which 18.07 in the clock tree
+     - 70.9
    * - total
-     - 293.6
+     - 297.5
 
-The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
+The clock trees take 44.48 mW of the total, 18.07 mW at the top and 6.60 mW in each slice, counted as their cells' internal power and their nets' switching (``make clock-power``; release 1.1.1's stock trees 41.2 mW). The registers' and SRAMs' own clock pins come on top. The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Estimates
 ---------
@@ -318,10 +318,11 @@ The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
 Open items
 ----------
 
-The partition passes its whole sign-off (SIGNOFF PASS). The whole runs of the frozen top (``pbc``) and of the ECO (``pbc_eco``) each passed every check but ``goals``, which they leave open on the die-area goal (SIGNOFF OPEN), so the block is not signed off. These misses stand in the pending list for both:
+The partition passes its whole sign-off (SIGNOFF PASS). The top's whole run passes every check but ``goals``, which it leaves open on the die-area goal, so the block is not signed off. These misses stand in the pending list:
 
-- The top's utilization is 22.5% against 55% (``make floorplan-check`` on the ECO's final layout; 20.7% in the placement of b6ff805), because the banded floorplan needs wide channels and a control spine to route.
-- The frozen layout's last global route leaves 13 gcell edges one track over their adjusted capacity, and the ECO's incremental route 263 edges (299 tracks), on the guides that the frozen layout's routed edits left (``make flow-check``). None is over its raw track count, and detailed routing ends with no violation. Global routes from scratch of the final databases, which only count, leave 7 edges in the frozen layout and 2 in the ECO's (run records *Global route overflow at the top* and *Top ECO in a configuration of its own*).
+- The clock trees miss four targets of the specification's plan: the latest clock arrival is 4.305 ns at ss against 4.0 ns, the skew across the levels 0.601 and 0.202 ns against 0.41 and 0.15 ns, setup keeps +0.123 ns flat and +0.190 ns in the top's sign-off against the floor of +0.20 ns (every path meets timing), and the trees take 44.48 mW against 33 mW. Six attempts came no closer on all four at once (run record *Clock distribution: planned trees at both levels*).
+- The top's utilization is 20.8% against 55% (``make floorplan-check``), because the banded floorplan needs wide channels and a control spine to route.
+- The top's last global route leaves 12 gcell edges over their adjusted capacity (29 tracks in all), none with a clock net, and the slice's 13 (``make flow-check``). Detailed routing ends with no violation at both levels.
 - The outline is 6.97 mm2 against the goal of 5.4 mm2. Three attempts at 5.4 mm2 found the channels about twice short of tracks (run record *Top level: attempts at a 5.4 mm2 outline*), so the outline stays as routed.
 
 No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection to the met5 strap ends has not been drawn or checked at the chip.

@@ -205,7 +205,7 @@ Map build timing
 
 The build reads each of the 512 words of the eight accumulator macros twice (histogram, then map and clears), about 1,030 to 1,200 cycles in all. It starts once the frame's last ambient write has landed. The next ambient gate of the same index comes 2,048 - 64 = 1,984 cycles later at full rate, so the build ends before it. A new ``AMBIENT_GATE`` is applied only when no build is running or pending, because a lower index could otherwise bring the next gate forward into the build.
 
-The columns stream their partial histograms to the sequencer twice, after the histogram pass for the hot bin and after the map pass for the result registers. The second stream fills a staging register with bins 16 to 1, and ``HISTOGRAM`` and ``HOT_BIN`` take the staged bins, bin 0 and the hot bin together in the cycle that the build ends, the same edge at which ``build_done`` is set. A build that a BIST run or a reset abandons in any stage, RESULTS included, therefore leaves them as they were, and a read during a build never sees a mix of two builds. The staging register holds 224 flops without reset, which takes the top from 7,535 to 7,759 of the 8,000 flops that its eight chains hold. The frozen design in ``rtl/`` has no staging register; the ECO adds it (RTL freeze).
+The columns stream their partial histograms to the sequencer twice, after the histogram pass for the hot bin and after the map pass for the result registers. The second stream fills a staging register with bins 16 to 1, and ``HISTOGRAM`` and ``HOT_BIN`` take the staged bins, bin 0 and the hot bin together in the cycle that the build ends, the same edge at which ``build_done`` is set. A build that a BIST run or a reset abandons in any stage, RESULTS included, therefore leaves them as they were, and a read during a build never sees a mix of two builds. The staging register holds 224 flops without reset, which takes the top from 7,535 to 7,759 of the 8,000 flops that its eight chains hold. The staging register stands in ``rtl/`` from release 1.2; releases 1.1 and 1.1.1 added it by an ECO on the routed layout (RTL freeze).
 
 The frame length sets how many samples each pixel gets, from 1 (8 subframes) to 256 (2,048 subframes). A pixel whose every sample is 255 reaches 255 x samples, at most 65,280, so the 16-bit accumulator cannot saturate in a legal frame. The builder therefore disables a pixel at 255 x samples (every sample saturated), and also at 65,535, which only a command can preload.
 

@@ -406,3 +406,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 12 (none with a clock net); slice 13
      - 0
      - skew 0.601 / 0.202 ns, latest clock 4.305 ns at ss, trees 44.48 mW
+   * - `release_1_2 <release_1_2.rst>`_, clean checkout of d5af112, ``make -k signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.190 (``pbc``), 0.375 (``pbc_slice``); flat 0.123
+     - 0
+     - 0.095 (``pbc``), 0.105 (``pbc_slice``); flat 0.108
+     - 12 (none with a clock net); slice 13
+     - 0 (DRC and LVS pass)
+     - 503,888 um2 (``pbc``), 199,066 um2 (``pbc_slice``), 6.97 mm2 die
