@@ -194,7 +194,7 @@ In the same run:
 - Equivalence: each level's final netlist against its RTL with ``scan_en`` and ``test_mode`` at 0 (exit 0 each; the slice's proof runs with the keys that its copied clock gates need, ``tools/README.rst``, Equivalence).
 - ``make floorplan-check`` and ``make flow-check`` pass at both levels, with the top's utilization (20.8%) and both levels' overflow (12 and 13 edges) pending.
 
-CI (``.ci/run`` on a clean clone of d5af112 with an empty HOME) passed in 20 min 27 s, beside the release run on the same machine.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on d5af112 in 20 min 27 s, beside the release run on the same machine, and on cf25172, the commit that adds this record, in 20 min 43 s alone.
 
 What failed or was not run
 --------------------------
