@@ -93,9 +93,9 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 
 # SIGN-OFF
 # The whole sign-off run of the top, on its final layout and GDS. It reads the slices by their
-# views and needs their own run to have passed.
+# views and needs their own run to have passed, so the slice's run goes first.
 .PHONY: top-signoff
-top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp
+top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp slice-signoff
 	signoff run signoff/pbc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc
 SIGNOFF_TARGETS += top-signoff
 
@@ -255,9 +255,10 @@ clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
 	done
 # The trees of the top and the four slices take at most CLOCK_POWER_LIMIT mW together (specification,
 # Clock distribution), counted as their cells' internal power and their nets' switching. A miss
-# fails unless tb/pending lists the key clock_power.
+# fails unless tb/pending lists the key clock_power. The split reads both levels' sign-off power
+# runs, so those runs come first.
 CLOCK_POWER_LIMIT := 33
-clock-power:
+clock-power: slice-signoff top-signoff
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@for level in pbc_slice pbc; do \
 	    [ -f $(SIGNOFF_OUT)/$$level/power/power.tcl ] || { echo "clock power: no sign-off power run of $$level"; exit 1; }; \
@@ -273,7 +274,7 @@ SIGNOFF_TARGETS += clock-tree-report clock-power
 # The hand-off abstract's pins, the outline and the places of the SRAMs and slices against a build of
 # release 1.1.1 (commit 3615684, make handoff there), named by REFERENCE_BUILD.
 .PHONY: compare-release
-compare-release: $(TOP_DIR)/final.stamp
+compare-release: $(TOP_DIR)/final.stamp handoff
 	@[ -n "$(REFERENCE_BUILD)" ] || { echo "compare-release: set REFERENCE_BUILD to a build of 3615684"; exit 1; }
 	python3 scripts/compare_layouts.py $(REFERENCE_BUILD)/handoff/pbc/pbc.lef $(HANDOFF_DIR)/pbc.lef \
 	    $(REFERENCE_BUILD)/pbc_eco/final.def $(TOP_DIR)/final.def
