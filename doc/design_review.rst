@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. SP1 to SP6 come from a review of the spare-cell plan (specification, Spare cells), which worked the lattice and the counts at both levels, the ties and the checks that see the spares, and a fix of one new register through the metal-only ECO. Its first pass ended after SP1, and a second reader found SP2 to SP6. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,33 @@ Before design work the plan was reviewed against the requirements by working con
      - medium
      - The enable's setup is timed by sign-off in every mode, with the gate's own early clock, and the closing repair keeps 0.2 ns on it like any path. The clock tree report gives each gate's clock against its launching registers and the worst enable slack.
      - sign-off's ``slack`` check in func and mbist, ``make clock-tree-report``
+   * - SP1
+     - A spare flop's clock. "The nearest leaf" may be a leaf behind a clock gate: about 3,760 of the top's 7,759 registers sit behind gates, and a builder's gate is open only during a map build, so a new status bit clocked there misses every event outside a build. The leaf's wire to a cluster up to 150 um away, 200 to 250 um, is more than one pin of load.
+     - high
+     - The flop takes a leaf of the same clock as the register that the change adds (the ungated tree for an ungated register), the nearest of those, and the leaf's slew and the skew are judged on extracted wires.
+     - the ECO's equivalence proof against the patched RTL, sign-off's ``clocks`` check and flat timing of the ECO
+   * - SP2
+     - After an ECO the cluster that gave a spare is no longer untouched, so a check of ties and coverage on the ECO's layout would fail, and the used flop stands on a chain that the scan check and description must count.
+     - high
+     - The ECO's spare check takes the list of used spares, coverage stays a figure of the base layout that the ECO keeps cell for cell, the chains are traced through the scan pins, and the floorplan check counts a spare flop once its scan input leaves the tie net.
+     - ``make flow-check`` and ``make floorplan-check`` of the ECO, the scan shift simulation of its netlist
+   * - SP3
+     - Every input tied low. A register without reset built from ``sdfrtp_1`` needs ``RESET_B`` at 1, and an ``o21ai`` used as a NOR needs ``B1`` at 1, which the plan had no source for.
+     - medium
+     - The tie cell's ``HI`` output stays open until an ECO needs a 1, and a used gate's spare inputs go to a used input or to the level that does not control the gate.
+     - the ECO's equivalence proof
+   * - SP4
+     - Chain room. The top's eight chains hold 7,759 of 8,000 flops, so 241 more fit, about 30 a chain, while the top carries several hundred spare flops, and "the nearest top chain" had no rule for a full chain.
+     - medium
+     - The plan gives the room of each chain, a new flop goes on the nearest chain with room, and a fix with more new flops needs a base-layer change.
+     - the floorplan check's chain lengths (at most 1,000) on the ECO
+   * - SP5
+     - One ``conb_1`` drives the 38 input pins of its cluster and its tie net is dont_touch, so repair cannot split it if a fanout or capacitance limit binds.
+     - medium
+     - The plan states the load (38 pins over about 30 um), and sign-off's electrical check judges every tie net like any other net.
+     - sign-off's ``electrical`` check at both levels
+   * - SP6
+     - Spare flops with a constant clock. A timer may count them as unclocked registers or their inputs as unconstrained endpoints, and the crossing check may see registers of no domain. A constraint on the spares fails at synthesis, which has none.
+     - medium
+     - The clock pins sit on the tie net, so the timer sees a constant and no register without a clock; no constraint names a spare. The plan lists how each check sees them.
+     - sign-off's ``constrained``, ``crossings`` and ``structure`` checks at both levels

@@ -384,7 +384,7 @@ Both clock pins of every SRAM are sinks of the nearest tap's leaves like any reg
 Slices
 ~~~~~~
 
-A slice's pin is two cells below ``clk`` (root and slice feed). Its registers are clocked at the pin's arrival plus the insertion delay that the slice's view gives at the pin's slew, which the balance below counts at each corner. The slices' own trees are built from the same kinds of clock buffers as the top's, so the two levels scale alike between corners.
+A slice's pin is three cells below ``clk`` (root, slice feed and a ``clkbuf_8`` just above the pin that drives the pin alone). The slice's constraints take a ``clkbuf_8`` as the pin's driver, so the pin sees the edge that the slice was closed with, and the balance's cells go in front of that buffer, never between it and the pin. Its registers are clocked at the pin's arrival plus the insertion delay that the slice's view gives at the pin's slew, which the balance below counts at each corner. The slices' own trees are built from the same kinds of clock buffers as the top's, so the two levels scale alike between corners.
 
 Balance
 ~~~~~~~
@@ -443,7 +443,7 @@ Slice tree
 The slice's pin is on its top edge, 389 um from its west side. Of its 2,429 registers 2,305 sit behind its 53 gates: 32 settings-table entries of 12 registers, eight settings set gates of 8 or 17, eight normalization units of about 80, and the input (256), pair (152), adder (175), output (104) and settings active-set (484) gates. So the slice's tree is planned around its gates, five cells deep from the pin:
 
 - seven root buffers stand side by side just inside the pin, each driving two neighbouring taps of twelve on a met3/met4 spine along the slice's middle (the two outermost taps a root each, since their trunks are the longest), and each tap feeds the gates of one twelfth of the slice from west to east
-- each gate drives one branch buffer, which drives leaf buffers of at most 20 registers of that gate within 200 um
+- each gate drives one branch buffer, which drives leaf buffers of at most 20 registers of that gate within 200 um, none more than 150 um from its leaf, since a register 240 um off its leaf passed sign-off's 0.15 ns clock-pin slew at tt
 - a gate whose branch would drive more than eight leaves or span more than 150 um is copied, each copy with the same enable, test enable and clock, and stands halfway between its leaves and the spine, so that no gate drives a long wire
 - the 124 ungated registers get a small buffer in the place of a gate, so that every register is five cells below the pin (root, tap, gate, branch, leaf)
 - early gates get ``clkbuf_1`` cells in series at their input, and each gate's path is sized on the slow extraction rules so that its leaves come with the latest, except the ungated registers that face the ports, which aim halfway between the mean and the latest so that the feedthrough's inputs keep their hold
@@ -456,6 +456,99 @@ Targets
 ~~~~~~~
 
 Flat, over both levels, with the assumed driver at ``clk``: the latest clock arrival at a register or SRAM clock pin at most 4.0 ns at ss, the skew over every register and SRAM clock pin at most 0.41 ns at ss and 0.15 ns at ff, and at least +0.20 ns of setup and +0.05 ns of hold slack in every mode, at each level in sign-off and flat. The clock trees of the top and the four slices together take at most 33 mW at the workload, counted as their cells' internal power and their nets' switching. The global route before detailed routing overflows no more gcell edges than the stock tree's 32, and no clock net crosses an overflowing edge. ``make flat-timing`` checks the timing figures, ``make clock-power`` the power, and the global route stage counts the edges.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix found after the base layers are made can be wired in the metal layers alone. A cluster holds what a fix in this design is made of: a register with the design's asynchronous reset and scan input, the gates of the control's decodes and muxes, drivers for a few hundred um of wire, and diodes for the nets that an ECO routes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Number
+     - Serves
+   * - ``flop0``, ``flop1``
+     - ``sdfrtp_1``
+     - 2
+     - a new control or status bit, reset like its neighbours and stitched into a chain
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``nand2_1``, ``nor2_1``
+     - 4
+     - decodes, set and clear terms
+   * - ``nand2``
+     - ``nand3_1``
+     - 1
+     - a three-input decode
+   * - ``aoi0``, ``oai0``
+     - ``a21oi_1``, ``o21ai_1``
+     - 2
+     - a hold term (q and not clear, or set) in one cell
+   * - ``mux0``
+     - ``mux2_1``
+     - 1
+     - a read-data or next-state select
+   * - ``xnor0``
+     - ``xnor2_1``
+     - 1
+     - a compare or a polarity fix
+   * - ``inv0``, ``inv1``, ``inv2``
+     - ``inv_2``, ``inv_2``, ``inv_4``
+     - 3
+     - polarity, and a driver for a long net
+   * - ``buf0``
+     - ``buf_4``
+     - 1
+     - a repeater on up to about 400 um of met2 or met3
+   * - ``diode0``, ``diode1``
+     - ``diode_2``
+     - 2
+     - antenna protection of a gate on a rerouted net
+   * - ``tie``
+     - ``conb_1``
+     - 1
+     - holds every input of the cluster (not counted as a spare)
+
+A cluster therefore has 17 spares and takes about 143 um2. Its instances are named ``spare_cNNN_ROLE``, with NNN the cluster's number in its level, and its tie net ``spare_cNNN_low``.
+
+Where and how many
+~~~~~~~~~~~~~~~~~~
+
+No register of a level may lie more than 150 um (Manhattan) from a complete cluster, measured from the register's origin to the farthest cell of the cluster. A lattice of points whose rows are r apart, with points 2r apart in a row and alternate rows shifted by r, leaves no point of the plane more than r from a lattice point, and rows closer than r keep that bound. With r = 120 um a cluster spread of up to 30 um still meets 150 um. Each level takes the lattice over its core, with the points beyond the core's edge moved onto it.
+
+- In the slice the registers fill the whole area, so every point is kept. Its rows stand at 0, 100, 220 and 320 um, off the band of the clock spine along the slice's middle (y of about 130 to 190 um), where the global route is fullest. That gives 20 clusters and 340 spares a slice, 2.2% of its 15,151 synthesized cells against the 1% floor (152).
+- At the top a point inside a macro or slice moves to the nearest edge of the macro's halo plus 20 um, so that no cluster fills a channel between two slices (at most 25 um), and is dropped if that is blocked too. No cluster stands in the pin band. A point is kept only where a top register of the first placement lies within 150 um. The registers fill channels A and B, the spine, the top strip and the gaps, so 228 points are kept, and the coverage pass below adds 9 clusters: 237 clusters and 4,029 spares, 12.8% of the top's 31,333 synthesized cells against the 2% floor (629).
+- The clusters are placed as fixed cells after the scan chains are stitched and before the cells are spread for the last time (the slice's timing-driven placement, the top's second placement). Each cell goes on a free site of its row with a free site on either side, so a cluster stays within about 30 um and its tie cell keeps the padding that every ``conb_1`` gets. The cells placed afterwards flow around them.
+- After legalization the flow measures the coverage again, and a register still beyond 150 um gets a cluster at its own place, legalized with every other cell locked.
+
+Clusters and tie nets are marked dont_touch, so that no repair, resize, buffer removal or the clock tree builder changes them.
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the flops' ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` included, is tied low by its cluster's tie cell, and every output is open. The tie cell's ``HI`` output is open too, until an ECO needs a 1. A spare flop is therefore held in reset with a constant clock, takes no clock power, stands on no chain and toggles nothing. One ``conb_1`` drives the 38 input pins of its cluster over about 30 um. How the checks see the spares:
+
+- equivalence: the spares drive nothing, so they are outside every compared cone, and a spare flop is an unmatched register with no fanout
+- LVS and DRC: the spares are ordinary cells of the netlist and the GDS
+- timing: the tie net is a constant, so the spare flops' clock pins are constant and their inputs are not timed; sign-off's constrained check finds no unclocked register, and its electrical check judges the tie nets' fanout, capacitance and slew like any other
+- crossings: a spare flop has no clock domain and feeds nothing
+- power: no switching, only leakage, a few uW a level
+- scan: the chains and their description are traced through the scan pins, so the spares are not on them, and the floorplan check counts a spare flop only once its scan input leaves the tie net
+
+``make handoff`` gives a spare-cell map for each level (instance, cell, x and y), and ``make flow-check`` checks the counts, the ties, the chains and the coverage at each level from the final layout and netlist.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+An ECO that uses the spares changes no base layer: no cell is added, removed, moved or resized, and the fill stays. It may reconnect only the input pins of spares, the tie cells' outputs and the input pins of existing cells on the nets that the fix changes, and it lists every pin it reconnects.
+
+- A spare flop takes its clock from a leaf of the same clock as the register that the change adds: a leaf of the ungated tree for an ungated register, or a leaf behind the same clock gate. Of those, the nearest leaf is taken. Its wire can reach 200 to 250 um, which is more than one more pin, so the ECO's timing on extracted wires and sign-off's clocks check judge the leaf's slew and the skew.
+- The reset comes from the net of a neighbouring register of the same reset, and ``SCE`` from the net of the scan neighbour's ``SCE``. A register without reset takes ``RESET_B`` from the tie cell's ``HI``.
+- A used gate's spare inputs move to a used input or to the level that does not control the gate (``HI`` for a NAND or the ``B1`` of an ``o21ai`` used as a NOR).
+- The new flop joins the top chain of its scan neighbour. The earlier flop's ``Q`` net gains the spare's ``SCD``, and the later flop's ``SCD`` moves to the spare's ``Q``. The top's eight chains hold 7,759 flops of their 8,000, so they take about 30 more flops each and 241 in all. A flop goes on the nearest chain with room, and a fix with more new flops than that needs a base-layer change.
+- The changed nets are routed on met1 to met3 with every other net's wiring held. met4, met5, via3 and via4 carry the power grid and the clock trunk and stay unchanged. A net that would break the antenna rule takes a spare diode of its cluster on the gate's input, or the router's own layer change near the gate, since no cell may be added.
+- The spare check of the ECO's layout takes the list of used spares, whose pins may leave the tie net. Coverage is a figure of the base layout, which the ECO keeps cell for cell.
 
 Structure for the 5.4 mm2 outline
 ---------------------------------
