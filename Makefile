@@ -131,7 +131,7 @@ $(SLICE_DIR)/floorplan.stamp: $(SYNTH_DIR)/pbc_slice.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc_slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log),,$(NETLIST) $(SLICE_COMMON) flow/common/pins.tcl flow/common/scan.tcl flow/pbc_slice/floorplan.tcl flow/pbc_slice/pins.tcl flow/pbc_slice/pdn.tcl)
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
-	$(call run_stage,$(call layout,flow/pbc_slice/place.tcl,$(SLICE_DIR)/logs/place.log),,$(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) flow/common/scan.tcl flow/pbc_slice/place.tcl)
+	$(call run_stage,$(call layout,flow/pbc_slice/place.tcl,$(SLICE_DIR)/logs/place.log),,$(SLICE_DIR)/floorplan.odb $(SLICE_COMMON) flow/common/scan.tcl flow/common/spares.tcl flow/pbc_slice/place.tcl)
 
 # Global route of the placement, before the tree: a first look at congestion
 $(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/place.stamp FORCE
@@ -256,6 +256,29 @@ flow-check-slice: $(SLICE_DIR)/final.stamp
 flow-check-top: $(BUILD)/pbc/final.stamp
 	$(call flow_check,pbc,pbc,$(BUILD)/pbc,$(TOP_LAST_STAGE),$(TOP_GUIDE_STAGE),$(SRAM_LEFS) $(SLICE_DIR)/views/pbc_slice.lef)
 
+# SPARE CELLS
+# Count, ties, chains and coverage of each level's spare clusters in its final layout and netlist
+# (specification, Spare cells). A miss listed in tb/pending is reported and passes. The slice's
+# layout with the cluster whose loss uncovers the most registers taken out must fail the coverage.
+.PHONY: spare-check spare-check-slice spare-check-top spare-check-removed
+SPARE_LIMIT := 150
+SPARE_MIN_pbc_slice := 152
+SPARE_MIN_pbc := 629
+# spare_check(LEVEL,FOLDER,DEF,REPORT)
+spare_check = python3 scripts/spare_cells.py check $(1) $(3) $(2)/final.v $(SPARE_MIN_$(1)) $(SPARE_LIMIT) tb/pending \
+    > $(4) 2>&1; status=$$?; grep -E '^(pass|FAIL|PENDING|SPARES)' $(4); exit $$status
+spare-check: spare-check-slice spare-check-top spare-check-removed
+spare-check-slice: $(SLICE_DIR)/final.stamp
+	$(call spare_check,pbc_slice,$(SLICE_DIR),$(SLICE_DIR)/final.def,$(SLICE_DIR)/reports/spare_check.rpt)
+spare-check-removed: $(SLICE_DIR)/final.stamp
+	python3 scripts/spare_cells.py remove --limit $(SPARE_LIMIT) $(SLICE_DIR)/final.def auto $(SLICE_DIR)/reports/spare_removed.def
+	@python3 scripts/spare_cells.py check pbc_slice $(SLICE_DIR)/reports/spare_removed.def $(SLICE_DIR)/final.v \
+	    $(SPARE_MIN_pbc_slice) $(SPARE_LIMIT) /dev/null > $(SLICE_DIR)/reports/spare_check_removed.rpt 2>&1; \
+	status=$$?; grep -E '^FAIL  coverage' $(SLICE_DIR)/reports/spare_check_removed.rpt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  coverage' $(SLICE_DIR)/reports/spare_check_removed.rpt; then \
+	    echo "spare coverage: fails with a cluster taken out, as it must"; \
+	else echo "spare coverage: did not fail with a cluster taken out"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 # The flow of every level as far as it goes, and the early sign-off of its placed layout. The top's
 # own make file adds its stages to CI_TARGETS.
@@ -326,5 +349,6 @@ xcheck: export XCHECK_SEED := 1
 xcheck:
 	$(reset_simulation)
 
+flow-check: spare-check
 ci: equiv xcheck bench bench-units2 floorplan-check flow-check
 signoff: xcheck equiv floorplan-check flow-check

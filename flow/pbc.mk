@@ -43,7 +43,7 @@ $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/pins.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/pdn.tcl,$(TOP_DIR)/logs/pdn.log),,$(TOP_DIR)/pins.odb $(TOP_COMMON) flow/pbc/pdn.tcl)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.stamp FORCE
-	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),$(TOP_CONTROL_WIDTH),$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/pbc/regions.tcl flow/pbc/place.tcl)
+	$(call run_stage,$(call layout,flow/pbc/place.tcl,$(TOP_DIR)/logs/place.log),$(TOP_CONTROL_WIDTH),$(TOP_DIR)/pdn.odb $(TOP_COMMON) flow/common/spares.tcl flow/pbc/regions.tcl flow/pbc/place.tcl)
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call run_stage,$(call layout,flow/pbc/groute.tcl,$(TOP_DIR)/logs/groute.log),,$(TOP_DIR)/place.odb $(TOP_COMMON) flow/pbc/groute.tcl)
@@ -68,7 +68,7 @@ $(eval $(call top_stage,cts,place,flow/common/clock_report.tcl flow/common/clock
 $(eval $(call top_stage,cts_repair,cts,$(TOP_BACK_END_COMMON)))
 $(eval $(call top_stage,route_global,cts_repair,$(TOP_BACK_END_COMMON) flow/common/overflow.tcl))
 $(eval $(call top_stage,route_detail,route_global,flow/common/routed_edit.tcl))
-$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/clock_report.tcl flow/common/view_delays.tcl flow/common/clock_tree.tcl))
+$(eval $(call top_stage,route_repair,route_detail,$(TOP_BACK_END_COMMON) flow/common/antenna_check.tcl flow/common/view_delays.tcl flow/common/clock_tree.tcl))
 $(eval $(call top_stage,final,route_repair,$(TOP_BACK_END_COMMON)))
 
 # GDS of the final layout: the cells', SRAMs' and slices' drawn layouts merged in by the open layout
@@ -142,6 +142,8 @@ TOP_LAST_STAGE := final
 TOP_GUIDE_STAGE := route_global
 TOP_LAST_NETLIST := $(TOP_DIR)/final.v
 TOP_LAST_STAMP := $(TOP_DIR)/final.stamp
+spare-check-top: $(TOP_DIR)/final.stamp
+	$(call spare_check,pbc,$(TOP_DIR),$(TOP_DIR)/final.def,$(TOP_DIR)/reports/spare_check.rpt)
 
 # HAND-OFF
 # The top's views for chip integration, each made from the final layouts of the top and the slice: GDS,
@@ -155,6 +157,7 @@ HANDOFF_MODES := func mbist shift
 HANDOFF_SOURCES = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 handoff_libs = $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$(1).lib
 HANDOFF_FILES := pbc.gds pbc.lef pbc.v pbc_slice.v pbc_pin_order.txt pbc_scan_chains.txt pbc_scan_order.txt pbc_clock.rpt \
+    pbc_spare_cells.txt pbc_slice_spare_cells.txt \
     $(foreach corner,$(HANDOFF_CORNERS),pbc_$(corner).spef pbc_slice_$(corner).spef \
         $(foreach mode,$(HANDOFF_MODES),pbc_$(mode)_$(corner).lib pbc_$(mode)_$(corner).sdc))
 
@@ -214,6 +217,8 @@ handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
 	    $(HANDOFF_DIR)/pbc_scan_chains.txt > $(HANDOFF_DIR)/logs/scan_chains.log || { cat $(HANDOFF_DIR)/logs/scan_chains.log; exit 1; }
 	python3 scripts/scan_chains.py describe $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
 	    $(HANDOFF_DIR)/pbc_scan_order.txt > $(HANDOFF_DIR)/logs/scan_order.log || { cat $(HANDOFF_DIR)/logs/scan_order.log; exit 1; }
+	python3 scripts/spare_cells.py map $(TOP_DIR)/final.def $(HANDOFF_DIR)/pbc_spare_cells.txt
+	python3 scripts/spare_cells.py map $(SLICE_DIR)/final.def $(HANDOFF_DIR)/pbc_slice_spare_cells.txt
 
 # LABELS
 	$(call handoff_label,pbc.lef,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
@@ -270,11 +275,13 @@ clock-power: slice-signoff top-signoff
 	    $(CLOCK_POWER_LIMIT) tb/pending
 SIGNOFF_TARGETS += clock-tree-report clock-power
 
-# COMPARISON WITH RELEASE 1.1.1
-# The hand-off abstract's pins, the outline and the places of the SRAMs and slices against a build of
-# release 1.1.1 (commit 3615684, make handoff there), named by REFERENCE_BUILD.
+# COMPARISON WITH AN EARLIER RELEASE
+# The hand-off abstract's pins, the outline, the places of the SRAMs and slices, the power grid's
+# straps and vias, the pins' places and the partition's abstract pins against a build of an earlier
+# release (make handoff there), named by REFERENCE_BUILD.
 .PHONY: compare-release
 compare-release: $(TOP_DIR)/final.stamp handoff
-	@[ -n "$(REFERENCE_BUILD)" ] || { echo "compare-release: set REFERENCE_BUILD to a build of 3615684"; exit 1; }
+	@[ -n "$(REFERENCE_BUILD)" ] || { echo "compare-release: set REFERENCE_BUILD to a build of the earlier release"; exit 1; }
 	python3 scripts/compare_layouts.py $(REFERENCE_BUILD)/handoff/pbc/pbc.lef $(HANDOFF_DIR)/pbc.lef \
-	    $(REFERENCE_BUILD)/pbc_eco/final.def $(TOP_DIR)/final.def
+	    $(REFERENCE_BUILD)/pbc/final.def $(TOP_DIR)/final.def \
+	    $(REFERENCE_BUILD)/pbc_slice/views/pbc_slice.lef $(SLICE_VIEWS)/pbc_slice.lef

@@ -190,8 +190,12 @@ set first [expr {$level eq "pbc" ? 16 : 0}]
 set lengths {}
 set broken {}
 set scan_flops 0
+# A spare flop stands on no chain until an ECO takes its scan input off the cluster's tie net.
 foreach inst [$block getInsts] {
-    if {[regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} continue
+    set scan_net [[$inst findITerm SCD] getNet]
+    if {[string match spare_* [$inst getName]] && $scan_net ne "NULL" && [string match spare_c*_low [$scan_net getName]]} continue
+    incr scan_flops
 }
 for {set chain $first} {$chain < $first + $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]

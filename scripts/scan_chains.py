@@ -134,6 +134,11 @@ def is_scan_flop(cell, pins):
     return "SCD" in pins and "SCE" in pins and not cell.startswith("sky130_fd_sc_hd__sdlclkp")
 
 
+# A spare flop stands on no chain, with its scan pins on its cluster's tie net, until an ECO uses it.
+def is_unused_spare(name, pins):
+    return name.startswith("spare_") and re.fullmatch(r"spare_c\d+_low", pins.get("SCD", [""])[0] or "") is not None
+
+
 # A chain is followed backward from its scan_out bit, through buffers and inverters and from each scan
 # flop to its SCD net, until it reaches a scan_in bit. At the top a chain that leaves a slice instance
 # goes on through that slice's own chain. Returns the flops from scan_in on, the inversion and a fault.
@@ -199,7 +204,7 @@ def check_enables(netlist, label):
     counts = {"flops": 0, "clock gates": 0}
     for name, (cell, pins) in netlist.module.instances.items():
         ports = [pin for pin in ("SCE", "scan_en") if pin in pins]
-        if not ports:
+        if not ports or is_unused_spare(name, pins):
             continue
         source = enable_source(netlist, pins[ports[0]][0])
         if source != "scan_en":
@@ -250,7 +255,8 @@ def check_chains(slice_netlist, top_netlist, slice_chains, top_chains):
         slice_stitched.update(flop for _, flop in flops)
     for netlist, stitched in ((slice_netlist, slice_stitched), (top_netlist, top_stitched)):
         module = netlist.module
-        every = {name for name, (cell, pins) in module.instances.items() if is_scan_flop(cell, pins)}
+        every = {name for name, (cell, pins) in module.instances.items()
+                 if is_scan_flop(cell, pins) and not is_unused_spare(name, pins)}
         off = sorted(every - stitched)
         if off:
             faults.append(f"{module.name}: {len(off)} scan flops on no chain, first {off[0]}")

@@ -55,6 +55,12 @@ global_placement -density $density
 stitch_scan_chains 8 scan_in scan_out {} 20.0 16 {{u_reset_sync.stages\\\[0\\\]*}}
 adopt_new_cells
 
+# SPARE CELLS
+# Fixed clusters wherever the first placement put the top's own registers, placed before the
+# second placement so that each cluster stays whole, and none in the pin band
+source flow/common/spares.tcl
+place_spare_clusters 120 0 {} pin_band
+
 # SECOND PLACEMENT
 # Wire length alone: timing-driven placement buffered long paths with cells outside every
 # guide and broke the columns apart. Timing is repaired once the guides are gone.
@@ -78,6 +84,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+check_placement
+
+# SPARE COVERAGE
+cover_spare_gaps 120
 check_placement
 
 estimate_parasitics -placement
