@@ -202,7 +202,7 @@ proc sinks_below {inst} {
 }
 
 # Branches of the tree: its taps, the clock gates and the clock pins of the partitions, whose
-# master CLOCK_PARTITION names
+# master CLOCK_PARTITION names, or the buffer that drives such a pin alone
 set clock_partition pbc_slice
 proc clock_branches {} {
     set branches {}
@@ -210,8 +210,14 @@ proc clock_branches {} {
         set master [$inst getMaster]
         if {[string match clock_tap_* [$inst getName]] || [string match *dlclkp* [$master getName]]} {
             lappend branches [list $inst ""]
+        } elseif {[string match clock_slice_pin_* [$inst getName]]} {
+            lappend branches [list $inst ""]
         } elseif {[$master getName] eq $::clock_partition} {
-            lappend branches [list $inst [$inst findITerm clk]]
+            set pin [$inst findITerm clk]
+            set output [[$pin getNet] getFirstOutput]
+            if {$output eq "NULL" || ![string match clock_slice_pin_* [[$output getInst] getName]]} {
+                lappend branches [list $inst $pin]
+            }
         }
     }
     return $branches

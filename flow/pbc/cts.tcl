@@ -124,7 +124,11 @@ foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [sink_point $iterm] x y
     if {[$inst getMaster] eq [[dict get $blocks slice 0] getMaster]} {
-        $iterm connect [expr {$x < $spine_x ? $slices_west : $slices_east}]
+        # The slice's constraints assume a clkbuf_8 at its pin, so a clkbuf_8 just above the pin drives
+        # it alone, and the balance pads go in front of that cell.
+        set pin_buffer [clock_buffer clock_slice_pin_[$inst getName] $x [expr {$slice_top + 6}] \
+            [expr {$x < $spine_x ? $slices_west : $slices_east}] sky130_fd_sc_hd__clkbuf_8]
+        $iterm connect $pin_buffer
     } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
         lappend gates [list $iterm [nearest_tap $x $y]]
     } else {

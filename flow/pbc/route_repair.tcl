@@ -1,7 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/routed_edit.tcl
-source flow/common/clock_report.tcl
 source flow/common/view_delays.tcl
 source flow/common/clock_tree.tcl
 source flow/pbc/blocks.tcl

@@ -75,8 +75,10 @@ proc move_inst {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Groups of at most limit pins and at most span microns across. A group is halved along the wider
-# side of its box, each half taking its share of the groups.
+# Groups of at most limit pins and at most span microns across, with no pin more than 150 um from
+# the group's centre, where its buffer stands. A group is halved along the wider side of its box,
+# each half taking its share of the groups. A pin far off the rest stretched a leaf's wire until
+# its registers' clock slew passed 0.15 ns at tt.
 proc split_pins {pins limit span} {
     set points {}
     foreach pin $pins {
@@ -86,8 +88,10 @@ proc split_pins {pins limit span} {
     set ys [lsort -real [lmap point $points {lindex $point 2}]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    lassign [centre $pins] centre_x centre_y
+    set reach [tcl::mathfunc::max {*}[lmap point $points {expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}}]]
     set groups [expr {([llength $pins] + $limit - 1) / $limit}]
-    if {$groups <= 1 && max($width, $height) > $span && [llength $pins] > 1} {
+    if {$groups <= 1 && (max($width, $height) > $span || $reach > 150.0) && [llength $pins] > 1} {
         set groups 2
     }
     if {$groups <= 1} {
