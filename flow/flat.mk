@@ -8,12 +8,23 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
-FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(FLAT_DIR) TOP_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) \
+# The wires are those of sign-off's own extraction of each level (FLAT_PARASITICS=signoff), so that a
+# path inside a slice reads as in the slice's sign-off. FLAT_PARASITICS=flow takes the flow's final
+# extraction instead, which needs no sign-off run.
+FLAT_PARASITICS ?= signoff
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_SPEF := FLAT_TOP_SPEF=$(SIGNOFF_OUT)/pbc/parasitics/CORNER.spef FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/pbc_slice/parasitics/CORNER.spef
+FLAT_NEEDS := slice-signoff top-signoff
+else
+FLAT_SPEF := FLAT_TOP_SPEF=$(TOP_DIR)/final_KIND.spef FLAT_SLICE_SPEF=$(SLICE_DIR)/final_KIND.spef
+FLAT_NEEDS :=
+endif
+FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(FLAT_DIR) TOP_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) $(FLAT_SPEF) \
     MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
 
 .PHONY: flat-timing
 flat-timing: private THREADS := 4
-flat-timing: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS)
+flat-timing: $(TOP_DIR)/final.stamp $(SLICE_DIR)/final.stamp $(SLICE_DIR)/views.stamp $(SRAM_LIBS) $(SRAM_LEFS) $(FLAT_NEEDS)
 	@rm -rf $(FLAT_DIR)/reports && mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/reports
 	@for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \

@@ -38,10 +38,16 @@ if {![llength $slices]} {
 
 # PARASITICS
 # The top's extraction ends at each slice's pins, and the slice's own extraction carries the
-# nets on inside it.
-read_spef $::env(TOP_DIR)/final_$kind.spef
+# nets on inside it. FLAT_TOP_SPEF and FLAT_SLICE_SPEF name the files, with CORNER and KIND in
+# place of the corner's name and kind.
+proc read_level_spef {file args} {
+    read_spef {*}$args $file
+}
+set top_spef [string map [list CORNER $corner KIND $kind] $::env(FLAT_TOP_SPEF)]
+set slice_spef [string map [list CORNER $corner KIND $kind] $::env(FLAT_SLICE_SPEF)]
+read_level_spef $top_spef
 foreach slice $slices {
-    read_spef -path $slice $::env(SLICE_DIR)/final_$kind.spef
+    read_level_spef $slice_spef -path $slice
 }
 
 # Every driver needs parasitics, except an output whose net reaches no other pin and so has no wire.
@@ -66,7 +72,7 @@ foreach line [split $annotation \n] {
 set partial 0
 regexp {Found (\d+) partially} $annotation -> partial
 note "\nPARASITICS"
-note "spef: $::env(TOP_DIR)/final_$kind.spef, and $::env(SLICE_DIR)/final_$kind.spef in [join $slices {, }]"
+note "spef: $top_spef, and $slice_spef in [join $slices {, }]"
 note "drivers without parasitics: [expr {$unwired + [llength $missing]}], of which $unwired drive no wire"
 note "drivers with a wire and no parasitics: [llength $missing]"
 note "drivers with parasitics in part: $partial"
