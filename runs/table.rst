@@ -414,3 +414,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 12 (none with a clock net); slice 13
      - 0 (DRC and LVS pass)
      - 503,888 um2 (``pbc``), 199,066 um2 (``pbc_slice``), 6.97 mm2 die
+   * - `spare_cells <spare_cells.rst>`_, working tree after c897515: spare clusters at both levels, slice pin buffers, leaf reach
+     - sign-off
+     - 0.315 (``pbc``), 0.273 (``pbc_slice``); flat 0.272 on sign-off's extraction
+     - 0
+     - 0.118 (``pbc``), 0.111 (``pbc_slice``); flat 0.111
+     - 12 (3 with a clock net); slice 5 (2 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 538,682 um2 (``pbc``), 198,154 um2 (``pbc_slice``), 6.97 mm2 die; skew 0.564 / 0.190 ns, latest clock 4.123 ns at ss, trees 45.03 mW
