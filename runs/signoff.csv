@@ -6,14 +6,14 @@ pbc,core_area_um2,6.90662e+06
 pbc,die_area_um2,6.96778e+06
 pbc,excepted_endpoints,5058
 pbc,exceptions,12
-pbc,hold_slack_ns,0.117642
+pbc,hold_slack_ns,0.124876
 pbc,max_delays_ns,49
 pbc,period_ns,9.042
-pbc,power_mw,297.161
-pbc,setup_slack_ns,0.315456
+pbc,power_mw,297.19
+pbc,setup_slack_ns,0.394647
 pbc,synth_cells,31333
 pbc,timed_endpoints,67708
-pbc,wire_length_um,4.60064e+06
+pbc,wire_length_um,4.60043e+06
 pbc_slice,bench_latency_cycles,9
 pbc_slice,bench_subframe_cycles,2048
 pbc_slice,cell_area_um2,198154
