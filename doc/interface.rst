@@ -323,7 +323,7 @@ Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes, as d
      - ``STATUS``
      - RO
      - 0
-     - [0] map valid, [1] active page, [2] swap pending, [3] build busy, [4] BIST running, [5] BIST done, [6] BIST fail, [12:8] ambient gate in effect, [23:16] frame length in effect
+     - [0] map valid, [1] active page, [2] swap pending, [3] build busy, [4] BIST running, [5] BIST done, [6] BIST fail, [7] build abandoned (from release 1.3.1 of the block), [12:8] ambient gate in effect, [23:16] frame length in effect
    * - 0x41
      - ``BIST_RESULT``
      - RO
@@ -400,6 +400,12 @@ A request in a cycle outside a run starts a run. For a request in cycle k+1 outs
 The run completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. The run ends in the cycle d in which ``bist_done`` rises, at most 10,400 cycles after cycle k. From cycle d on, ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next run starts or a reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers, the active page, and the ambient gate and frame length in effect. ``BIST_RESULT`` is cleared when the run starts testing and is complete when ``bist_done`` rises.
 
 A run lasts from cycle k+2 to cycle d-1, and a request in those cycles is ignored, so ``bist_start`` in cycles k+1 to d-2 has no effect. The request in cycle d is outside the run. Thus ``bist_start`` = 1 in cycle d-1, the last cycle of a run, starts another run at once, with ``bist_done`` at 1 in cycle d alone and ``pix_ready`` held at 0. Otherwise ``bist_start`` = 1 in cycle d or any later cycle requests a run by the same rule, so a ``bist_start`` held high starts one run after another. A reset ends a run at once.
+
+``STATUS[7]``, build abandoned, tells software after a run that ``HISTOGRAM`` and ``HOT_BIN`` still hold an earlier frame's build, because the run abandoned the last one. With ``bist_start`` = 1 in cycle k, a build that would end in cycle k+2 or later sets the bit at rising edge k+2, or at edge a+7 if that is later, where a is the cycle in which its frame's last ambient tile was accepted. The later edge applies to a build whose tile came in cycles k-4 to k+1, which starts during the run and is abandoned at once. The bit is 1 from the cycle after that edge. This holds in every stage of the build. A build in its SUMS stage (the hot-bin sums between the two passes) or its RESULTS stage (its last 18 cycles, which collect the histogram) sets the bit at edge k+2 like the others, although the builder finishes that stage before it stops and takes no results. A build that ends in cycle k+1 is complete, so the run does not set the bit, and that build clears it like any other.
+
+The bit is cleared by reset and by every build that ends and takes its results. A build that ends in cycle e clears it at edge e, the edge at which ``HISTOGRAM`` and ``HOT_BIN`` take the new values, so it is 0 from cycle e+1. The end of a run leaves the bit as it is, whether or not that run abandoned a build, and a run with no build running or pending neither sets nor clears it.
+
+A ``STATUS`` read accepted in cycle c returns the bit's value in cycle c+1, as it does for every other ``STATUS`` field. A read accepted in cycle k+1 or earlier therefore returns the bit as it stood before the run, and the first read that can return a bit set by the run is accepted after the run has ended. A read accepted in cycle e, the cycle in which a build ends, already returns 0, together with the new ``HISTOGRAM`` and ``HOT_BIN``.
 
 Requests that meet
 ------------------
