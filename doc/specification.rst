@@ -548,6 +548,8 @@ An ECO that uses the spares changes no base layer: no cell is added, removed, mo
 - A used gate's spare inputs move to a used input or to the level that does not control the gate (``HI`` for a NAND or the ``B1`` of an ``o21ai`` used as a NOR).
 - The new flop joins the top chain of its scan neighbour. The earlier flop's ``Q`` net gains the spare's ``SCD``, and the later flop's ``SCD`` moves to the spare's ``Q``. The top's eight chains hold 7,759 flops of their 8,000, so they take about 30 more flops each and 241 in all. A flop goes on the nearest chain with room, and a fix with more new flops than that needs a base-layer change.
 - The changed nets are routed on met1 to met3 with every other net's wiring held. met4, met5, via3 and via4 carry the power grid and the clock trunk and stay unchanged. A net that would break the antenna rule takes a spare diode of its cluster on the gate's input, or the router's own layer change near the gate, since no cell may be added.
+- A changed net keeps its wire, and the router joins the new pins to it on met1 to met3 (a range set for those nets alone), so no net with a wire on met4 or met5 is tapped; a buffered copy of a signal serves where the net itself reaches those layers. The router otherwise routes anew, on any call, nets of a layout that it takes as unsound, so the top's final stage routes the finished layout once more, which leaves a fixpoint of the router. The ECO then merges its nets with every other net's wire from the base and checks the merged layout.
+- A new term that would lengthen a critical path joins the register after it instead, when the interface allows: STATUS[7] is sampled with the read by a second spare register and joins the reply at depth 2, because a mux ahead of depth 1, 110 um from its driver on a path with 0.6 ns of slack, took 1.17 ns.
 - The spare check of the ECO's layout takes the list of used spares, whose pins may leave the tie net. Coverage is a figure of the base layout, which the ECO keeps cell for cell.
 
 Structure for the 5.4 mm2 outline
