@@ -152,6 +152,9 @@ spare-check-top: $(TOP_DIR)/final.stamp
 # timer resolved them. Each text view names its maker at its head, and the manifest lists every
 # file with its checksum and the sources.
 HANDOFF_DIR := $(BUILD)/handoff/pbc
+# The top's layout that is handed off and the script that wrote it; an ECO's make file names its own.
+HANDOFF_TOP = $(TOP_DIR)
+HANDOFF_TOP_MAKER = flow/pbc/final.tcl
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func mbist shift
 HANDOFF_SOURCES = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
@@ -192,12 +195,12 @@ HANDOFF_JOBS := $(THREADS)
 handoff: private override THREADS := 1
 
 .PHONY: handoff handoff-check
-handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
+handoff: $(HANDOFF_TOP)/gds.stamp $(SLICE_DIR)/views.stamp
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	@failed=0; running=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
-	        ( export LEVEL=pbc LEVEL_DIR=$(TOP_DIR) HANDOFF_DIR=$(HANDOFF_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	        ( export LEVEL=pbc LEVEL_DIR=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	            MACRO_LIBS="$(call handoff_libs,$$corner)" CORNER=$$corner MODE=$$mode && \
 	            $(call layout,flow/pbc/handoff.tcl,$(HANDOFF_DIR)/logs/$${corner}_$${mode}.log) ) & \
 	        running=$$((running + 1)); \
@@ -207,33 +210,33 @@ handoff: $(TOP_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
 	while [ $$running -gt 0 ]; do wait -n || failed=1; running=$$((running - 1)); done; \
 	[ $$failed -eq 0 ] || { echo "hand-off: a session failed, see $(HANDOFF_DIR)/logs"; exit 1; }
 	cat $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/work/pbc_clock_%.rpt) > $(HANDOFF_DIR)/pbc_clock.rpt
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pbc.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pbc.v
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_DIR)/pbc.gds
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF_DIR)/pbc.v
 	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/pbc_slice.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SLICE_VIEWS)/pbc_slice_$(corner).spef $(HANDOFF_DIR)/pbc_slice_$(corner).spef &&) true
-	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(HANDOFF_DIR)/pbc_pin_order.txt > $(HANDOFF_DIR)/logs/pin_order.log \
+	python3 scripts/pin_order.py $(HANDOFF_TOP)/final.def $(HANDOFF_DIR)/pbc_pin_order.txt > $(HANDOFF_DIR)/logs/pin_order.log \
 	    || { cat $(HANDOFF_DIR)/logs/pin_order.log; exit 1; }
 	python3 scripts/scan_chains.py list $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
 	    $(HANDOFF_DIR)/pbc_scan_chains.txt > $(HANDOFF_DIR)/logs/scan_chains.log || { cat $(HANDOFF_DIR)/logs/scan_chains.log; exit 1; }
 	python3 scripts/scan_chains.py describe $(HANDOFF_DIR)/pbc.v $(HANDOFF_DIR)/pbc_slice.v \
 	    $(HANDOFF_DIR)/pbc_scan_order.txt > $(HANDOFF_DIR)/logs/scan_order.log || { cat $(HANDOFF_DIR)/logs/scan_order.log; exit 1; }
-	python3 scripts/spare_cells.py map $(TOP_DIR)/final.def $(HANDOFF_DIR)/pbc_spare_cells.txt
+	python3 scripts/spare_cells.py map $(HANDOFF_TOP)/final.def $(HANDOFF_DIR)/pbc_spare_cells.txt
 	python3 scripts/spare_cells.py map $(SLICE_DIR)/final.def $(HANDOFF_DIR)/pbc_slice_spare_cells.txt
 
 # LABELS
-	$(call handoff_label,pbc.lef,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
-	$(call handoff_label,pbc.v,//,flow/pbc/final.tcl)
+	$(call handoff_label,pbc.lef,#,flow/pbc/handoff.tcl from $(HANDOFF_TOP)/final.odb)
+	$(call handoff_label,pbc.v,//,$(HANDOFF_TOP_MAKER))
 	$(call handoff_label,pbc_slice.v,//,flow/pbc_slice/final.tcl)
-	$(call handoff_label,pbc_clock.rpt,#,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb)
+	$(call handoff_label,pbc_clock.rpt,#,flow/pbc/handoff.tcl from $(HANDOFF_TOP)/final.odb)
 	$(call handoff_label,pbc_scan_chains.txt,#,scripts/scan_chains.py from pbc.v and pbc_slice.v)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_label,pbc_$(corner).spef,//,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb) && \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_label,pbc_$(corner).spef,//,flow/pbc/handoff.tcl from $(HANDOFF_TOP)/final.odb) && \
 	    $(call handoff_label,pbc_slice_$(corner).spef,//,flow/common/views.tcl from $(SLICE_DIR)/final.odb) && \
-	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_label,pbc_$(mode)_$(corner).lib,/*,flow/pbc/handoff.tcl from $(TOP_DIR)/final.odb and constraints/pbc_$(mode).sdc without set_driving_cell, */) && \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_label,pbc_$(mode)_$(corner).lib,/*,flow/pbc/handoff.tcl from $(HANDOFF_TOP)/final.odb and constraints/pbc_$(mode).sdc without set_driving_cell, */) && \
 	        $(call handoff_label,pbc_$(mode)_$(corner).sdc,#,flow/pbc/handoff.tcl from constraints/pbc_$(mode).sdc) &&)) true
 
 # MANIFEST
 	cd $(HANDOFF_DIR) && { echo "# Moorhen-PBC hand-off views from the sources of $(HANDOFF_SOURCES), made by make handoff"; \
-	    echo "# pbc.gds: flow/common/gds.py from $(TOP_DIR)/final.def, with the slices' and SRAMs' layouts merged in"; \
+	    echo "# pbc.gds: flow/common/gds.py from $(HANDOFF_TOP)/final.def, with the slices' and SRAMs' layouts merged in"; \
 	    sha256sum $(HANDOFF_FILES); } > pbc_manifest.txt
 	@$(handoff_check)
 

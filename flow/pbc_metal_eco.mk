@@ -160,6 +160,12 @@ eco-flat-timing: $(ECO_DIR)/final.stamp $(SLICE_DIR)/views.stamp eco-signoff sli
 	done; \
 	tclsh scripts/flat_summary.tcl $(ECO_FLAT_DIR) "$(FLAT_MODES)" "$(FLAT_CORNERS)"
 
+# HAND-OFF
+# Release 1.3.1 hands off the ECO's top.
+HANDOFF_TOP = $(ECO_DIR)
+HANDOFF_TOP_MAKER = flow/pbc_metal_eco/final.tcl
+handoff: $(ECO_DIR)/gds.stamp
+
 ECO_TARGETS := eco-signoff equiv-eco eco-netlist-runs eco-netlist-runs-base eco-scan-sim eco-spare-check \
     eco-floorplan-check eco-flat-timing
 CI_TARGETS += top-eco equiv-eco eco-netlist-runs eco-netlist-runs-base eco-spare-check
