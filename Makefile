@@ -205,8 +205,18 @@ early: slice-early
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--release applies the release bars in the whole run of every configuration.
 SIGNOFF_FLAGS ?=
-slice-signoff: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
-	signoff run signoff/pbc_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc_slice
+# Each configuration's run keeps its exit status beside its folder, and its verdict target fails on
+# it afterwards, so that a check that reads the run's folder (the top's levels, the clock power
+# split, flat timing) runs after it whatever the verdict, also under make -k.
+# signoff_run(CONFIGURATION)
+signoff_run = mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1); \
+    echo $$? > $(SIGNOFF_OUT)/$(1).status; }
+signoff_verdict = @status=$$(cat $(SIGNOFF_OUT)/$(1).status) && exit $$status
+.PHONY: slice-signoff-run
+slice-signoff-run: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/clocks.stamp $(SYNTH_DIR)/pbc_slice.stamp
+	$(call signoff_run,pbc_slice)
+slice-signoff: slice-signoff-run
+	$(call signoff_verdict,pbc_slice)
 
 # TESTBENCH
 # The lock, the design description, every run of the testbench, its coverage and the mutants, in each

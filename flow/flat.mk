@@ -14,7 +14,7 @@ FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_PARASITICS ?= signoff
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_SPEF := FLAT_TOP_SPEF=$(SIGNOFF_OUT)/pbc/parasitics/CORNER.spef FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/pbc_slice/parasitics/CORNER.spef
-FLAT_NEEDS := slice-signoff top-signoff
+FLAT_NEEDS := slice-signoff-run top-signoff-run
 else
 FLAT_SPEF := FLAT_TOP_SPEF=$(TOP_DIR)/final_KIND.spef FLAT_SLICE_SPEF=$(SLICE_DIR)/final_KIND.spef
 FLAT_NEEDS :=

@@ -94,9 +94,11 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.stamp flow/pbc/image.tcl
 # SIGN-OFF
 # The whole sign-off run of the top, on its final layout and GDS. It reads the slices by their
 # views and needs their own run to have passed, so the slice's run goes first.
-.PHONY: top-signoff
-top-signoff: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp slice-signoff
-	signoff run signoff/pbc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc
+.PHONY: top-signoff top-signoff-run
+top-signoff-run: $(TOP_DIR)/gds.stamp $(SYNTH_DIR)/pbc.stamp slice-signoff-run
+	$(call signoff_run,pbc)
+top-signoff: top-signoff-run
+	$(call signoff_verdict,pbc)
 SIGNOFF_TARGETS += top-signoff
 
 # EARLY SIGN-OFF
@@ -266,7 +268,7 @@ clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
 # fails unless tb/pending lists the key clock_power. The split reads both levels' sign-off power
 # runs, so those runs come first.
 CLOCK_POWER_LIMIT := 33
-clock-power: slice-signoff top-signoff
+clock-power: slice-signoff-run top-signoff-run
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@for level in pbc_slice pbc; do \
 	    [ -f $(SIGNOFF_OUT)/$$level/power/power.tcl ] || { echo "clock power: no sign-off power run of $$level"; exit 1; }; \

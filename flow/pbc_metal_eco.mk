@@ -74,8 +74,11 @@ $(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.stamp $(SLICE_DIR)/gds.stamp FORCE
 # SIGN-OFF
 # The ECO's own configuration: the top's limits, [frozen] against the base's final layout and the
 # ECO's own goals. It reads the patched copy's RTL, testbench and model, and the slice's own run.
-eco-signoff: $(ECO_DIR)/gds.stamp $(ECO_SYNTH_DIR)/pbc.stamp $(TOP_DIR)/final.stamp slice-signoff
-	signoff run signoff/pbc_metal_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbc_metal_eco
+.PHONY: eco-signoff-run
+eco-signoff-run: $(ECO_DIR)/gds.stamp $(ECO_SYNTH_DIR)/pbc.stamp $(TOP_DIR)/final.stamp slice-signoff-run
+	$(call signoff_run,pbc_metal_eco)
+eco-signoff: eco-signoff-run
+	$(call signoff_verdict,pbc_metal_eco)
 bench-eco: $(ECO_SRC)/patch.stamp
 	signoff run signoff/pbc_metal_eco.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/pbc_metal_eco.bench
 bench: bench-eco
@@ -149,7 +152,7 @@ ECO_FLAT_ENV := LEVEL=pbc LEVEL_DIR=$(ECO_FLAT_DIR) TOP_DIR=$(ECO_DIR) SLICE_DIR
     FLAT_TOP_SPEF=$(SIGNOFF_OUT)/pbc_metal_eco/parasitics/CORNER.spef FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/pbc_slice/parasitics/CORNER.spef \
     MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
 eco-flat-timing: private THREADS := 4
-eco-flat-timing: $(ECO_DIR)/final.stamp $(SLICE_DIR)/views.stamp eco-signoff slice-signoff
+eco-flat-timing: $(ECO_DIR)/final.stamp $(SLICE_DIR)/views.stamp eco-signoff-run slice-signoff-run
 	@rm -rf $(ECO_FLAT_DIR)/reports && mkdir -p $(ECO_FLAT_DIR)/logs $(ECO_FLAT_DIR)/reports
 	@for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
