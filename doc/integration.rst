@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-The figures below come from the layouts of release 1.2, commit d5af112, which builds the top from its RTL with the builder's staging register and gives both levels clock trees planned from the floorplan (specification, Clock distribution; run record *Clock distribution: planned trees at both levels*). The outline, pins, straps, macro places and the partition's abstract are those of release 1.1.1 (``make compare-release`` against a build of 3615684 finds no pin, outline or macro place changed). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.2*). ``make handoff`` rebuilds every view from the final layouts of both levels.
+The figures below come from the layouts of release 1.3. Against release 1.2 it adds clusters of spare cells at both levels (specification, Spare cells), drives each slice's clock pin from a ``clkbuf_8`` just above the pin (specification, Clock distribution, Slices), and keeps no register of a slice more than 150 um from its leaf. The outline, pins, pin order, macro places, power grid straps and the partition's abstract pins are those of release 1.2 (``make compare-release`` against a build of release 1.2 passes, the straps included). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. It now reads sign-off's own extraction of both levels in place of the flow's final extraction. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.3*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Hand-off views
 --------------
@@ -40,6 +40,9 @@ Hand-off views
    * - scan
      - ``pbc_scan_chains.txt``, ``pbc_scan_order.txt``
      - length and end flops of the 24 chains, and each chain's scan pins at both levels with its flops in shift order
+   * - spare cells
+     - ``pbc_spare_cells.txt``, ``pbc_slice_spare_cells.txt``
+     - every spare and tie cell of the top and of the slice, with its cell and position (written by ``scripts/spare_cells.py map``)
    * - clock
      - ``pbc_clock.rpt``
      - earliest and latest clock arrival at each corner, with the assumed driver at ``clk``
@@ -114,7 +117,7 @@ Supplies
 
 The block's highest layer is met5, so the chip's grid cannot reach it from above. The chip's ring must feed both ends of every full-width strap, 120 points a net at x = 1.0 and 4,240.2 um (``make top-feeds`` prints them, and the sign-off configuration takes them as its supply sources). The ring's met5 meets the strap ends at the die's edge. The previous layout stopped the straps at the core's edge, 4.6 um inside the outline under the abstract's met5 obstruction, where the ring could not reach them. That hazard is gone.
 
-The whole sign-off run of release 1.2 measured a static drop at the workload of 1.116% on ``VDD`` and 1.101% on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail. Release 1.1.1 had 1.064% and 1.048%, release 1.0, with met4 straps at the met5 pitch, 1.016% and 0.989%. The slices take the other 1%. The ring's own drop comes on top of these figures.
+The whole sign-off run of release 1.3 measured a static drop at the workload of 1.122% on ``VDD`` and 1.106% on ``VSS`` at these feed points, within the top's share of 2% of the 3% per rail (release 1.2 had 1.116% and 1.101%). The slices take the other 1%, of which the slice's own run uses 0.011% on ``VDD`` and 0.015% on ``VSS``. The ring's own drop comes on top of these figures.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -126,7 +129,7 @@ Layers, halos and keep-outs
 Clock
 -----
 
-The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. Both trees are planned from the floorplan (specification, Clock distribution): at the top a trunk up the channel between slices 1 and 2 to hubs in channels A and B, sides and segments along the channels and taps, with the slices' pins two cells below ``clk``; in each slice a spine of taps through its clock gates. The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, the four slices, each with a tree of its own, and both clock pins of every SRAM. Both trees are planned from the floorplan (specification, Clock distribution). At the top a trunk runs up the channel between slices 1 and 2 to hubs in channels A and B, with sides and segments along the channels and taps. Each slice's pin is three cells below ``clk``, driven alone by a ``clkbuf_8`` just above it, so that the pin sees the edge that the slice's constraints assume (specification, Clock distribution, Slices). In each slice a spine of taps runs through its clock gates, and no register lies more than 150 um from its leaf. The spare flops of both levels take no clock (Spare cells below). The constraints assume a ``sky130_fd_sc_hd__clkbuf_8`` driving the pin, an uncertainty of 0.27 ns for setup and 0.05 ns for hold in every mode, and derates of 0.95 and 1.05 on cells and nets and of 0.90 and 1.10 on the SRAMs. Every timing model carries the insertion delay at ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +138,18 @@ The clock tree starts at the ``clk`` pin and drives the top's 7,759 registers, t
      - Earliest register (ns)
      - Latest register (ns)
    * - ss_100C_1v60
-     - 3.383
-     - 3.955
+     - 3.205
+     - 3.718
    * - tt_025C_1v80
-     - 1.813
-     - 2.102
+     - 1.738
+     - 2.020
    * - ff_n40C_1v95
-     - 1.186
-     - 1.379
+     - 1.148
+     - 1.329
 
-These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included, against 5.782 to 6.169 ns at ss, 3.153 to 3.363 ns at tt and 2.094 to 2.236 ns at ff at release 1.1.1. They grow with the edge's transition, at ss to 3.756 and 4.329 ns at 1.0 ns. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
+These are the models' rising-edge clock tree paths for an ideal edge at ``clk``, derates included, against 3.383 to 3.955 ns at ss, 1.813 to 2.102 ns at tt and 1.186 to 1.379 ns at ff at release 1.2. They grow with the edge's transition, at ss to 3.579 and 4.091 ns at 1.0 ns. The models are written on the flow's own extraction, the same as the hand-off's SPEF. ``pbc_clock.rpt`` gives the arrivals with the assumed driver.
 
-Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver, at ss and ff. Of a slice register's arrival, about 2.01 ns at ss and 0.69 ns at ff lie in the slice's own tree.
+Flat timing gives the late arrival at every clock pin of both levels, with the assumed driver and sign-off's extraction, at ss and ff. Of a slice register's arrival, about 1.86 ns at ss and 0.67 ns at ff lie in the slice's own tree, on average.
 
 .. list-table::
    :header-rows: 1
@@ -157,30 +160,56 @@ Flat timing gives the late arrival at every clock pin of both levels, with the a
      - ff_n40C_1v95, min to max (mean) (ns)
    * - top registers
      - 7,759
-     - 3.704 to 4.305 (3.930)
-     - 1.298 to 1.501 (1.405)
+     - 3.567 to 4.147 (3.876)
+     - 1.314 to 1.502 (1.407)
    * - ``u_slice0``
      - 2,429
-     - 3.897 to 4.145 (4.053)
-     - 1.388 to 1.468 (1.439)
+     - 3.647 to 3.882 (3.790)
+     - 1.331 to 1.420 (1.389)
    * - ``u_slice1``
      - 2,429
-     - 3.897 to 4.144 (4.053)
-     - 1.388 to 1.468 (1.439)
+     - 3.640 to 3.875 (3.782)
+     - 1.326 to 1.415 (1.384)
    * - ``u_slice2``
      - 2,429
-     - 3.789 to 4.037 (3.945)
-     - 1.358 to 1.439 (1.409)
+     - 3.732 to 3.968 (3.875)
+     - 1.371 to 1.459 (1.429)
    * - ``u_slice3``
      - 2,429
-     - 3.792 to 4.039 (3.948)
-     - 1.360 to 1.441 (1.411)
+     - 3.738 to 3.974 (3.881)
+     - 1.375 to 1.463 (1.433)
    * - SRAM clock pins
      - 24
-     - 3.780 to 4.009 (3.891)
-     - 1.358 to 1.434 (1.396)
+     - 3.700 to 4.061 (3.875)
+     - 1.361 to 1.475 (1.417)
 
-The latest clock pin, a top register's, is clocked 4.305 ns after ``clk`` at ss and 1.501 ns at ff, against 6.554 and 2.374 ns at release 1.1.1. The skew across the levels, over every register and SRAM clock pin, is 0.601 ns at ss and 0.202 ns at ff (0.407 and 0.149 ns at release 1.1.1), both over the specification's targets, and the worst clock slew is 0.841 ns at ss and 0.402 ns at ff, at the input of a balancing pad ahead of an SRAM's read-port clock gate in memory column 0. Each slice's mean arrival lies between 0.015 ns and 0.123 ns after the mean of the top's registers at ss, and flat timing passes with that.
+The latest clock pin, a top register's, is clocked 4.147 ns after ``clk`` at ss and 1.502 ns at ff. The skew across the levels, over every register and SRAM clock pin, is 0.580 ns at ss and 0.187 ns at ff, both over the specification's targets. Release 1.2's flat figures were taken on the flow's extraction, which the table below also gives for the layouts of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Release 1.3, sign-off's extraction
+     - Release 1.3, flow's extraction
+     - Release 1.2, flow's extraction
+   * - latest clock pin, ss
+     - 4.147
+     - 4.050
+     - 4.305
+   * - latest clock pin, ff
+     - 1.502
+     - 1.446
+     - 1.501
+   * - skew across the levels, ss
+     - 0.580
+     - 0.538
+     - 0.601
+   * - skew across the levels, ff
+     - 0.187
+     - 0.190
+     - 0.202
+
+The worst clock slew is 0.743 ns at ss and 0.324 ns at ff, at the input of a balancing pad ahead of an SRAM's read-port clock gate in memory column 0. Each slice's mean arrival lies between 0.093 ns before and 0.006 ns after the mean of the top's registers at ss, and flat timing passes with that.
 
 The port budgets below count from the mean clock arrival at the top's registers, which the constraints take at a register's clock pin. The chip's registers at the far end of each port path must therefore be clocked at that time, or the difference comes out of the budget.
 
@@ -256,14 +285,14 @@ We give one model for each mode, because the modes' constraints change the model
 
 - ``func`` gives ``bist_start`` no arc, since the mode holds it at 0.
 - ``mbist`` adds setup and hold at ``bist_start``. Every other arc equals ``func``'s.
-- ``shift`` is ``mbist``'s model except at ``rst_n``. With ``test_mode`` at 1 the pin clears every register directly, and the model checks both of its edges against ``clk`` (3.6 to 4.2 ns of setup at ss, with the transitions). In ``func`` and ``mbist`` it checks only the release, which comes from the 9.0 ns bound on the pin.
+- ``shift`` is ``mbist``'s model except at ``rst_n``. With ``test_mode`` at 1 the pin clears every register directly, and the model checks both of its edges against ``clk`` (6.0 to 7.0 ns of setup at ss, with the transitions). In ``func`` and ``mbist`` it checks only the release, which comes from the 9.0 ns bound on the pin.
 
 A Liberty model holds no period, so the shift period is in the constraints only. The timer leaves out exceptions given with ``-through`` or ``-to`` when it writes a model, here the reset bound and hold exception into the slices' ``rst_n`` pins, and warns that the model can then be tighter than the constraints.
 
 Flat timing
 -----------
 
-The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. On the layout of release 1.2 it passes in every mode, with a worst setup slack of 0.123 ns at ss (``func`` and ``mbist``, from the adder tree's held mode to a normalizer's gain register in ``u_slice0``) and a worst hold slack of 0.108 ns at ff (``make flat-timing``), under the specification's floor of 0.20 ns for setup. The top's whole sign-off run, which takes the slices by their timing models, gives 0.190 ns and 0.095 ns.
+The netlists and both levels' SPEF time the block flat. Link ``pbc.v`` with ``pbc_slice.v``, read the top's SPEF, read the slice's SPEF with ``-path`` for each of ``u_slice0`` to ``u_slice3``, and read the mode's resolved constraints. These name the slices' ``rst_n`` pins, on which no path ends in a flat netlist, so the timer drops the reset bound and hold exception there. The project's flat timing moves both onto the clears of each slice's reset synchronizer. It reads sign-off's own extraction of each level in place of the hand-off's SPEF, which is the flow's extraction, so that a path inside a slice is timed on the same wires as in the slice's sign-off. On the layouts of release 1.3 it passes in every mode (``make flat-timing``). The worst setup slack is 0.272 ns at ss in ``func`` and ``mbist``, inside ``u_slice3`` from the input stage's pair count to the adder tree's raw count (``u_input.pair_count[19]`` to ``u_adder_tree.raw_count[4]``). The worst hold slack is 0.111 ns at ff in every mode, inside a normalization unit of ``u_slice1`` (``g_unit[2].u_norm.a_shift[3]`` to ``g_unit[2].u_norm.b_shift[3]``). Both are above the specification's floors of 0.20 ns for setup and 0.05 ns for hold. The top's whole sign-off run, which takes the slices by their timing models, gives 0.395 ns and 0.125 ns.
 
 Reset
 -----
@@ -296,14 +325,44 @@ The top's whole sign-off run measured the power at tt_025C_1v80 in ``func`` mode
      - Power (mW)
    * - twelve SRAMs: 66.5 from their Liberty and 5 mW each at full access
      - 126.5
-   * - four slices, 25.02 each from the slice's own sign-off run, of which 6.60 in its clock tree
-     - 100.1
-   * - the top's own cells, of which 18.07 in the clock tree
-     - 70.9
+   * - four slices, 25.15 each from the slice's own sign-off run, of which 6.81 in its clock tree
+     - 100.6
+   * - the top's own cells, of which 17.83 in the clock tree
+     - 70.1
    * - total
-     - 297.5
+     - 297.2
 
-The clock trees take 44.48 mW of the total, 18.07 mW at the top and 6.60 mW in each slice, counted as their cells' internal power and their nets' switching (``make clock-power``; release 1.1.1's stock trees 41.2 mW). The registers' and SRAMs' own clock pins come on top. The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
+The clock trees take 45.06 mW of the total (15%), 17.83 mW at the top and 6.81 mW in each slice, counted as their cells' internal power and their nets' switching (``make clock-power``; release 1.2's trees 44.48 mW). The registers' and SRAMs' own clock pins come on top. The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix found after the base layers are made can be wired in the metal layers alone (specification, Spare cells). A cluster holds 17 spares and one ``conb_1`` tie cell. The spares are two scan flops with asynchronous reset (``sdfrtp_1``), two ``nand2_1``, two ``nor2_1``, a ``nand3_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, an ``xnor2_1``, three inverters, a ``buf_4`` and two ``diode_2``. The clusters are spread over each level so that no register lies more than 150 um from a complete cluster (146.0 um at the top and 133.4 um in the slice at worst, ``make flow-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Map
+     - Positions
+   * - top
+     - 237
+     - 4,029
+     - ``pbc_spare_cells.txt``
+     - in the block's coordinates
+   * - each slice
+     - 20
+     - 340
+     - ``pbc_slice_spare_cells.txt``
+     - in the slice's own coordinates, to be offset by the slice's place (slices are placed unrotated)
+
+Each line of a map gives the instance, its cell, the x and y of its origin in um, and whether it is a spare or the tie cell. The instances are named ``spare_cNNN_ROLE`` and the tie cells ``spare_cNNN_tie``, with NNN the cluster's number in its level. In the top's netlist a slice's spares stand under the slice's instance (``u_slice1/spare_c000_flop0``, for example). Every spare of release 1.3 is unused.
+
+Every input of a spare, the flops' ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` included, is tied low by its cluster's tie cell, and every output is open. The spares therefore switch nothing and take only leakage, and the spare flops are held in reset, unclocked and on no scan chain. The flat timer reports their clock pins as unclocked (634 pins, 474 at the top and 40 in each slice), and an equivalence check finds each spare flop as an unmatched register without fanout. Both are expected.
+
+A metal-only ECO of the block reconnects spares, the tie cells' outputs and the inputs of existing cells on met1 to met3, without touching the base layers. It adds, removes, moves or resizes no cell, and met4 and met5, which carry the power grid and the clock trunk, stay as they are. A spare flop that such an ECO uses joins the scan chain of its neighbour, so the ECO comes with new chain lists. The specification gives the rules (Spare cells, Metal-only ECO).
 
 Estimates
 ---------
@@ -313,16 +372,16 @@ The SRAMs have a typical view only (TT, 1.8 V, 25 C). Every view and figure that
 - the timing models and the sign-off slack at ss and ff, where paths through an SRAM take its typical delays with 10% derate
 - the power and the IR drop, which add the specification's 5 mW per macro to the SRAMs' typical power
 
-The GDS, abstract, netlists, SPEF, pin order and scan views do not depend on it.
+The GDS, abstract, netlists, SPEF, pin order, scan views and spare-cell maps do not depend on it.
 
 Open items
 ----------
 
 The partition passes its whole sign-off (SIGNOFF PASS). The top's whole run passes every check but ``goals``, which it leaves open on the die-area goal, so the block is not signed off. These misses stand in the pending list:
 
-- The clock trees miss four targets of the specification's plan: the latest clock arrival is 4.305 ns at ss against 4.0 ns, the skew across the levels 0.601 and 0.202 ns against 0.41 and 0.15 ns, setup keeps +0.123 ns flat and +0.190 ns in the top's sign-off against the floor of +0.20 ns (every path meets timing), and the trees take 44.48 mW against 33 mW. Six attempts came no closer on all four at once (run record *Clock distribution: planned trees at both levels*).
-- The top's utilization is 20.8% against 55% (``make floorplan-check``), because the banded floorplan needs wide channels and a control spine to route.
-- The top's last global route leaves 12 gcell edges over their adjusted capacity (29 tracks in all), none with a clock net, and the slice's 13 (``make flow-check``). Detailed routing ends with no violation at both levels.
+- The clock trees miss three targets of the specification's plan: the latest clock arrival is 4.147 ns at ss against 4.0 ns, the skew across the levels 0.580 and 0.187 ns against 0.41 and 0.15 ns, and the trees take 45.06 mW against 33 mW. The attempts on the planned trees are recorded in the run record *Clock distribution: planned trees at both levels*. The setup floor of +0.20 ns, which release 1.2 missed, is now met flat (+0.272 ns) and in the top's sign-off (+0.395 ns).
+- The top's utilization is 22.2% against 55% (``make floorplan-check``), because the banded floorplan needs wide channels and a control spine to route.
+- The top's last global route leaves 12 gcell edges over their adjusted capacity (12 tracks in all), 3 of them with a clock leaf in channel B, and the slice's global route 5 edges, 2 of them with a clock leaf (``make flow-check``; run record *Spare cells at both levels*). The plan allows no clock net on an overflowing edge. Detailed routing ends with no violation at both levels.
 - The outline is 6.97 mm2 against the goal of 5.4 mm2. Three attempts at 5.4 mm2 found the channels about twice short of tracks (run record *Top level: attempts at a 5.4 mm2 outline*), so the outline stays as routed.
 
 No ATPG patterns exist yet. The timing models have not been compared with flat timing at a chip's boundary, and the ring's connection to the met5 strap ends has not been drawn or checked at the chip.

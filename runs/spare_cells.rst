@@ -92,3 +92,5 @@ What was not met
 
 - Overflow edges with a clock net: slice 2, top 3, against none. Of the slice's runs only b had none, and it left the spare flops' clock pins open, which sign-off rejects; runs e and f, and the top's runs B and C, moved them but did not clear them. Both stand in ``tb/pending``.
 - The setup floor of +0.20 ns of the clock plan is now met: flat +0.272 ns with sign-off's extraction, the top's sign-off +0.315 ns and the slice's +0.273 ns (release 1.2: +0.123, +0.190 and +0.375 ns).
+
+The top's final stage then gained a second detailed route of the finished layout (run record *Metal-only ECO of the top*), which routed 98 nets anew. On that layout the top's sign-off gives +0.395 ns of setup and +0.125 ns of hold, flat timing +0.272 and +0.111 ns, the latest clock 4.147 ns at ss and the skew 0.580 and 0.187 ns, and the trees 45.06 mW.

@@ -422,3 +422,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 12 (3 with a clock net); slice 5 (2 with a clock net)
      - 0 (DRC and LVS pass)
      - 538,682 um2 (``pbc``), 198,154 um2 (``pbc_slice``), 6.97 mm2 die; skew 0.564 / 0.190 ns, latest clock 4.123 ns at ss, trees 45.03 mW
+   * - `spare_cells <spare_cells.rst>`_, working tree of 9564888: the top's final stage routes its layout once more
+     - sign-off
+     - 0.395 (``pbc``), 0.273 (``pbc_slice``); flat 0.272 on sign-off's extraction
+     - 0
+     - 0.125 (``pbc``), 0.111 (``pbc_slice``); flat 0.111
+     - 12 (3 with a clock net); slice 5 (2 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 538,681 um2 (``pbc``), 198,154 um2 (``pbc_slice``), 6.97 mm2 die; skew 0.580 / 0.187 ns, latest clock 4.147 ns at ss, trees 45.06 mW
+   * - `release_1_3 <release_1_3.rst>`_, clean checkout of 9564888, ``make -k -j2 signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.395 (``pbc``), 0.273 (``pbc_slice``); flat 0.272
+     - 0
+     - 0.125 (``pbc``), 0.111 (``pbc_slice``); flat 0.111
+     - 12 (3 with a clock net); slice 5 (2 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 538,682 um2 (``pbc``), 198,154 um2 (``pbc_slice``), 6.97 mm2 die
