@@ -5,6 +5,8 @@ Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Fou
 
 The figures below come from the layouts of release 1.3. Against release 1.2 it adds clusters of spare cells at both levels (specification, Spare cells), drives each slice's clock pin from a ``clkbuf_8`` just above the pin (specification, Clock distribution, Slices), and keeps no register of a slice more than 150 um from its leaf. The outline, pins, pin order, macro places, power grid straps and the partition's abstract pins are those of release 1.2 (``make compare-release`` against a build of release 1.2 passes, the straps included). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. It now reads sign-off's own extraction of both levels in place of the flow's final extraction. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.3*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
+Release 1.3.1 hands off the top of a metal-only ECO of release 1.3, which adds ``STATUS[7]`` (interface note, Memory BIST) from spare cells and changes wires on met1 to met3 alone (run record *Metal-only ECO of the top: STATUS[7], build abandoned*). Its outline, pins, cells and places, and every figure of this note that rests on them, are release 1.3's. The ECO's own sign-off gives +0.396 ns of setup and +0.125 ns of hold, and its timing models, netlist, GDS and SPEF in the hand-off are the ECO's (run record *Release 1.3.1*).
+
 Hand-off views
 --------------
 
@@ -358,7 +360,7 @@ Both levels carry clusters of spare cells, so that a fix found after the base la
      - ``pbc_slice_spare_cells.txt``
      - in the slice's own coordinates, to be offset by the slice's place (slices are placed unrotated)
 
-Each line of a map gives the instance, its cell, the x and y of its origin in um, and whether it is a spare or the tie cell. The instances are named ``spare_cNNN_ROLE`` and the tie cells ``spare_cNNN_tie``, with NNN the cluster's number in its level. In the top's netlist a slice's spares stand under the slice's instance (``u_slice1/spare_c000_flop0``, for example). Every spare of release 1.3 is unused.
+Each line of a map gives the instance, its cell, the x and y of its origin in um, and whether it is a spare or the tie cell. The instances are named ``spare_cNNN_ROLE`` and the tie cells ``spare_cNNN_tie``, with NNN the cluster's number in its level. In the top's netlist a slice's spares stand under the slice's instance (``u_slice1/spare_c000_flop0``, for example). Every spare of release 1.3 is unused. Release 1.3.1 uses 11 of the top's: ``spare_c186_flop0``, ``_inv0``, ``_inv1``, ``_nor0``, ``_oai0`` and ``_aoi0`` for the flag, and ``spare_c169_flop0``, ``_inv0``, ``_nand0``, ``_nor0`` and ``_nor1`` for the STATUS read; ``pbc_metal_eco/reports/eco_pins.rpt`` of its build lists every pin it reconnected.
 
 Every input of a spare, the flops' ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` included, is tied low by its cluster's tie cell, and every output is open. The spares therefore switch nothing and take only leakage, and the spare flops are held in reset, unclocked and on no scan chain. The flat timer reports their clock pins as unclocked (634 pins, 474 at the top and 40 in each slice), and an equivalence check finds each spare flop as an unmatched register without fanout. Both are expected.
 

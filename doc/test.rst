@@ -45,9 +45,11 @@ Scan
 
 Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. The tester must hold ``rst_n`` at 1 while it shifts, because with ``test_mode`` = 1 the pin resets the block directly. Every clock gate is an ``sdlclkp`` cell whose test enable is ``scan_en``, so every gated clock runs during shift. The shift path is timed in the ``shift`` mode at 40 ns, and the functional and BIST paths in the ``func`` and ``mbist`` modes at 9.042 ns.
 
-Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 970 flops, so a full load or unload takes 970 shift cycles.
+Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 971 flops, so a full load or unload takes 971 shift cycles.
 
 The table comes from the chain listing of the final netlists of release 1.2 (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The top was laid out anew from its RTL with the builder's staging register, so its eight chains were stitched by location over all 7,759 flops and cut into lengths of 969 and 970, each ending away from the reset synchronizer's first stage. The slices' chains are those of the partition's own layout, whose stitching the planned clock tree does not change. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone. The final netlists of release 1.3, which add the spare cells, give the same chain lengths, levels and pins in ``pbc_scan_chains.txt``, and ``make scan-sim`` passed on them, with the broken copy again failing on chain 19 alone. Pin x positions are the pin centres in the hand-off abstract.
+
+Release 1.3.1, whose top is the metal-only ECO that adds ``STATUS[7]`` (interface note, Memory BIST), takes two spare flops onto the top's chains, so chains 22 and 23 hold 971 flops. ``spare_c186_flop0``, the build-abandoned flag, stands in its chain between ``u_config.stage[2][5]`` and ``u_memories.u_builder.histogram[224]``, and ``spare_c169_flop0``, which samples the flag with a STATUS read, between ``u_ingress.next_index[9]`` and ``u_map_control.bin_fetch_valid[1]``. Both take ``scan_en`` through their neighbours' scan enable nets. ``make eco-scan-sim`` passed on every chain of the ECO's netlist, and the hand-off's ``pbc_scan_chains.txt`` and ``pbc_scan_order.txt`` of release 1.3.1 list the changed chains.
 
 .. list-table::
    :header-rows: 1
@@ -171,18 +173,18 @@ The table comes from the chain listing of the final netlists of release 1.2 (``m
      - ``scan_in[22]``, 2,187.07
      - ``scan_out[22]``, 2,196.73
      - top
-     - 970
+     - 970 (971 from release 1.3.1)
    * - 23
      - ``scan_in[23]``, 2,206.39
      - ``scan_out[23]``, 2,216.05
      - top
-     - 970
+     - 970 (971 from release 1.3.1)
 
-The chains hold 17,475 flops, 2,429 in each slice and 7,759 at the top. The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. Apart from the spare flops below, the final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no other scan flop off a chain. What is not on a chain:
+The chains hold 17,475 flops, 2,429 in each slice and 7,759 at the top (17,477 and 7,761 from release 1.3.1). The layout swaps every flop of the synthesized netlist for its scan twin and stitches the chains by location. Apart from the spare flops below, the final netlists hold no other flop and no latch outside the clock-gate cells, and the chain listing found no other scan flop off a chain. What is not on a chain:
 
 - The SRAM arrays and the macros' own registers. The macros are tested by the memory BIST below, and a pattern generator must treat them as black boxes whose outputs are unknown in capture.
 - The enable latch inside each clock-gate cell (53 in each slice and 33 copies of them, 35 at the top). It is not a scan element. Its test enable, ``scan_en``, holds the gate open while the chains shift, in every copy as in the gate it copies.
-- The spare flops of the spare-cell clusters (``sdfrtp_1``, two in each cluster, 474 at the top and 40 in each slice). Their scan pins, like their clock and reset, are tied low by the cluster's tie cell, so they stand on no chain and are not in the chain lists (``pbc_scan_chains.txt``, ``pbc_scan_order.txt``). The clusters are described in the Moorhen-PBC integration notes (Spare cells).
+- The spare flops of the spare-cell clusters (``sdfrtp_1``, two in each cluster, 474 at the top and 40 in each slice; 472 at the top from release 1.3.1). Their scan pins, like their clock and reset, are tied low by the cluster's tie cell, so they stand on no chain and are not in the chain lists (``pbc_scan_chains.txt``, ``pbc_scan_order.txt``). The clusters are described in the Moorhen-PBC integration notes (Spare cells).
 
 The first stage of each reset synchronizer (``u_reset_sync`` at the top and in every slice) is on a chain but never its last flop, so no ``scan_out`` pin is driven straight from a flop that samples the release of ``rst_n``.
 

@@ -438,3 +438,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 12 (3 with a clock net); slice 5 (2 with a clock net)
      - 0 (DRC and LVS pass)
      - 538,682 um2 (``pbc``), 198,154 um2 (``pbc_slice``), 6.97 mm2 die
+   * - `release_1_3_1 <release_1_3_1.rst>`_, clean checkout of 4004541, ``make -k -j2 signoff SIGNOFF_FLAGS=--release``
+     - sign-off, ECO
+     - 0.396 (``pbc_metal_eco``), 0.395 (``pbc``), 0.273 (``pbc_slice``); flat 0.272
+     - 0
+     - 0.125 (``pbc_metal_eco``, ``pbc``), 0.111 (``pbc_slice``); flat 0.111
+     - as release 1.3
+     - 0 (DRC and LVS pass)
+     - as release 1.3; the ECO adds no cell

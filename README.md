@@ -6,15 +6,17 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
+Release 1.3.1 is commit 4004541 (`runs/release_1_3_1.rst`): release 1.3's layouts with `STATUS[7]`, build abandoned, added to the top by a metal-only ECO from its spare cells (`runs/status_abandoned_eco.rst`). `rtl/`, `tb/` and `model/` stay as release 1.3 has them; the change to the RTL, the testbench and the model is `eco/status_build_abandoned.patch`, which make applies to a copy, and the ECO has its own sign-off configuration `signoff/pbc_metal_eco.toml` with a `[frozen]` table against release 1.3's top. It reconnects 41 pins of 11 spares in two clusters and changes wires on met1 to met3 alone: no cell is added, removed, moved or resized, and met4, met5 and their vias are unchanged. Release 1.3.1 hands off the ECO's top.
+
 Release 1.3 is commit 9564888 (`runs/release_1_3.rst`). It adds spare-cell clusters to both levels' layouts, so that a fix can be wired in the metal layers alone (specification, Spare cells): 20 clusters of 17 spares in each slice and 237 at the top, with no register more than 150 um from a complete cluster. Each slice's clock pin is driven by a `clkbuf_8` of the top's tree, as the slice's constraints assume, and flat timing reads sign-off's own extraction of both levels. The outline, pins, pin order, macro places, power grid and the partition's abstract pins are those of release 1.2 (`make compare-release`).
 
 - `rtl/`, `tb/` and `model/` hold the design with the builder's staging register, as at release 1.2. The 17 runs that abandon or stretch builds stand in `signoff/pbc.toml` and run on the final netlists of both levels in the project's own simulation (`make top-netlist-runs`).
 - Both levels' clock trees are planned from the floorplan (specification, Clock distribution) and built cell by cell by the layout scripts (`flow/common/clock_tree.tcl`, `flow/pbc/cts.tcl`, `flow/pbc_slice/cts.tcl`). The spares are placed by `flow/common/spares.tcl`, checked by `make spare-check` and mapped in the hand-off (`pbc_spare_cells.txt`, `pbc_slice_spare_cells.txt`).
 - `signoff/pbc.toml` and `signoff/pbc_slice.toml` sign off the two levels.
 
-The figures below come from the release run of 1.3, `make -k -j2 signoff SIGNOFF_FLAGS=--release` on a clean checkout of 9564888 (`runs/release_1_3.rst`), whose flat timing and clock power were run in the same checkout afterwards; the release runs use two jobs of four threads. Earlier releases (1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
+The figures below come from the release run of 1.3, which release 1.3.1's run repeated to the same SHA-256 of every layout, `make -k -j2 signoff SIGNOFF_FLAGS=--release` on a clean checkout of 9564888 (`runs/release_1_3.rst`), whose flat timing and clock power were run in the same checkout afterwards; the release runs use two jobs of four threads. Earlier releases (1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
 
-**The block is not signed off, and the outline target and three targets of the clock plan are not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc` passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop and the clock checks included, and fails `goals` on the die-area goal alone, a listed miss that the release bars count as failed. Flat timing, the scan shift and MBIST simulations, the four-state reset simulation, equivalence, the runs of the fix on the final netlists, the spare-cell checks, the hand-off build and the comparison with release 1.2 all pass. Setup now keeps the clock plan's floor of +0.20 ns at both levels and flat, but the trees miss the plan's targets for insertion, skew and power, within the bounds that this release set on their growth, and both levels' global routes leave a few overflowing edges that carry a clock net. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2 (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed twice after: to register `bist_start` at the port, and to add the builder's staging register (specification, RTL freeze; Map build timing).
+**The block is not signed off, and the outline target and three targets of the clock plan are not met.** In release 1.3.1's run (`runs/release_1_3_1.rst`) the partition `pbc_slice` gives SIGNOFF PASS, and the ECO's configuration `pbc_metal_eco` passes 30 checks, `[frozen]` among them (no cell added, removed, moved or resized; met4, met5, via3 and via4 unchanged; 29 nets routed again), and fails only the listed die-area goal; equivalence of the ECO's netlist with the patched RTL, the six new runs on its netlist (and their failure on release 1.3's), its scan shift and its flat timing pass. The top `pbc` passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop and the clock checks included, and fails `goals` on the die-area goal alone, a listed miss that the release bars count as failed. Flat timing, the scan shift and MBIST simulations, the four-state reset simulation, equivalence, the runs of the fix on the final netlists, the spare-cell checks, the hand-off build and the comparison with release 1.2 all pass. Setup now keeps the clock plan's floor of +0.20 ns at both levels and flat, but the trees miss the plan's targets for insertion, skew and power, within the bounds that this release set on their growth, and both levels' global routes leave a few overflowing edges that carry a clock net. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2 (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed twice after: to register `bist_start` at the port, and to add the builder's staging register (specification, RTL freeze; Map build timing).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -39,7 +41,7 @@ The figures below come from the release run of 1.3, `make -k -j2 signoff SIGNOFF
 | spare cells | (a chip team's hand-off need) | slice 340 spares in 20 clusters, top 4,029 in 237 (floors 1% and 2% of synthesized cells: 152 and 629); farthest register from a complete cluster 133.4 um and 146.0 um (limit 150 um); every input tied, no spare on a chain (`make spare-check`) | `runs/spare_cells.rst`, `runs/release_1_3.rst` |
 | sign-off | flat sign-off in every mode, MBIST simulation on all 12 macros | partition SIGNOFF PASS; the top fails the die-area goal alone under the release bars; flat timing, scan shift and MBIST on the final netlists pass | `runs/release_1_3.rst` |
 
-Closed: the specification and interface with the plan of both clock trees and of the spare cells, the design review table (with C1 to C5 from the review of the clock plan and SP1 to SP6 from that of the spare-cell plan), the reference model, the RTL of both levels with the builder's fix and the top's testbench (12 runs in the design file and 17 more that abandon and stretch map builds, which also pass on the final netlists), a second testbench of the top for the accumulator command forward on every macro (2 runs, on RTL only, `runs/mutants.rst`) and the slice's own testbench (5 runs, on RTL only), mutants, equivalence of each level's final netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS with planned clock trees and spare cells, flat timing on sign-off's extraction, the scan shift and MBIST simulations, the spare-cell checks, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal, the hand-off views with the spare maps and the notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`), and a comparison of the abstract's pins, pin places, outline, macro places, grid straps and partition pins with release 1.2 (`make compare-release`).
+Closed: release 1.3.1's metal-only ECO for `STATUS[7]` with its patch, tests, sign-off configuration and checks (`runs/status_abandoned_eco.rst`); the specification and interface with the plan of both clock trees and of the spare cells, the design review table (with C1 to C5 from the review of the clock plan and SP1 to SP6 from that of the spare-cell plan), the reference model, the RTL of both levels with the builder's fix and the top's testbench (12 runs in the design file and 17 more that abandon and stretch map builds, which also pass on the final netlists), a second testbench of the top for the accumulator command forward on every macro (2 runs, on RTL only, `runs/mutants.rst`) and the slice's own testbench (5 runs, on RTL only), mutants, equivalence of each level's final netlist with its RTL, the four-state reset simulation, both levels from synthesis to GDS with planned clock trees and spare cells, flat timing on sign-off's extraction, the scan shift and MBIST simulations, the spare-cell checks, the wire budget, the outline attempts and the tries of a changed structure for the die-area goal, the hand-off views with the spare maps and the notes (`make handoff`, `doc/integration.rst`, `doc/test.rst`), and a comparison of the abstract's pins, pin places, outline, macro places, grid straps and partition pins with release 1.2 (`make compare-release`).
 
 Open, each in `tb/pending` with its figure: the clock trees' targets that the attempts missed (`runs/clock_distribution.rst`), namely the latest clock arrival of 4.147 ns at ss against 4.0 ns, the skew of 0.580 and 0.187 ns against 0.41 and 0.15 ns and the trees' power of 45.06 mW against 33 mW; the global routes before detailed routing, which leave 12 gcell edges over capacity at the top with 3 carrying a clock net, and 5 in the slice with 2; the outline against the die-area goal and the top's utilization. On the flow's own extraction, which the hand-off's SPEF carries, flat setup inside a slice is +0.064 ns; on sign-off's it is +0.272 ns (`runs/release_1_3.rst`). The 17 runs of the fix run on the netlists in the project's own simulation, not in sign-off's netlist simulation, which takes only the design file's twelve. Mutants that no test catches yet are listed with their reasons in `runs/mutants.rst`. The scan shift simulation runs without delays and no ATPG patterns exist. The slice's equivalence proof pairs the registers and lets them take the copies of their clock gates that its tree makes, and so does not look for glitches on the slice's clocks and resets (`tools/README.rst`, Equivalence).
 
@@ -64,6 +66,7 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff`, `make top-netlist-runs` | the project's own checks of the layout and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make clock-tree-report`, `make clock-power`, `make compare-release REFERENCE_BUILD=...` | both levels' routed trees at ss and ff; the trees' power from sign-off's power runs against 33 mW; the abstract's pins, pin places, outline, macro places, grid straps and the partition's pins against a build of an earlier release |
 | `make spare-check` | the spare cells of both levels' final layouts: count, ties, chains and coverage, and a copy of the slice without one cluster, which must fail |
+| `make top-eco`, `make eco-signoff`, `make equiv-eco`, `make eco-netlist-runs`, `make eco-netlist-runs-base`, `make eco-scan-sim`, `make eco-flat-timing` | release 1.3.1's metal-only ECO of the routed top from its spares, its own sign-off with `[frozen]`, equivalence with the patched RTL, the new runs on its netlist and on release 1.3's (where they must fail), scan shift and flat timing |
 | `make synth`, `make slice-final`, `make top-final` | single stages; each reruns only when the content of its inputs changed |
 
 Misses that are known stand in `tb/pending` with their figures.
