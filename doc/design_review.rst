@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. SP1 to SP6 come from a review of the spare-cell plan (specification, Spare cells), which worked the lattice and the counts at both levels, the ties and the checks that see the spares, and a fix of one new register through the metal-only ECO. Its first pass ended after SP1, and a second reader found SP2 to SP6. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. SP1 to SP6 come from a review of the spare-cell plan (specification, Spare cells), which worked the lattice and the counts at both levels, the ties and the checks that see the spares, and a fix of one new register through the metal-only ECO. Its first pass ended after SP1, and a second pass found SP2 to SP6. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
