@@ -14,7 +14,7 @@ Release 1.3 is commit 9564888 (`runs/release_1_3.rst`). It adds spare-cell clust
 - Both levels' clock trees are planned from the floorplan (specification, Clock distribution) and built cell by cell by the layout scripts (`flow/common/clock_tree.tcl`, `flow/pbc/cts.tcl`, `flow/pbc_slice/cts.tcl`). The spares are placed by `flow/common/spares.tcl`, checked by `make spare-check` and mapped in the hand-off (`pbc_spare_cells.txt`, `pbc_slice_spare_cells.txt`).
 - `signoff/pbc.toml` and `signoff/pbc_slice.toml` sign off the two levels.
 
-The figures below come from the release run of 1.3, which release 1.3.1's run repeated to the same SHA-256 of every layout, `make -k -j2 signoff SIGNOFF_FLAGS=--release` on a clean checkout of 9564888 (`runs/release_1_3.rst`), whose flat timing and clock power were run in the same checkout afterwards; the release runs use two jobs of four threads. Earlier releases (1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
+The figures below come from the release run of 1.3, `make -k -j2 signoff SIGNOFF_FLAGS=--release` on a clean checkout of 9564888 (`runs/release_1_3.rst`), whose flat timing and clock power were run in the same checkout afterwards. Release 1.3.1's run, on a clean checkout of 4004541, repeated every layout of release 1.3 to the same SHA-256 and gave the same figures. The release runs use two jobs of four threads. Earlier releases (1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
 
 **The block is not signed off, and the outline target and three targets of the clock plan are not met.** In release 1.3.1's run (`runs/release_1_3_1.rst`) the partition `pbc_slice` gives SIGNOFF PASS, and the ECO's configuration `pbc_metal_eco` passes 30 checks, `[frozen]` among them (no cell added, removed, moved or resized; met4, met5, via3 and via4 unchanged; 29 nets routed again), and fails only the listed die-area goal; equivalence of the ECO's netlist with the patched RTL, the six new runs on its netlist (and their failure on release 1.3's), its scan shift and its flat timing pass. The top `pbc` passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop and the clock checks included, and fails `goals` on the die-area goal alone, a listed miss that the release bars count as failed. Flat timing, the scan shift and MBIST simulations, the four-state reset simulation, equivalence, the runs of the fix on the final netlists, the spare-cell checks, the hand-off build and the comparison with release 1.2 all pass. Setup now keeps the clock plan's floor of +0.20 ns at both levels and flat, but the trees miss the plan's targets for insertion, skew and power, within the bounds that this release set on their growth, and both levels' global routes leave a few overflowing edges that carry a clock net. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2 (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed twice after: to register `bist_start` at the port, and to add the builder's staging register (specification, RTL freeze; Map build timing).
 
