@@ -79,3 +79,4 @@ What failed or went unchecked
 
 - The die-area goal, the top's utilization, the clock plan's insertion, skew and power, and the clock nets on overflowing edges stay listed in ``tb/pending``, as at release 1.3.
 - The six new runs, like the abandon runs before them, take the build's length from the testbench's calibration build.
+- Continuous integration, ``.ci/run`` on a clean clone of 2e6f00a (the release record's commit) with an empty home folder, passed in 26 min 46 s (1,606 s), the ECO's stage, equivalence, new runs, spare check and bench checks included; the commits after it change only documents.
