@@ -298,7 +298,6 @@ SIGNOFF_TARGETS := slice-signoff
 -include flow/pbc.mk
 include flow/scan_sim.mk
 include flow/mbist_sim.mk
--include flow/pbc_metal_eco.mk
 include flow/flat.mk
 
 # Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.

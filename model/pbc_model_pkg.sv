@@ -17,6 +17,7 @@ package pbc_model_pkg;
   localparam longint BUILD_COMMAND_DELAY = 2; // for each memory command accepted while a build runs
   localparam longint CYCLE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PREFETCH_SPAN = 16;          // tiles that may use stale words after an early pix_sof
+  localparam longint ABANDON_DELAY = 7;       // an abandon sets STATUS[7] no earlier than this after the build's trigger
 
   // REGISTER ADDRESSES
   localparam int ADDRESS_ID = 'h00;
@@ -58,6 +59,8 @@ package pbc_model_pkg;
     longint      bist_requested;              // a read in the request cycle shows the run as started
     logic [4:0]  hot_bin;
     logic [13:0] histogram[17];
+    bit          abandoned;                   // STATUS[7] before the edge of an abandon
+    longint      abandoned_edge;              // edge at which the last abandon sets STATUS[7]
 
     // PAGE STATE
     bit map_valid;
@@ -105,6 +108,7 @@ package pbc_model_pkg;
     longint      end_low;
     longint      end_high;
     longint      results_cut;
+    longint      cut_edge;                    // edge at which the abandon sets STATUS[7] if E came after results_cut
 
     // REPLY CHOICES
     // A read while the build may be ending has one reply for each range of E that it allows.
@@ -156,6 +160,7 @@ package pbc_model_pkg;
       hot_bin = '0;
       foreach (histogram[b])
         histogram[b] = '0;
+      clear_abandoned();
       active_page = 0;
       results_open = 0;
       clear_state();
@@ -166,15 +171,37 @@ package pbc_model_pkg;
     endfunction
 
     // A BIST run abandons the build from cycle 'cycle' on, so the build has ended only if E came before it.
+    // It sets STATUS[7] at that edge, or ABANDON_DELAY edges after the trigger if that is later.
     function void bist_abandon(longint cycle);
       if (!build_active)
         return;
       results_cut = cycle - 1;
+      cut_edge = (build_trigger + ABANDON_DELAY > cycle) ? build_trigger + ABANDON_DELAY : cycle;
       if (end_high <= results_cut)
         apply_build();
-      else if (end_low > results_cut)
+      else if (end_low > results_cut) begin
         results_open = 0;
+        set_abandoned();
+      end
       build_active = 0;
+    endfunction
+
+    // BUILD ABANDONED
+    // A read accepted at cycle c returns STATUS[7] of cycle c + 1, so it sees a set at edge c or earlier.
+    function bit abandoned_at(longint cycle);
+      return abandoned || cycle >= abandoned_edge;
+    endfunction
+
+    // An earlier abandon's edge lies before the run that calls this, so its bit is already set.
+    function void set_abandoned();
+      if (abandoned_edge != CYCLE_NEVER)
+        abandoned = 1;
+      abandoned_edge = cut_edge;
+    endfunction
+
+    function void clear_abandoned();
+      abandoned = 0;
+      abandoned_edge = CYCLE_NEVER;
     endfunction
 
     function void bist_end(longint cycle);
@@ -291,9 +318,12 @@ package pbc_model_pkg;
           foreach (histogram[b])
             histogram[b] = build_histogram[b];
           hot_bin = build_hot_bin;
+          clear_abandoned();
           results_open = 0;
-        end else if (end_low > results_cut)
+        end else if (end_low > results_cut) begin
+          set_abandoned();
           results_open = 0;
+        end
       end
       return 1;
     endfunction
@@ -386,6 +416,7 @@ package pbc_model_pkg;
       foreach (histogram[b])
         histogram[b] = build_histogram[b];
       hot_bin = build_hot_bin;
+      clear_abandoned();
       results_open = 0;
       swap_pending = 1;
       build_active = 0;
@@ -460,10 +491,12 @@ package pbc_model_pkg;
     endfunction
 
     // A read at cycle c sees the results when E <= c, and after an abandon at most what the build
-    // took before it. STATUS shows the swap pending from the cycle after E.
+    // took before it. STATUS shows the swap pending from the cycle after E, and STATUS[7] cleared
+    // from E, or after an abandon set if E came after the cut.
     function void read_choices(int address, logic [63:0] reply, longint cycle);
       logic [63:0] ended;
       logic [63:0] swapped;
+      logic [63:0] cut;
       longint      seen;
 
       if (!results_open)
@@ -476,11 +509,19 @@ package pbc_model_pkg;
         ended[36:32] = build_hot_bin;
       else if (address == ADDRESS_STATUS && build_active) begin
         ended[32 + 3] = 0;
+        ended[32 + 7] = 0;
         swapped = ended;
         swapped[32 + 2] = 1;
         add_choice(reply, seen + 1, CYCLE_NEVER);
         add_choice(ended, seen, seen);
         add_choice(swapped, 0, seen - 1);
+        return;
+      end else if (address == ADDRESS_STATUS) begin
+        ended[32 + 7] = 0;
+        cut = reply;
+        cut[32 + 7] = abandoned_at(cycle) || cycle >= cut_edge;
+        add_choice(cut, results_cut + 1, CYCLE_NEVER);
+        add_choice(ended, 0, results_cut);
         return;
       end else
         return;
@@ -574,6 +615,7 @@ package pbc_model_pkg;
       value[4] = cycle >= bist_requested;
       value[5] = bist_done && cycle < bist_requested;
       value[6] = value[5] && (bist_result != 0);
+      value[7] = abandoned_at(cycle);
       value[12:8] = ambient_gate_active;
       value[23:16] = frame_length_active;
       return value;

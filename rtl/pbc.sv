@@ -163,6 +163,7 @@ module pbc
   logic [11:0] bist_result;
   logic [4:0] hot_bin;
   logic [17*14-1:0] histogram;
+  logic build_abandoned;
   logic cfg_write;
   logic [CFG_ADDRESS_WIDTH-1:0] cfg_address;
   logic [CFG_DATA_WIDTH-1:0] cfg_data;
@@ -200,6 +201,7 @@ module pbc
     .active_page(active_page),
     .swap_pending(swap_pending),
     .build_busy(build_busy),
+    .build_abandoned(build_abandoned),
     .bist_running(bist_running),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -469,6 +471,7 @@ module pbc
     .pipe_idle(pipe_idle),
     .build_busy(build_busy),
     .build_done(build_done),
+    .build_abandoned(build_abandoned),
     .hot_bin(hot_bin),
     .histogram(histogram),
     .bist_request(bist_request),

@@ -21,6 +21,7 @@ module pbc_builder
   // RESULTS
   output logic           build_busy,
   output logic           build_done,
+  output logic           build_abandoned,
   output logic [4:0]     hot_bin,
   output logic [17*14-1:0] histogram
 );
@@ -360,6 +361,20 @@ module pbc_builder
   end
 
   assign build_busy = state != IDLE;
+
+  // ABANDONED FLAG
+  // column_enable follows a build from its start strobe, so it also catches a
+  // start that the abandon swallows. build_done excludes a build that took its
+  // results in the cycle before the abandon.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_abandoned <= 1'b0;
+    end else if (results_end) begin
+      build_abandoned <= 1'b0;
+    end else if (abandon && column_enable && !build_done) begin
+      build_abandoned <= 1'b1;
+    end
+  end
 
   // BROADCAST
   // Every signal but the read request leaves from a register.

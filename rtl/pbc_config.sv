@@ -42,6 +42,7 @@ module pbc_config
   input  logic active_page,
   input  logic swap_pending,
   input  logic build_busy,
+  input  logic build_abandoned,
   input  logic bist_running,
   input  logic bist_done,
   input  logic bist_fail,
@@ -348,6 +349,19 @@ module pbc_config
     end
   end
 
+  // ABANDONED BUILD IN STATUS
+  // STATUS[7] is sampled with the read and joins the reply at depth 2, so that the read data's
+  // decode into depth 1, the reply's longest path, gains no logic.
+  logic status_abandoned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_abandoned <= 1'b0;
+    end else begin
+      status_abandoned <= register_read && register_address == REG_STATUS && build_abandoned;
+    end
+  end
+
   // REPLY PIPELINE, DEPTHS 1 TO 6
   typedef struct packed {
     logic [3:0] opcode;
@@ -404,6 +418,9 @@ module pbc_config
       if (stage_valid[d-1]) begin
         stage[d] <= stage[d-1];
       end
+    end
+    if (stage_valid[1]) begin
+      stage[2].data[7] <= stage[1].data[7] | status_abandoned;
     end
     if (stage_valid[3] && stage[3].map_read) begin
       stage[4].data <= map_read_word;

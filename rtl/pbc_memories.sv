@@ -47,6 +47,7 @@ module pbc_memories
   // MAP BUILD
   output logic           build_busy,
   output logic           build_done,
+  output logic           build_abandoned,
   output logic [4:0]     hot_bin,
   output logic [17*14-1:0] histogram,
 
@@ -141,6 +142,7 @@ module pbc_memories
     .histogram_count(histogram_count),
     .build_busy(builder_busy),
     .build_done(build_done),
+    .build_abandoned(build_abandoned),
     .hot_bin(hot_bin),
     .histogram(histogram)
   );

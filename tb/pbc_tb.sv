@@ -123,6 +123,7 @@ class pbc_bench;
   tile_record    tiles_in_flight[$];
   reply_record_t replies_in_flight[$];
   logic [63:0]   reply_log[int];
+  longint        command_edge[int];          // acceptance edge of the last command with each tag
 
   // MONITOR STATE
   longint cycle;
@@ -930,6 +931,7 @@ class pbc_bench;
     next_tag++;
     reply_log.delete(int'(tag));
     offer(beat, sof, 1);
+    command_edge[int'(tag)] = cycle;
   endtask
 
   task write_register(input int address, input logic [31:0] data);
@@ -3035,6 +3037,378 @@ class pbc_bench;
     idle(20);
   endtask
 
+  // BUILD ABANDONED
+  // STATUS[7] is set by a BIST run that abandons a build and cleared by reset and by a build that
+  // takes its results. Every check of the bit below has its expected value written out, besides the
+  // model's reply.
+  logic [4:0]  held_hot_bin;                  // HOT_BIN and HISTOGRAM as last read
+  logic [13:0] held_histogram [17];
+  logic [4:0]  kept_hot_bin;                  // results that an abandon must leave in place
+  logic [13:0] kept_histogram [17];
+  logic [4:0]  frame_hot_bin;                 // results of the last build triggered
+  logic [13:0] frame_histogram [17];
+
+  function void expect_abandoned(input logic [7:0] tag, input bit expected, input string what);
+    logic [63:0] reply;
+    if (!reply_log.exists(int'(tag))) begin
+      error($sformatf("%s: no reply to the STATUS read with tag %0d", what, tag));
+      return;
+    end
+    reply = reply_log[int'(tag)];
+    if (reply[3:0] != OP_READ || reply[23:16] != 8'(REG_STATUS))
+      error($sformatf("%s: the reply with tag %0d is %h, not that of a STATUS read", what, tag, reply));
+    else if (reply[32 + 7] !== expected)
+      error($sformatf("%s: STATUS %h read at cycle %0d has bit 7 at %0d, expected %0d", what, reply[63:32],
+                      command_edge[int'(tag)], reply[32 + 7], expected));
+  endfunction
+
+  task read_abandoned(input bit expected, input string what);
+    logic [7:0] tag;
+    send_command(command_word(OP_READ, 4'd0, REG_STATUS, '0, 8'd0), tag);
+    idle(REPLY_DELAY);
+    expect_abandoned(tag, expected, what);
+  endtask
+
+  // Reads with tags from 'first' on, each expected at 'earlier' up to the cycle before 'clear_edge'
+  // and at 0 from there.
+  function void expect_reads(input logic [7:0] first, input int count, input bit earlier, input longint clear_edge,
+                             input string what);
+    logic [7:0] tag;
+    for (int index = 0; index < count; index++) begin
+      tag = first + 8'(index);
+      expect_abandoned(tag, (command_edge[int'(tag)] >= clear_edge) ? 1'b0 : earlier, what);
+    end
+  endfunction
+
+  // STATUS read in each cycle from 'first_edge' to 'last_edge'
+  task read_status_span(input longint first_edge, input longint last_edge, output logic [7:0] first);
+    logic [7:0] tag;
+    if (cycle > first_edge - 1)
+      error($sformatf("the STATUS reads from cycle %0d come too late to aim", first_edge));
+    wait_cycles_until(first_edge - 1);
+    first = next_tag;
+    for (longint at_edge = first_edge; at_edge <= last_edge; at_edge++) begin
+      send_command(command_word(OP_READ, 4'd0, REG_STATUS, '0, 8'd0), tag);
+      if (cycle != at_edge)
+        error($sformatf("STATUS read for cycle %0d accepted at %0d", at_edge, cycle));
+    end
+  endtask
+
+  task read_held();
+    logic [7:0] tags [17];
+    logic [7:0] tag;
+    send_command(command_word(OP_READ, 4'd0, REG_HOT_BIN, '0, 8'd0), tag);
+    for (int bin = 0; bin <= 16; bin++)
+      send_command(command_word(OP_READ, 4'd0, REG_HISTOGRAM + bin, '0, 8'd0), tags[bin]);
+    idle(REPLY_DELAY + 1);
+    held_hot_bin = reply_log.exists(int'(tag)) ? reply_log[int'(tag)][36:32] : 'x;
+    foreach (held_histogram[bin])
+      held_histogram[bin] = reply_log.exists(int'(tags[bin])) ? reply_log[int'(tags[bin])][45:32] : 'x;
+  endtask
+
+  function void keep_held();
+    kept_hot_bin = held_hot_bin;
+    kept_histogram = held_histogram;
+  endfunction
+
+  function void keep_frame();
+    frame_hot_bin = model.build_hot_bin;
+    frame_histogram = model.build_histogram;
+  endfunction
+
+  function void expect_held(input logic [4:0] hot_bin, input logic [13:0] histogram [17], input string what);
+    if (held_hot_bin !== hot_bin)
+      error($sformatf("%s: HOT_BIN reads %0d, expected %0d", what, held_hot_bin, hot_bin));
+    foreach (histogram[bin])
+      if (held_histogram[bin] !== histogram[bin]) begin
+        error($sformatf("%s: HISTOGRAM%0d reads %0d, expected %0d", what, bin, held_histogram[bin], histogram[bin]));
+        break;
+      end
+  endfunction
+
+  function void expect_reset_results(input string what);
+    logic [13:0] zeros [17];
+    foreach (zeros[bin])
+      zeros[bin] = '0;
+    expect_held(5'd0, zeros, what);
+  endfunction
+
+  // The first beat after a run reads STATUS, then the results are read.
+  task status_after_run(input bit expected, input string what);
+    int     serial;
+    longint low;
+    longint high;
+
+    wait_bist_done();
+    track_clear();
+    if (model.build_end_range(serial, low, high))
+      error($sformatf("after the run the build may have ended at %0d to %0d, so its results are unknown", low, high));
+    read_abandoned(expected, what);
+    read_held();
+  endtask
+
+  // Calibration, then the results that each abandon must leave in place
+  task abandoned_setup();
+    abandon_setup();
+    calibrate();
+    read_held();
+    keep_held();
+    read_abandoned(0, "after the calibration build");
+  endtask
+
+  // The build of a frame at levels up to 'high' is abandoned 'offset' cycles after its trigger. The
+  // STATUS reads up to the request cycle show the bit as it was before the run.
+  task abandon_build(input int high, input longint offset, input string stage, input int position, input bit earlier);
+    longint     at_edge;
+    logic [7:0] first;
+
+    send_frame(high);
+    check_results_differ();
+    at_edge = watch_trigger + offset;
+    first = next_tag;
+    abandon_at(at_edge);
+    check_aim(at_edge, stage, position);
+    status_after_run(1, $sformatf("first read after the run that abandoned the build in %s", stage));
+    expect_reads(first, 5, earlier, DRIVE_NEVER, "read up to the request cycle of the abandon");
+    expect_held(kept_hot_bin, kept_histogram, "after the abandon");
+    watching = 0;
+  endtask
+
+  // A build that runs to its end and clears the bit, with STATUS read in each cycle from four before
+  // its end to three after it. The reads before the end show the bit set and the build busy.
+  task clear_build(input int high);
+    longint      end_edge;
+    logic [7:0]  first;
+    logic [63:0] reply;
+
+    send_frame(high);
+    keep_frame();
+    watching = 0;
+    read_abandoned(1, "read while the build runs");
+    end_edge = watch_trigger + calibration_end;
+    read_status_span(end_edge - 4, end_edge + 3, first);
+    idle(REPLY_DELAY + 1);
+    expect_reads(first, 8, 1, end_edge, "read around the end of the build");
+    for (int index = 0; index < 8; index++)
+      if (reply_log.exists(int'(first + 8'(index)))) begin
+        reply = reply_log[int'(first + 8'(index))];
+        if (reply[32 + 3] != (index < 4))
+          error($sformatf("STATUS %h read at cycle %0d shows build busy at %0d", reply[63:32],
+                          end_edge - 4 + index, reply[32 + 3]));
+      end
+    read_held();
+    expect_held(frame_hot_bin, frame_histogram, "after the build that cleared the bit");
+    keep_held();
+  endtask
+
+  // A frame at levels up to 'high' whose last ambient tile is accepted 'ahead' cycles before the request
+  // cycle k+1. From 0 to 5 its build starts during the run that bist_start in cycle k requests and sets
+  // the bit 7 edges after that tile; at 6 the abandon meets the build's first HISTOGRAM cycle. STATUS is
+  // read in the cycles up to k+1 that the throttle of that tile leaves free.
+  task abandon_early(input int high, input int ahead);
+    longint     at_edge;
+    logic [7:0] first;
+    logic [7:0] tag;
+    bit         taken;
+    int         reads;
+
+    plan_levels(high);
+    repeat (7)
+      send_gates(1, 0);
+    send_planned_tile(1);
+    while (next_tile != 63)
+      send_planned_tile(0);
+    while (vif.pix_ready !== 1'b1)
+      idle(1);
+    first = next_tag;
+    if (ahead == 0) begin
+      vif.bist_start = 1;
+      send_command(command_word(OP_READ, 4'd0, REG_STATUS, '0, 8'd0), tag);
+      vif.bist_start = 0;
+      at_edge = cycle + 2;
+      send_planned_tile(0);
+    end else begin
+      vif.bist_start = (ahead == 1);
+      send_planned_tile(0);
+      vif.bist_start = 0;
+      at_edge = cycle + ahead + 1;
+      drive_stop = at_edge - 1;
+      drive_bist = (ahead == 1) ? -1 : at_edge - 2;
+      while (cycle < drive_stop) begin
+        drive_command(command_word(OP_READ, 4'd0, REG_STATUS, '0, 8'd0), taken);
+        if (taken)
+          command_edge[int'(next_tag - 8'd1)] = cycle;
+      end
+      drive_finish();
+    end
+    reads = int'(8'(next_tag - first));
+    if (!bist_running || bist_request != at_edge - 1)
+      error($sformatf("the bench took no request for cycle %0d from bist_start", at_edge - 1));
+    if (build_trigger != at_edge - 1 - ahead)
+      error($sformatf("the last ambient tile was accepted at cycle %0d, meant for %0d", build_trigger, at_edge - 1 - ahead));
+    start_watch();
+    watch_until = at_edge;
+    check_results_differ();
+    if (ahead < 6)
+      check_aim(at_edge, "IDLE with the build pending", ahead + 1);
+    else
+      check_aim(at_edge, "HISTOGRAM", 1);
+    status_after_run(1, $sformatf("first read after the run that abandoned the build triggered %0d cycles before its request cycle", ahead));
+    $display("NOTE %0d STATUS reads up to the request cycle", reads);
+    expect_reads(first, reads, 0, DRIVE_NEVER, "read up to the request cycle of an early abandon");
+    expect_held(kept_hot_bin, kept_histogram, "after an early abandon");
+    watching = 0;
+  endtask
+
+  // Early in the build: its first HISTOGRAM cycle, whose trigger came in cycle k-5, then builds triggered
+  // in each cycle from k-4 to k+1. A build that runs to its end clears the bit before each.
+  task run_abandoned_early();
+    abandoned_setup();
+    for (int ahead = 6; ahead >= 0; ahead--) begin
+      if (ahead < 6)
+        clear_build((ahead % 2 == 0) ? 100 : 63);
+      abandon_early(254, ahead);
+    end
+    idle(20);
+  endtask
+
+  // In the last cycle that can be abandoned: bist_start in cycle k, the build would end in cycle k+2
+  task run_abandoned_last();
+    abandoned_setup();
+    abandon_build(254, calibration_end, "RESULTS", -1, 0);
+    idle(20);
+  endtask
+
+  // Two builds that run to their end clear the bit, each after an abandon. The second has HOT_BIN read
+  // in the cycle before its end and in the cycle of its end, and STATUS around them.
+  task run_abandoned_cleared();
+    longint     end_edge;
+    logic [7:0] first;
+
+    abandoned_setup();
+    abandon_build(254, (calibration[2] + calibration[3]) / 2 - READ_SEEN, "MAP", 0, 0);
+    clear_build(100);
+    read_abandoned(0, "read after the build that cleared the bit");
+
+    abandon_build(254, (calibration[0] + calibration[1]) / 2 - READ_SEEN, "HISTOGRAM", 0, 0);
+    send_frame(63);
+    keep_frame();
+    watching = 0;
+    if (frame_hot_bin == kept_hot_bin)
+      error($sformatf("the build's hot bin %0d equals the one in place", frame_hot_bin));
+    end_edge = watch_trigger + calibration_end;
+    wait_cycles_until(end_edge - 3);
+    first = next_tag;
+    request_register(REG_STATUS);
+    request_register(REG_HOT_BIN);
+    request_register(REG_HOT_BIN);
+    request_register(REG_STATUS);
+    if (cycle != end_edge + 1)
+      error($sformatf("the reads around the end at cycle %0d ended at cycle %0d", end_edge, cycle));
+    idle(REPLY_DELAY + 1);
+    expect_abandoned(first, 1, "read in the cycle two before the end of the build");
+    expect_abandoned(first + 8'd3, 0, "read in the cycle after the end of the build");
+    if (!reply_log.exists(int'(first + 8'd1)) || reply_log[int'(first + 8'd1)][36:32] != kept_hot_bin)
+      error($sformatf("HOT_BIN read in the cycle before the end of the build is not the previous %0d", kept_hot_bin));
+    if (!reply_log.exists(int'(first + 8'd2)) || reply_log[int'(first + 8'd2)][36:32] != frame_hot_bin)
+      error($sformatf("HOT_BIN read in the cycle of the end of the build is not the new %0d", frame_hot_bin));
+    read_held();
+    expect_held(frame_hot_bin, frame_histogram, "after the second build that cleared the bit");
+    read_abandoned(0, "read after the second build that cleared the bit");
+    idle(20);
+  endtask
+
+  // After an abandon, bist_start in cycle k where the build ends in cycle k+1: the build is complete and
+  // clears the bit at its end, which the STATUS read in cycle k+1 already shows.
+  task run_abandoned_then_k1();
+    longint     at_edge;
+    longint     end_edge;
+    logic [7:0] first;
+
+    abandoned_setup();
+    abandon_build(254, calibration[1] - READ_SEEN + COUNT_CYCLES + 1 + 4, "SUMS", 5, 0);
+    send_frame(100);
+    keep_frame();
+    check_results_differ();
+    end_edge = watch_trigger + calibration_end;
+    at_edge = end_edge + 1;
+    first = next_tag;
+    abandon_at(at_edge);
+    check_aim(at_edge, "IDLE after the build ended", 1);
+    status_after_run(0, "first read after the run requested in the cycle before the end of the build");
+    expect_reads(first, 5, 1, end_edge, "read up to the request cycle, which is the end of the build");
+    expect_held(frame_hot_bin, frame_histogram, "after the build that ended in the request cycle");
+    watching = 0;
+    idle(20);
+  endtask
+
+  // Reset after an abandon, and reset in mid-traffic while a build runs with the bit set. The first beat
+  // after each reset reads STATUS.
+  task run_abandoned_reset();
+    abandoned_setup();
+    abandon_build(254, (calibration[0] + calibration[1]) / 2 - READ_SEEN, "HISTOGRAM", 0, 0);
+    apply_reset(2);
+    read_abandoned(0, "first read after the reset");
+    read_held();
+    expect_reset_results("after the reset");
+    keep_held();
+
+    write_register(REG_HOT_LIMIT, 0);
+    abandon_build(254, (calibration[2] + calibration[3]) / 2 - READ_SEEN, "MAP", 0, 0);
+    send_frame(100);
+    watching = 0;
+    while (cycle < watch_trigger + 300)
+      send_planned_tile(0);
+    read_abandoned(1, "read while the build runs with tiles");
+    while (cycle < watch_trigger + 700)
+      send_planned_tile(0);
+    apply_reset(2);
+    read_abandoned(0, "first read after the reset in the build");
+    read_held();
+    expect_reset_results("after the reset in the build");
+    write_register(REG_HOT_LIMIT, 0);
+    next_build(63);
+    read_abandoned(0, "read after the build that follows the reset");
+    idle(20);
+  endtask
+
+  // A second run with no build running or pending, and then two runs back to back, keep the bit set.
+  // After a build has cleared it, a run with no build keeps it cleared.
+  task run_abandoned_bist_idle();
+    logic [7:0] first;
+
+    abandoned_setup();
+    abandon_build(254, (calibration[2] + calibration[3]) / 2 - READ_SEEN, "MAP", 0, 0);
+    idle(40);
+    first = next_tag;
+    abandon_at(cycle + 8);
+    status_after_run(1, "first read after a run with no build");
+    expect_reads(first, 5, 1, DRIVE_NEVER, "read up to the request cycle of the run with no build");
+    expect_held(kept_hot_bin, kept_histogram, "after a run with no build");
+
+    // bist_start held across the end of a run requests the next one in the cycle in which bist_done rises
+    request_bist();
+    idle(3000);
+    vif.bist_start = 1;
+    wait_bist_done();
+    idle(2);
+    vif.bist_start = 0;
+    if (!bist_running || bist_request != bist_end_edge)
+      error("bist_start held across the end of a run did not request another in the cycle in which bist_done rose");
+    status_after_run(1, "first read after two runs back to back with no build");
+    expect_held(kept_hot_bin, kept_histogram, "after two runs back to back with no build");
+
+    // Once a build has cleared the bit, a run with no build leaves it at 0
+    clear_build(100);
+    idle(40);
+    first = next_tag;
+    abandon_at(cycle + 8);
+    status_after_run(0, "first read after a run with no build, with the bit cleared");
+    expect_reads(first, 5, 0, DRIVE_NEVER, "read up to the request cycle of the run with the bit cleared");
+    expect_held(kept_hot_bin, kept_histogram, "after a run with no build, with the bit cleared");
+    idle(20);
+  endtask
+
   // ENTRY POINT
   task run();
     vif.rst_n = 1;
@@ -3111,6 +3485,12 @@ class pbc_bench;
       "stretch_results": run_stretch_abandon("results");
       "stretch_end": run_stretch_abandon("end");
       "stretch_reads": run_stretch_reads();
+      "abandoned_early": run_abandoned_early();
+      "abandoned_last": run_abandoned_last();
+      "abandoned_cleared": run_abandoned_cleared();
+      "abandoned_then_k1": run_abandoned_then_k1();
+      "abandoned_reset": run_abandoned_reset();
+      "abandoned_bist_idle": run_abandoned_bist_idle();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     idle(LATENCY_LIMIT + 4);

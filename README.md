@@ -6,7 +6,7 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-Release 1.3.1 is commit 4004541 (`runs/release_1_3_1.rst`): release 1.3's layouts with `STATUS[7]`, build abandoned, added to the top by a metal-only ECO from its spare cells (`runs/status_abandoned_eco.rst`). `rtl/`, `tb/` and `model/` stay as release 1.3 has them; the change to the RTL, the testbench and the model is `eco/status_build_abandoned.patch`, which make applies to a copy, and the ECO has its own sign-off configuration `signoff/pbc_metal_eco.toml` with a `[frozen]` table against release 1.3's top. It reconnects 41 pins of 11 spares in two clusters and changes wires on met1 to met3 alone: no cell is added, removed, moved or resized, and met4, met5 and their vias are unchanged. Release 1.3.1 hands off the ECO's top.
+Release 1.3.1 is commit 4004541 (`runs/release_1_3_1.rst`): release 1.3's layouts with `STATUS[7]`, build abandoned, added to the top by a metal-only ECO from its spare cells (`runs/status_abandoned_eco.rst`). It reconnects 41 pins of 11 spares in two clusters and changes wires on met1 to met3 alone. Its configuration `signoff/pbc_metal_eco.toml`, its make file and its stages stand at that commit. On main, `rtl/`, `tb/` and `model/` hold the change itself (the patch that the ECO applied, folded in), and the six runs of `STATUS[7]` stand in the top's sign-off configuration and in the netlist runs. The layouts of main are not yet built from this RTL, so the figures below are those of release 1.3 and 1.3.1.
 
 Release 1.3 is commit 9564888 (`runs/release_1_3.rst`). It adds spare-cell clusters to both levels' layouts, so that a fix can be wired in the metal layers alone (specification, Spare cells): 20 clusters of 17 spares in each slice and 237 at the top, with no register more than 150 um from a complete cluster. Each slice's clock pin is driven by a `clkbuf_8` of the top's tree, as the slice's constraints assume, and flat timing reads sign-off's own extraction of both levels. The outline, pins, pin order, macro places, power grid and the partition's abstract pins are those of release 1.2 (`make compare-release`).
 
@@ -66,7 +66,6 @@ The project needs the sky130A PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' sky130h
 | `make flat-timing`, `make scan-sim`, `make mbist-sim`, `make handoff`, `make top-netlist-runs` | the project's own checks of the layout and the hand-off views for chip integration in `build/handoff/pbc` |
 | `make clock-tree-report`, `make clock-power`, `make compare-release REFERENCE_BUILD=...` | both levels' routed trees at ss and ff; the trees' power from sign-off's power runs against 33 mW; the abstract's pins, pin places, outline, macro places, grid straps and the partition's pins against a build of an earlier release |
 | `make spare-check` | the spare cells of both levels' final layouts: count, ties, chains and coverage, and a copy of the slice without one cluster, which must fail |
-| `make top-eco`, `make eco-signoff`, `make equiv-eco`, `make eco-netlist-runs`, `make eco-netlist-runs-base`, `make eco-scan-sim`, `make eco-flat-timing` | release 1.3.1's metal-only ECO of the routed top from its spares, its own sign-off with `[frozen]`, equivalence with the patched RTL, the new runs on its netlist and on release 1.3's (where they must fail), scan shift and flat timing |
 | `make synth`, `make slice-final`, `make top-final` | single stages; each reruns only when the content of its inputs changed |
 
 Misses that are known stand in `tb/pending` with their figures.
