@@ -105,7 +105,7 @@ $(SYNTH_DIR)/pbc.stamp: $(SRAM_LIBS) $(SLICE_DIR)/views.stamp FORCE
 	$(call run_stage,$(call synthesize,$(SYNTH_DIR)/pbc.log),$(SYNTH_SETTINGS),$(TOP_RTL) designs/pbc.json $(SYNTH_SCRIPTS) $(TOP_SDC) $(SIGNOFF_SDC) $(KIT_FILES) $(SYNTH_MACRO_LIBS))
 
 # PARTITION LAYOUT
-SLICE_COMMON := flow/common/setup.tcl $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES)
+SLICE_COMMON := flow/common/setup.tcl flow/common/extraction.tcl $(SLICE_SDC) $(SIGNOFF_SDC) $(KIT_FILES)
 SLICE_STAGES := floorplan place groute cts cts_repair route_global route_detail route_repair final
 SLICE_SESSIONS := $(SLICE_STAGES:%=$(SLICE_DIR)/%.stamp) $(SLICE_DIR)/views.stamp $(SLICE_DIR)/clocks.stamp $(SLICE_DIR)/eco.stamp
 $(SLICE_SESSIONS): export LEVEL := pbc_slice
@@ -299,11 +299,12 @@ SIGNOFF_TARGETS := slice-signoff
 include flow/scan_sim.mk
 include flow/mbist_sim.mk
 include flow/flat.mk
+include flow/extraction.mk
 
 # Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.
 # March C- passes on every macro of the RTL and the final netlists, and a stuck cell fails its macro alone.
 CI_TARGETS += scan-sim scan-sim-broken mbist-sim
-SIGNOFF_TARGETS += scan-sim scan-sim-broken flat-timing mbist-sim
+SIGNOFF_TARGETS += scan-sim scan-sim-broken flat-timing mbist-sim extraction-agreement extraction-agreement-bad
 
 ci: $(CI_TARGETS)
 signoff: $(SIGNOFF_TARGETS)

@@ -6,7 +6,7 @@ SLICE_VIEWS := $(SLICE_DIR)/views
 TOP_MACRO_LEFS := $(SRAM_LEFS) $(SLICE_VIEWS)/pbc_slice.lef
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_ss_100C_1v60.lib
 TOP_MACRO_LIBS_FAST := $(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_ff_n40C_1v95.lib
-TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/pbc/blocks.tcl flow/pbc/utilization.tcl $(TOP_SDC) \
+TOP_COMMON := flow/common/setup.tcl flow/common/extraction.tcl flow/common/scan.tcl flow/pbc/blocks.tcl flow/pbc/utilization.tcl $(TOP_SDC) \
     $(SIGNOFF_SDC) $(KIT_FILES) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 TOP_BACK_END := cts cts_repair route_global route_detail route_repair final
 TOP_STAGES := floorplan pins pdn place groute $(TOP_BACK_END)
@@ -259,7 +259,7 @@ clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
 	    ( export LEVEL=pbc_slice LEVEL_DIR=$(CLOCK_TREE_DIR) FLOW_SDC=constraints/pbc_slice.sdc MACRO_LIBS= CORNER=$$corner \
 	        CLOCK_TREE_DB=$(SLICE_DIR)/final.odb CLOCK_TREE_SPEF=$(SLICE_VIEWS)/pbc_slice_$$corner.spef && \
 	        $(call layout,scripts/clock_tree_report.tcl,$(CLOCK_TREE_DIR)/logs/pbc_slice_$$corner.log) ) || exit 1; \
-	    ( export LEVEL=pbc LEVEL_DIR=$(CLOCK_TREE_DIR) FLOW_SDC=constraints/pbc.sdc CORNER=$$corner \
+	    ( export LEVEL=pbc LEVEL_DIR=$(CLOCK_TREE_DIR) FLOW_SDC=constraints/pbc.sdc CORNER=$$corner MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	        MACRO_LIBS="$(SRAM_LIBS) $(SLICE_VIEWS)/pbc_slice_$$corner.lib" CLOCK_TREE_DB=$(TOP_DIR)/final.odb && \
 	        $(call layout,scripts/clock_tree_report.tcl,$(CLOCK_TREE_DIR)/logs/pbc_$$corner.log) ) || exit 1; \
 	done

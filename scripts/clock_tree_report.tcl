@@ -41,11 +41,9 @@ if {[info exists ::env(CLOCK_TREE_SPEF)]} {
     set spef $::env(CLOCK_TREE_SPEF)
     set parasitics "read from $spef"
 } else {
-    set rules $::env(RC_RULES_[string toupper $corner_kind])
-    extract_parasitics -ext_model_file $rules
     set spef $level_dir/reports/clock_tree_${level}_$corner.spef
-    write_spef $spef
-    set parasitics "extracted with $rules"
+    extract_layout [list $corner_kind $spef]
+    set parasitics "extracted with $::env(RC_RULES_[string toupper $corner_kind])"
 }
 read_spef $spef
 

@@ -10,9 +10,8 @@ read_db $level_dir/$::env(CHECK_STAGE).odb
 set mode_sdc constraints/${level}_$mode.sdc
 set ::clock_tree_built 1
 read_sdc $mode_sdc
-extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $kind])
 set spef $level_dir/reports/clocks_${mode}_$corner.spef
-write_spef $spef
+extract_layout [list $kind $spef]
 read_spef $spef
 
 # CLOCK TREE

@@ -5,10 +5,7 @@
 
 # Max rules for the slow corner, min rules for the fast one
 proc extract_corners {name} {
-    foreach {corner rules} [list slow $::env(RC_RULES_SLOW) fast $::env(RC_RULES_FAST)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::level_dir/${name}_$corner.spef
-    }
+    extract_layout [list slow $::level_dir/${name}_slow.spef fast $::level_dir/${name}_fast.spef]
     foreach corner {slow fast} {
         read_spef -corner $corner $::level_dir/${name}_$corner.spef
     }
@@ -83,6 +80,56 @@ proc end_routed_edit {report {top_layer met4}} {
         -top_routing_layer $top_layer \
         -output_drc $report \
         -verbose 1
+}
+
+# Downsizes cells where setup slack allows. Alone, the recovery overshot its margin by 0.03 to
+# 0.06 ns on the slice and was then taken back whole, so the cells of every path with less than
+# PROTECT ns of setup slack are held dont_touch through it and released after. Cells that were
+# dont_touch before, such as the clock tree's, stay so.
+proc recover_power {margin protect} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach end [find_timing_paths -path_delay max -slack_max $protect -group_path_count 1000000 -endpoint_path_count 5] {
+        foreach point [get_property $end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    puts "power recovery: [llength $held] cells on paths under $protect ns held"
+    repair_timing -recover_power 100 -setup_margin $margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
+
+# Cells marked dont_touch, the clock trees' among them, with their masters
+proc untouchable_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $cells
+}
+
+# Fails where a repair removed, resized or unmarked one of the cells that were dont_touch before.
+proc check_untouched {before} {
+    set after [untouchable_cells]
+    set changed {}
+    dict for {name master} $before {
+        if {![dict exists $after $name] || [dict get $after $name] ne $master} {
+            lappend changed $name
+        }
+    }
+    if {[llength $changed]} {
+        error "[llength $changed] dont_touch cells were changed by repair: [lrange $changed 0 9]"
+    }
+    puts "dont_touch: [dict size $before] cells unchanged"
 }
 
 # Fails on any violation that the detailed router left in its report, and on signal nets with

@@ -23,6 +23,25 @@ proc read_constraints {} {
     source $::env(PLATFORM)/setRC.tcl
 }
 
+# EXTRACTION
+# The layout program's own extractor gave the slice 10% more wire capacitance than sign-off's
+# from the same rules, and a tenth of its via3 resistance, so repair sized cells against heavier
+# wires than sign-off sees. The layout goes out as DEF to the open extractor instead, with the
+# rules and cut resistance that sign-off uses, and each corner's SPEF comes back. RUNS holds
+# pairs of corner kind and SPEF file.
+proc extract_layout {runs} {
+    set base [file rootname [lindex $runs 1]]
+    write_def $base.extract.def
+    set pairs {}
+    foreach {kind spef} $runs {
+        lappend pairs $::env(RC_RULES_[string toupper $kind]) $spef
+    }
+    exec env EXTRACT_DEF=$base.extract.def EXTRACT_RUNS=$pairs \
+        openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/common/extraction.tcl \
+        > $base.extract.log 2>@1
+    file delete $base.extract.def
+}
+
 proc open_stage {stage} {
     read_libraries slow
     read_db $::level_dir/$stage.odb

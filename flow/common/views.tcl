@@ -33,8 +33,7 @@ close $out
 # The layout has its clock tree, so its arcs carry the tree's delays.
 set ::clock_tree_built 1
 read_sdc $views/$level.views.sdc
-extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $kind])
-write_spef $views/${level}_$corner.spef
+extract_layout [list $kind $views/${level}_$corner.spef]
 read_spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 

@@ -44,9 +44,8 @@ if {![llength $driving_cells]} {
 read_sdc $model_sdc
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $kind])
 set spef $work/${level}_${mode}_$corner.spef
-write_spef $spef
+extract_layout [list $kind $spef]
 read_spef $spef
 
 # TIMING MODEL

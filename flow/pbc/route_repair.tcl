@@ -33,9 +33,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR
+set untouchable [untouchable_cells]
 begin_routed_edit
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# POWER RECOVERY
+# The margins are those of the slice, 0.03 ns over the setup floor and cells held under 0.45 ns.
+recover_power 0.23 0.45
 repair_timing -hold -hold_margin 0.05
 
 # SLEW AFTER THE HOLD BUFFERS
@@ -117,11 +123,7 @@ repair_antennas_routed
 # CLOSING ROUNDS
 # Nets that the edits above routed again can come out longer than the repair assumed: a path
 # from the top into slice 3 lost 0.3 ns so. Each round times the extracted layout again and
-# repairs what keeps less than the targets. Sign-off extracts the wires with another program:
-# on the final layout of e36c83c its setup slack differed from this extraction's by -0.20 to
-# +0.32 ns per endpoint at ss (5% of endpoints below -0.06 ns) and its hold slack by -0.04 to
-# +0.02 ns at ff, which left its worst setup path 0.06 ns short where this stage kept 0.05 ns.
-# So setup keeps 0.2 ns and hold 0.05 ns here.
+# repairs what keeps less than the floors of the clock plan, 0.2 ns of setup and 0.05 ns of hold.
 set setup_target 0.2
 set hold_target 0.05
 for {set round 1} {1} {incr round} {
@@ -142,6 +144,7 @@ for {set round 1} {1} {incr round} {
 if {$setup < 0.0 || $hold < 0.0} {
     error "timing missed after three closing rounds: setup $setup ns, hold $hold ns"
 }
+check_untouched $untouchable
 
 report_stage route_repair
 save_stage route_repair
