@@ -301,6 +301,7 @@ include flow/mbist_sim.mk
 include flow/flat.mk
 include flow/extraction.mk
 include flow/current_density.mk
+include flow/power.mk
 
 # Every chain of the final netlists shifts in simulation, and a chain broken on purpose is caught.
 # March C- passes on every macro of the RTL and the final netlists, and a stuck cell fails its macro alone.

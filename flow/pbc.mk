@@ -265,19 +265,24 @@ clock-tree-report: $(TOP_DIR)/final.stamp $(SLICE_DIR)/views.stamp
 	done
 # The trees of the top and the four slices take at most CLOCK_POWER_LIMIT mW together (specification,
 # Clock distribution), counted as their cells' internal power and their nets' switching. A miss
-# fails unless tb/pending lists the key clock_power. The split reads both levels' sign-off power
-# runs, so those runs come first.
+# fails unless tb/pending lists the key clock_power, and a total above the release bound
+# CLOCK_POWER_BOUND fails whatever it lists. The split reads both levels' sign-off power runs, so
+# those runs come first. TOP_SIGNOFF_NAME names the top's sign-off folder.
 CLOCK_POWER_LIMIT := 33
-clock-power: slice-signoff-run top-signoff-run
+CLOCK_POWER_BOUND := 40.8
+TOP_SIGNOFF_NAME ?= pbc
+.PHONY: clock-power-runs
+clock-power-runs: slice-signoff-run top-signoff-run
 	@mkdir -p $(CLOCK_TREE_DIR)
-	@for level in pbc_slice pbc; do \
+	@for level in pbc_slice $(TOP_SIGNOFF_NAME); do \
 	    [ -f $(SIGNOFF_OUT)/$$level/power/power.tcl ] || { echo "clock power: no sign-off power run of $$level"; exit 1; }; \
 	    SIGNOFF_POWER_DIR=$(SIGNOFF_OUT)/$$level/power CLOCK_POWER_REPORT=$(abspath $(CLOCK_TREE_DIR))/clock_power_$$level.rpt \
 	        openroad -exit -no_init -no_splash -threads $(THREADS) scripts/clock_power.tcl > $(CLOCK_TREE_DIR)/clock_power_$$level.log 2>&1 \
 	        || { tail -n 20 $(CLOCK_TREE_DIR)/clock_power_$$level.log; exit 1; }; \
 	done
-	@python3 scripts/clock_power_total.py $(CLOCK_TREE_DIR)/clock_power_pbc.rpt $(CLOCK_TREE_DIR)/clock_power_pbc_slice.rpt \
-	    $(CLOCK_POWER_LIMIT) tb/pending
+clock-power: clock-power-runs
+	@python3 scripts/clock_power_total.py $(CLOCK_TREE_DIR)/clock_power_$(TOP_SIGNOFF_NAME).rpt \
+	    $(CLOCK_TREE_DIR)/clock_power_pbc_slice.rpt $(CLOCK_POWER_LIMIT) tb/pending $(CLOCK_POWER_BOUND)
 SIGNOFF_TARGETS += clock-tree-report clock-power
 
 # COMPARISON WITH AN EARLIER RELEASE

@@ -42,6 +42,19 @@ set tree_targets {ss_100C_1v60 {insertion 4.0 skew 0.41} ff_n40C_1v95 {skew 0.15
 set setup_floor 0.20
 set hold_floor 0.05
 
+# Release bounds on the same figures: a miss fails whatever tb/pending lists, so that the trees
+# cannot grow past them while the plan's targets stay open.
+set tree_bounds {ss_100C_1v60 {insertion 4.4 skew 0.65} ff_n40C_1v95 {skew 0.22}}
+
+proc bound {name run ok text} {
+    if {$ok} {
+        lappend ::results "pass  $name bound $run: $text"
+    } else {
+        incr ::failures
+        lappend ::results "FAIL  $name bound $run: $text (release bound)"
+    }
+}
+
 proc span {times} {
     format "%.2f-%.2f" [lindex $times 0] [lindex $times 2]
 }
@@ -79,15 +92,24 @@ foreach mode $modes {
         result hold $run [expr {$hold >= 0}] [format "%.3f ns, %d violating endpoints" $hold $hold_count]
         result setup_floor $run [expr {$setup >= $setup_floor}] [format "%.3f ns against %.2f ns" $setup $setup_floor]
         result hold_floor $run [expr {$hold >= $hold_floor}] [format "%.3f ns against %.2f ns" $hold $hold_floor]
+        set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex [dict get $arrival $group] 2}]]
         if {[dict exists $tree_targets $corner]} {
             set targets [dict get $tree_targets $corner]
-            set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex [dict get $arrival $group] 2}]]
             if {[dict exists $targets insertion]} {
                 result insertion $run [expr {$latest <= [dict get $targets insertion]}] \
                     [format "latest clock arrival %.3f ns against %.2f ns" $latest [dict get $targets insertion]]
             }
             result skew $run [expr {[dict get $figures skew] <= [dict get $targets skew]}] \
                 [format "%.3f ns against %.2f ns" [dict get $figures skew] [dict get $targets skew]]
+        }
+        if {[dict exists $tree_bounds $corner]} {
+            set bounds [dict get $tree_bounds $corner]
+            if {[dict exists $bounds insertion]} {
+                bound insertion $run [expr {$latest <= [dict get $bounds insertion]}] \
+                    [format "latest clock arrival %.3f ns against %.2f ns" $latest [dict get $bounds insertion]]
+            }
+            bound skew $run [expr {[dict get $figures skew] <= [dict get $bounds skew]}] \
+                [format "%.3f ns against %.2f ns" [dict get $figures skew] [dict get $bounds skew]]
         }
         set unconstrained [dict get $figures unconstrained]
         result unconstrained $run [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
