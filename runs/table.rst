@@ -446,3 +446,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - as release 1.3
      - 0 (DRC and LVS pass)
      - as release 1.3; the ECO adds no cell
+   * - `power_baseline <power_baseline.rst>`_, clean checkout of 4004541 (release 1.3.1), ``make -k -j3 signoff SIGNOFF_FLAGS=--release``, then ``make power-report``, ``make power-split`` and ``make current-density``
+     - power and current density
+     - as release 1.3.1
+     - 0
+     - as release 1.3.1
+     - as release 1.3
+     - block 297.20 mW, less the SRAMs 170.74 mW, trees 45.06 mW; current density top 2.880 (22 via4), slice 0.947
+     - as release 1.3.1
