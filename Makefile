@@ -113,6 +113,8 @@ $(SLICE_SESSIONS): export LEVEL_DIR := $(SLICE_DIR)
 $(SLICE_SESSIONS): export FLOW_SDC := constraints/pbc_slice.sdc
 $(SLICE_SESSIONS): export MACRO_LEFS :=
 $(SLICE_SESSIONS): export MACRO_LIBS :=
+$(SLICE_SESSIONS): export MACRO_LIBS_SLOW :=
+$(SLICE_SESSIONS): export MACRO_LIBS_FAST :=
 
 slice-floorplan: $(SLICE_DIR)/floorplan.stamp
 slice-place: $(SLICE_DIR)/place.stamp
