@@ -314,7 +314,7 @@ The partitions route on met1 to met4 with power straps and pins on met4. The top
 Clock distribution
 ------------------
 
-One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,759 registers, 35 clock gates, both clock pins of the twelve SRAMs and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
+One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,773 registers, 89 clock gates (of which 24 clock the twelve SRAMs' pins, one each) and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
 
 The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. The leaves are ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``; with 24 flops and 260 um of wire it gives about 0.25 ns of slew at ss.
 
@@ -372,14 +372,14 @@ The slew target is about 0.2 ns at ss at every register and SRAM clock pin and a
 Clock gates
 ~~~~~~~~~~~
 
-The top's 35 gates are the 24 SRAM read gates (32 flops each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), two join units' (119 each), the configuration register gate (28) and the BIST engine's (37). A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+The top's 89 gates are the 24 SRAM read gates (32 flops each), the 24 SRAM clock gates (one macro pin each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
 A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
 
 SRAMs
 ~~~~~
 
-Both clock pins of every SRAM are sinks of the nearest tap's leaves like any register: ``clk0`` on the main edge in channel B, ``clk1`` on the read edge in channel A (row 1) or the top strip (row 2). The SRAMs read on the falling edge, so their clock arrives with the registers around them, and the read paths keep their half cycle.
+Each clock pin of every SRAM is driven by its own clock gate, which opens in the cycles in which the port is selected (Power, SRAM clock gates): ``clk0`` on the main edge in channel B, ``clk1`` on the read edge in channel A (row 1) or the top strip (row 2). The gate stands in the tree like any other gate, so the pin keeps the depth of the registers around it. The SRAMs read on the falling edge, so their clock arrives with the registers around them, and the read paths keep their half cycle.
 
 Slices
 ~~~~~~
@@ -669,6 +669,110 @@ Tries
 
 We built the accumulator units and made three tries on outlines of 5.37 to 5.40 mm2, with the shared control in an 80 um spine widened into the channels, in a 190 um spine, and in a middle stripe without a spine. All three left 109,000 to 170,000 gcell edges short of tracks at global route. On the plan's own outline of 5.8 mm2 the units left more edges short than the column RTL (27,210 against 24,643), and on the present outline they ended the global route with more overflow (35 edges against 13). The units took only 15 to 30% off the memory columns' nets in channel B, where the plan counted on 60%. They were therefore reverted, and the Structure section above describes the RTL as built. The runs are recorded in the tries of the structure for the 5.4 mm2 outline (runs).
 
+Power
+-----
+
+The block takes 297.2 mW at the workload in release 1.3.1, counted by sign-off's power check of the top at tt_025C_1v80 in ``func`` with each slice's own run (run record, Power baseline). The twelve SRAMs take 126.5 mW of it, 66.5 mW from their Liberty and 60 mW from the 5 mW per macro that the budgets add. The four slices take 25.15 mW each and the top's own cells 70.1 mW. Release 1.4 holds the block to at most 245 mW, the block less the SRAMs' share to at most 162 mW, and the clock trees of the top and the four slices to at most 40.8 mW, the stock trees' figure. The plan's 33 mW for the trees (Clock distribution) stays the target.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM Liberty gives one energy for each clock edge whatever ``csb`` and ``web`` are (13.8 pJ for a 512x32 and 9.6 pJ for a 256x32), and both clock pins of every macro ran on ungated leaves. So each accumulator macro took 6.16 mW and each map macro 4.30 mW, although the accumulator ports are selected in 3.09% of the workload's cycles and map port 0 in 6.20%. Only map port 1, the prefetch, is selected in nearly every cycle (99.05%).
+- A register whose clock runs takes about 5 uW at the workload whether its data changes or not, and one behind a closed gate about 0.01 uW. The top clocked 3,998 registers in every cycle (23.6 mW): the memory columns' 4 x 365, the map columns' 4 x 283, the packer groups' 4 x 113, 388 in the configuration and 198 in the ingress. Its 3,763 gated registers took 1.45 mW.
+- The slice's gates are open in 99% of the workload's cycles, except those of the settings table, so the slice's registers take 9.35 mW and there is little to gate.
+- The trees took 45.06 mW: 17.83 mW at the top and 6.81 mW in each slice.
+
+Measures
+~~~~~~~~
+
+The savings below are predicted from the baseline's figures, 5 uW for each register that a gate stops and the macros' energy per edge for each macro pin, with the open shares of a simulation of the workload on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - What it touches
+     - Predicted saving
+     - Cost
+   * - a gate on each SRAM clock pin, open in the cycles in which the port is selected
+     - 24 ``sdlclkp_4`` and 12 flops in the memory wrappers; both trees' SRAM leaves
+     - 47.7 mW on the eight accumulator macros (open 3.1%), 8.1 mW on map port 0 (6.2%), none on map port 1
+     - 560 um2; the SRAM pin moves from a leaf to a gate branch of the same depth; the gate's enable has about 5 ns
+   * - gates on top registers that hold between packets, outside ambient gates and between map words
+     - 30 ``sdlclkp_4``: 20 map slot words (32 flops each, open 19.8%), 4 map entry groups (84, 12.4%), 4 ambient tap delays (64, 3.1%), the configuration's reply stages (382, 0.6%) and the join register (83, 0%)
+     - 7.6 mW of registers, and the leaves behind the gates, about 4 mW
+     - 680 um2 and 30 more gate branches in the top's tree; the map entry gate's enable comes from ``pix_valid`` through 3.7 ns of logic
+   * - extraction of the flow equal to sign-off's
+     - repair after routing, the slice's views, the hand-off's SPEF
+     - none measurable in the slice (25.18 against 25.15 mW); repair no longer sizes against 10% more wire capacitance
+     - none
+   * - power recovery in the repair after routing, with the cells on paths under 0.45 ns of setup slack held
+     - both levels' ``route_repair``
+     - 0.06 mW in the slice (1,279 cells downsized)
+     - 0.043 ns of the slice's setup slack
+   * - leaves sized and grouped for sign-off's clock-pin slew at tt with the least power, and a wider rule for the stubs at the tree's strong drivers
+     - both trees' leaves
+     - the difference between ``clkbuf_16`` and ``clkbuf_8`` leaves, about half a leaf's internal power
+     - more leaves; the stubs take more met1 and met2
+
+Every new gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind the ``pbc_clock_gate`` wrapper, with ``scan_en`` as test enable, so that scan shift opens it in every mode, and MBIST opens the SRAM gates through the collar's own selects. A gate's registers hang on leaves of that gate alone (Clock distribution), so a closed gate stops its whole branch.
+
+These measures are left out:
+
+- The packer groups load in every cycle of 2x2 binning, and the SRAM wrappers' input registers, the collar's address and data and the builder's record stages (about 1,000 flops) load without a condition, so a gate would not close.
+- The slice's gates are open in 99% of the workload's cycles.
+
+The prediction is 297.2 - 55.8 - 7.6 - 4 + 1 = about 231 mW for the block, where the 54 gate cells take about 1 mW, and about 160 mW for the block less the SRAMs, against the bound of 162. The trees are predicted at about 42 mW with the gates' branches, so the bound of 40.8 mW needs the leaf measure as well.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+A macro samples its inputs at the rising edge and drives ``dout`` after the falling edge of the same cycle. The gate is a latch that is open while the clock is low, so in a selected cycle it passes the whole pulse and the read completes in its half cycle. ``dout`` then holds while the clock is stopped, and the read-data flops load in the cycle after a read, as before. The enable is the port's select at the collar's multiplexer (``csb`` inverted), which comes from the wrapper's registers through two or three gates. Port 0 also takes one edge after each write, from a flop that holds the write for a cycle, because the SRAM's behavioural model keeps the last sampled write until its next edge and would read a later port 1 access of the same word as a collision. This costs 3 edges in the workload's 6,208 cycles.
+
+Each macro gate stands in the top's tree as any other gate, one level below a side buffer, and drives its pin through one leaf, so the SRAM pin keeps the depth of the registers around it and the collar's hold does not change.
+
+Power checks
+~~~~~~~~~~~~
+
+Sign-off's power check gives the block's figure, and its goal holds it to 245 mW. ``make power-split`` subtracts the SRAMs' instances in the top's power report and the 60 mW of the budgets, and fails above 162 mW. ``make power-report`` gives both levels by unit and class, with each register's gate and its open share and each SRAM port's selected share. ``make clock-power`` fails above 40.8 mW whatever ``tb/pending`` lists.
+
+Current density
+---------------
+
+The technology LEF gives each layer's limits at a junction temperature of 90 C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - DC average
+     - AC RMS
+   * - met1, met2
+     - 2.8 mA/um
+     - 6.1 mA/um
+   * - met3, met4
+     - 6.8 mA/um
+     - 14.9 mA/um
+   * - met5
+     - 10.17 mA/um
+     - 22.34 mA/um
+   * - mcon, via, via2, via3, via4
+     - 0.36, 0.29, 0.48, 0.48, 2.49 mA per cut
+     - none
+
+``make current-density`` judges both levels after sign-off and fails on any ratio above 1:
+
+- Supply wires and vias carry sign-off's static currents at the workload, from its IR check. They are judged against the DC limit at those currents and again scaled by the standard cells' power at ff over tt (1.12 at the top, 1.13 in the slice), because the higher current decides. A wire's limit follows its drawn width, and a via's its cuts.
+- Clock nets are judged at two edges a cycle with every gate open, since BIST and map builds clock branches that the workload leaves idle. Each wire carries the charge of the load below it on the routed net, C times V for each edge, and its RMS current is the average times the square root of 2/(f t), with t the routed slew, about 8 for a 0.3 ns edge. The higher of tt and ff decides. Wires are judged against the AC limit, vias by their average against the DC limit.
+- Signal nets whose driver is x4 or larger are judged the same way at the workload's toggle rate.
+
+In release 1.3.1 the slice passes (0.05 on its supply and 0.95 on its nets), and the top fails in two places (run record, Power baseline):
+
+- The met5 straps meet the met4 supply rings of the SRAMs (1.74 um wide) in single-cut vias, and sign-off's solver takes a macro's current in at the middle of each ring side, so the two straps beside the middle carry most of it. The vias at the edge macros carry up to 7.17 mA on VSS and 4.39 mA on VDD against 2.49 mA, 8.03 mA scaled, and 22 vias exceed the limit, 28 scaled.
+- The stubs where the trunk's and the leaves' nets leave a ``clkbuf_16`` are 0.14 um met1 or met2, and they carry the whole net's charge: up to 1.72 mA RMS against 0.854 mA on a 409 fF gate buffer net, with 66 clock nets over. One ``inv_16`` signal net reaches 1.08.
+
+The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Each of the two crossings beside the middle of a bar gets a met5 pad along the bar with more via4 cuts, and the strap's own via stays, so the grid keeps every shape that it had. The clock's strong drivers get a routing rule with wider wires on met1 and met2, so that their stubs carry the charge. The release comparison admits the added grid shapes by name, with this reason.
+
 Budgets
 -------
 
@@ -699,3 +803,5 @@ Changes after the freeze:
 
 - ``bist_start`` passes a port register. A review of the landed layout found that the pin reached the map columns' prefetch enable through logic, as well as ``pix_ready`` and the BIST engine's clock gate, so its 4.27 ns budget held only because the pin stands over the control spine. The register makes a run start one cycle later (Moorhen-PBC interface note, Memory BIST). The change touches only the top, so the partition's layout and sign-off stand.
 - The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. Releases 1.1 and 1.1.1 made this change as an ECO on the routed layout of the frozen design (commit b6ff805). From release 1.2 it stands in ``rtl/``, the testbench and the reference model, and the top is laid out anew from them with the same floorplan, pins, grid and macro places. The partition is not touched by it.
+- ``STATUS[7]``, build abandoned, was added by release 1.3.1's metal-only ECO from the spare cells. From release 1.4 it stands in ``rtl/``, the testbench and the reference model, and both flops are ordinary registers of the top.
+- Release 1.4 adds the clock gates of the Power section: one on each SRAM clock pin and 30 on top registers that hold in most cycles of the workload, for the power bound that the baseline of release 1.3.1 showed to be missed. The function at every port and register is unchanged, and the locked testbench and model pass on it. The partition's RTL is not touched.
