@@ -242,6 +242,7 @@ module pbc
   pbc_map_control u_map_control (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .accept_tile(accept_tile),
     .pix_sof(pix_sof),
     .entry_position(entry_position),

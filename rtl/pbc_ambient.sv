@@ -1,6 +1,7 @@
 // Read-modify-write of one column's two accumulator macros in the ambient gate.
 module pbc_ambient (
   input  logic        clk,
+  input  logic        scan_en,
 
   // SLOTS
   input  logic        valid1,
@@ -26,8 +27,16 @@ module pbc_ambient (
   // TAP DELAY
   logic [31:0] tap2;
   logic [31:0] tap3;
+  logic tap_clock;
 
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(valid1 | valid2),
+    .test_enable(scan_en),
+    .gated_clock(tap_clock)
+  );
+
+  always_ff @(posedge tap_clock) begin
     if (valid1) begin
       tap2 <= tap_data;
     end

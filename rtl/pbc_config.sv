@@ -184,6 +184,18 @@ module pbc_config
   assign ambient_gate_next = ambient_gate_write ? write_data[4:0] : ambient_gate;
   assign frame_length_next = frame_length_write ? write_data[7:0] : frame_length;
 
+  // COMMAND GATE
+  // The broadcast and reply registers load only while a command is in the pipeline.
+  logic [5:1] stage_valid;
+  logic command_clock;
+
+  pbc_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(command_valid | (|stage_valid)),
+    .test_enable(scan_en),
+    .gated_clock(command_clock)
+  );
+
   // SETTINGS BROADCAST
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +205,7 @@ module pbc_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clock) begin
     if (register_write && settings_register) begin
       cfg_address <= settings_index;
       cfg_data <= settings_write_data;
@@ -377,7 +389,6 @@ module pbc_config
 
   reply_t command;
   reply_t stage [1:6];
-  logic [5:1] stage_valid;
 
   always_comb begin
     command.opcode = opcode;
@@ -410,7 +421,7 @@ module pbc_config
   // Memory reads of M macros take their word from the data flops at depth 3, through the map columns
   assign map_read_select = (stage_valid[3] && stage[3].map_read) ? 4'b0001 << stage[3].memory[1:0] : 4'b0000;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clock) begin
     if (command_valid) begin
       stage[1] <= command;
     end

@@ -81,19 +81,26 @@ module pbc_join
     table_index[1] = 5'((count[1] - 8'd1) >> 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (joined) begin
-      for (int u = 0; u < 2; u++) begin
-        unit_sum[u] <= sum[u];
-        unit_count[u] <= count[u];
-        unit_index[u] <= table_index[u];
-      end
-      unit_sat[0] <= whole_tile ? |raw_sat : raw_sat[0] | raw_sat[1];
-      unit_sat[1] <= raw_sat[2] | raw_sat[3];
-      unit_gain <= gain;
-      unit_shift <= shift;
-      unit_offset <= offset;
+  logic join_clock;
+
+  pbc_clock_gate u_join_gate (
+    .clk(clk),
+    .enable(joined),
+    .test_enable(scan_en),
+    .gated_clock(join_clock)
+  );
+
+  always_ff @(posedge join_clock) begin
+    for (int u = 0; u < 2; u++) begin
+      unit_sum[u] <= sum[u];
+      unit_count[u] <= count[u];
+      unit_index[u] <= table_index[u];
     end
+    unit_sat[0] <= whole_tile ? |raw_sat : raw_sat[0] | raw_sat[1];
+    unit_sat[1] <= raw_sat[2] | raw_sat[3];
+    unit_gain <= gain;
+    unit_shift <= shift;
+    unit_offset <= offset;
   end
 
   // NORMALIZATION, STAGES AT DEPTHS 4 TO 6

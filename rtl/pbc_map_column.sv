@@ -3,6 +3,7 @@ module pbc_map_column
   import pbc_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
 
   // COMMAND WRITE AT DEPTH 0
   input  logic write_select,                   // a command writes this column's macro
@@ -56,16 +57,32 @@ module pbc_map_column
     for (int j = 0; j < QUEUE_SLOTS; j++) begin
       if (slot_issue[j]) begin
         overwritten[j] <= write_hit[j];
-        if (write_hit[j]) begin
-          slot_word[j] <= write_data;
-        end
-      end else if (slot_arrival[j] && !overwritten[j]) begin
-        slot_word[j] <= write_hit[j] ? write_data : map_read_data;
-      end else if (write_hit[j]) begin
-        slot_word[j] <= write_data;
+      end else if (write_hit[j] && !slot_arrival[j]) begin
         overwritten[j] <= 1'b1;
       end
     end
+  end
+
+  // A slot's word takes a write that hits it, or else its read data if no write got there first
+  for (genvar j = 0; j < QUEUE_SLOTS; j++) begin : g_slot
+    logic load;
+    logic slot_clock;
+    logic [31:0] word;
+
+    assign load = write_hit[j] || (slot_arrival[j] && !overwritten[j] && !slot_issue[j]);
+
+    pbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clock(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      word <= write_hit[j] ? write_data : map_read_data;
+    end
+
+    assign slot_word[j] = word;
   end
 
   // TILE MASK
@@ -124,10 +141,25 @@ module pbc_map_column
   // read still needs, and one register serves every read.
   always_ff @(posedge clk) begin
     if (write_select && (bin_hit[1] || bin_hit[2])) begin
-      missed_entries <= write_entries;
       missed_hit <= bin_hit[2:1];
     end else begin
       missed_hit <= {missed_hit[1], 1'b0};
+    end
+  end
+
+  // The entry words change at a group start, a bin-table arrival or a matching write
+  logic entry_clock;
+
+  pbc_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(group_start | bin_arrival | (write_select & (current_hit | next_hit | bin_hit[1] | bin_hit[2]))),
+    .test_enable(scan_en),
+    .gated_clock(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    if (write_select && (bin_hit[1] || bin_hit[2])) begin
+      missed_entries <= write_entries;
     end
   end
 
@@ -141,7 +173,7 @@ module pbc_map_column
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clock) begin
     if (group_start) begin
       current_word <= (next_hit && write_select) ? write_entries : next_word;
     end else if (current_hit && write_select) begin

@@ -4,6 +4,7 @@ module pbc_map_control
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // ACCEPTANCE
   input  logic accept_tile,
@@ -382,6 +383,7 @@ module pbc_map_control
 
   pbc_map_column u_column0 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_select(write_select[0]),
     .write_data(command_data),
     .slot_issue(slot_issue),
@@ -412,6 +414,7 @@ module pbc_map_control
   /* verilator lint_off PINCONNECTEMPTY */
   pbc_map_column u_column1 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_select(write_select[1]),
     .write_data(command_data),
     .slot_issue(slot_issue),
@@ -440,6 +443,7 @@ module pbc_map_control
 
   pbc_map_column u_column2 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_select(write_select[2]),
     .write_data(command_data),
     .slot_issue(slot_issue),
@@ -468,6 +472,7 @@ module pbc_map_control
 
   pbc_map_column u_column3 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_select(write_select[3]),
     .write_data(command_data),
     .slot_issue(slot_issue),

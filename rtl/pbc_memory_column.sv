@@ -52,6 +52,7 @@ module pbc_memory_column
 
   pbc_ambient u_ambient (
     .clk(clk),
+    .scan_en(scan_en),
     .valid1(slots.valid1),
     .valid2(slots.valid2),
     .replace2(slots.replace2),

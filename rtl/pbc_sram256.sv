@@ -118,16 +118,49 @@ module pbc_sram256 (
   assign macro_csb1 = collar_select ? ~collar_read1 : ~request1;
   assign macro_addr1 = collar_select ? collar_address : address1;
 
+  // MACRO CLOCK GATES
+  // Each port's clock pulses only in a cycle that selects the port. The macro
+  // holds dout while its clock is stopped, and the read-data flops load only
+  // in the cycle after a read.
+  logic written0;
+  logic macro_clock0;
+  logic macro_clock1;
+
+  // Port 0 also takes the edge after a write, which deselects it. A write
+  // left standing in the macro's input latches is otherwise taken by the
+  // macro model as a collision with any later port 1 read of that word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written0 <= 1'b0;
+    end else begin
+      written0 <= ~macro_csb0 & ~macro_web0;
+    end
+  end
+
+  pbc_clock_gate u_macro_gate0 (
+    .clk(clk),
+    .enable(~macro_csb0 | written0),
+    .test_enable(scan_en),
+    .gated_clock(macro_clock0)
+  );
+
+  pbc_clock_gate u_macro_gate1 (
+    .clk(clk),
+    .enable(~macro_csb1),
+    .test_enable(scan_en),
+    .gated_clock(macro_clock1)
+  );
+
   // MACRO
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0(clk),
+    .clk0(macro_clock0),
     .csb0(macro_csb0),
     .web0(macro_web0),
     .wmask0(4'hF),
     .addr0(macro_addr0),
     .din0(macro_din0),
     .dout0(macro_dout0),
-    .clk1(clk),
+    .clk1(macro_clock1),
     .csb1(macro_csb1),
     .addr1(macro_addr1),
     .dout1(macro_dout1)
