@@ -636,6 +636,10 @@ def read_tables(paths):
     return corners
 
 
+IDLE_SHARE = 0.01
+IDLE_EDGES = 1.0
+
+
 def net_currents(net, corner):
     """Average and RMS current of a net's whole load at one corner."""
     charge = net["load"] * corner["volts"]
@@ -644,13 +648,18 @@ def net_currents(net, corner):
     else:
         if net["rate"] is None:
             return None
+        # A net that the workload leaves nearly idle (map builds and BIST) is taken at one edge a
+        # cycle, the most that a register's output gives.
         edges = net["rate"]
+        if edges < IDLE_SHARE / corner["period"]:
+            edges = IDLE_EDGES / corner["period"]
     average = charge * edges
     if edges == 0.0:
         return 0.0, 0.0, 0.0
-    # A net switching at this edge rate is taken as a clock of half that frequency.
     frequency = edges / 2.0
-    rms = average * math.sqrt(2.0 / (frequency * net["slew"]))
+    # Each edge moves the charge in a triangular pulse as wide as the routed slew, so the RMS over
+    # the average is sqrt(4 / (3 edges t)), which is sqrt(2 / (3 f t)) for a clock.
+    rms = charge * math.sqrt(4.0 * edges / (3.0 * net["slew"]))
     return average, rms, frequency
 
 
@@ -961,7 +970,9 @@ def main():
                 shown.append((name, net, corner, average, rms, net_worst))
         lines.append("")
         lines.append(f"clock nets at two edges a cycle with every gate open, signal nets of x4 drivers and "
-                     f"larger at the workload's toggle rate from sign-off's activity; each wire and via carries "
+                     f"larger at the workload's toggle rate from sign-off's activity, or at one edge a cycle where the workload "
+                     f"leaves them below 1% of the clock; each edge a triangular pulse as wide as the routed slew; "
+                     f"each wire and via carries "
                      f"the load below it on the routed tree (the net's wire capacitance spread by length), "
                      f"and {len(whole_load)} nets whose pins the tree does not reach carry their whole load "
                      f"everywhere; the corner of the higher RMS current of {', '.join(sorted(corners))}")
