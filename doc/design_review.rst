@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. SP1 to SP6 come from a review of the spare-cell plan (specification, Spare cells), which worked the lattice and the counts at both levels, the ties and the checks that see the spares, and a fix of one new register through the metal-only ECO. Its first pass ended after SP1, and a second pass found SP2 to SP6. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+Before design work the plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and the timing, area and routing budgets. A second round worked further cases through the plan's packer, builder and prefetch rules, a review of the routed layout added L1, and the review of the structure for the 5.4 mm2 outline (specification, Structure for the 5.4 mm2 outline) added S1 to S9. B1 to B6 come from a review of the builder's fix for abandoned builds (specification, Map build timing), read against the interface note with the commonest cases first, then the abandon in every stage, reset, mode changes and two units per slice, then the flop, chain and timing budgets. C1 to C5 come from a review of the clock distribution plan (specification, Clock distribution), which worked the three modes, hold across branches and levels, the clock gates' enables, the SRAMs and the tracks of channel B through it. SP1 to SP6 come from a review of the spare-cell plan (specification, Spare cells), which worked the lattice and the counts at both levels, the ties and the checks that see the spares, and a fix of one new register through the metal-only ECO. Its first pass ended after SP1, and a second pass found SP2 to SP6. P1 to P11 come from a review of the power and current-density plan (specification, Power; Current density) against the requirements and the baseline of release 1.3.1, which recomputed the savings and worked the SRAM gates through a read, a write, MBIST and scan, the gates' enables, the trees' power and the check's currents. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,58 @@ Before design work the plan was reviewed against the requirements by working con
      - medium
      - The clock pins sit on the tie net, so the timer sees a constant and no register without a clock; no constraint names a spare. The plan lists how each check sees them.
      - sign-off's ``constrained``, ``crossings`` and ``structure`` checks at both levels
+   * - P1
+     - An SRAM port selected in one cycle and not in the next. The gate stops the macro's clock low, and the macro's control logic latches ``cs`` at the rising edge and holds the wordline and sense enable on while the clock is low, so the last row stays selected until the port's next edge. MBIST's port 1 pass reads a word on port 1 and writes it on port 0 a cycle later, and the ambient path reads on A port 1 at depth 2 and writes on A port 0 at depth 5. The testbench's SRAM models do not show it.
+     - high
+     - Each gated port takes one more edge after every selected cycle, with ``csb`` high, which deselects the port as the ungated clock did. A flop per port holds the select for that cycle.
+     - ``bist`` and ``workload`` on RTL and final netlists, the MBIST simulation on all 12 macros, and each SRAM gate's open share in ``make power-report``
+   * - P2
+     - The map entry gate's enable starts at ``pix_valid`` (3.6 ns input delay) and the gate, with 84 flops behind buffers, is clocked about 1.5 ns early, which leaves 3.2 to 3.4 ns for the 3.7 ns of logic that the plan gave.
+     - high
+     - The gate stays, and the routed layout is timed on it: sign-off's setup check covers the enable in every mode. Should it miss, ``current_word`` goes back to the ungated clock.
+     - sign-off's ``slack`` at the top, flat timing
+   * - P3
+     - The trees' bound of 40.8 mW. The plan's 42 mW after the gates leaves 1.2 mW to the leaf measure, but the top's leaves of more than twelve sinks are ``clkbuf_16`` for the clock-pin slew at tt, two ``clkbuf_8`` on half the load take as much as one ``clkbuf_16``, and swapping the top's 97 ungated ``clkbuf_16`` leaves would save about 1 mW.
+     - high
+     - The leaf measure is judged on both trees, the slice's 137 ``clkbuf_16`` leaves included, with a slew trial at tt, and the figures of each level are recorded.
+     - ``make clock-power`` (fails above 40.8 mW)
+   * - P4
+     - The block less the SRAMs at 162 mW. Recounted with 3 mW of leaves behind the new gates, the balance cells in front of the SRAM gates and the entry gate's fallback, the prediction is 160.6 to 162.2 mW, so the margin is not shown.
+     - medium
+     - The figure is measured on the routed layout, and the measures of P3 count toward it.
+     - ``make power-split``
+   * - P5
+     - The SRAM clock pin's depth. A gate that drives one leaf puts the pin five cells below ``clk`` against six for a register, so the balance adds ``clkbuf_2`` cells in front of the gates at the full clock, which cost power and scale unlike the gate between ss and ff.
+     - low
+     - The tree's balance takes the gates as any other branch; the cells it adds count in ``make clock-power`` and the skew at ff in flat timing.
+     - ``make clock-power``, flat timing's skew at ff
+   * - P6
+     - The check's RMS current counted the two edges of a cycle twice: it gave CV times the square root of 8f/t, where two triangular pulses of charge CV give the square root of 8f/3t, so the 409 fF gate buffer net read 2.01 for 1.16.
+     - medium
+     - Each edge is a triangular pulse as wide as the routed slew. On release 1.3.1's top, 7 clock nets are over (worst 1.163) against 66 before.
+     - ``make current-density`` on the baseline and on release 1.4
+   * - P7
+     - One ``inv_16`` signal net at 1.08, which the clock's rule would not cover.
+     - medium
+     - With the corrected pulse it reads 0.62.
+     - ``make current-density``
+   * - P8
+     - The edge via's 7.17 mA is more than the edge macro's own 6.2 mA, so most of it is grid current that crosses the ring between straps, and more cuts lower that path's resistance and draw more current through it.
+     - medium
+     - The cuts are sized from sign-off's currents on a layout with the change, with room for the ff scaling.
+     - ``make current-density`` on release 1.4's layouts
+   * - P9
+     - The LEF's limits hold at a junction temperature of 90 C, and the slow corner is at 100 C, where the limits would be about 0.7 of those at 90 C.
+     - low
+     - None. The slow corner is a timing corner, and the requirements give no junction temperature for lifetime, so the check takes the kit's limits at the temperature they state. Its report gives each ratio, so a derating can be read off.
+     - ``make current-density`` (ratios reported)
+   * - P10
+     - Map port 1, the prefetch, is selected in 99.05% of the cycles, so its gate saves 0.08 mW and costs more in its own cell and branch.
+     - low
+     - Map port 1 stays on an ungated leaf.
+     - ``make power-report``
+   * - P11
+     - The workload has no map build and no BIST, so the strong drivers of the builder's broadcasts and the BIST bus read no current, and the A ports, selected in 3.1% of its cycles, would be selected about 9.4% with one build a frame.
+     - low
+     - Strong-driver nets that the workload leaves below 1% of the clock are judged at one edge a cycle. The power bounds hold for the workload, as the Power section says.
+     - ``make current-density``

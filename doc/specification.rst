@@ -314,7 +314,7 @@ The partitions route on met1 to met4 with power straps and pins on met4. The top
 Clock distribution
 ------------------
 
-One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,773 registers, 89 clock gates (of which 24 clock the twelve SRAMs' pins, one each) and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
+One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,781 registers, 85 clock gates (of which 20 clock one SRAM pin each), the map macros' four prefetch clock pins and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
 
 The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. The leaves are ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``; with 24 flops and 260 um of wire it gives about 0.25 ns of slew at ss.
 
@@ -372,14 +372,14 @@ The slew target is about 0.2 ns at ss at every register and SRAM clock pin and a
 Clock gates
 ~~~~~~~~~~~
 
-The top's 89 gates are the 24 SRAM read gates (32 flops each), the 24 SRAM clock gates (one macro pin each), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+The top's 85 gates are the 24 SRAM read gates (32 flops each), the 20 SRAM clock gates (one macro pin each, every pin but the map macros' prefetch port), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
 A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
 
 SRAMs
 ~~~~~
 
-Each clock pin of every SRAM is driven by its own clock gate, which opens in the cycles in which the port is selected (Power, SRAM clock gates): ``clk0`` on the main edge in channel B, ``clk1`` on the read edge in channel A (row 1) or the top strip (row 2). The gate stands in the tree like any other gate, so the pin keeps the depth of the registers around it. The SRAMs read on the falling edge, so their clock arrives with the registers around them, and the read paths keep their half cycle.
+Each clock pin of the SRAMs but the map macros' prefetch port is driven by its own clock gate, which opens in the cycles in which the port is selected and the one after (Power, SRAM clock gates): ``clk0`` on the main edge in channel B, ``clk1`` on the read edge in channel A (row 1) or the top strip (row 2). The gate stands in the tree like any other gate, and the prefetch pins are sinks of the nearest tap's leaves like any register. The SRAMs read on the falling edge, so their clock arrives with the registers around them, and the read paths keep their half cycle.
 
 Slices
 ~~~~~~
@@ -694,10 +694,10 @@ The savings below are predicted from the baseline's figures, 5 uW for each regis
      - What it touches
      - Predicted saving
      - Cost
-   * - a gate on each SRAM clock pin, open in the cycles in which the port is selected
-     - 24 ``sdlclkp_4`` and 12 flops in the memory wrappers; both trees' SRAM leaves
-     - 47.7 mW on the eight accumulator macros (open 3.1%), 8.1 mW on map port 0 (6.2%), none on map port 1
-     - 560 um2; the SRAM pin moves from a leaf to a gate branch of the same depth; the gate's enable has about 5 ns
+   * - a gate on each accumulator clock pin and on map port 0, open in the cycles in which the port is selected and the one after
+     - 20 ``sdlclkp_4`` and 20 flops in the memory wrappers; the top tree's SRAM leaves
+     - about 46 mW on the eight accumulator macros (open about 6%), 7.6 mW on map port 0 (about 12%)
+     - 470 um2; the SRAM pin moves from a leaf to a gate branch; the gate's enable has about 5 ns
    * - gates on top registers that hold between packets, outside ambient gates and between map words
      - 30 ``sdlclkp_4``: 20 map slot words (32 flops each, open 19.8%), 4 map entry groups (84, 12.4%), 4 ambient tap delays (64, 3.1%), the configuration's reply stages (382, 0.6%) and the join register (83, 0%)
      - 7.6 mW of registers, and the leaves behind the gates, about 4 mW
@@ -722,19 +722,19 @@ These measures are left out:
 - The packer groups load in every cycle of 2x2 binning, and the SRAM wrappers' input registers, the collar's address and data and the builder's record stages (about 1,000 flops) load without a condition, so a gate would not close.
 - The slice's gates are open in 99% of the workload's cycles.
 
-The prediction is 297.2 - 55.8 - 7.6 - 4 + 1 = about 231 mW for the block, where the 54 gate cells take about 1 mW, and about 160 mW for the block less the SRAMs, against the bound of 162. The trees are predicted at about 42 mW with the gates' branches, so the bound of 40.8 mW needs the leaf measure as well.
+The prediction is 297.2 - 53.6 - 7.6 - 3 + 1 = about 234 mW for the block, where the 50 gate cells take about 1 mW, and about 161 mW for the block less the SRAMs, against the bound of 162, so the margin is small and is measured on the routed layout. The trees are predicted at about 43 mW with the gates' branches and the balance cells in front of the SRAM gates, so the bound of 40.8 mW needs the leaf measure as well. Map port 1, the prefetch, is selected in 99% of the cycles and stays ungated.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-A macro samples its inputs at the rising edge and drives ``dout`` after the falling edge of the same cycle. The gate is a latch that is open while the clock is low, so in a selected cycle it passes the whole pulse and the read completes in its half cycle. ``dout`` then holds while the clock is stopped, and the read-data flops load in the cycle after a read, as before. The enable is the port's select at the collar's multiplexer (``csb`` inverted), which comes from the wrapper's registers through two or three gates. Port 0 also takes one edge after each write, from a flop that holds the write for a cycle, because the SRAM's behavioural model keeps the last sampled write until its next edge and would read a later port 1 access of the same word as a collision. This costs 3 edges in the workload's 6,208 cycles.
+A macro samples its inputs at the rising edge and drives ``dout`` after the falling edge of the same cycle. The gate is a latch that is open while the clock is low, so in a selected cycle it passes the whole pulse and the read completes in its half cycle. The read-data flops load in the cycle after a read, as before, and the deselecting edge of that cycle leaves ``dout`` unchanged. The enable is the port's select at the collar's multiplexer (``csb`` inverted), which comes from the wrapper's registers through two or three gates, or the same select one cycle late from a flop. The macro latches ``cs`` at the rising edge and keeps the wordline and sense enable of the last row on while the clock is low, so a port that stopped after a selected cycle would hold its row open until its next edge, and a write on the other port to that word would meet it. The port therefore takes one more edge after every selected cycle, with ``csb`` high, which deselects it as the ungated clock did.
 
-Each macro gate stands in the top's tree as any other gate, one level below a side buffer, and drives its pin through one leaf, so the SRAM pin keeps the depth of the registers around it and the collar's hold does not change.
+Each macro gate stands in the top's tree as any other gate, one level below a side buffer, and drives its pin through one leaf. That puts the pin one cell above the registers around it, and the balance brings it level with them, so the collar's hold does not change.
 
 Power checks
 ~~~~~~~~~~~~
 
-Sign-off's power check gives the block's figure, and its goal holds it to 245 mW. ``make power-split`` subtracts the SRAMs' instances in the top's power report and the 60 mW of the budgets, and fails above 162 mW. ``make power-report`` gives both levels by unit and class, with each register's gate and its open share and each SRAM port's selected share. ``make clock-power`` fails above 40.8 mW whatever ``tb/pending`` lists.
+The bounds hold for the workload, whose 2,048-cycle subframes contain no map build and no BIST run. With one build a frame the accumulator ports would be selected in about 9% of the cycles. Sign-off's power check gives the block's figure, and its goal holds it to 245 mW. ``make power-split`` subtracts the SRAMs' instances in the top's power report and the 60 mW of the budgets, and fails above 162 mW. ``make power-report`` gives both levels by unit and class, with each register's gate and its open share and each SRAM port's selected share. ``make clock-power`` fails above 40.8 mW whatever ``tb/pending`` lists.
 
 Current density
 ---------------
@@ -763,13 +763,13 @@ The technology LEF gives each layer's limits at a junction temperature of 90 C:
 ``make current-density`` judges both levels after sign-off and fails on any ratio above 1:
 
 - Supply wires and vias carry sign-off's static currents at the workload, from its IR check. They are judged against the DC limit at those currents and again scaled by the standard cells' power at ff over tt (1.12 at the top, 1.13 in the slice), because the higher current decides. A wire's limit follows its drawn width, and a via's its cuts.
-- Clock nets are judged at two edges a cycle with every gate open, since BIST and map builds clock branches that the workload leaves idle. Each wire carries the charge of the load below it on the routed net, C times V for each edge, and its RMS current is the average times the square root of 2/(f t), with t the routed slew, about 8 for a 0.3 ns edge. The higher of tt and ff decides. Wires are judged against the AC limit, vias by their average against the DC limit.
-- Signal nets whose driver is x4 or larger are judged the same way at the workload's toggle rate.
+- Clock nets are judged at two edges a cycle with every gate open, since BIST and map builds clock branches that the workload leaves idle. Each wire carries the charge of the load below it on the routed net, C times V for each edge, and each edge is a triangular pulse as wide as the routed slew t, so the RMS current is the average times the square root of 2/(3 f t), about 4.5 for a 0.3 ns edge. The higher of tt and ff decides. Wires are judged against the AC limit, vias by their average against the DC limit.
+- Signal nets whose driver is x4 or larger are judged the same way at the workload's toggle rate, or at one edge a cycle where the workload leaves them below 1% of the clock (the builder's broadcasts and the BIST bus, which the workload does not run).
 
 In release 1.3.1 the slice passes (0.05 on its supply and 0.95 on its nets), and the top fails in two places (run record, Power baseline):
 
 - The met5 straps meet the met4 supply rings of the SRAMs (1.74 um wide) in single-cut vias, and sign-off's solver takes a macro's current in at the middle of each ring side, so the two straps beside the middle carry most of it. The vias at the edge macros carry up to 7.17 mA on VSS and 4.39 mA on VDD against 2.49 mA, 8.03 mA scaled, and 22 vias exceed the limit, 28 scaled.
-- The stubs where the trunk's and the leaves' nets leave a ``clkbuf_16`` are 0.14 um met1 or met2, and they carry the whole net's charge: up to 1.72 mA RMS against 0.854 mA on a 409 fF gate buffer net, with 66 clock nets over. One ``inv_16`` signal net reaches 1.08.
+- The stubs where the trunk's nets leave a ``clkbuf_16`` are 0.14 um met1 or met2, and they carry the whole net's charge: up to 0.99 mA RMS against 0.854 mA on a 409 fF gate buffer net, with 7 clock nets over (side, gate buffer, tap and slice feed nets of 310 to 409 fF).
 
 The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Each of the two crossings beside the middle of a bar gets a met5 pad along the bar with more via4 cuts, and the strap's own via stays, so the grid keeps every shape that it had. The clock's strong drivers get a routing rule with wider wires on met1 and met2, so that their stubs carry the charge. The release comparison admits the added grid shapes by name, with this reason.
 
@@ -804,4 +804,4 @@ Changes after the freeze:
 - ``bist_start`` passes a port register. A review of the landed layout found that the pin reached the map columns' prefetch enable through logic, as well as ``pix_ready`` and the BIST engine's clock gate, so its 4.27 ns budget held only because the pin stands over the control spine. The register makes a run start one cycle later (Moorhen-PBC interface note, Memory BIST). The change touches only the top, so the partition's layout and sign-off stand.
 - The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. Releases 1.1 and 1.1.1 made this change as an ECO on the routed layout of the frozen design (commit b6ff805). From release 1.2 it stands in ``rtl/``, the testbench and the reference model, and the top is laid out anew from them with the same floorplan, pins, grid and macro places. The partition is not touched by it.
 - ``STATUS[7]``, build abandoned, was added by release 1.3.1's metal-only ECO from the spare cells. From release 1.4 it stands in ``rtl/``, the testbench and the reference model, and both flops are ordinary registers of the top.
-- Release 1.4 adds the clock gates of the Power section: one on each SRAM clock pin and 30 on top registers that hold in most cycles of the workload, for the power bound that the baseline of release 1.3.1 showed to be missed. The function at every port and register is unchanged, and the locked testbench and model pass on it. The partition's RTL is not touched.
+- Release 1.4 adds the clock gates of the Power section: one on each SRAM clock pin but the map macros' prefetch port, and 30 on top registers that hold in most cycles of the workload, for the power bound that the baseline of release 1.3.1 showed to be missed. The function at every port and register is unchanged, and the locked testbench and model pass on it. The partition's RTL is not touched.
