@@ -454,3 +454,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - as release 1.3
      - block 297.20 mW, less the SRAMs 170.74 mW, trees 45.06 mW; current density top 2.880 (22 via4), slice 0.947
      - as release 1.3.1
+   * - `extraction_agreement <extraction_agreement.rst>`_, release 1.3.1's slice and a slice built with the open extractor and power recovery (main RTL of c99360e), ``signoff run --only timing,power``
+     - route repair, sign-off timing
+     - 0.230 (``pbc_slice``)
+     - 0
+     - 0.127 (``pbc_slice``)
+     - not judged
+     - not run
+     - slice cells 1.2% smaller by recovery
