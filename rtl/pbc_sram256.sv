@@ -118,37 +118,30 @@ module pbc_sram256 (
   assign macro_csb1 = collar_select ? ~collar_read1 : ~request1;
   assign macro_addr1 = collar_select ? collar_address : address1;
 
-  // MACRO CLOCK GATES
-  // Each port's clock pulses only in a cycle that selects the port. The macro
-  // holds dout while its clock is stopped, and the read-data flops load only
-  // in the cycle after a read.
-  logic written0;
+  // MACRO CLOCK GATE
+  // Port 0 is clocked in a cycle that selects it and in the cycle after,
+  // whose edge samples csb high and deselects the port. The macro keeps the
+  // wordline of a selected port on until that port's next edge, which would
+  // otherwise leave the row on port 0's bitlines while the clock is stopped.
+  // Port 1 is selected in nearly every cycle and runs on the ungated clock.
+  logic accessed0;
   logic macro_clock0;
-  logic macro_clock1;
 
-  // Port 0 also takes the edge after a write, which deselects it. A write
-  // left standing in the macro's input latches is otherwise taken by the
-  // macro model as a collision with any later port 1 read of that word.
+  // Set in reset, so that the port is clocked deselected throughout a reset
+  // and an access cut short by it is closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written0 <= 1'b0;
+      accessed0 <= 1'b1;
     end else begin
-      written0 <= ~macro_csb0 & ~macro_web0;
+      accessed0 <= ~macro_csb0;
     end
   end
 
   pbc_clock_gate u_macro_gate0 (
     .clk(clk),
-    .enable(~macro_csb0 | written0),
+    .enable(~macro_csb0 | accessed0),
     .test_enable(scan_en),
     .gated_clock(macro_clock0)
-  );
-
-  pbc_clock_gate u_macro_gate1 (
-    .clk(clk),
-    .enable(~macro_csb1),
-    .test_enable(scan_en),
-    .gated_clock(macro_clock1)
   );
 
   // MACRO
@@ -160,7 +153,7 @@ module pbc_sram256 (
     .addr0(macro_addr0),
     .din0(macro_din0),
     .dout0(macro_dout0),
-    .clk1(macro_clock1),
+    .clk1(clk),
     .csb1(macro_csb1),
     .addr1(macro_addr1),
     .dout1(macro_dout1)

@@ -100,34 +100,37 @@ module pbc_sram512 (
   assign macro_addr1 = collar_select ? collar_address : address1;
 
   // MACRO CLOCK GATES
-  // Each port's clock pulses only in a cycle that selects the port. The macro
-  // holds dout while its clock is stopped, and the read-data flops load only
-  // in the cycle after a read.
-  logic written0;
+  // Each port is clocked in a cycle that selects it and in the cycle after,
+  // whose edge samples csb high and deselects the port. The macro keeps the
+  // wordline of a selected port on until that port's next edge, so without it
+  // a port 0 write could meet a port 1 wordline left on in the same row.
+  logic accessed0;
+  logic accessed1;
   logic macro_clock0;
   logic macro_clock1;
 
-  // Port 0 also takes the edge after a write, which deselects it. A write
-  // left standing in the macro's input latches is otherwise taken by the
-  // macro model as a collision with any later port 1 read of that word.
+  // Set in reset, so that the ports are clocked deselected throughout a reset
+  // and an access cut short by it is closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written0 <= 1'b0;
+      accessed0 <= 1'b1;
+      accessed1 <= 1'b1;
     end else begin
-      written0 <= ~macro_csb0 & ~macro_web0;
+      accessed0 <= ~macro_csb0;
+      accessed1 <= ~macro_csb1;
     end
   end
 
   pbc_clock_gate u_macro_gate0 (
     .clk(clk),
-    .enable(~macro_csb0 | written0),
+    .enable(~macro_csb0 | accessed0),
     .test_enable(scan_en),
     .gated_clock(macro_clock0)
   );
 
   pbc_clock_gate u_macro_gate1 (
     .clk(clk),
-    .enable(~macro_csb1),
+    .enable(~macro_csb1 | accessed1),
     .test_enable(scan_en),
     .gated_clock(macro_clock1)
   );
