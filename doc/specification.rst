@@ -771,7 +771,7 @@ In release 1.3.1 the slice passes (0.05 on its supply and 0.95 on its nets), and
 - The met5 straps meet the met4 supply rings of the SRAMs (1.74 um wide) in single-cut vias, and sign-off's solver takes a macro's current in at the middle of each ring side, so the two straps beside the middle carry most of it. The vias at the edge macros carry up to 7.17 mA on VSS and 4.39 mA on VDD against 2.49 mA, 8.03 mA scaled, and 22 vias exceed the limit, 28 scaled.
 - The stubs where the trunk's nets leave a ``clkbuf_16`` are 0.14 um met1 or met2, and they carry the whole net's charge: up to 0.99 mA RMS against 0.854 mA on a 409 fF gate buffer net, with 7 clock nets over (side, gate buffer, tap and slice feed nets of 310 to 409 fF).
 
-The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Each of the two crossings beside the middle of a bar gets a met5 pad along the bar with more via4 cuts, and the strap's own via stays, so the grid keeps every shape that it had. The clock's strong drivers get a routing rule with wider wires on met1 and met2, so that their stubs carry the charge. The release comparison admits the added grid shapes by name, with this reason.
+The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Where a strap crosses a bar of its own net within 30 um of the bar's middle, its single-cut via is replaced by one column of cuts along the bar at the same point, eleven on an SRAM ring side and three on a slice strap. The SRAM's own met4 stands 0.3 um from either side of its ring, so the column cannot be wider. Where such a ring side is the first met4 under the strap from the die's edge (A0, A1, A6 and A7 on VSS), a met5 piece as tall as the column runs from it to the edge, so that the feed reaches the column directly. The solver takes one via as one connection, so the cuts must stand in one via, not beside it. The straps, their other vias and the feed points are unchanged, and the release comparison admits the replaced vias and the added pieces by name, with this reason. The clock's strong drivers get a routing rule with wider wires on met1 and met2, so that their stubs carry the charge.
 
 Budgets
 -------
