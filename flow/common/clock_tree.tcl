@@ -1,12 +1,12 @@
 # Clock tree cells and nets placed by the flow's own plan. The trunk, taps and gate drivers are
-# clkbuf_16, and so are the leaves of more than twelve sinks, since sign-off holds the slew at a
-# register's clock pin to 0.15 ns at the typical corner and a clkbuf_8 with 24 flops gave 0.19 ns.
-# Lighter leaves are clkbuf_8. Each level so has about one delay per load, and the levels scale
-# alike from one corner to another. The cells that balance the tree are clkbuf_2, which switch
-# little power.
+# clkbuf_16 and the leaves mostly clkbuf_8, which switches about half the internal power. A leaf
+# whose load gives more than clock_leaf_slew at the slow corner on placement estimates becomes a
+# clkbuf_16, since sign-off holds the slew at a register's clock pin to 0.15 ns at the typical
+# corner, and a clkbuf_8 with 24 flops gave 0.19 ns there. The cells that balance the tree are
+# clkbuf_2, which switch little power.
 set clock_tree_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_light 12
+set clock_leaf_slew 0.185
 
 proc clock_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -121,8 +121,7 @@ proc leaf_buffers {name sinks leaf_fanout} {
     set index 0
     foreach group [leaf_groups $sinks $leaf_fanout $::leaf_span] {
         lassign [sinks_centre $group] x y
-        set cell [expr {[llength $group] > $::clock_leaf_light ? $::clock_tree_cell : $::clock_leaf_cell}]
-        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] ${name}_leaf_$index]
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_leaf_cell] ${name}_leaf_$index]
         $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create [ord::get_db_block] ${name}_leaf_${index}_out]
@@ -147,9 +146,10 @@ proc local_tree {name driver sinks leaf_fanout} {
 
 # Tree behind a clock gate. A gate with up to two leaves within 150 um drives them itself. Another drives
 # cells beside it, so that the weak gate cell drives no wire, each of which drives up to
-# DRIVER_FANOUT leaves of one part of the gate's sinks. A driver's cell follows the way to its part,
-# so that near parts are not clocked before far ones: clkbuf_4 within 150 um, clkbuf_8 within
-# 350 um, clkbuf_16 beyond.
+# DRIVER_FANOUT leaves of one part of the gate's sinks. A driver's cell follows the way to the
+# farthest leaf of its part, so that near parts are not clocked before far ones: clkbuf_4 within
+# 150 um, clkbuf_8 within 350 um, clkbuf_16 beyond. A part whose centre lay near the gate but whose
+# leaves spread 430 um got a clkbuf_4, and its far leaf saw 0.82 ns of slew at the slow corner.
 proc gate_tree {name gate gated_net sinks leaf_fanout driver_fanout} {
     set inputs [leaf_buffers $name $sinks $leaf_fanout]
     lassign [sink_point [$gate findITerm GCLK]] x y
@@ -167,8 +167,11 @@ proc gate_tree {name gate gated_net sinks leaf_fanout driver_fanout} {
     set count [expr {([llength $inputs] + $driver_fanout - 1) / $driver_fanout}]
     set index 0
     foreach group [split_sinks $inputs $count] {
-        lassign [sinks_centre $group] group_x group_y
-        set way [expr {abs($group_x - $x) + abs($group_y - $y)}]
+        set way 0.0
+        foreach input $group {
+            lassign [sink_point $input] input_x input_y
+            set way [expr {max($way, abs($input_x - $x) + abs($input_y - $y))}]
+        }
         set cell [expr {$way < 150 ? "sky130_fd_sc_hd__clkbuf_4" : $way < 350 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
         set net [clock_buffer ${name}_driver_$index $x $y $gated_net $cell]
         foreach input $group {
@@ -176,6 +179,36 @@ proc gate_tree {name gate gated_net sinks leaf_fanout driver_fanout} {
         }
         incr index
     }
+}
+
+# Leaves sized by load at the slow corner: a clkbuf_4 where the net carries at most
+# clock_light_load, which gives about the delay of a clkbuf_8 with a leaf's usual 30 to 40 fF, and a
+# clkbuf_16 where the slew at any sink passes clock_leaf_slew. Returns the counts of both.
+set clock_light_cell sky130_fd_sc_hd__clkbuf_4
+set clock_light_load 20e-15
+proc size_leaves {} {
+    set light 0
+    set heavy 0
+    set scene [sta::find_scene slow]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_*_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne $::clock_leaf_cell} continue
+        set net [[$inst findITerm X] getNet]
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+            }
+        }
+        if {[[sta::find_net [$net getName]] capacitance $scene max] <= $::clock_light_load} {
+            $inst swapMaster [[ord::get_db] findMaster $::clock_light_cell]
+            incr light
+        } elseif {$slew > $::clock_leaf_slew} {
+            $inst swapMaster [[ord::get_db] findMaster $::clock_tree_cell]
+            incr heavy
+        }
+    }
+    return [list $light $heavy]
 }
 
 # Sinks behind a cell of the tree: register and SRAM clock pins and the slices' clock pins, found
@@ -201,14 +234,19 @@ proc sinks_below {inst} {
     return $sinks
 }
 
-# Branches of the tree: its taps, the clock gates and the clock pins of the partitions, whose
-# master CLOCK_PARTITION names, or the buffer that drives such a pin alone
+# Branches of the tree: its taps, the clock gates that do not hang on a tap, and the clock pins of
+# the partitions, whose master CLOCK_PARTITION names, or the buffer that drives such a pin alone
 set clock_partition pbc_slice
 proc clock_branches {} {
     set branches {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[string match clock_tap_* [$inst getName]] || [string match *dlclkp* [$master getName]]} {
+        if {[string match clock_tap_* [$inst getName]]} {
+            lappend branches [list $inst ""]
+        } elseif {[string match *dlclkp* [$master getName]]} {
+            # A gate on a tap is balanced with the tap's own sinks.
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match clock_tap_* [[$driver getInst] getName]]} continue
             lappend branches [list $inst ""]
         } elseif {[string match clock_slice_pin_* [$inst getName]]} {
             lappend branches [list $inst ""]

@@ -102,13 +102,13 @@ add_taps row2_ 4 $spine_x $row2_bottom $spine_x $row2_top $row2 $row2_side
 
 # SINKS
 # The slices' pins hang on the slice feed of their side, and every other sink joins the nearest
-# tap, the top strip's sinks through the gaps of row 2. Each leaf buffer drives up to 24 sinks
+# tap, the top strip's sinks through the gaps of row 2. Each leaf buffer drives up to 16 sinks
 # within 200 um. A clock gate stands one level below a side buffer, so that its sinks keep the
 # taps' depth. It drives up to two near leaves itself, or else buffers beside it that drive up to
 # four leaves each. The gates of a channel's segment hang on a gate buffer of their own at the hub
 # and move onto the channel's middle line, so that its net has no long stubs. The gates of the
 # spine's rows hang on the row's side net and move onto the spine's centre line.
-set leaf_fanout 24
+set leaf_fanout 16
 proc nearest_tap {x y} {
     set best ""
     dict for {name tap} $::taps {
@@ -137,6 +137,7 @@ foreach iterm $sinks {
         }
     }
 }
+set port_gate_taps [dict create]
 foreach gate $gates {
     lassign $gate iterm tap_name
     set inst [$iterm getInst]
@@ -146,6 +147,19 @@ foreach gate $gates {
         if {[$sink isInputSignal]} {
             lappend gated_sinks $sink
         }
+    }
+
+    # A gate that clocks a single SRAM pin stands in a leaf's place, beside the pin on the pin's
+    # nearest tap, and drives the pin itself. On a gate buffer it came 1 to 1.4 ns early, and its
+    # pads and wire there slowed the gate buffers' long nets past the slew that flat timing allows.
+    if {[llength $gated_sinks] == 1 && [[[[lindex $gated_sinks 0] getInst] getMaster] isBlock]} {
+        lassign [sink_point [lindex $gated_sinks 0]] pin_x pin_y
+        set units [$block getDbUnitsPerMicron]
+        $inst setLocation [expr {round($pin_x * $units)}] [expr {round($pin_y * $units)}]
+        set tap_name [nearest_tap $pin_x $pin_y]
+        $iterm connect [lindex [dict get $taps $tap_name] 2]
+        dict set port_gate_taps $tap_name 1
+        continue
     }
     foreach sink $gated_sinks {
         $sink disconnect
@@ -167,13 +181,18 @@ foreach gate $gates {
 # LEAVES
 dict for {name tap} $taps {
     set tap_inst [$block findInst clock_tap_$name]
-    if {[llength [lindex $tap 5]] == 0} {
+    if {[llength [lindex $tap 5]] == 0 && ![dict exists $port_gate_taps $name]} {
         odb::dbNet_destroy [lindex $tap 2]
         odb::dbInst_destroy $tap_inst
         continue
     }
     local_tree clock_local_$name [lindex $tap 2] [lindex $tap 5] $leaf_fanout
 }
+
+# LEAF SIZES
+estimate_parasitics -placement
+lassign [size_leaves] light heavy
+puts "clock leaves: $light of clkbuf_8 become clkbuf_4 and $heavy clkbuf_16 for their load"
 
 # TRUNK ROUTING
 # The trunk nets run on met4 and met5 at twice the layers' spacing, which takes the coupling to

@@ -129,18 +129,22 @@ proc buffer_groups {pins limit span cell name} {
 }
 
 # Leaves
-# One leaf buffer drives at most 20 registers of one gate within 200 um.
+# One leaf buffer drives at most 20 registers of one gate within 200 um. Leaves start as clkbuf_8,
+# which switches about half the internal power of a clkbuf_16, so that the latest leaf that the
+# balance aims at is one of those. The sizing below takes a clkbuf_16 only where a leaf's load
+# needs it.
 set leaf_size 20
 set leaf_span 200.0
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaves {}
 foreach gate [$block getInsts] {
     if {[is_clock_gate $gate]} {
         lappend leaves {*}[buffer_groups [load_pins [[$gate findITerm GCLK] getNet]] $leaf_size $leaf_span \
-            $clock_buffer clk_leaf]
+            $leaf_buffer clk_leaf]
     }
 }
 set free_registers [lmap pin [load_pins $port_net] {expr {[is_clock_gate [$pin getInst]] ? [continue] : $pin}}]
-set free_leaves [buffer_groups $free_registers $leaf_size $leaf_span $clock_buffer clk_free_leaf]
+set free_leaves [buffer_groups $free_registers $leaf_size $leaf_span $leaf_buffer clk_free_leaf]
 lappend leaves {*}$free_leaves
 
 # Gate copies
@@ -311,19 +315,28 @@ proc pad_heads {heads leaves targets} {
 
 # Each gate or buffer of free registers, with its branch and first pad, takes the sizes that clock
 # its leaves latest within their targets, and then each leaf the size that does so for its
-# registers, the smaller size where two come within 10 ps of each other. Slews stay within 0.16 ns,
-# or else the fastest sizes are taken.
+# registers, the smaller size where two come within 10 ps of each other. Slews stay within
+# clock_size_slew, or else the fastest sizes are taken, or the sharpest where none keeps the bound.
+# A bound of 0.16 ns at the leaves' own pins on these estimates gave 0.115 ns at the registers at
+# sign-off's typical corner, where 0.15 ns is allowed, so 0.185 ns at the registers leaves some
+# 15 ps in hand there.
+set clock_size_slew 0.185
 proc choose_sizes {cells ladders measure target} {
     set chosen {}
     set chosen_arrival 0.0
     set fastest [lmap cell $cells {[$cell getMaster] getName}]
     set fastest_arrival 1e9
+    set sharpest_slew 1e9
     foreach combination [combinations $ladders] {
         foreach cell $cells master $combination {
             $cell swapMaster [[ord::get_db] findMaster $master]
         }
         lassign [{*}$measure] arrival slew
-        if {$slew > 0.16} {
+        if {$fastest_arrival == 1e9 && $slew < $sharpest_slew} {
+            set fastest $combination
+            set sharpest_slew $slew
+        }
+        if {$slew > $::clock_size_slew} {
             continue
         }
         if {$arrival <= $target && $arrival > $chosen_arrival + 0.01} {
@@ -365,8 +378,14 @@ proc head_measure {cells leaves} {
     return [list $arrival $slew]
 }
 
+# A leaf's slew is taken at its registers, since a far register of a clkbuf_8 sees much more than
+# the leaf's own pin.
 proc leaf_measure {leaf} {
-    return [list [leaf_arrival $leaf] [get_property [output_pin $leaf] slew_max_rise]]
+    set slew [get_property [output_pin $leaf] slew_max_rise]
+    foreach pin [load_pins [[$leaf findITerm X] getNet]] {
+        set slew [expr {max($slew, [get_property [get_pins [pin_name $pin]] slew_max_rise])}]
+    }
+    return [list [leaf_arrival $leaf] $slew]
 }
 
 proc trim_leaves {leaves targets} {
