@@ -151,3 +151,31 @@ proc check_route {report} {
     }
     puts "route: no violation, every net with two pins or more has wires"
 }
+
+# ANTENNA PINS
+# The open router's antenna check of the session's layout, whose rules sign-off applies. Returns
+# each violated gate pin as a pair of net and instance.
+proc open_antenna_pins {stage} {
+    save_def ${stage}_antenna
+    set def $::level_dir/${stage}_antenna.def
+    set report $::level_dir/reports/${stage}_antenna_open.rpt
+    exec env ANTENNA_DEF=$def ANTENNA_REPORT=$report \
+        openroad -no_init -no_splash -exit flow/common/antenna_check.tcl >@ stdout 2>@ stderr
+    file delete $def
+    set channel [open $report]
+    set pins {}
+    set net ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> instance]} {
+            set pin $instance
+        } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $pins} {
+            lappend pins [list $net $pin]
+        }
+    }
+    close $channel
+    return $pins
+}
