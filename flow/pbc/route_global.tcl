@@ -19,7 +19,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+# Hold keeps only the floor here. With 0.1 ns the repair put about 800 buffers on the pixel inputs
+# into the slices, whose misses were under 0.04 ns, and they crowded the pin band below the slices
+# until the incremental route stopped (633% of the tracks near x = 1228 um). The repair after
+# routing times sign-off's own extraction and mends what is left.
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 
