@@ -129,7 +129,8 @@ puts "met4 straps cut out of [llength $gaps] gaps between SRAMs: $cut shapes"
 # ring side, a slice's strap), so the met5 straps of that net next to the middle carry nearly all
 # of it. Through a single via4 cut the SRAMs' entries reached 7.2 mA against the LEF's 2.49 mA a
 # cut. The via of every strap within 30 um of a bar's middle is therefore replaced by a column of
-# cuts along the bar: eleven on an SRAM ring side and three on a slice strap. One via, not several
+# four cuts along the bar. Eleven cuts on a ring side took the met5 tracks over the macros' middle
+# rows and left 219 gcell edges over capacity in the channels. One via, not several
 # side by side, because the solver joins vias that stand this close and counts only one of them.
 # The ring sides take one column only, since the SRAM's own met4 stands 0.6 um from either side.
 set tech [ord::get_db_tech]
@@ -158,7 +159,7 @@ proc entry_via {name rows width} {
     $via setViaParams $params
     return $via
 }
-set ring_via [entry_via sram_ring_entry_via 11 [expr {round(1.74 * $units)}]]
+set ring_via [entry_via sram_ring_entry_via 4 [expr {round(1.74 * $units)}]]
 set strap_via [entry_via slice_strap_entry_via 3 [expr {round(1.6 * $units)}]]
 
 # Supply bars of the macros on met4, each with its via, and every met4 shape that could stand
