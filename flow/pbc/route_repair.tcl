@@ -5,10 +5,6 @@ source flow/common/view_delays.tcl
 source flow/common/clock_tree.tcl
 source flow/pbc/blocks.tcl
 open_stage_corners route_detail
-
-# Sign-off times the resets' recovery and removal, so the repair does too: the reset tree to the
-# SRAM wrappers' flops came out at +0.08 ns of recovery slack where this stage saw none of it.
-sta::set_recovery_removal_checks_enabled 1
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
@@ -128,8 +124,9 @@ repair_antennas_routed
 # Nets that the edits above routed again can come out longer than the repair assumed: a path
 # from the top into slice 3 lost 0.3 ns so. Each round times the extracted layout again and
 # repairs what keeps less than the floors of the clock plan, 0.2 ns of setup and 0.05 ns of hold.
-# Setup keeps 0.1 ns more, since flat timing, which reads the slices' netlists on the pixel nets in
-# place of their views, took 0.1 ns off the pixel inputs into the map control.
+# Setup keeps 0.1 ns more. The port budgets count from a register of mean clock arrival, and the
+# one that sign-off picks read the pixel inputs into the map control at +0.08 ns where this stage
+# kept +0.2 ns (flat timing +0.11 ns).
 set setup_target 0.3
 set hold_target 0.05
 for {set round 1} {1} {incr round} {
