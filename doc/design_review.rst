@@ -235,7 +235,7 @@ Before design work the plan was reviewed against the requirements by working con
    * - P3
      - The trees' bound of 40.8 mW. The plan's 42 mW after the gates leaves 1.2 mW to the leaf measure, but the top's leaves of more than twelve sinks are ``clkbuf_16`` for the clock-pin slew at tt, two ``clkbuf_8`` on half the load take as much as one ``clkbuf_16``, and swapping the top's 97 ungated ``clkbuf_16`` leaves would save about 1 mW.
      - high
-     - The leaf measure is judged on both trees, the slice's 137 ``clkbuf_16`` leaves included, with a slew trial at tt, and the figures of each level are recorded.
+     - Both trees build their leaves as ``clkbuf_8`` of at most 16 sinks and size them on placement estimates (``clkbuf_4`` up to 20 fF, ``clkbuf_16`` where a sink's slew passes 0.185 ns at ss), and the SRAM clock gates stand at their pins on the taps, which took most of the balance cells off the gate buffers. The top's leaves went from 408 ``clkbuf_16`` and 161 ``clkbuf_8`` to about 106, 571 and 70 ``clkbuf_4``; the slice gained 0.16 mW.
      - ``make clock-power`` (fails above 40.8 mW)
    * - P4
      - The block less the SRAMs at 162 mW. Recounted with 3 mW of leaves behind the new gates, the balance cells in front of the SRAM gates and the entry gate's fallback, the prediction is 160.6 to 162.2 mW, so the margin is not shown.
@@ -245,7 +245,7 @@ Before design work the plan was reviewed against the requirements by working con
    * - P5
      - The SRAM clock pin's depth. A gate that drives one leaf puts the pin five cells below ``clk`` against six for a register, so the balance adds ``clkbuf_2`` cells in front of the gates at the full clock, which cost power and scale unlike the gate between ss and ff.
      - low
-     - The tree's balance takes the gates as any other branch; the cells it adds count in ``make clock-power`` and the skew at ff in flat timing.
+     - A gate that clocks a single SRAM pin stands at the pin, hung on the nearest tap in a leaf's place, and drives the pin, so the pin has a register's depth. Hung on a gate buffer these gates came 1 to 1.4 ns early and took 2 to 5 balance cells each.
      - ``make clock-power``, flat timing's skew at ff
    * - P6
      - The check's RMS current counted the two edges of a cycle twice: it gave CV times the square root of 8f/t, where two triangular pulses of charge CV give the square root of 8f/3t, so the 409 fF gate buffer net read 2.01 for 1.16.

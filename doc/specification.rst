@@ -316,7 +316,7 @@ Clock distribution
 
 One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,781 registers, 85 clock gates (of which 20 clock one SRAM pin each), the map macros' four prefetch clock pins and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
 
-The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. The leaves are ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``; with 24 flops and 260 um of wire it gives about 0.25 ns of slew at ss.
+The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves mostly ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. A leaf drives up to 16 sinks within 200 um. It is built as a ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``, and is then sized on placement estimates at ss: a ``clkbuf_4`` where its net carries at most 20 fF, whose delay there is that of a ``clkbuf_8`` with 30 to 40 fF, and a ``clkbuf_16`` where the slew at a sink passes 0.185 ns, so that sign-off's clock-pin slew of 0.15 ns at tt keeps its margin. Two ``clkbuf_8`` on half the load each take as much internal power as one ``clkbuf_16``, so a heavy leaf is not split.
 
 Top tree
 ~~~~~~~~
@@ -337,17 +337,17 @@ Top tree
      - at the spine's centre, hub A at the foot of channel A and hub B beside it, whose net climbs the spine to channel B
      - the side buffers of channel A and row 1 (hub A), of channel B and row 2 (hub B), and the gate buffers
    * - slice feeds
-     - 2
+     - 4
      - at hub A
-     - the clock pins of slices 0 and 1 (west) and 2 and 3 (east), along the foot of channel A
+     - each the clock pin of one slice, along the foot of channel A; one feed for two slices took 362 fF, which its output stub could not carry (Current density)
    * - sides
      - 4 channel sides, 2 rows
      - at the hubs
      - a channel side drives the segment buffers of its inner and outer half, a row side its row's segment
    * - gate buffers
-     - 8
+     - 16
      - at the hubs
-     - the clock gates of one segment's taps, moved onto the channel's middle line
+     - the clock gates of the three taps of one half of a segment, moved onto the channel's middle line; one for the whole segment took up to 394 fF
    * - segments
      - 8 in the channels, 2 in the rows
      - on the channel's middle line, the inner one in the middle of its half and the outer one where the halves meet, or at the foot of the row
@@ -357,9 +357,9 @@ Top tree
      - on the segment
      - the leaf buffers of the sinks nearest to the tap, the top strip's through the gaps of row 2
    * - leaves
-     - about 600
+     - about 750
      - in the middle of their sinks
-     - up to 24 register or SRAM clock pins within 200 um (x plus y)
+     - up to 16 register or SRAM clock pins within 200 um (x plus y)
    * - balance cells
      - about 150
      - in series at the input of an early branch, or of a part of the tree that is early as a whole
@@ -372,7 +372,7 @@ The slew target is about 0.2 ns at ss at every register and SRAM clock pin and a
 Clock gates
 ~~~~~~~~~~~
 
-The top's 85 gates are the 24 SRAM read gates (32 flops each), the 20 SRAM clock gates (one macro pin each, every pin but the map macros' prefetch port), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+The top's 85 gates are the 24 SRAM read gates (32 flops each), the 20 SRAM clock gates (one macro pin each, every pin but the map macros' prefetch port), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to the farthest leaf of its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. A gate that clocks a single SRAM pin stands instead at the pin, on the tap nearest to it in a leaf's place, and drives the pin itself, which gives the pin a register's depth. Hung on a gate buffer, these gates came 1 to 1.4 ns early and took up to five balance cells each, whose load slowed the gate buffers' long nets. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
 A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
 
@@ -443,7 +443,7 @@ Slice tree
 The slice's pin is on its top edge, 389 um from its west side. Of its 2,429 registers 2,305 sit behind its 53 gates: 32 settings-table entries of 12 registers, eight settings set gates of 8 or 17, eight normalization units of about 80, and the input (256), pair (152), adder (175), output (104) and settings active-set (484) gates. So the slice's tree is planned around its gates, five cells deep from the pin:
 
 - seven root buffers stand side by side just inside the pin, each driving two neighbouring taps of twelve on a met3/met4 spine along the slice's middle (the two outermost taps a root each, since their trunks are the longest), and each tap feeds the gates of one twelfth of the slice from west to east
-- each gate drives one branch buffer, which drives leaf buffers of at most 20 registers of that gate within 200 um, none more than 150 um from its leaf, since a register 240 um off its leaf passed sign-off's 0.15 ns clock-pin slew at tt
+- each gate drives one branch buffer, which drives leaf buffers of at most 20 registers of that gate within 200 um, none more than 150 um from its leaf, since a register 240 um off its leaf passed sign-off's 0.15 ns clock-pin slew at tt; the leaves are built as ``clkbuf_8`` and sized so that the slew at their registers stays within 0.185 ns at ss
 - a gate whose branch would drive more than eight leaves or span more than 150 um is copied, each copy with the same enable, test enable and clock, and stands halfway between its leaves and the spine, so that no gate drives a long wire
 - the 124 ungated registers get a small buffer in the place of a gate, so that every register is five cells below the pin (root, tap, gate, branch, leaf)
 - early gates get ``clkbuf_1`` cells in series at their input, and each gate's path is sized on the slow extraction rules so that its leaves come with the latest, except the ungated registers that face the ports, which aim halfway between the mean and the latest so that the feedthrough's inputs keep their hold
@@ -722,7 +722,7 @@ These measures are left out:
 - The packer groups load in every cycle of 2x2 binning, and the SRAM wrappers' input registers, the collar's address and data and the builder's record stages (about 1,000 flops) load without a condition, so a gate would not close.
 - The slice's gates are open in 99% of the workload's cycles.
 
-The prediction is 297.2 - 53.6 - 7.6 - 3 + 1 = about 234 mW for the block, where the 50 gate cells take about 1 mW, and about 161 mW for the block less the SRAMs, against the bound of 162, so the margin is small and is measured on the routed layout. The trees are predicted at about 43 mW with the gates' branches and the balance cells in front of the SRAM gates, so the bound of 40.8 mW needs the leaf measure as well. Map port 1, the prefetch, is selected in 99% of the cycles and stays ungated.
+The routed layout of release 1.4 takes 225.5 mW, and 154.1 mW less the SRAMs, with the trees at 40.42 mW (run record, Release 1.4). The prediction was 297.2 - 53.6 - 7.6 - 3 + 1 = about 234 mW for the block, where the 50 gate cells take about 1 mW, and about 161 mW for the block less the SRAMs, against the bound of 162, so the margin is small and is measured on the routed layout. The trees are predicted at about 43 mW with the gates' branches and the balance cells in front of the SRAM gates, so the bound of 40.8 mW needs the leaf measure as well. Map port 1, the prefetch, is selected in 99% of the cycles and stays ungated.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -771,7 +771,7 @@ In release 1.3.1 the slice passes (0.05 on its supply and 0.95 on its nets), and
 - The met5 straps meet the met4 supply rings of the SRAMs (1.74 um wide) in single-cut vias, and sign-off's solver takes a macro's current in at the middle of each ring side, so the two straps beside the middle carry most of it. The vias at the edge macros carry up to 7.17 mA on VSS and 4.39 mA on VDD against 2.49 mA, 8.03 mA scaled, and 22 vias exceed the limit, 28 scaled.
 - The stubs where the trunk's nets leave a ``clkbuf_16`` are 0.14 um met1 or met2, and they carry the whole net's charge: up to 0.99 mA RMS against 0.854 mA on a 409 fF gate buffer net, with 7 clock nets over (side, gate buffer, tap and slice feed nets of 310 to 409 fF).
 
-The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Where a strap crosses a bar of its own net within 30 um of the bar's middle, its single-cut via is replaced by one column of cuts along the bar at the same point, eleven on an SRAM ring side and three on a slice strap. The SRAM's own met4 stands 0.3 um from either side of its ring, so the column cannot be wider. Where such a ring side is the first met4 under the strap from the die's edge (A0, A1, A6 and A7 on VSS), a met5 piece as tall as the column runs from it to the edge, so that the feed reaches the column directly. The solver takes one via as one connection, so the cuts must stand in one via, not beside it. The straps, their other vias and the feed points are unchanged, and the release comparison admits the replaced vias and the added pieces by name, with this reason. The clock's strong drivers get a routing rule with wider wires on met1 and met2, so that their stubs carry the charge.
+The grid therefore changes where the met5 straps cross the macros' met4 supply bars. Where a strap crosses a bar of its own net within 30 um of the bar's middle, its single-cut via is replaced by one column of cuts along the bar at the same point, four on an SRAM ring side and three on a slice strap. Eleven cuts on a ring side took the met5 tracks over the macros' middle rows and left 219 gcell edges over capacity in the channels, and three left two entries at 1.04 of the limit at ff. The SRAM's own met4 stands 0.3 um from either side of its ring, so the column cannot be wider. Where such a ring side is the first met4 under the strap from the die's edge (A0, A1, A6 and A7 on VSS), a met5 piece as tall as the column runs from it to the edge, so that the feed reaches the column directly. The solver takes one via as one connection, so the cuts must stand in one via, not beside it. The straps, their other vias and the feed points are unchanged, and the release comparison admits the replaced vias and the added pieces by name, with this reason. A routing rule with wider met1 and met2 for the clock's strong drivers does not serve, because the router tapers such a net to the default width at every pin, so the stub at the driver stays 0.14 um. A trunk net whose wire carries more than about 320 fF (a gate buffer or slice feed that runs 1.4 to 1.65 mm from its hub) therefore stays over the limit at its driver's stub, since a second driver at the hub carries as much wire again and a repeater along the net would add a stage that the balance adds to every branch. Release 1.4 leaves five such nets, at up to 1.19 of the limit, a listed miss.
 
 Budgets
 -------

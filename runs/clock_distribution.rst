@@ -69,6 +69,54 @@ Attempt 4: the top's tree as in attempt 3 and the slice's tree of the specificat
 
 What limits the skew is the spread inside the large gates' branches (up to 0.34 ns at ss across the 281 to 600 registers of a builder or configuration gate, whose leaves lie up to 1 mm from the gate) and the balance's steps of one ``clkbuf_2``, about 0.27 ns at ss and 0.09 ns at ff, with a ratio between the corners that differs from the trunk's long nets. Routing the edited nets again moves arrivals by up to 0.3 ns, so the routed rounds converge slowly.
 
+Release 1.4: power and current density
+---------------------------------------
+
+Release 1.4 bounds the trees of the top and the four slices at 40.8 mW, and the current-density check judges every clock wire at two edges a cycle with every gate open (specification, Power; Current density). On release 1.3.1's layouts the trees took 45.06 mW and, with the check's final pulse shape, 7 of the top's trunk nets failed at their drivers' output stubs. The RTL of release 1.4 adds 50 clock gates, 20 of them on SRAM clock pins. The attempts below were each built to GDS and judged by sign-off's power and timing runs, ``make clock-power``, flat timing and ``make current-density``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Trees (mW): top, each slice, total
+     - Latest arrival ss (ns), skew ss / ff (ns)
+     - Clock nets over their current limit, top
+   * - release 1.3.1
+     - none
+     - 17.83, 6.81, 45.06
+     - 4.147, 0.580 / 0.187
+     - 7 (worst 1.163)
+   * - 1
+     - new RTL; top leaves of at most 16 sinks built as ``clkbuf_8`` and sized on placement estimates (``clkbuf_4`` up to 20 fF, ``clkbuf_16`` where a sink's slew passes 0.185 ns at ss), drivers behind a gate sized to their farthest leaf; slice leaves built as ``clkbuf_8`` and sized for 0.185 ns at their registers
+     - 14.09, 6.65, 40.69
+     - not kept
+     - 
+   * - 2
+     - as 1, with the SRAM clock gates on gate buffers
+     - 14.17, 6.65, 40.77
+     - 3.972, 0.443 / 0.169; a gate buffer net's slew 0.780 ns at ss, over the 0.743 ns bound
+     - 
+   * - 3
+     - as 1, each SRAM clock gate at its pin on the nearest tap, in a leaf's place
+     - 13.89, 6.65, 40.49
+     - 4.253, 0.596 / 0.192
+     - 6 (worst 1.138), five gate buffers and the west slice feed, 331 to 394 fF
+   * - 4
+     - as 3, with a gate buffer for each half of a segment and a slice feed for each slice, to halve the charge behind each output stub
+     - 14.58, 6.65, 41.18
+     - flat setup +0.136 ns at ss, under the floor
+     - 10 items on the split nets (worst 1.117), which still carried 342 to 379 fF
+   * - 5, release 1.4
+     - as 3, on the RTL with the deselecting edges and the map prefetch port ungated, the grid's four-cut entries, hold at the floor in the global route's repair and 0.3 ns of setup in the closing rounds
+     - 13.82, 6.65, 40.42
+     - 4.028, 0.499 / 0.171
+     - 5 (worst 1.186)
+
+A wider routing rule on met1 and met2 for the nets that drive other clock cells (0.42 um) was tried on both levels before attempt 1. The router tapers a net with such a rule to the default width at every pin and marks those wires ``TAPER``, so the stub at the driver stayed 0.14 um, and the rule took the slice's global route from 5 to 39 overflowing edges. It was taken off.
+
+Attempt 4 shows what limits the trunk: the charge behind a gate buffer's stub is that of its long wire, 1.4 to 1.65 mm from the hub to the far gates and to the far slices' pins, not of the gates on it, so a second buffer at the hub carries as much wire again and costs 0.6 mW. A 0.14 um stub at a ``clkbuf_16`` carries about 320 fF at ff. Only a repeater part-way along each of those nets lowers the charge behind a stub, and it adds a stage to the branches behind it, which the balance then adds to every other branch, so attempt 4 was not kept, and release 1.4 keeps five nets over their limit (``tb/pending``). The slice's tree of attempts 1 to 5 leaves 11 overflowing edges in its global route against 5 with release 1.3's slice tree, which takes 6.81 mW a slice and would put the trees at 41.1 mW, over their bound, so the slice keeps the new tree and the overflow stays listed.
+
 Not checked
 -----------
 

@@ -284,3 +284,10 @@ The last copy first fails at the read of all words at the end, at A1 word 129 in
      - 19 of 20 (bar 14), one proved equivalent, as before
 
 The survivor is still the extra M0 read when a map build ends (see above). This draw holds no mutant of ``pbc_ambient``, and the top's testbench catches every drawn mutant first, so the new bench moves none of the figures. We did not try other draws, and the bench ran on RTL only.
+
+Release 1.4's clock gates
+-------------------------
+
+The clock gates of release 1.4 rewrote the map column's slot words as one load condition, so the top's draw changed with the RTL. The top's check then gave 29 of 30 mutants of all modules and 19 of 20 of the control logic, with the bench's 12 runs (``signoff run signoff/pbc.toml --only design,bench,coverage,mutants`` on the RTL of commit a92f5d2, lines 98.9% and branches 98.3%, against 98.51% and 98.25% on the RTL before the gates, commit c99360e). The control logic's survivor is the one named above, renumbered. The new survivor of all modules is ``overwritten[j] <= 1'b1`` held at 0 in map column 0: a command write that hits a slot while the slot's map read is still in flight must keep the written word, and no run writes the map word of column 0's slot in that window. The same fault planted by hand in the RTL before the gates (commit c99360e) also passed all 42 runs of both benches at 8 and 2 units, so the gap is in the bench, not in the gates. The testbench is locked, so no run was added, and the survivor stays listed here.
+
+A mutant of ``accessed1`` held at 0 in A6, which takes away port 1's deselecting edge (design review P1), was set aside by the check without a proof. The SRAM models of the bench have no wordline, so no run can see it; the reason for the edge is the macro's own control logic.

@@ -45,7 +45,7 @@ def straps(path):
 # from the reference.
 ADDED_SUPPLY_SHAPES = [
     ("sram_ring_entry_via", r"met4 0 \+ SHAPE \S+ \( (\d+) (\d+) \) sram_ring_entry_via",
-     "eleven via4 cuts along an SRAM's ring side in place of the strap's one, at each strap within 30 um of "
+     "four via4 cuts along an SRAM's ring side in place of the strap's one, at each strap within 30 um of "
      "the middle of the side, where the IR solver takes the SRAM's current in (release 1.4)"),
     ("slice_strap_entry_via", r"met4 0 \+ SHAPE \S+ \( (\d+) (\d+) \) slice_strap_entry_via",
      "three via4 cuts along a slice's supply strap in place of the strap's one, at each strap within 30 um "
