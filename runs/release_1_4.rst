@@ -14,7 +14,25 @@ Release 1.4 takes the block's power at the workload from 297.2 to 225.5 mW and a
 Figures
 -------
 
-The figures come from the build of the release's sources (commit aec2f09) with ``make -k -j3 signoff`` in the working tree; the release run below repeats it from a clean checkout.
+Release 1.4 is commit aec2f09. The release run took a clean checkout of it with ``build/`` empty and ran ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in 39 min 53 s (jobs of four threads). ``pbc_slice`` gives SIGNOFF PASS (27 checks). ``pbc`` passes 29 checks and fails ``goals`` on the die-area goal alone, which is listed and counts as failed under the release bars; its power goal of 245 mW passes (225.53 mW). Flat timing, the power split, the trees' power bound (40.42 mW), the scan shift (24 chains, the broken copy failing on chain 19 alone), MBIST on RTL and netlists, the four-state reset simulation, equivalence of both levels, the 23 runs of the fixes on the final netlists, the spare-cell checks, the floorplan and flow checks, the extraction agreement in every mode at ss and ff, and the hand-off pass, and each negative target fails as it must. Make stops with two errors, the top's sign-off on the die-area goal and ``make current-density`` on the top's five trunk nets. ``make compare-release`` against release 1.3's build passes: 0 of 1,551 pins and pin places, 0 of 16 macro and partition places and 0 of 791 partition pins differ, the outline is the same, and the grid differs by the 612 replaced vias and 12 met5 pieces that it admits by name. CI (``.ci/run`` on a clean clone of aec2f09 with an empty HOME) passed in 26 min 31 s beside the release run.
+
+The layouts of the release run equal those of the build of the same sources in the working tree, whose figures follow:
+
+.. code-block:: text
+
+   a66da6cb...  pbc final.def        e648b151...  pbc_slice final.def
+   372c6bb7...  pbc final.v          51a909b9...  pbc_slice final.v
+   2bb811d6...  pbc final.gds        0f37daa1...  pbc_slice final.gds
+
+Sign-off's last lines of the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS pbc_slice: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF FAIL pbc (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+   figures: ... power_mw=225.53 period_ns=9.042 setup_slack_ns=0.20252 hold_slack_ns=0.1307 ...
+
+``lock`` is N/A in a clean checkout, which has no locked copies beside it; ``signoff lock`` passes in the working tree.
 
 .. list-table::
    :header-rows: 1

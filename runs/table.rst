@@ -462,3 +462,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - not judged
      - not run
      - slice cells 1.2% smaller by recovery
+   * - `clock_distribution <clock_distribution.rst>`_, release 1.4 attempts 1 to 5, flat and ``make clock-power``, ``make current-density``
+     - clock trees, power and current density
+     - flat 0.232 (attempt 5)
+     - 0
+     - flat 0.128 (attempt 5)
+     - 8 (3 with a clock net); slice 11 (5)
+     - trees 40.42 mW; five trunk nets over their current limit
+     - as release 1.4
+   * - `release_1_4 <release_1_4.rst>`_, clean checkout of aec2f09, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.203 (``pbc``), 0.378 (``pbc_slice``); flat 0.232
+     - 0
+     - 0.131 (``pbc``), 0.110 (``pbc_slice``); flat 0.128
+     - 8 (3 with a clock net); slice 11 (5 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 539,580 um2 (``pbc``), 200,270 um2 (``pbc_slice``), 6.97 mm2 die; block 225.5 mW

@@ -6,15 +6,15 @@ Moorhen-PBC is the SPAD pixel enable and binning controller of a 128x64 flash li
 
 ## Status
 
-Release 1.4 (`runs/release_1_4.rst`) cuts the block's power at the workload from 297.2 to 225.5 mW. Each accumulator macro's clock pins and map port 0 sit behind clock gates that open in the cycles in which the port is selected and the one after, and 30 more gates stop top registers that hold between packets (specification, Power). `STATUS[7]`, which release 1.3.1 added by a metal-only ECO, stands in `rtl/`, `tb/` and `model/`. Both levels' clock trees size their leaves by load, and the flow's extraction is now sign-off's own, so repair sizes against the same wires. The grid gains multi-cut vias where the met5 straps meet the macros' supply bars, for the current-density check that the release adds (specification, Current density). Release 1.3.1 (commit 4004541, `runs/release_1_3_1.rst`) keeps its metal-only ECO, and release 1.3 is commit 9564888 (`runs/release_1_3.rst`).
+Release 1.4 (commit aec2f09, `runs/release_1_4.rst`) cuts the block's power at the workload from 297.2 to 225.5 mW. Each accumulator macro's clock pins and map port 0 sit behind clock gates that open in the cycles in which the port is selected and the one after, and 30 more gates stop top registers that hold between packets (specification, Power). `STATUS[7]`, which release 1.3.1 added by a metal-only ECO, stands in `rtl/`, `tb/` and `model/`. Both levels' clock trees size their leaves by load, and the flow's extraction is now sign-off's own, so repair sizes against the same wires. The grid gains multi-cut vias where the met5 straps meet the macros' supply bars, for the current-density check that the release adds (specification, Current density). Release 1.3.1 (commit 4004541, `runs/release_1_3_1.rst`) keeps its metal-only ECO, and release 1.3 is commit 9564888 (`runs/release_1_3.rst`).
 
 - `rtl/`, `tb/` and `model/` hold the design with the builder's staging register, `STATUS[7]` and the clock gates for power. The 17 runs that abandon or stretch builds and the six runs of `STATUS[7]` stand in `signoff/pbc.toml` and run on the final netlists of both levels in the project's own simulation (`make top-netlist-runs`).
 - Both levels' clock trees are planned from the floorplan (specification, Clock distribution) and built cell by cell by the layout scripts (`flow/common/clock_tree.tcl`, `flow/pbc/cts.tcl`, `flow/pbc_slice/cts.tcl`). The spares are placed by `flow/common/spares.tcl`, checked by `make spare-check` and mapped in the hand-off.
 - `signoff/pbc.toml` and `signoff/pbc_slice.toml` sign off the two levels.
 
-The figures below come from the build of release 1.4's sources with `make -k -j3 signoff` (`runs/release_1_4.rst`, which also gives the release run from a clean checkout). The release runs use jobs of four threads. Earlier releases (1.3.1 4004541, 1.3 9564888, 1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
+Release 1.4 is commit aec2f09. The figures below come from its release run, `make -k -j3 signoff SIGNOFF_FLAGS=--release` on a clean checkout of aec2f09 in 39 min 53 s, whose layouts equal those of the same sources built in the working tree (`runs/release_1_4.rst`). CI passed on a clean clone of aec2f09 with an empty HOME in 26 min 31 s. The release runs use jobs of four threads. Earlier releases (1.3.1 4004541, 1.3 9564888, 1.2 d5af112, 1.1.1 3615684, 1.1 d98b765, 1.0 b4b7cd8) had the same outline and pins.
 
-**The block is not signed off. The outline target, the clock plan's own targets, the slice's overflow bound and the current density of five trunk nets are not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc` passes 30 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop, the antenna and clock checks and the power goal of 245 mW included, and is OPEN on the die-area goal alone, a listed miss that the release bars count as failed. Flat timing, the power split, the trees' power bound, the scan shift and MBIST simulations, the four-state reset simulation, equivalence, the runs of the fixes on the final netlists, the spare-cell checks, the extraction agreement, the hand-off build and the comparison with release 1.3 pass. `make current-density` fails on five of the top's clock trunk nets, whose long wires put more charge through their drivers' output stubs than the 0.14 um wire allows (runs, clock distribution), and passes everywhere else. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2 (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed four times after (specification, RTL freeze).
+**The block is not signed off. The outline target, the clock plan's own targets, the slice's overflow bound and the current density of five trunk nets are not met.** The partition `pbc_slice` gives SIGNOFF PASS. The top `pbc` passes 29 checks in every mode at the slow, typical and fast corners, DRC, LVS, IR drop, the antenna and clock checks and the power goal of 245 mW included, and fails `goals` on the die-area goal alone, a listed miss that the release bars count as failed. Flat timing, the power split, the trees' power bound, the scan shift and MBIST simulations, the four-state reset simulation, equivalence, the runs of the fixes on the final netlists, the spare-cell checks, the extraction agreement, the hand-off build and the comparison with release 1.3 pass. `make current-density` fails on five of the top's clock trunk nets, whose long wires put more charge through their drivers' output stubs than the 0.14 um wire allows (runs, clock distribution), and passes everywhere else. The top's outline stays at 6.97 mm2 against the die-area goal of 5.4 mm2 (`runs/pbc_wire_budget.rst`, `runs/pbc_outline_attempts.rst`, `runs/pbc_structure_tries.rst`). The RTL was frozen at commit 41443c0 and changed four times after (specification, RTL freeze).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
