@@ -168,3 +168,6 @@ Not run or not met
 - The clock plan's targets of 33 mW, 4.0 ns and 0.41 / 0.15 ns, the die-area goal and the top's utilization stay listed.
 - The new surviving mutant of the map column is listed in the run record Mutant check.
 - The 23 runs of the fixes run on the final netlists in the project's own simulation only.
+- The check judges a via by the sum of its rows in sign-off's current file against all its cuts. The IR solver splits an entry via's column into connections at its met4 nodes, and the connection at the macro's injection point carries more than its share; judged per connection, with about three cuts to a connection, the worst ring entry would read about 1.0 of the limit at the workload. This was not made a check.
+- The limits are the technology LEF's at a junction temperature of 90 C, without derating to the slow corner's 100 C (design review P9).
+- The power recovery in the repair after routing saved 0.06 mW in the slice for 0.04 ns of its setup slack, and was kept.
