@@ -478,3 +478,11 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8 (3 with a clock net); slice 11 (5 with a clock net)
      - 0 (DRC and LVS pass)
      - 539,580 um2 (``pbc``), 200,270 um2 (``pbc_slice``), 6.97 mm2 die; block 225.5 mW
+   * - `reset_checks <reset_checks.rst>`_, outputs judged from the first edge of every reset after the run's first, on the RTL of 2d91c65
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35 of 35 runs and ``resets`` at seeds 2 to 5 pass; the packer variant fails ``resets`` at seeds 1 to 5 and ``abandoned_reset`` (before: passes all)

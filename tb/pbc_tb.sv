@@ -134,7 +134,7 @@ class pbc_bench;
   int     stall_run;
   longint release_edges;
   int     release_delay;                      // edges from the rise of rst_n to leaving reset
-  longint reset_edges;                        // edges sampled with rst_n low
+  longint reset_edges;                        // edges sampled with rst_n low in the run
   bit     waiting_ready;
   longint ready_deadline;
   bit     bist_running;
@@ -592,8 +592,6 @@ class pbc_bench;
       if (!judging)
         $display("NOTE reset has acted at cycle %0d", cycle);
       judging = 1;
-      if (!in_reset)
-        reset_edges = 0;
       reset_edges++;
       in_reset = 1;
       release_edges = 0;
@@ -602,9 +600,9 @@ class pbc_bench;
       bist_held = 0;
       throttle_left = 0;
       waiting_ready = 0;
-      // From an unknown start a two-state simulation clears a register behind a synchronizer only at
-      // the first edge in reset, where the silicon clears it at once, so the outputs are judged from
-      // the second edge of the reset on.
+      // The run's first edge in reset is not judged, because in a two-state simulation the
+      // synchronized reset can start at 0. It then never falls, so the registers behind it clear
+      // only at that edge.
       if (reset_edges >= 2) begin
         if (pix_ready)
           error("pix_ready high in reset");
