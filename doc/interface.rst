@@ -105,11 +105,11 @@ A beat is accepted at a rising edge where ``pix_valid`` and ``pix_ready`` are bo
 - Tile, gate and subframe counters restart. The next tile is gate 0, tile 0, and the next ``pix_sof`` starts a frame.
 - The enable map is marked invalid, so every pixel is enabled until the first map is built.
 - The bin table is marked invalid (``CONTROL.BIN_TABLE_VALID`` = 0), so every tile takes the default entry.
-- The phase flags are cleared, so each phase is written, not added to, in its first ambient gate.
+- The phase flags are cleared, so each phase is written, not added to, until one of its ambient gates has been completed.
 - A running or pending map build is abandoned.
 - Tiles and commands in flight are lost. Their macropixels and replies never appear.
 
-SRAM contents are never trusted after reset, and reset does not clear them.
+Reset does not clear the SRAMs, and only a word being written when ``rst_n`` falls may change.
 
 Tiles
 -----
@@ -118,7 +118,7 @@ The readout sends gates in order, 64 tiles per gate and 32 gates per subframe. T
 
 The block counts tiles and gates. A tile accepted with ``pix_sof`` = 1 is gate 0, tile 0 of a new subframe. Every other tile follows the previous one, and the count wraps from gate 31, tile 63 to gate 0, tile 0. ``pix_sof`` is ignored on a command beat.
 
-The map words and bin-table entries are fetched ahead of the tiles, assuming that a subframe has exactly 2,048 tiles and that ``pix_sof`` comes on the tile after the last one (or on the first tile after reset or BIST). If ``pix_sof`` comes anywhere else, the counters restart, but that tile takes the map word fetched for the tile that would have followed, and it and the next 15 tiles take the bin-table entries of the group of 16 fetched next. The map words are then fetched again, so ``pix_ready`` falls for about 4 cycles. A subframe advances the subframe index only through ``pix_sof``. Tiles accepted before the first ``pix_sof`` after reset or BIST are counted from gate 0, tile 0, but belong to no frame and take no ambient statistics.
+The map words and bin-table entries are fetched ahead of the tiles, assuming that a subframe has exactly 2,048 tiles and that ``pix_sof`` comes on the tile after the last one (or on the first tile after reset or BIST). If ``pix_sof`` comes anywhere else, the counters restart, but that tile takes the map word fetched for the tile that would have followed, with the page and map valid in effect before it, also when it swaps pages, and it and the next 15 tiles take the bin-table entries of the group of 16 of the tile that would have followed or of the group after it (which of the two is not specified). The map words are then fetched again, so ``pix_ready`` falls for up to 4 cycles. A subframe advances the subframe index only through ``pix_sof``. Tiles accepted before the first ``pix_sof`` after reset or BIST are counted from gate 0, tile 0, but belong to no frame and take no ambient statistics.
 
 Bin table and binning modes
 ---------------------------
@@ -188,7 +188,7 @@ For a macropixel with sum S of its enabled counts, n enabled pixels, bin size N,
 - 0, if n = 0 (the lane is still valid).
 - Otherwise, with v = max(0, S - n * OFFSET[o]), k = ceil(32 * n / N) (1 to 32), Gc = floor(GAIN[g] * TABLE[k] / 256), the value is min(4095, floor(v * Gc / 2^SHIFT[g])).
 
-With the reset values (GAIN 256, SHIFT 7, OFFSET 0, TABLE[k] = min(4095, floor(4096 / k))) a macropixel of enabled pixels gives its plain sum, saturated at 4,095, and one with masked pixels is scaled by about N / n.
+With the reset values (GAIN 256, SHIFT 7, OFFSET 0, TABLE[k] = min(4095, floor(4096 / k))) a macropixel of enabled pixels gives its plain sum, saturated at 4,095, and one with masked pixels is scaled by 32 / k, which is N / n in 2x2, 4x4 and 8x4. In 8x8 and 8x16, k rounds n up to a multiple of N / 32.
 
 Settings that the datapath reads (``GAIN_SET``, ``OFFSET_SET``, ``GAIN_TABLE``, ``AMBIENT_GATE``, ``FRAME_LENGTH``) are written to pending copies. They take effect with the next tile accepted with ``pix_sof``, if that tile comes at least one slot after the command. Every tile accepted before it keeps the settings that were in effect at its acceptance, however long it stays in the pipeline. Reads return the pending copy. ``AMBIENT_GATE`` and ``FRAME_LENGTH`` have further rules under Ambient statistics.
 
@@ -213,7 +213,7 @@ A beat with ``mp_valid`` = 1 and ``mp_status`` = 0 carries macropixels of consec
    * - [15]
      - tile f was accepted with ``pix_sof``
 
-Lane l carries macropixel ``l mod k`` of tile ``f + (l div k)``. ``mp_lane_valid`` marks the lanes that carry one. A beat holds at most 32 / k tiles, every tile has all its macropixels in one beat, and lanes beyond the last tile are invalid. A beat closes after tile 63 of a gate, when the next tile has another mode, and when its first tile's deadline comes, so that every macropixel reaches the pins at most 12 cycles after its tile was accepted (the rising edge of acceptance to the rising edge at which it is sampled with ``mp_valid``). With 8 units and no waiting, that latency is 9 cycles. Lanes that carry no macropixel, and all of ``mp_count``, ``mp_lane_valid``, ``mp_sat`` and ``mp_tag`` in cycles without ``mp_valid``, are 0.
+Lane l carries macropixel ``l mod k`` of tile ``f + (l div k)``. ``mp_lane_valid`` marks the lanes that carry one. A beat holds at most 32 / k tiles, every tile has all its macropixels in one beat, and lanes beyond the last tile are invalid. A beat takes each following tile that it can hold and is sent as soon as it closes. It closes after tile 63 of a gate, when it is full, when the next slot is a command or a tile that it cannot take (another mode or gate, or not the next tile), and when its first tile's deadline comes, so that every macropixel reaches the pins at most 12 cycles after its tile was accepted (the rising edge of acceptance to the rising edge at which it is sampled with ``mp_valid``). With 8 units and no waiting, that latency is 9 cycles. Lanes that carry no macropixel, and all of ``mp_count``, ``mp_lane_valid``, ``mp_sat`` and ``mp_tag`` in cycles without ``mp_valid``, are 0.
 
 The output has no backpressure.
 
@@ -269,7 +269,7 @@ A register write takes effect in the slot after the command. A memory write reac
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes, as do read-only registers.
+Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes, as do read-only registers. Bits outside a register's fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes, as d
      - ``STATUS``
      - RO
      - 0
-     - [0] map valid, [1] active page, [2] swap pending, [3] build busy, [4] BIST running, [5] BIST done, [6] BIST fail, [7] build abandoned (from release 1.3.1 of the block), [12:8] ambient gate in effect, [23:16] frame length in effect
+     - [0] map valid, [1] active page, [2] swap pending, [3] build pending or running, [4] BIST running, [5] BIST done, [6] BIST fail, [7] build abandoned (from release 1.3.1 of the block), [12:8] ambient gate in effect, [23:16] frame length in effect
    * - 0x41
      - ``BIST_RESULT``
      - RO
@@ -369,15 +369,17 @@ Ambient statistics and the enable map
 
 A frame is ``8 * (FRAME_LENGTH + 1)`` subframes. Subframe index q counts from 0 in each frame. The first ``pix_sof`` after reset or BIST starts a frame, and so does a ``pix_sof`` after the frame's last subframe. ``FRAME_LENGTH`` takes effect at a ``pix_sof`` that starts a frame. The phase of a subframe is p = q mod 8.
 
-In each subframe, every tile of the ambient gate adds the raw counts (taken before the enable mask) of its row p to the accumulators of those 16 pixels: acc = min(65535, acc + count). In the first ambient gate of each phase after reset or BIST, the count is written in place of the sum. A new ``AMBIENT_GATE`` takes effect at a ``pix_sof`` only when no map build is running or pending; otherwise the old gate stays for that subframe and the new one is tried at the next ``pix_sof``.
+In each subframe, every tile of the ambient gate adds the raw counts (taken before the enable mask) of its row p to the accumulators of those 16 pixels: acc = min(65535, acc + count). Until an ambient gate of a phase has been completed (its tile 63 accepted) after reset or BIST, that phase's ambient tiles write the count in place of the sum, also over a command write. A new ``AMBIENT_GATE`` takes effect at a ``pix_sof`` only when no map build is running or pending; otherwise the old gate stays for that subframe and the new one is tried at the next ``pix_sof``.
 
-After the last ambient tile of a frame's last subframe has been written, the map build starts. It reads every accumulator twice and takes between 1,030 and 1,200 cycles, plus up to 2 cycles for each memory command accepted while it runs, so it ends before the same gate of the next subframe at full rate, whatever the ambient gate. It takes ``HOT_LIMIT`` and the frame length from the frame that triggered it. ``HISTOGRAM`` and ``HOT_BIN`` change only when a build ends, and a build that is abandoned leaves them as they were.
+The statistics assume subframes of 2,048 tiles. Where an early ``pix_sof`` cuts a subframe short, an ambient gate can come while a map build runs, or a frame can end before a phase's ambient gate. The accumulators and the next map are then undefined.
+
+After the last ambient tile of a frame's last subframe has been written, the map build starts. A build is pending from the cycle after its frame's last ambient tile is accepted until it starts. A frame's last ambient tile starts no build while a build is pending or running or a swap is pending, as when the count of a last subframe wraps past its ambient gate without ``pix_sof``. That gate's tiles still accumulate. The build reads every accumulator twice and ends 1,030 to 1,200 cycles after its frame's last ambient tile is accepted, after the same number whenever no memory command or ambient gate comes while it runs, plus up to 2 cycles for each memory command accepted while it runs. It therefore ends before the same gate of the next subframe at full rate, whatever the ambient gate. It takes ``HOT_LIMIT`` as written by commands accepted up to 4 cycles after its frame's last ambient tile, and that frame's frame length. ``HISTOGRAM`` and ``HOT_BIN`` change only when a build ends, and a build that is abandoned leaves them as they were.
 
 1. Histogram: bin b of an accumulator value a is 0 for a = 0, and otherwise the bit length of a (b = 1 for a = 1, b = 16 for a of 32,768 or more). ``HISTOGRAM0`` to ``HISTOGRAM16`` take the counts of all 8,192 pixels.
 2. Hot bin: the smallest h from 1 to 17 for which the pixels in bins h to 16 number at most ``HOT_LIMIT`` (h = 17 when none is allowed). It is kept in ``HOT_BIN``.
 3. Map: a pixel is disabled when its bin is h or more, or when its value reaches 255 * (frame length / 8) (every sample saturated) or 65,535. Every other pixel is enabled. The map goes into the page that is not active, and every accumulator is cleared to 0.
 
-When the build ends, the swap is pending from the next cycle. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that, and that tile already uses it.
+When the build ends, the swap is pending from the next cycle. If the next tile expected is the first of a subframe, the words already fetched for it are fetched again from the new page, so ``pix_ready`` is 0 for 4 cycles from the first cycle in which the swap is pending. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that. That tile already uses it when its ``pix_sof`` comes on the tile after the last one of a subframe, and takes the page in effect before it otherwise (Tiles).
 
 Memory BIST
 -----------
@@ -394,7 +396,7 @@ A ``bist_start`` in the first cycle that counts starts a run before ``pix_ready`
 A request in a cycle outside a run starts a run. For a request in cycle k+1 outside a run, from ``bist_start`` = 1 in cycle k:
 
 - ``pix_ready`` in cycle k+1 does not depend on the request, so a beat may still be accepted in that cycle. It is completed before the test starts, like every beat accepted earlier.
-- ``pix_ready`` is 0 from cycle k+2 until the run has ended and the first map and bin-table words have been fetched again.
+- ``pix_ready`` is 0 from cycle k+2 until the run has ended and the first map and bin-table words have been fetched again, at most 8 cycles after cycle d.
 - ``bist_done`` and ``bist_fail`` are 0 from cycle k+2 until the run ends.
 
 The run completes every tile and command already accepted, abandons a map build, and then runs March C- on all twelve macros at once: first through port 0 alone, then reading through port 1 and writing through port 0. Words beyond a macro's depth are not addressed. The run ends in the cycle d in which ``bist_done`` rises, at most 10,400 cycles after cycle k. From cycle d on, ``bist_done`` = 1 and ``bist_fail`` is the OR of the fail bits in ``BIST_RESULT``, both held until the next run starts or a reset. The end of a run clears the same state as a reset (map valid, swap pending, phase flags, map build, bin-table valid, counters and fetched words) but keeps the other registers, the active page, and the ambient gate and frame length in effect. ``BIST_RESULT`` is cleared when the run starts testing and is complete when ``bist_done`` rises.
@@ -416,7 +418,7 @@ Requests that meet
 - A command write to the active page takes effect for every tile accepted after the command.
 - A bin-table write during a subframe applies to every tile accepted after the command.
 - A command access to the accumulators while a map build runs happens in slot order with the build's reads and clears. A value written before the build's second read of that word takes part in the map, one written after the build clears the word survives, and one written between the two is lost.
-- A command access to the accumulators while an ambient gate runs happens in slot order with the ambient updates, so an ambient tile accepted after a command write adds to the written value.
+- A command access to the accumulators while an ambient gate runs happens in slot order with the ambient updates, so an ambient tile accepted after a command write adds to the written value, or replaces it while the tile's phase has no completed ambient gate.
 - ``bist_start`` during traffic or during a build: beats accepted up to cycle k+1 are completed, the run starts testing after the pipeline drains, the build is abandoned, and the map is invalid afterwards.
 - ``bist_start`` in cycle k near the end of a build: a build that ends in cycle k+1 or earlier is complete and keeps its ``HISTOGRAM`` and ``HOT_BIN``. One that would end in cycle k+2 or later is abandoned and leaves them as they were. Either way the map is invalid after the run, and a read never sees a mix of two builds.
 - Reset during a build: the build is abandoned and the map is invalid.

@@ -329,7 +329,7 @@ A macro fails when any read of either pass returns a word that differs from the 
 After a test
 ~~~~~~~~~~~~
 
-The end of a run clears the same state as a reset: map valid, swap pending, the phase flags, any map build, ``CONTROL.BIN_TABLE_VALID``, the tile, gate and subframe counters and the fetched map and bin-table words. The other registers, the active page, and the ambient gate and frame length in effect are kept. A run that passes leaves every word of every macro at 0. Before functional use after a test, the host therefore writes the bin table again and sets ``BIN_TABLE_VALID``. Until then every tile takes the default entry, and until the next map build every pixel is enabled. The first ambient gate of each phase writes its counts rather than adding them.
+The end of a run clears the same state as a reset: map valid, swap pending, the phase flags, any map build, ``CONTROL.BIN_TABLE_VALID``, the tile, gate and subframe counters and the fetched map and bin-table words. The other registers, the active page, and the ambient gate and frame length in effect are kept. A run that passes leaves every word of every macro at 0. Before functional use after a test, the host therefore writes the bin table again and sets ``BIN_TABLE_VALID``. Until then every tile takes the default entry, and until the next map build every pixel is enabled. Each phase's ambient tiles write their counts rather than adding them until one of its ambient gates has been completed (its tile 63 accepted), also over a command write.
 
 Verification
 ------------
