@@ -69,6 +69,7 @@ module pbc
   logic [4:0] ambient_gate_active;
   logic [7:0] frame_length_active;
   logic build_busy;
+  logic swap_pending;
   logic bist_hold;
   logic bist_clear;
   logic packer_empty;
@@ -112,6 +113,7 @@ module pbc
     .ambient_gate_active(ambient_gate_active),
     .frame_length_active(frame_length_active),
     .build_busy(build_busy),
+    .swap_pending(swap_pending),
     .bist_request(bist_request),
     .bist_hold(bist_hold),
     .bist_clear(bist_clear),
@@ -158,7 +160,6 @@ module pbc
   logic [2:0] command_in_flight;
   logic map_valid;
   logic active_page;
-  logic swap_pending;
   logic bist_running;
   logic [11:0] bist_result;
   logic [4:0] hot_bin;
@@ -225,7 +226,7 @@ module pbc
   );
 
   // MAP CONTROL
-  logic build_done;
+  logic build_end;
   logic map_read;
   logic [7:0] map_read_address;
   logic [127:0] map_read_data;
@@ -254,7 +255,7 @@ module pbc
     .command_select(command_select),
     .command_address(command_address),
     .command_data(command_data),
-    .build_done(build_done),
+    .build_end(build_end),
     .bist_hold(bist_hold),
     .bist_clear(bist_clear),
     .map_read(map_read),
@@ -471,7 +472,7 @@ module pbc
     .bin_read_in_flight(bin_read0 | startup_read),
     .pipe_idle(pipe_idle),
     .build_busy(build_busy),
-    .build_done(build_done),
+    .build_end(build_end),
     .build_abandoned(build_abandoned),
     .hot_bin(hot_bin),
     .histogram(histogram),

@@ -20,7 +20,7 @@ module pbc_builder
 
   // RESULTS
   output logic           build_busy,
-  output logic           build_done,
+  output logic           build_end,          // HISTOGRAM and HOT_BIN load at this edge
   output logic           build_abandoned,
   output logic [4:0]     hot_bin,
   output logic [17*14-1:0] histogram
@@ -47,6 +47,7 @@ module pbc_builder
   logic [4:0]  build_hot_bin;
   logic        column_enable;
   logic        histogram_clear;
+  logic        build_done;
 
   // CLOCK GATE
   logic gate_enable;
@@ -361,6 +362,7 @@ module pbc_builder
   end
 
   assign build_busy = state != IDLE;
+  assign build_end = results_end;
 
   // ABANDONED FLAG
   // column_enable follows a build from its start strobe, so it also catches a

@@ -29,6 +29,7 @@ module pbc_ingress
   output logic [7:0] frame_length_active,
 
   input  logic build_busy,
+  input  logic swap_pending,
   input  logic bist_request,
   input  logic bist_hold,
   input  logic bist_clear,
@@ -127,6 +128,13 @@ module pbc_ingress
   // The builder counts a frame's last ambient tile as busy from depth 0 on
   assign sof_ambient_gate = build_busy ? ambient_gate_active : ambient_gate_next;
 
+  // A frame end starts a build only with none pending or running and no swap pending, so that no
+  // build writes the page that a swap makes active. A last subframe that wraps without pix_sof
+  // passes its ambient gate again.
+  logic build_free;
+
+  assign build_free = !build_busy && !swap_pending;
+
   always_comb begin
     if (pix_sof) begin
       accepted_phase = new_frame ? 3'd0 : subframe[2:0] + 3'd1;
@@ -136,7 +144,7 @@ module pbc_ingress
       accepted_phase = subframe[2:0];
       accepted_ambient = frame_started && next_index[10:6] == ambient_gate_active;
       accepted_frame_end = frame_started && next_index[10:6] == ambient_gate_active && next_index[5:0] == 6'd63
-                           && last_subframe;
+                           && last_subframe && build_free;
     end
   end
 

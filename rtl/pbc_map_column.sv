@@ -22,6 +22,12 @@ module pbc_map_column
   input  logic accept_tile,
   output logic [31:0] tile_mask,
 
+  // WORD 0 OF THE ACTIVE PAGE
+  input  logic map_valid,
+  input  logic first_capture,                  // a tile takes word 0 of the active page now
+  input  logic first_use,                      // a tile passes a boundary without pix_sof in a swap
+  input  logic first_hit,                      // a write now matches word 0 of the active page
+
   // BIN-TABLE WORDS
   input  logic group_start,
   input  logic bin_arrival,
@@ -101,14 +107,40 @@ module pbc_map_column
   // The head is never the slot being read when a tile takes it
   assign head_hit = write_select && |(head & slot_hit);
 
+  // The head's word with a write of this cycle applied
+  logic [31:0] head_current;
+
+  assign head_current = head_hit ? write_data : head_word;
+
+  // WORD 0 OF THE ACTIVE PAGE
+  logic [31:0] first_word;
+  logic first_clock;
+
+  pbc_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_capture | (write_select & first_hit)),
+    .test_enable(scan_en),
+    .gated_clock(first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_word <= first_capture ? head_current : write_data;
+  end
+
   always_ff @(posedge clk) begin
     if (accept_tile) begin
-      if (!head_enabled) begin
+      if (first_use) begin
+        if (!map_valid) begin
+          tile_mask <= '1;
+        end else if (write_select && first_hit) begin
+          tile_mask <= write_data;
+        end else begin
+          tile_mask <= first_word;
+        end
+      end else if (!head_enabled) begin
         tile_mask <= '1;
-      end else if (head_hit) begin
-        tile_mask <= write_data;
       end else begin
-        tile_mask <= head_word;
+        tile_mask <= head_current;
       end
     end
   end

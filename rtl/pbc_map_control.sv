@@ -23,7 +23,7 @@ module pbc_map_control
   input  logic [7:0] command_address,
   input  logic [31:0] command_data,
 
-  input  logic build_done,
+  input  logic build_end,
   input  logic bist_hold,
   input  logic bist_clear,
 
@@ -88,7 +88,7 @@ module pbc_map_control
         active_page <= ~active_page;
         map_valid <= 1'b1;
       end
-      if (build_done) begin
+      if (build_end) begin
         swap_pending <= 1'b1;
       end else if (swap) begin
         swap_pending <= 1'b0;
@@ -125,6 +125,7 @@ module pbc_map_control
   logic wrap_after;
   logic [11:0] occupancy;
   logic issue_next_subframe;
+  logic issue_beyond;                  // beyond the subframe of this cycle's tile
   logic issue_page;
   logic issue_enabled;
   logic [11:0] issue_advanced;
@@ -146,19 +147,31 @@ module pbc_map_control
   assign flush = accept_tile && (pix_sof ? !at_boundary : at_boundary && swap_pending);
   assign wrap_after = flush ? 1'b0 : accept_tile ? head_position[11] : current_wrap;
 
+  // While a swap is pending, the words of the next subframe come from the new page. A tile that
+  // passes the boundary without pix_sof takes the active page's word 0, which each column keeps
+  // from the last tile 0 that took it and from writes.
+  logic first_capture;
+  logic first_use;
+  logic first_hit;
+
+  assign first_capture = accept_tile && head_position[5:0] == 6'd0 && !flush;
+  assign first_use = accept_tile && !pix_sof && at_boundary && swap_pending;
+  assign first_hit = current_valid && command_address == {1'b0, active_page, 6'd0};
+
   // Words of the next subframe fetched from the old page are dropped when the swap becomes pending
   logic [1:0] killed;
 
-  assign killed[0] = flush || (build_done && wrap_after);
-  assign killed[1] = flush || (build_done && !wrap_after);
+  assign killed[0] = flush || (build_end && wrap_after);
+  assign killed[1] = flush || (build_end && !wrap_after);
 
   assign occupancy = issue_position - head_position;
   assign issue_next_subframe = issue_position[11] != current_wrap;
+  assign issue_beyond = issue_position[11] != wrap_after;
   assign issue_page = (issue_next_subframe && swap_pending) ? ~active_page : active_page;
   assign issue_enabled = issue_next_subframe ? map_valid || swap_pending : map_valid;
   assign issue_advanced = issue_position + 12'(map_read);
 
-  assign map_read = !bist_hold && occupancy < 12'(QUEUE_SLOTS) && !(build_done && issue_next_subframe);
+  assign map_read = !bist_hold && occupancy < 12'(QUEUE_SLOTS) && !(build_end && issue_beyond);
   assign map_read_address = {1'b0, issue_address};
   assign issue_address = {issue_page, issue_position[5:0]};
 
@@ -198,7 +211,7 @@ module pbc_map_control
       end else begin
         head_position <= head_position + 12'(accept_tile);
         head_slot <= accept_tile ? following_slot : head_slot;
-        if (build_done && issue_advanced[11] != wrap_after) begin
+        if (build_end && issue_advanced[11] != wrap_after) begin
           issue_position <= {~wrap_after, 11'd0};
           issue_slot <= boundary_slot;
         end else begin
@@ -291,7 +304,7 @@ module pbc_map_control
   assign head_next_subframe = accept_tile ? head_position[10:0] == '1 : head_position[11] != current_wrap;
   assign stay_ready = head_valid || (fetch_valid[2] && map_read_valid && fetch[2].slot == head_slot);
   assign advance_ready = following_valid || (fetch_valid[2] && map_read_valid && fetch[2].slot == following_slot);
-  assign word_ready_next = !flush && !(build_done && head_next_subframe)
+  assign word_ready_next = !flush && !(build_end && head_next_subframe)
                            && (accept_tile ? advance_ready : stay_ready);
 
   // BIN-TABLE WORDS
@@ -395,6 +408,10 @@ module pbc_map_control
     .head_enabled(head_enabled),
     .accept_tile(accept_tile),
     .tile_mask(tile_mask[31:0]),
+    .map_valid(map_valid),
+    .first_capture(first_capture),
+    .first_use(first_use),
+    .first_hit(first_hit),
     .group_start(group_start),
     .bin_arrival(bin_arrival),
     .current_hit(current_hit),
@@ -426,6 +443,10 @@ module pbc_map_control
     .head_enabled(head_enabled),
     .accept_tile(accept_tile),
     .tile_mask(tile_mask[63:32]),
+    .map_valid(map_valid),
+    .first_capture(first_capture),
+    .first_use(first_use),
+    .first_hit(first_hit),
     .group_start(group_start),
     .bin_arrival(bin_arrival),
     .current_hit(current_hit),
@@ -455,6 +476,10 @@ module pbc_map_control
     .head_enabled(head_enabled),
     .accept_tile(accept_tile),
     .tile_mask(tile_mask[95:64]),
+    .map_valid(map_valid),
+    .first_capture(first_capture),
+    .first_use(first_use),
+    .first_hit(first_hit),
     .group_start(group_start),
     .bin_arrival(bin_arrival),
     .current_hit(current_hit),
@@ -484,6 +509,10 @@ module pbc_map_control
     .head_enabled(head_enabled),
     .accept_tile(accept_tile),
     .tile_mask(tile_mask[127:96]),
+    .map_valid(map_valid),
+    .first_capture(first_capture),
+    .first_use(first_use),
+    .first_hit(first_hit),
     .group_start(group_start),
     .bin_arrival(bin_arrival),
     .current_hit(current_hit),

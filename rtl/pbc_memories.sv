@@ -46,7 +46,7 @@ module pbc_memories
 
   // MAP BUILD
   output logic           build_busy,
-  output logic           build_done,
+  output logic           build_end,
   output logic           build_abandoned,
   output logic [4:0]     hot_bin,
   output logic [17*14-1:0] histogram,
@@ -141,7 +141,7 @@ module pbc_memories
     .build(build),
     .histogram_count(histogram_count),
     .build_busy(builder_busy),
-    .build_done(build_done),
+    .build_end(build_end),
     .build_abandoned(build_abandoned),
     .hot_bin(hot_bin),
     .histogram(histogram)
