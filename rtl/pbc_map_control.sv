@@ -125,7 +125,6 @@ module pbc_map_control
   logic wrap_after;
   logic [11:0] occupancy;
   logic issue_next_subframe;
-  logic issue_beyond;                  // beyond the subframe of this cycle's tile
   logic issue_page;
   logic issue_enabled;
   logic [11:0] issue_advanced;
@@ -166,12 +165,13 @@ module pbc_map_control
 
   assign occupancy = issue_position - head_position;
   assign issue_next_subframe = issue_position[11] != current_wrap;
-  assign issue_beyond = issue_position[11] != wrap_after;
   assign issue_page = (issue_next_subframe && swap_pending) ? ~active_page : active_page;
   assign issue_enabled = issue_next_subframe ? map_valid || swap_pending : map_valid;
   assign issue_advanced = issue_position + 12'(map_read);
 
-  assign map_read = !bist_hold && occupancy < 12'(QUEUE_SLOTS) && !(build_end && issue_beyond);
+  // A read of the next subframe that goes out as the build ends is killed with the words in flight,
+  // and the issue position returns to the boundary.
+  assign map_read = !bist_hold && occupancy < 12'(QUEUE_SLOTS);
   assign map_read_address = {1'b0, issue_address};
   assign issue_address = {issue_page, issue_position[5:0]};
 
