@@ -340,8 +340,6 @@ package pbc_model_pkg;
       bit          unknown_seen;
 
       unknown_seen = 0;
-      if (swap_pending)
-        note_ambiguity($sformatf("map build at cycle %0d starts while the previous swap is still pending", cycle));
       if (results_open)
         note_ambiguity($sformatf("map build at cycle %0d starts before the results of the abandoned build are known", cycle));
       build_active = 1;
@@ -491,11 +489,10 @@ package pbc_model_pkg;
     endfunction
 
     // A read at cycle c sees the results when E <= c, and after an abandon at most what the build
-    // took before it. STATUS shows the swap pending from the cycle after E, and STATUS[7] cleared
-    // from E, or after an abandon set if E came after the cut.
+    // took before it. A STATUS read returns the fields of cycle c + 1, so from E on it shows the build
+    // idle, the swap pending and STATUS[7] cleared, or after an abandon STATUS[7] set if E came after the cut.
     function void read_choices(int address, logic [63:0] reply, longint cycle);
       logic [63:0] ended;
-      logic [63:0] swapped;
       logic [63:0] cut;
       longint      seen;
 
@@ -508,14 +505,9 @@ package pbc_model_pkg;
       else if (address == ADDRESS_HOT_BIN)
         ended[36:32] = build_hot_bin;
       else if (address == ADDRESS_STATUS && build_active) begin
+        ended[32 + 2] = 1;
         ended[32 + 3] = 0;
         ended[32 + 7] = 0;
-        swapped = ended;
-        swapped[32 + 2] = 1;
-        add_choice(reply, seen + 1, CYCLE_NEVER);
-        add_choice(ended, seen, seen);
-        add_choice(swapped, 0, seen - 1);
-        return;
       end else if (address == ADDRESS_STATUS) begin
         ended[32 + 7] = 0;
         cut = reply;
@@ -978,11 +970,11 @@ package pbc_model_pkg;
       if (tile_index == 63) begin
         phase_written[phase] = 1;
         ambient_partial = 0;
-        if (frame_started && subframe_index == 8 * (int'(frame_length_active) + 1) - 1) begin
-          if (build_active)
-            note_ambiguity($sformatf("frame end at cycle %0d while the map build started at %0d runs", cycle, build_start));
+        // No build starts while one is pending or running or a swap is pending. In an open end
+        // window one of these holds whichever way the build ends.
+        if (frame_started && subframe_index == 8 * (int'(frame_length_active) + 1) - 1
+            && !build_active && !swap_pending)
           start_build(cycle);
-        end
       end else if (!phase_written[phase])
         ambient_partial = 1;
     endfunction
