@@ -816,8 +816,10 @@ class pbc_bench;
     end
   endfunction
 
+  // A frame end starts no build while the last one has not yet been swapped in.
   function void track_tile(input longint at_edge, input int gate, input int tile);
-    if (gate == gate_active && tile == 63 && frame_started && subframe == 8 * (length_active + 1) - 1)
+    if (gate == gate_active && tile == 63 && frame_started && subframe == 8 * (length_active + 1) - 1
+        && build_trigger < 0)
       build_trigger = at_edge;
   endfunction
 
@@ -881,7 +883,7 @@ class pbc_bench;
     return data;
   endfunction
 
-  task send_planned_tile(input bit sof);
+  function logic [1023:0] planned_tile(input bit sof);
     int tile;
     int phase;
     tile = sof ? 0 : next_tile;
@@ -891,7 +893,11 @@ class pbc_bench;
       phase = 0;
     else
       phase = (subframe + 1) % 8;
-    send_tile(with_plan(random_tile(), tile, phase), sof);
+    return with_plan(random_tile(), tile, phase);
+  endfunction
+
+  task send_planned_tile(input bit sof);
+    send_tile(planned_tile(sof), sof);
   endtask
 
   // Tiles from the current position up to and including tile 63 of 'last_gate'.
@@ -3409,6 +3415,358 @@ class pbc_bench;
     idle(20);
   endtask
 
+  // MAP PAGES
+  // Frames of eight whole subframes of 4x4 tiles at one tile per cycle, with ambient gate 15. The last
+  // ambient tile of a frame is tile 1023 of its last subframe, so the build ends while the tiles of
+  // gates 16 to 31 or the cycles after them pass. A build with the same traffic after its trigger ends
+  // as the calibration build did, which lets a beat be placed in the cycle after the end.
+  localparam int PAGE_GATE = 15;
+  localparam int PAGE_HOT_LIMIT = 40;
+  localparam int BOUNDARY_TILES = 40;         // tiles without pix_sof after a subframe's last tile
+  localparam int READY_SPAN = 24;             // cycles after the end in which pix_ready is reported
+
+  longint page_end_offset;                    // from the last ambient tile to the end of the calibration build
+  longint page_end;                           // end cycle of the build under test
+  bit     ready_seen [longint];               // pix_ready by cycle, around that end
+
+  task page_setup();
+    find_macros();
+    pbc_tb_pkg::counting = 1;
+    write_register(REG_AMBIENT_GATE, PAGE_GATE);
+    write_register(REG_FRAME_LENGTH, 0);
+    write_register(REG_HOT_LIMIT, PAGE_HOT_LIMIT);
+    foreach (bin_table[index])
+      bin_table[index] = 8'h01;
+    write_bin_table();
+    write_register(REG_CONTROL, 32'd1);
+  endtask
+
+  // Words 0 to 127 of every map macro, random or all 'data'
+  task write_pages(input bit random_words, input logic [31:0] data);
+    for (int word = 0; word < 128; word++)
+      for (int slice = 0; slice < 4; slice++)
+        write_memory(slice, word, random_words ? $urandom : data);
+  endtask
+
+  // Ambient counts of 0 to 15, and 'high' in about one pixel of eight
+  function void plan_spots(input int high);
+    for (int row = 0; row < 64; row++)
+      for (int column = 0; column < 128; column++)
+        plan[row][column] = ($urandom_range(0, 7) == 0) ? 8'(high) : 8'($urandom_range(0, 15));
+  endfunction
+
+  // A frame up to 'left' tiles before the end of its last subframe
+  task page_frame(input int left);
+    repeat (7)
+      send_subframe();
+    send_planned_tile(1);
+    for (int index = 1; index < TILES_PER_SUBFRAME - left; index++)
+      send_planned_tile(0);
+    if (build_trigger < 0)
+      error("the frame's last ambient tile triggered no map build");
+  endtask
+
+  function string offset_text(input longint at_edge);
+    if (at_edge == page_end)
+      return "e";
+    if (at_edge > page_end)
+      return $sformatf("e+%0d", at_edge - page_end);
+    return $sformatf("e-%0d", page_end - at_edge);
+  endfunction
+
+  // HOT_BIN read in every cycle until the replies give the end of the build
+  task find_end(output longint end_edge);
+    int     serial;
+    longint low;
+    longint high;
+    for (int poll = 0; poll < BUILD_LONGEST; poll++) begin
+      void'(model.build_end_range(serial, low, high));
+      if (low == high)
+        break;
+      request_register(REG_HOT_BIN);
+    end
+    idle(REPLY_DELAY + 1);
+    void'(model.build_end_range(serial, low, high));
+    if (low != high)
+      error($sformatf("HOT_BIN reads left the end of the build between %0d and %0d", low, high));
+    end_edge = low;
+  endtask
+
+  // A frame whose build runs to its end, with the traffic of the frame under test up to that end
+  task page_calibrate(input int left);
+    longint end_edge;
+    plan_spots(100);
+    page_frame(left);
+    check_results_differ();
+    find_end(end_edge);
+    page_end_offset = end_edge - build_trigger;
+    $display("NOTE calibration build: end in cycle %0d, %0d cycles after the last ambient tile", end_edge,
+             page_end_offset);
+    wait_build_done();
+  endtask
+
+  // The model takes the calibrated end, which the reads around it must then confirm.
+  task pin_end();
+    int     serial;
+    longint low;
+    longint high;
+    page_end = build_trigger + page_end_offset;
+    void'(model.build_end_range(serial, low, high));
+    if (!model.observe_end(serial, page_end, page_end))
+      error($sformatf("the calibrated end in cycle %0d lies outside the model's range %0d to %0d", page_end, low, high));
+    $display("NOTE build under test: end in cycle %0d, %0d cycles after the last ambient tile in cycle %0d", page_end,
+             page_end_offset, build_trigger);
+  endtask
+
+  // Records pix_ready up to READY_SPAN cycles after the end, and reports it then.
+  task watch_ready(input string what);
+    ready_seen.delete();
+    fork
+      begin
+        while (cycle < page_end + READY_SPAN + 1) begin
+          @(negedge vif.clk);
+          ready_seen[cycle] = pix_ready;
+        end
+        report_ready(what);
+      end
+    join_none
+  endtask
+
+  function void report_ready(input string what);
+    string  text;
+    longint first;
+    text = "";
+    first = -1;
+    for (longint at_edge = page_end - 3; at_edge <= page_end + READY_SPAN + 1; at_edge++)
+      if (ready_seen.exists(at_edge) && !ready_seen[at_edge]) begin
+        if (first < 0)
+          first = at_edge;
+      end else if (first >= 0) begin
+        text = {text, $sformatf(" %s to %s", offset_text(first), offset_text(at_edge - 1))};
+        first = -1;
+      end
+    $display("NOTE %s: pix_ready 0 in cycles%s", what, (text == "") ? " none" : text);
+  endfunction
+
+  // HOT_BIN read in every cycle from the last tile on, as in the calibration frame. With 'status' the
+  // last two reads, in cycles e-1 and e, are STATUS reads. Returns the tag of the read in cycle e-2.
+  task reads_to_end(input bit status, output logic [7:0] first);
+    while (cycle < page_end - 3)
+      request_register(REG_HOT_BIN);
+    first = next_tag;
+    request_register(REG_HOT_BIN);
+    request_register(status ? REG_STATUS : REG_HOT_BIN);
+    request_register(status ? REG_STATUS : REG_HOT_BIN);
+    if (cycle != page_end)
+      error($sformatf("the read meant for the end cycle %0d was accepted in cycle %0d", page_end, cycle));
+  endtask
+
+  function logic [127:0] page_mask(input int tile, input bit valid, input int page);
+    logic [127:0] mask;
+    for (int slice = 0; slice < 4; slice++)
+      mask[32*slice +: 32] = valid ? model.memory(slice, 64 * page + tile) : '1;
+    return mask;
+  endfunction
+
+  // A tile can only show which page it took where the two give it different enables.
+  function void check_pages_differ(input int tile, input bit old_valid, input int old_page, input int new_page,
+                                   input string what);
+    if (page_mask(tile, old_valid, old_page) === page_mask(tile, 1, new_page))
+      error($sformatf("%s: both pages give tile %0d the same enables", what, tile));
+  endfunction
+
+  // The tiles left of the last subframe and the next subframe's first tile, offered from the cycle after
+  // the end on, then the rest of that subframe. With 'steady' every tile after the first of the new
+  // subframe must be accepted in the cycle after the one before it.
+  task page_boundary(input int left, input bit steady);
+    longint start;
+    for (int index = 0; index < left; index++) begin
+      send_planned_tile(0);
+      $display("NOTE tile %0d of the last subframe accepted in cycle %s", TILES_PER_SUBFRAME - left + index,
+               offset_text(cycle));
+    end
+    offer(planned_tile(1), 1, 0);
+    count_tile(1);
+    $display("NOTE first tile of the next subframe accepted in cycle %s", offset_text(cycle));
+    check_pages_differ(0, 1, 1 - model.active_page, model.active_page, "first tile after the swap");
+    for (int index = 1; index < TILES_PER_SUBFRAME; index++) begin
+      start = cycle;
+      send_planned_tile(0);
+      if (steady && cycle != start + 1)
+        error($sformatf("pix_ready 0 in cycles %s to %s, %0d tiles into the subframe after the swap",
+                        offset_text(start + 1), offset_text(cycle - 1), index));
+    end
+  endtask
+
+  // A calibration frame, then a frame whose build ends in cycle e, found from the calibration. 'status'
+  // reads STATUS in cycles e-1 and e, the others offer the next subframe's first tile from cycle e+1 on,
+  // after 'left' tiles of the last subframe. 'steady' also holds pix_ready to 1 through that subframe.
+  task run_swap(input string aim);
+    logic [7:0]  first;
+    logic [4:0]  old_hot_bin;
+    logic [63:0] reply;
+    int          left;
+    bit          status;
+
+    status = aim == "status";
+    left = (aim == "one_left") ? 1 : (aim == "two_left") ? 2 : 0;
+    page_setup();
+    page_calibrate(left);
+    plan_spots(255);
+    page_frame(left);
+    check_results_differ();
+    old_hot_bin = model.hot_bin;
+    pin_end();
+    watch_ready((left == 0) ? "next tile the first of a subframe"
+                            : $sformatf("next tile %0d before the subframe's end", left));
+    reads_to_end(status, first);
+    if (status) begin
+      idle(REPLY_DELAY + 1);
+      for (int index = 0; index < 3; index++) begin
+        if (!reply_log.exists(int'(first + 8'(index)))) begin
+          error($sformatf("no reply to the read in cycle %s", offset_text(page_end - 2 + index)));
+          continue;
+        end
+        reply = reply_log[int'(first + 8'(index))];
+        if (index == 0 && reply[36:32] != old_hot_bin)
+          error($sformatf("HOT_BIN %0d read in cycle e-2, expected the earlier %0d", reply[36:32], old_hot_bin));
+        if (index > 0 && (reply[32 + 2] != (index == 2) || reply[32 + 3] != (index == 1)))
+          error($sformatf("STATUS %h read in cycle %s, expected swap pending %0d and build busy %0d", reply[63:32],
+                          offset_text(page_end - 2 + index), index == 2, index == 1));
+      end
+      read_held();
+      if (held_hot_bin != model.hot_bin || held_hot_bin == old_hot_bin)
+        error($sformatf("HOT_BIN %0d after the build, expected %0d", held_hot_bin, model.hot_bin));
+    end
+    page_boundary(left, aim != "sof" && !status);
+    idle(20);
+  endtask
+
+  // After a subframe's last tile the build ends in idle cycles, then tiles without pix_sof wrap to gate 0
+  // tile 0 of the same subframe and must keep the active page. With 'write' word 0 of the active page is
+  // written in every slice just before them.
+  task boundary_tiles(input bit write, input string what);
+    logic [31:0] status;
+    idle(BUILD_LONGEST);
+    read_register(REG_STATUS, status);
+    if (!status[2] || status[3])
+      error($sformatf("%s: STATUS %h after the idle cycles, expected the swap pending and no build", what, status));
+    if (write)
+      for (int slice = 0; slice < 4; slice++)
+        write_memory(slice, 64 * model.active_page, random_map_word());
+    check_pages_differ(0, model.map_valid, model.active_page, 1 - model.active_page, what);
+    repeat (BOUNDARY_TILES)
+      send_planned_tile(0);
+  endtask
+
+  // 'invalid' has no map valid before the swap, 'old_page' a map from the frame before, 'write' that
+  // map with word 0 rewritten.
+  task run_boundary(input string aim);
+    page_setup();
+    write_pages(1, '0);
+    plan_spots(255);
+    if (aim != "invalid") begin
+      page_frame(0);
+      wait_build_done();
+      plan_spots(255);
+    end
+    page_frame(0);
+    boundary_tiles(aim == "write", $sformatf("tiles without pix_sof, %s", aim));
+    idle(20);
+  endtask
+
+  // The hot pixels lie outside tiles 0 to 23, whose words the misplaced pix_sof tiles below may take
+  // from the fetches ahead of them.
+  function void plan_hot_column();
+    plan_levels(15);
+    for (int tile = 40; tile < 44; tile++)
+      for (int row = 0; row < 8; row++)
+        plan[8 * (tile / 8) + row][16 * (tile % 8)] = 8'd200;
+  endfunction
+
+  // The last subframe of a frame runs on without pix_sof through the ambient gate again, with the swap
+  // pending, and must start no build. Misplaced pix_sof tiles follow, then the active page is read back.
+  task run_wrap_last_subframe();
+    logic [31:0] status;
+    logic [7:0]  tags [256];
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          writes_first;
+    longint      wrap_end;
+    int          page;
+    int          disabled;
+    int          row;
+    int          column;
+
+    page_setup();
+    write_pages(0, 32'h0F0F_0F0F);
+    plan_hot_column();
+    page_frame(0);
+    for (int index = 0; index < 1032; index++) begin
+      send_planned_tile(0);
+      if (index == 64 * PAGE_GATE + 63)
+        wrap_end = cycle;
+    end
+    if (next_gate != 16 || next_tile != 8)
+      error($sformatf("the wrapped subframe stopped at gate %0d tile %0d", next_gate, next_tile));
+    read_register(REG_STATUS, status);
+    if (!status[2] || status[3])
+      error($sformatf("STATUS %h after the wrapped frame end, expected the swap pending and no build", status));
+    writes_first = map_writes();
+
+    // Misplaced pix_sof, then STATUS until no build is busy
+    send_planned_tile(1);
+    repeat (3)
+      send_planned_tile(0);
+    for (int poll = 0; poll < 200; poll++) begin
+      read_register(REG_STATUS, status);
+      if (!status[3])
+        break;
+    end
+    if (status[3])
+      error("a map build was still busy 2,000 cycles after the misplaced pix_sof");
+    send_planned_tile(1);
+    repeat (63)
+      send_planned_tile(0);
+
+    // The active page must hold the first build's map: the 32 hot pixels disabled
+    read_register(REG_STATUS, status);
+    if (status[2:0] != 3'b011 && status[2:0] != 3'b001)
+      error($sformatf("STATUS %h at the end, expected the map valid and no swap pending", status));
+    page = int'(status[1]);
+    for (int index = 0; index < 256; index++)
+      send_command(command_word(OP_MEMORY_READ, 4'(index % 4), 64 * page + index / 4, '0, 8'd0), tags[index]);
+    idle(REPLY_DELAY + 1);
+    disabled = 0;
+    for (int index = 0; index < 256; index++) begin
+      if (!reply_log.exists(int'(tags[index]))) begin
+        error($sformatf("no reply to the read of M%0d word %0d", index % 4, 64 * page + index / 4));
+        continue;
+      end
+      data = reply_log[int'(tags[index])][63:32];
+      expected = '1;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        row = 8 * ((index / 4) / 8) + bit_index % 8;
+        column = 16 * ((index / 4) % 8) + 4 * (index % 4) + bit_index / 8;
+        if (plan[row][column] == 8'd200)
+          expected[bit_index] = 1'b0;
+      end
+      disabled += 32 - $countones(data);
+      if (data !== expected)
+        error($sformatf("M%0d word %0d of the active page %0d reads %h, the first build's map is %h", index % 4,
+                        64 * page + index / 4, page, data, expected));
+    end
+    $display("NOTE active page %0d: %0d pixels disabled", page, disabled);
+    if (disabled > PAGE_HOT_LIMIT)
+      error($sformatf("the active page disables %0d pixels, more than HOT_LIMIT %0d", disabled, PAGE_HOT_LIMIT));
+
+    // No map write at all, up to the latest end of a build that the wrapped frame end might have started
+    wait_cycles_until(wrap_end + BUILD_DELAY + BUILD_LONGEST + WINDOW_MARGIN);
+    if (map_writes() != writes_first)
+      error($sformatf("%0d map writes after the first build had ended", map_writes() - writes_first));
+    idle(20);
+  endtask
+
   // ENTRY POINT
   task run();
     vif.rst_n = 1;
@@ -3491,6 +3849,15 @@ class pbc_bench;
       "abandoned_then_k1": run_abandoned_then_k1();
       "abandoned_reset": run_abandoned_reset();
       "abandoned_bist_idle": run_abandoned_bist_idle();
+      "swap_status": run_swap("status");
+      "swap_sof": run_swap("sof");
+      "swap_ready": run_swap("ready");
+      "swap_ready_one_left": run_swap("one_left");
+      "swap_ready_two_left": run_swap("two_left");
+      "boundary_no_sof": run_boundary("invalid");
+      "boundary_old_page": run_boundary("old_page");
+      "boundary_write": run_boundary("write");
+      "wrap_last_subframe": run_wrap_last_subframe();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     idle(LATENCY_LIMIT + 4);
