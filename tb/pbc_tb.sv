@@ -3647,6 +3647,7 @@ class pbc_bench;
   // written in every slice just before them.
   task boundary_tiles(input bit write, input string what);
     logic [31:0] status;
+    longint      written;
     idle(BUILD_LONGEST);
     read_register(REG_STATUS, status);
     if (!status[2] || status[3])
@@ -3654,8 +3655,11 @@ class pbc_bench;
     if (write)
       for (int slice = 0; slice < 4; slice++)
         write_memory(slice, 64 * model.active_page, random_map_word());
+    written = cycle;
     check_pages_differ(0, model.map_valid, model.active_page, 1 - model.active_page, what);
-    repeat (BOUNDARY_TILES)
+    send_planned_tile(0);
+    $display("NOTE %s: first tile accepted %0d cycles after the last command", what, cycle - written);
+    repeat (BOUNDARY_TILES - 1)
       send_planned_tile(0);
   endtask
 
