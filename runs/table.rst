@@ -478,3 +478,19 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 8 (3 with a clock net); slice 11 (5 with a clock net)
      - 0 (DRC and LVS pass)
      - 539,580 um2 (``pbc``), 200,270 um2 (``pbc_slice``), 6.97 mm2 die; block 225.5 mW
+   * - `map_pages <map_pages.rst>`_, nine map-page runs on the RTL of main, 2d91c65
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 of the 9 new runs fail at 8 units, the two with tiles of the last subframe left pass; the design file's 12 runs pass, the 23 extra runs fail on the corrected model
+   * - `map_pages <map_pages.rst>`_, the same runs on the RTL of map-pages, fd0d7eb and 8fc0652 (fix)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44 of 44 runs of the top's testbench pass at 8 and at 2 units, both forward runs pass; builds end 1,076 cycles after the last ambient tile, pix_ready 0 in e+1 to e+4; ``make bench-top`` passes, coverage 98.9% lines, 98.9% branches, mutants 29 of 30, 20 of 20
