@@ -24,6 +24,7 @@ A beat can only be placed in e+1 if e is known in advance, and the model leaves 
 
 - ``swap_status`` reads ``HOT_BIN`` in e-2, and ``STATUS`` in e-1 and e. The read in e must show swap pending 1 and build busy 0.
 - ``swap_sof`` offers the next subframe's first tile from e+1 on, then the rest of that subframe. Every tile must be masked by the new map, and the run fails if both pages give tile 0 the same enables.
+- In these three runs pix_ready must be 0 in e+1 to e+4 and in no other cycle from e-3 to e+24, because the words fetched for the next subframe's first tile are fetched again from the new page for 4 cycles from the first cycle of the swap pending (Ambient statistics and the enable map).
 - ``swap_ready`` does the same, and once the first tile is accepted every later tile must be accepted in the cycle after the one before it.
 - ``swap_ready_one_left`` and ``swap_ready_two_left`` leave one or two tiles of the last subframe until e+1, so that the next tile expected at the end is not the first of a subframe.
 
@@ -49,7 +50,7 @@ pix_ready on ``map-pages``, the same on fd0d7eb and 8fc0652 and at 8 and 2 units
      - e+3 to e+4
      - e+5
 
-On main the first case shows no cycle of pix_ready low up to e+24, because the tile is taken in e+1 with stale words. The other two cases show pix_ready low in e+2 to e+5 and in e+3 to e+5, and the first tile in e+6. Those tiles are masked by the new page on main as well, so ``swap_ready_one_left`` and ``swap_ready_two_left`` pass there too.
+On main the first case shows no cycle of pix_ready low up to e+24, because the tile is taken in e+1 with stale words, and the refetch check fails there (``pix_ready 1 in cycle e+1, expected 0 in e+1 to e+4 alone``) after the masking errors. The other two cases show pix_ready low in e+2 to e+5 and in e+3 to e+5, and the first tile in e+6. Those tiles are masked by the new page on main as well, so ``swap_ready_one_left`` and ``swap_ready_two_left`` pass there too.
 
 ``swap_ready`` never showed pix_ready low in the middle of the new subframe on main, with a valid or an invalid map before the swap (the latter in a version of the testbench that resets between the two frames), nor with the tile offered one to five cycles later. It fails on main through the masking of the tile in e+1, as ``swap_sof`` does. Its steady-rate check was seen to fail on a copy of the ``map-pages`` RTL outside the repository that drops pix_ready once, four cycles after the tile that takes the swap:
 
@@ -167,7 +168,7 @@ The existing runs with the corrected model:
      - not run
      - 2 pass
 
-``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench with ``map-pages`` at 8fc0652 passed design, bench, coverage and mutants. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
+``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench (d3bf3b0) with ``map-pages`` at 8fc0652 passed design, bench, coverage and mutants. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
 
 .. code-block:: text
 
@@ -183,6 +184,7 @@ What went unchecked
 
 - pix_ready low in the middle of the subframe that the swap starts was not seen on main, so ``swap_ready`` shows that fault only on the mutated copy above.
 - No run offers a ``pix_sof`` tile in the build's end cycle or in the window before it, which the model leaves open.
+- The model still places a build's end 1,030 to 1,200 cycles after its start, five cycles after the last ambient tile, where the interface note now counts from the tile itself. The runs here pin the end, so they do not depend on it, and 1,076 lies in both ranges.
 - The calibration holds only for a build with the same traffic. No run stretches a build by memory commands or runs an ambient gate during it while a swap is placed.
 - Every run uses 4x4 tiles. Throttled modes at the boundary, and a write to the new page while the swap is pending, are not covered.
 - The nine runs add 16.8 s of simulation to the 50.4 s of the top's other 35 runs, measured one after another on 8fc0652. No netlist run was made.

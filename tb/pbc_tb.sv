@@ -3422,6 +3422,7 @@ class pbc_bench;
   localparam int PAGE_HOT_LIMIT = 40;
   localparam int BOUNDARY_TILES = 40;         // tiles without pix_sof after a subframe's last tile
   localparam int READY_SPAN = 24;             // cycles after the end in which pix_ready is reported
+  localparam int REFETCH_CYCLES = 4;          // pix_ready 0 from the first cycle of the swap pending
 
   longint page_end_offset;                    // from the last ambient tile to the end of the calibration build
   longint page_end;                           // end cycle of the build under test
@@ -3516,8 +3517,10 @@ class pbc_bench;
              page_end_offset, build_trigger);
   endtask
 
-  // Records pix_ready up to READY_SPAN cycles after the end, and reports it then.
-  task watch_ready(input string what);
+  // Records pix_ready up to READY_SPAN cycles after the end, and reports it then. With 'refetch' the
+  // next tile expected at the end is the first of a subframe, so pix_ready must be 0 in exactly the
+  // REFETCH_CYCLES cycles from e+1.
+  task watch_ready(input string what, input bit refetch);
     ready_seen.delete();
     fork
       begin
@@ -3526,6 +3529,14 @@ class pbc_bench;
           ready_seen[cycle] = pix_ready;
         end
         report_ready(what);
+        if (refetch)
+          for (longint at_edge = page_end - 3; at_edge <= page_end + READY_SPAN; at_edge++)
+            if (ready_seen.exists(at_edge)
+                && ready_seen[at_edge] == (at_edge > page_end && at_edge <= page_end + REFETCH_CYCLES)) begin
+              error($sformatf("pix_ready %0d in cycle %s, expected 0 in e+1 to e+%0d alone", ready_seen[at_edge],
+                              offset_text(at_edge), REFETCH_CYCLES));
+              break;
+            end
       end
     join_none
   endtask
@@ -3616,7 +3627,7 @@ class pbc_bench;
     old_hot_bin = model.hot_bin;
     pin_end();
     watch_ready((left == 0) ? "next tile the first of a subframe"
-                            : $sformatf("next tile %0d before the subframe's end", left));
+                            : $sformatf("next tile %0d before the subframe's end", left), left == 0);
     reads_to_end(status, first);
     if (status) begin
       idle(REPLY_DELAY + 1);
