@@ -168,7 +168,7 @@ The existing runs with the corrected model:
      - not run
      - 2 pass
 
-``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench (d3bf3b0) with ``map-pages`` at 8fc0652 passed design, bench, coverage and mutants. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
+``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench with ``map-pages`` at 8fc0652 passed design, bench, coverage and mutants, with the same figures at d3bf3b0 and at 6f1e5e1, which adds the refetch check and main's reset-edge checks. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
 
 .. code-block:: text
 
