@@ -379,7 +379,7 @@ After the last ambient tile of a frame's last subframe has been written, the map
 2. Hot bin: the smallest h from 1 to 17 for which the pixels in bins h to 16 number at most ``HOT_LIMIT`` (h = 17 when none is allowed). It is kept in ``HOT_BIN``.
 3. Map: a pixel is disabled when its bin is h or more, or when its value reaches 255 * (frame length / 8) (every sample saturated) or 65,535. Every other pixel is enabled. The map goes into the page that is not active, and every accumulator is cleared to 0.
 
-When the build ends, the swap is pending from the next cycle. If the next tile expected is the first of a subframe, the words already fetched for it are fetched again from the new page, so ``pix_ready`` is 0 for 4 cycles from the first cycle in which the swap is pending. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that. That tile already uses it when its ``pix_sof`` comes on the tile after the last one of a subframe, and takes the page in effect before it otherwise (Tiles).
+When the build ends, the swap is pending from the next cycle. The words already fetched for the next subframe are fetched again from the new page, and its first tile can be accepted from the fifth cycle in which the swap is pending. If the next tile expected is the first of a subframe, ``pix_ready`` is therefore 0 for 4 cycles from the first cycle in which the swap is pending. The new page becomes active, and the map valid, at the first tile accepted with ``pix_sof`` after that. That tile already uses it when its ``pix_sof`` comes on the tile after the last one of a subframe, and takes the page in effect before it otherwise (Tiles). A tile that follows a subframe's last tile without ``pix_sof`` keeps the page in effect, and while a swap is pending the map words are then fetched again, so ``pix_ready`` falls for up to 4 cycles.
 
 Memory BIST
 -----------
