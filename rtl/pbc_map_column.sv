@@ -112,20 +112,7 @@ module pbc_map_column
 
   assign head_current = head_hit ? write_data : head_word;
 
-  // WORD 0 OF THE ACTIVE PAGE
-  logic [31:0] first_word;
-  logic first_clock;
-
-  pbc_clock_gate u_first_gate (
-    .clk(clk),
-    .enable(first_capture | (write_select & first_hit)),
-    .test_enable(scan_en),
-    .gated_clock(first_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    first_word <= first_capture ? head_current : write_data;
-  end
+  logic [31:0] first_word;             // word 0 of the active page
 
   always_ff @(posedge clk) begin
     if (accept_tile) begin
@@ -184,7 +171,8 @@ module pbc_map_column
 
   pbc_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(group_start | bin_arrival | (write_select & (current_hit | next_hit | bin_hit[1] | bin_hit[2]))),
+    .enable(group_start | first_capture | bin_arrival
+            | (write_select & (current_hit | next_hit | bin_hit[1] | bin_hit[2] | first_hit))),
     .test_enable(scan_en),
     .gated_clock(entry_clock)
   );
@@ -216,6 +204,16 @@ module pbc_map_column
       next_word <= arriving_word;
     end else if (next_hit && write_select) begin
       next_word <= write_entries;
+    end
+  end
+
+  // WORD 0 OF THE ACTIVE PAGE
+  // The entry gate opens for a tile 0 and for a write of word 0 as well.
+  always_ff @(posedge entry_clock) begin
+    if (first_capture) begin
+      first_word <= head_current;
+    end else if (write_select && first_hit) begin
+      first_word <= write_data;
     end
   end
 
