@@ -328,7 +328,18 @@ proc input_name {input} {
 }
 
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
+
+# A clock gate's own pads stand behind it, between its output and its loads, where they toggle only
+# while the gate is open. In front of the gates they took 0.61 mW of the top's tree at the workload.
+proc gate_clock_input {input} {
+    return [expr {[[$input getMTerm] getName] eq "CLK" && [string match *dlclkp* [[[$input getInst] getMaster] getName]]}]
+}
+
 proc add_pads {input count} {
+    if {[gate_clock_input $input]} {
+        add_gate_pads [$input getInst] $count
+        return
+    }
     set net [$input getNet]
     lassign [sink_point $input] x y
     set base clock_pad_[regsub -all {[^A-Za-z0-9]+} [[$input getInst] getName] _]
@@ -341,6 +352,72 @@ proc add_pads {input count} {
         set net [clock_buffer $name $x $y $net $::clock_pad_cell]
     }
     $input connect $net
+}
+
+proc add_gate_pads {gate count} {
+    set output [$gate findITerm GCLK]
+    set loads_net [$output getNet]
+    lassign [sink_point $output] x y
+    set base clock_pad_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    set block [ord::get_db_block]
+    set name ${base}_in
+    while {[$block findNet $name] ne "NULL"} {
+        append name _
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    for {set i 0} {$i < $count} {incr i} {
+        set name ${base}_$i
+        while {[$block findInst $name] ne "NULL"} {
+            append name _
+        }
+        set net [clock_buffer $name $x $y $net $::clock_pad_cell]
+    }
+    # The last pad drives the gate's old net, so that its loads stay where they are.
+    set last [[$net getFirstOutput] getInst]
+    [$last findITerm X] disconnect
+    odb::dbNet_destroy $net
+    [$last findITerm X] connect $loads_net
+}
+
+# Pads behind a gate, nearest the gate first
+proc gate_pads {gate} {
+    set pads {}
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match clock_pad_* [$inst getName]]} break
+        lappend pads $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    return $pads
+}
+
+proc remove_gate_pads {gate count} {
+    set pads [gate_pads $gate]
+    set removed [lrange $pads 0 [expr {$count - 1}]]
+    set output [$gate findITerm GCLK]
+    set first_net [$output getNet]
+    set next_net [[[lindex $removed end] findITerm X] getNet]
+    $output disconnect
+    foreach pad $removed {
+        set pad_output [[$pad findITerm X] getNet]
+        odb::dbInst_destroy $pad
+        if {$pad_output ne $next_net} {
+            odb::dbNet_destroy $pad_output
+        }
+    }
+    odb::dbNet_destroy $first_net
+    $output connect $next_net
 }
 
 # Smallest count of the branches at or below INPUT
@@ -391,6 +468,9 @@ proc pad_tree {input counts done} {
 
 # Pads that drive only the branch's input, nearest last
 proc own_pads {input} {
+    if {[gate_clock_input $input]} {
+        return [gate_pads [$input getInst]]
+    }
     set pads {}
     while {1} {
         set net [$input getNet]
@@ -411,6 +491,10 @@ proc own_pads {input} {
 }
 
 proc remove_pads {input count} {
+    if {[gate_clock_input $input]} {
+        remove_gate_pads [$input getInst] $count
+        return
+    }
     set pads [own_pads $input]
     set kept [lrange $pads 0 end-$count]
     set first [lindex $pads end-[expr {$count - 1}]]
