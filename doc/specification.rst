@@ -314,7 +314,7 @@ The partitions route on met1 to met4 with power straps and pins on met4. The top
 Clock distribution
 ------------------
 
-One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,909 registers, 89 clock gates (of which 20 clock one SRAM pin each), the map macros' four prefetch clock pins and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
+One clock, ``clk``, enters on the bottom edge between slices 1 and 2. At the top it clocks 7,909 registers, 85 clock gates (of which 20 clock one SRAM pin each), the map macros' four prefetch clock pins and the clock pins of the four slices, behind each of which the slice's own tree clocks 2,429 registers and 53 gates. The top's sinks lie in the floorplan's bands: about 1,500 in channel A, 4,000 in channel B, 1,900 in the spine's two rows, and 350 in the gaps and the top strip. Both trees are built by the layout scripts from this plan, cell by cell, and the tree builder's own synthesis is not used.
 
 The top's trunk, taps and gate drivers are ``sky130_fd_sc_hd__clkbuf_16``, its leaves mostly ``clkbuf_8`` and the cells that balance it ``clkbuf_2``, beside the clock gates of the RTL. One cell type to a level gives every level one delay for one load, and the levels scale alike between corners, so that a tree balanced at ss stays close to balanced at ff. A ``clkbuf_16`` that drives more than about 0.2 pF at ss gives more than 0.45 ns and a slew over 0.35 ns, and extraction gives the trunk's met5 wire about 0.25 fF/um, which is 0.8 mm of met5. The sides, gate buffers and slice feeds run up to 1.1 to 1.4 mm, where they must reach, and take up to 0.55 ns of slew. A leaf drives up to 16 sinks within 200 um. It is built as a ``clkbuf_8``, which switches half the internal power of a ``clkbuf_16``, and is then sized on placement estimates at ss: a ``clkbuf_4`` where its net carries at most 20 fF, whose delay there is that of a ``clkbuf_8`` with 30 to 40 fF, and a ``clkbuf_16`` where the slew at a sink passes 0.185 ns, so that sign-off's clock-pin slew of 0.15 ns at tt keeps its margin. Two ``clkbuf_8`` on half the load each take as much internal power as one ``clkbuf_16``, so a heavy leaf is not split.
 
@@ -372,9 +372,9 @@ The slew target is about 0.2 ns at ss at every register and SRAM clock pin and a
 Clock gates
 ~~~~~~~~~~~
 
-The top's 89 gates are the 24 SRAM read gates (32 flops each), the 20 SRAM clock gates (one macro pin each, every pin but the map macros' prefetch port), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each), the gate of the active page's word 0 (32) and an entry gate (84), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to the farthest leaf of its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. A gate that clocks a single SRAM pin stands instead at the pin, on the tap nearest to it in a leaf's place, and drives the pin itself, which gives the pin a register's depth. Hung on a gate buffer, these gates came 1 to 1.4 ns early and took up to five balance cells each, whose load slowed the gate buffers' long nets. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
+The top's 85 gates are the 24 SRAM read gates (32 flops each), the 20 SRAM clock gates (one macro pin each, every pin but the map macros' prefetch port), the four column builders' (281 each), the builder sequencer's (600), two configuration gates (484 each), the configuration's command gate (382), two join units' (119 each), the join register's (83), the configuration register gate (28), the BIST engine's (37), and in each map column five slot-word gates (32 each) and an entry gate (116, the bin-table entries and the active page's word 0), and in each memory column the ambient tap delay's (64). The gates added for power are planned in the Power section. A gate stands one level below a side buffer, in place of a segment buffer, so that its sinks keep the depth of the taps' sinks. A gate with up to two leaves within 150 um drives them itself. Another drives buffers beside it, so that the weak gate cell drives no wire, each of which drives up to four leaves of one part of the gate's sinks. A driver's cell follows the way to the farthest leaf of its part, ``clkbuf_4`` within 150 um, ``clkbuf_8`` within 350 um and ``clkbuf_16`` beyond, so that near parts are not clocked before far ones. A gate that clocks a single SRAM pin stands instead at the pin, on the tap nearest to it in a leaf's place, and drives the pin itself, which gives the pin a register's depth. Hung on a gate buffer, these gates came 1 to 1.4 ns early and took up to five balance cells each, whose load slowed the gate buffers' long nets. The six read gates of row 2's port 1, whose flops lie in the top strip, so drive their leaves through the gaps of row 2 from channel B. The gates of a channel move onto the channel's middle line, and those of the spine's rows onto the spine's centre line, so that the gate buffers' nets have no long stubs.
 
-A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
+A gate's clock pin is clocked about 1.5 ns before its registers at ss, since three levels of the tree and the gate's own balance cells lie behind it. That time is taken from the setup of the gate's enable, which a register of the same tree launches. The read gates' enables come from registers beside the gate, but the builders', configuration's, join's and BIST engine's gates take the reset into their enable, and the column builders' enable comes from the sequencer up to 1.8 mm away, so these paths keep about 7 ns. Sign-off's setup check covers them in every mode.
 
 SRAMs
 ~~~~~
@@ -389,7 +389,7 @@ A slice's pin is three cells below ``clk`` (root, slice feed and a ``clkbuf_8`` 
 Balance
 ~~~~~~~
 
-The plan puts every sink at one depth, but the levels' nets differ in length, so the branches (taps, gates and slice pins) still differ by up to 1.2 ns at ss. Each branch therefore gets ``clkbuf_2`` cells in series at its input, placed as high in the tree as the counts of the branches below allow, so that an early part of the tree shares them. The count of each branch is chosen for both corners at once: it makes the largest gap to the latest branch, as a share of the skew that the corner allows (0.41 ns at ss, 0.15 ns at ff), smallest. No branch is taken more than a quarter of a corner's limit past the latest branch, so the balance does not add latency. The tree stage balances on placement estimates, twice. The repair on extracted wires balances again in routed edits, up to three rounds, because extraction slows the long trunk nets by about 0.4 ns at ss against the estimate, and routing the edited nets again moves arrivals by up to 0.3 ns. A round may also take off a branch's own cells where it has come out late. Between the stages the tree's cells and nets are dont_touch, so that no repair buffers, resizes or moves them, and the tree builder's own balancing is not run on it.
+The plan puts every sink at one depth, but the levels' nets differ in length, so the branches (taps, gates and slice pins) still differ by up to 1.2 ns at ss. Each branch therefore gets ``clkbuf_2`` cells in series at its input, placed as high in the tree as the counts of the branches below allow, so that an early part of the tree shares them. A clock gate's own cells stand behind it, between its output and its loads, where they toggle only while the gate is open. In front of the gates they took 0.61 mW of the top's tree at the workload, and behind them 0.08 mW (run record, Clock distribution). The count of each branch is chosen for both corners at once: it makes the largest gap to the latest branch, as a share of the skew that the corner allows (0.41 ns at ss, 0.15 ns at ff), smallest. No branch is taken more than a quarter of a corner's limit past the latest branch, so the balance does not add latency. The tree stage balances on placement estimates, twice. The repair on extracted wires balances again in routed edits, up to three rounds, because extraction slows the long trunk nets by about 0.4 ns at ss against the estimate, and routing the edited nets again moves arrivals by up to 0.3 ns. A round may also take off a branch's own cells where it has come out late. Between the stages the tree's cells and nets are dont_touch, so that no repair buffers, resizes or moves them, and the tree builder's own balancing is not run on it.
 
 Estimate
 ~~~~~~~~
@@ -805,4 +805,4 @@ Changes after the freeze:
 - The builder's results pass a staging register (Map build timing), so that an abandoned build leaves ``HISTOGRAM`` and ``HOT_BIN`` as they were. Releases 1.1 and 1.1.1 made this change as an ECO on the routed layout of the frozen design (commit b6ff805). From release 1.2 it stands in ``rtl/``, the testbench and the reference model, and the top is laid out anew from them with the same floorplan, pins, grid and macro places. The partition is not touched by it.
 - ``STATUS[7]``, build abandoned, was added by release 1.3.1's metal-only ECO from the spare cells. From release 1.4 it stands in ``rtl/``, the testbench and the reference model, and both flops are ordinary registers of the top.
 - Release 1.4 adds the clock gates of the Power section: one on each SRAM clock pin but the map macros' prefetch port, and 30 on top registers that hold in most cycles of the workload, for the power bound that the baseline of release 1.3.1 showed to be missed. The function at every port and register is unchanged, and the locked testbench and model pass on it. The partition's RTL is not touched.
-- Release 1.5 mends three faults of the map pages that runs of the top's testbench showed against the interface note. The swap becomes pending at the edge at which ``HISTOGRAM`` and ``HOT_BIN`` load, and the next subframe's prefetched words are dropped there. Each map column keeps word 0 of the active page, taken by every tile 0 and by command writes, for a tile that passes a subframe's end without ``pix_sof`` while a swap is pending, since the words fetched for that tile come from the new page. A frame end starts no build while a build is pending or running or a swap is pending. The partition's RTL is not touched.
+- Release 1.5 mends three faults of the map pages that runs of the top's testbench showed against the interface note. The swap becomes pending at the edge at which ``HISTOGRAM`` and ``HOT_BIN`` load, and the next subframe's prefetched words are dropped there. Each map column keeps word 0 of the active page behind its entry gate, taken by every tile 0 and by command writes, for a tile that passes a subframe's end without ``pix_sof`` while a swap is pending, since the words fetched for that tile come from the new page. A frame end starts no build while a build is pending or running or a swap is pending. The partition's RTL is not touched.

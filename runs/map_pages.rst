@@ -179,6 +179,11 @@ The existing runs with the corrected model:
 
 Coverage was 98.899% of lines and 98.853% of branches with the extra runs (98.4% and 97.5% by the design file's runs alone). The mutant draw caught 29 of 30 (3 proved equivalent) and 20 of 20 control mutants. None of the caught mutants was first caught by one of the nine new runs.
 
+Word 0 behind the entry gate
+----------------------------
+
+In fd0d7eb each map column's copy of word 0 had a clock gate of its own. The top laid out from 8fc0652 put balance cells in front of those four gates, which toggle in every cycle, and its trees took 41.05 mW against the bound of 40.8 mW (run record, Clock distribution). Commit c90598f clocks the 32 registers of each column by the column's entry gate, which opens at every group start and now also for a tile 0 and for a write of word 0, so the top keeps its 85 gates. The 44 runs of the top's testbench and the forward testbench's two runs passed on c90598f at 8 units, built and run as above.
+
 What went unchecked
 -------------------
 

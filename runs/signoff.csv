@@ -1,19 +1,19 @@
 name,figure,value
 pbc,bench_latency_cycles,9
 pbc,bench_subframe_cycles,2048
-pbc,cell_area_um2,538893
+pbc,cell_area_um2,555912
 pbc,core_area_um2,6.90662e+06
 pbc,die_area_um2,6.96778e+06
 pbc,excepted_endpoints,5124
 pbc,exceptions,12
-pbc,hold_slack_ns,0.1307
+pbc,hold_slack_ns,0.098824
 pbc,max_delays_ns,49
 pbc,period_ns,9.042
-pbc,power_mw,225.523
-pbc,setup_slack_ns,0.078979
-pbc,synth_cells,31414
-pbc,timed_endpoints,65890
-pbc,wire_length_um,4.61712e+06
+pbc,power_mw,226.917
+pbc,setup_slack_ns,0.355153
+pbc,synth_cells,32059
+pbc,timed_endpoints,67042
+pbc,wire_length_um,4.69338e+06
 pbc_slice,bench_latency_cycles,9
 pbc_slice,bench_subframe_cycles,2048
 pbc_slice,cell_area_um2,200271
