@@ -117,6 +117,51 @@ A wider routing rule on met1 and met2 for the nets that drive other clock cells 
 
 Attempt 4 shows what limits the trunk: the charge behind a gate buffer's stub is that of its long wire, 1.4 to 1.65 mm from the hub to the far gates and to the far slices' pins, not of the gates on it, so a second buffer at the hub carries as much wire again and costs 0.6 mW. A 0.14 um stub at a ``clkbuf_16`` carries about 320 fF at ff. Only a repeater part-way along each of those nets lowers the charge behind a stub, and it adds a stage to the branches behind it, which the balance then adds to every other branch, so attempt 4 was not kept, and release 1.4 keeps five nets over their limit (``tb/pending``). The slice's tree of attempts 1 to 5 leaves 11 overflowing edges in its global route against 5 with release 1.3's slice tree, which takes 6.81 mW a slice and would put the trees at 41.1 mW, over their bound, so the slice keeps the new tree and the overflow stays listed.
 
+Release 1.5: the map pages' registers and the gates' balance cells
+------------------------------------------------------------------
+
+Release 1.5 adds 128 registers to the top, 32 in each map column, for the active page's word 0 (run record, Map pages). Three layouts of the mended RTL were made from synthesis on, each to the final stage. The trees' power comes from ``signoff run ... --only power,parasitics`` and ``scripts/clock_power.tcl`` on each layout (the whole sign-off for the first and third), and the split by branch from the same script's walk of the tree, with each cell's internal power and each net's switching summed by the gate or trunk cell that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Trees (mW): top, total
+     - Gates' own balance cells, top (mW)
+     - Overflow before detailed routing (edges, with a clock net)
+     - Flat latest arrival ss (ns), skew ss / ff (ns)
+   * - release 1.4
+     - none
+     - 13.82, 40.42
+     - 0.63
+     - 8 (3)
+     - 4.028, 0.499 / 0.171
+   * - 1 (8fc0652)
+     - word 0 behind a clock gate of its own in each column, 89 gates
+     - 14.45, 41.05
+     - 0.60
+     - 67 (21)
+     - 4.061, 0.459 / 0.159
+   * - 2 (c90598f)
+     - word 0 behind each column's entry gate, 85 gates
+     - 14.22, 40.82
+     - 0.61
+     - 40 (13)
+     - not run
+   * - 3, release 1.5 (74d0ded)
+     - as 2, each gate's own balance cells behind the gate
+     - 13.75, 40.35
+     - 0.08
+     - 65 (33)
+     - 4.128, 0.597 / 0.217
+
+Against release 1.4 the first layout's top tree took 0.63 mW more. Of that, 0.05 mW were the balance cells in front of the four new gates, and the rest lay spread over the leaves and balance cells of a tree built on a new placement, the largest single part 0.10 mW in channel B's west leaves. Both of the first two layouts missed the trees' bound of 40.8 mW. The walk of the second showed 0.61 mW in the balance cells that stand in front of a gate for that gate alone, which toggle in every cycle although most gates are closed in most cycles. The balance now puts a gate's own cells between its output and its loads. The count and the choice of branches are as before, cells shared by several branches still stand above them, and a round that takes cells off a gate takes them from behind it. Those cells then took 0.08 mW.
+
+The cost is skew. Behind a gate the last balance cell drives the gate's leaves or driver, so its delay follows that load, and the routed rounds settle the branches less evenly: 0.597 ns at ss and 0.217 ns at ff, against the release bounds of 0.65 and 0.22 ns. The gates' enables lose the cells' delay from their setup. Flat setup at ss is +0.346 ns, and its worst path is such an enable, from ``pix_sof`` to the enable of map column 0's entry gate, which now also takes the tile 0 of the word-0 registers.
+
+The top's overflow before detailed routing rose from 8 edges to 40 to 67 in the three layouts. The hot spots lie in channel B beside the spine over A2 and A4, where the placed cells of release 1.4 and of layout 1 number the same within 3% in the two hot windows (300 and 450 by 200 um). The overflow moves between layouts of one netlist with the tree alone (layouts 2 and 3 share their placement), so no single cause was found. Every edge has free tracks before the adjustments, and every detailed route ended clean.
+
 Not checked
 -----------
 

@@ -502,3 +502,35 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 44 of 44 runs of the top's testbench pass at 8 and at 2 units, both forward runs pass; builds end 1,076 cycles after the last ambient tile, pix_ready 0 in e+1 to e+4; ``make bench-top`` passes, coverage 98.9% lines, 98.9% branches, mutants 29 of 30, 20 of 20
+   * - `clock_distribution <clock_distribution.rst>`_, release 1.5 layout 1 (8fc0652): word 0 behind its own gates, make signoff in the working tree
+     - sign-off
+     - 0.336 (``pbc``); flat 0.331
+     - 0
+     - 0.115 (``pbc``); flat 0.110
+     - 67 (21 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 540,170 um2 (``pbc``); block 227.2 mW, trees 41.05 mW over the bound of 40.8
+   * - `clock_distribution <clock_distribution.rst>`_, release 1.5 layout 2 (c90598f): word 0 behind the entry gate, to the final stage and a power run
+     - final
+     - 0.288 (flow)
+     - 
+     - 0.106 (flow)
+     - 40 (13 with a clock net)
+     - 0 (route)
+     - trees 40.82 mW over the bound of 40.8
+   * - `clock_distribution <clock_distribution.rst>`_, release 1.5 layout 3 (74d0ded): gates' balance cells behind the gates, make signoff in the working tree
+     - sign-off
+     - 0.355 (``pbc``), 0.378 (``pbc_slice``); flat 0.346
+     - 0
+     - 0.099 (``pbc``), 0.110 (``pbc_slice``); flat 0.107
+     - 65 (33 with a clock net); slice 11 (5 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 555,912 um2 (``pbc``), 200,271 um2 (``pbc_slice``); block 226.9 mW, trees 40.35 mW
+   * - `release_1_5 <release_1_5.rst>`_, clean checkout of f6ab5f6, ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+     - sign-off
+     - 0.355 (``pbc``), 0.378 (``pbc_slice``); flat 0.346
+     - 0
+     - 0.099 (``pbc``), 0.110 (``pbc_slice``); flat 0.107
+     - 65 (33 with a clock net); slice 11 (5 with a clock net)
+     - 0 (DRC and LVS pass)
+     - 555,910 um2 (``pbc``), 200,270 um2 (``pbc_slice``), 6.97 mm2 die; block 226.9 mW
