@@ -3,7 +3,7 @@ Moorhen-PBC integration notes
 
 Moorhen-PBC (``pbc``) is a hard block of 4,241.2 by 1,642.88 um in sky130hd. Four instances of the hardened partition ``pbc_slice`` stand in a row along its bottom edge and twelve SRAM macros in two rows above them. Every data pin is on the bottom edge, which the array readout abuts, and every test pin is on the top edge. The block takes one clock, ``clk``, at 110.592 MHz and one reset, ``rst_n``. The chip's supply ring feeds it at its left and right edges. What is seen at the ports is defined in the Moorhen-PBC interface note, and scan and memory BIST in the Moorhen-PBC test notes.
 
-Release 1.4 changes the RTL (clock gates for power and ``STATUS[7]``), both clock trees and the grid's vias where the met5 straps meet the macros' supply bars, and keeps the outline, pins, pin order, macro places, straps and the partition's abstract pins of release 1.3 (``make compare-release``). Its power, the clock tree's power and the flat figures are given in the run record *Release 1.4* and, for power, below. The hand-off's SPEF and the slice's timing models now come from the same extractor and rules as sign-off's, and the slice's worst paths agree on both within 0.05 ns (``make extraction-agreement``). The other figures below come from the layouts of release 1.3. Against release 1.2 it adds clusters of spare cells at both levels (specification, Spare cells), drives each slice's clock pin from a ``clkbuf_8`` just above the pin (specification, Clock distribution, Slices), and keeps no register of a slice more than 150 um from its leaf. The outline, pins, pin order, macro places, power grid straps and the partition's abstract pins are those of release 1.2 (``make compare-release`` against a build of release 1.2 passes, the straps included). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. It now reads sign-off's own extraction of both levels in place of the flow's final extraction. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.3*). ``make handoff`` rebuilds every view from the final layouts of both levels.
+Release 1.5 changes the top's RTL (the mended map pages, which add 128 registers, interface note, Ambient statistics and the enable map) and puts each clock gate's balance cells behind the gate, and keeps the outline, pins, pin order, macro places, power grid and the partition of release 1.4 (``make compare-release`` against a build of release 1.4 finds no difference). Its power, the trees' power and the flat figures are given in the run record *Release 1.5* and, for power, below. Release 1.4 changed the RTL (clock gates for power and ``STATUS[7]``), both clock trees and the grid's vias where the met5 straps meet the macros' supply bars, and keeps the outline, pins, pin order, macro places, straps and the partition's abstract pins of release 1.3 (``make compare-release``). Its power, the clock tree's power and the flat figures are given in the run record *Release 1.4* and, for power, below. The hand-off's SPEF and the slice's timing models now come from the same extractor and rules as sign-off's, and the slice's worst paths agree on both within 0.05 ns (``make extraction-agreement``). The other figures below come from the layouts of release 1.3. Against release 1.2 it adds clusters of spare cells at both levels (specification, Spare cells), drives each slice's clock pin from a ``clkbuf_8`` just above the pin (specification, Clock distribution, Slices), and keeps no register of a slice more than 150 um from its leaf. The outline, pins, pin order, macro places, power grid straps and the partition's abstract pins are those of release 1.2 (``make compare-release`` against a build of release 1.2 passes, the straps included). The outline, the pins, the straps and the clock's insertion delay are read from the hand-off views that ``make handoff`` built on that layout. Flat timing is ``make flat-timing`` on the same layout. It now reads sign-off's own extraction of both levels in place of the flow's final extraction. Slack, power and IR drop come from the whole sign-off runs of both levels in the release run (run record *Release 1.3*). ``make handoff`` rebuilds every view from the final layouts of both levels.
 
 Release 1.3.1 hands off the top of a metal-only ECO of release 1.3, which adds ``STATUS[7]`` (interface note, Memory BIST) from spare cells and changes wires on met1 to met3 alone (run record *Metal-only ECO of the top: STATUS[7], build abandoned*). Its outline, pins, cells and places, and every figure of this note that rests on them, are release 1.3's. The ECO's own sign-off gives +0.396 ns of setup and +0.125 ns of hold, and its timing models, netlist, GDS and SPEF in the hand-off are the ECO's (run record *Release 1.3.1*).
 
@@ -318,7 +318,7 @@ In ``shift`` mode ``test_mode`` takes every register's reset straight from the p
 Power
 -----
 
-The top's whole sign-off run of release 1.4 measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (run record *Release 1.4*).
+The top's whole sign-off run of release 1.5 measured the power at tt_025C_1v80 in ``func`` mode, with the activity of the testbench's sustained workload (run record *Release 1.5*).
 
 .. list-table::
    :header-rows: 1
@@ -329,19 +329,19 @@ The top's whole sign-off run of release 1.4 measured the power at tt_025C_1v80 i
      - 71.5
    * - four slices, 25.12 each from the slice's own sign-off run, of which 6.65 in its clock tree
      - 100.5
-   * - the top's own cells, of which 13.82 in the clock tree
-     - 53.6
+   * - the top's own cells, of which 13.75 in the clock tree
+     - 55.0
    * - total
-     - 225.5
+     - 226.9
 
-Release 1.3.1 took 297.2 mW. The accumulator macros' clock pins and the map macros' port 0 now sit behind clock gates that open only in the cycles in which the port is selected and the one after, so their Liberty power, one energy for each clock edge, falls from 66.5 to 11.5 mW. The 5 mW per macro is the specification's estimate at full access and stays. The figures hold for the workload, whose subframes contain no map build and no BIST run. A map build reads and writes every accumulator word twice, so in a frame with a build the accumulator ports are selected in about 9% of the cycles against 3% in the workload, and MBIST selects every port in every cycle of its run.
+Release 1.4 took 225.5 mW and release 1.3.1 297.2 mW. The accumulator macros' clock pins and the map macros' port 0 now sit behind clock gates that open only in the cycles in which the port is selected and the one after, so their Liberty power, one energy for each clock edge, falls from 66.5 to 11.5 mW. The 5 mW per macro is the specification's estimate at full access and stays. The figures hold for the workload, whose subframes contain no map build and no BIST run. A map build reads and writes every accumulator word twice, so in a frame with a build the accumulator ports are selected in about 9% of the cycles against 3% in the workload, and MBIST selects every port in every cycle of its run.
 
-The clock trees take 40.42 mW of the total (18%), 13.82 mW at the top and 6.65 mW in each slice, counted as their cells' internal power and their nets' switching (``make clock-power``; release 1.3.1's trees 45.06 mW). The registers' and SRAMs' own clock pins come on top. The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
+The clock trees take 40.35 mW of the total (18%), 13.75 mW at the top and 6.65 mW in each slice, counted as their cells' internal power and their nets' switching (``make clock-power``; release 1.4's trees 40.42 mW, release 1.3.1's 45.06 mW). The registers' and SRAMs' own clock pins come on top. The SRAMs' share is the sum of their instances in the run's power report plus the specification's 5 mW per macro. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Spare cells
 -----------
 
-Both levels carry clusters of spare cells, so that a fix found after the base layers are made can be wired in the metal layers alone (specification, Spare cells). A cluster holds 17 spares and one ``conb_1`` tie cell. The spares are two scan flops with asynchronous reset (``sdfrtp_1``), two ``nand2_1``, two ``nor2_1``, a ``nand3_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, an ``xnor2_1``, three inverters, a ``buf_4`` and two ``diode_2``. The clusters are spread over each level so that no register lies more than 150 um from a complete cluster (146.0 um at the top and 133.4 um in the slice at worst, ``make flow-check``).
+Both levels carry clusters of spare cells, so that a fix found after the base layers are made can be wired in the metal layers alone (specification, Spare cells). A cluster holds 17 spares and one ``conb_1`` tie cell. The spares are two scan flops with asynchronous reset (``sdfrtp_1``), two ``nand2_1``, two ``nor2_1``, a ``nand3_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, an ``xnor2_1``, three inverters, a ``buf_4`` and two ``diode_2``. The clusters are spread over each level so that no register lies more than 150 um from a complete cluster (148.7 um at the top and 133.4 um in the slice at worst in release 1.5, ``make spare-check``).
 
 .. list-table::
    :header-rows: 1

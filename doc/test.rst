@@ -45,13 +45,15 @@ Scan
 
 Scan shift runs at 25 MHz (40 ns) with ``test_mode`` = 1 and ``scan_en`` = 1. The tester must hold ``rst_n`` at 1 while it shifts, because with ``test_mode`` = 1 the pin resets the block directly. Every clock gate is an ``sdlclkp`` cell whose test enable is ``scan_en``, so every gated clock runs during shift. The shift path is timed in the ``shift`` mode at 40 ns, and the functional and BIST paths in the ``func`` and ``mbist`` modes at 9.042 ns.
 
-Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 973 flops, so a full load or unload takes 973 shift cycles.
+Chains 4s to 4s+3 run inside slice s and chains 16 to 23 through the top's own flops. No chain crosses a partition boundary, and no chain inverts its data, so the bit on ``scan_in[k]`` appears on ``scan_out[k]`` after exactly as many rising edges as the chain has flops. The longest chain has 989 flops, so a full load or unload takes 989 shift cycles.
 
 The table comes from the chain listing of the final netlists of release 1.2 (``make scan-chains``, the same file as the hand-off's ``pbc_scan_chains.txt``, which also names each chain's first and last flop). The top was laid out anew from its RTL with the builder's staging register, so its eight chains were stitched by location over all 7,759 flops and cut into lengths of 969 and 970, each ending away from the reset synchronizer's first stage. The slices' chains are those of the partition's own layout, whose stitching the planned clock tree does not change. ``make scan-sim`` passed on every chain of these netlists, and the copy with chain 19 broken on purpose failed on that chain alone. The final netlists of release 1.3, which add the spare cells, give the same chain lengths, levels and pins in ``pbc_scan_chains.txt``, and ``make scan-sim`` passed on them, with the broken copy again failing on chain 19 alone. Pin x positions are the pin centres in the hand-off abstract.
 
 Release 1.3.1, whose top is the metal-only ECO that adds ``STATUS[7]`` (interface note, Memory BIST), takes two spare flops onto the top's chains, so chains 22 and 23 hold 971 flops. ``spare_c186_flop0``, the build-abandoned flag, stands in its chain between ``u_config.stage[2][5]`` and ``u_memories.u_builder.histogram[224]``, and ``spare_c169_flop0``, which samples the flag with a STATUS read, between ``u_ingress.next_index[9]`` and ``u_map_control.bin_fetch_valid[1]``. Both take ``scan_en`` through their neighbours' scan enable nets. ``make eco-scan-sim`` passed on every chain of the ECO's netlist, and the hand-off's ``pbc_scan_chains.txt`` and ``pbc_scan_order.txt`` of release 1.3.1 list the changed chains.
 
 Release 1.4 lays the top out anew from RTL that holds ``STATUS[7]`` and 50 more clock gates, among them one on each clock pin of the accumulator macros and on the map macros' port 0 (specification, Power). Its eight chains were stitched again by location over all 7,781 flops and cut into lengths of 972 and 973, so the table's top lengths grow by two or three flops a chain. Every clock gate takes ``scan_en`` as its test enable, so shift mode clocks every chain flop and both SRAM pins of every macro. ``make scan-sim`` passed on every chain of release 1.4's final netlists, and the copy with chain 19 broken on purpose failed on that chain alone.
+
+Release 1.5 adds 128 registers to the top, the active page's word 0 in each map column (specification, RTL freeze). Its eight chains were stitched again by location over all 7,909 flops and cut into lengths of 988 (chains 16, 18 and 21) and 989 (the others), so the chains hold 17,625 flops in all. The top's spare clusters hold 476 flops. ``make scan-sim`` passed on every chain of release 1.5's final netlists, and the copy with chain 19 broken on purpose failed on that chain alone.
 
 .. list-table::
    :header-rows: 1
