@@ -1,7 +1,7 @@
 Map pages
 =========
 
-Each map macro holds two pages of the enable map. A build writes the page that is not active, the swap is pending from the cycle after the build ends, and the first tile accepted with ``pix_sof`` after that makes the new page active and already uses it (Moorhen-PBC interface note, Ambient statistics and the enable map). Three faults of the page handling show at the pins on the RTL of main (2d91c65), and nine runs of the top's testbench cover them. The RTL of branch ``map-pages`` mends all three: commit fd0d7eb, and commit 8fc0652 after it, which lets the prefetch read go out as the build ends. The runs stand in a fourth ``[[extra_bench]]`` entry of ``signoff/pbc.toml``, so the netlist runs take them too.
+Each map macro holds two pages of the enable map. A build writes the page that is not active, the swap is pending from the cycle after the build ends, and the first tile accepted with ``pix_sof`` after that makes the new page active and already uses it (Moorhen-PBC interface note, Ambient statistics and the enable map). Three faults of the page handling show at the pins on the RTL of 2d91c65, and nine runs of the top's testbench cover them. The mended RTL mends all three: commit fd0d7eb, and commit 8fc0652 after it, which lets the prefetch read go out as the build ends. The runs stand in a fourth ``[[extra_bench]]`` entry of ``signoff/pbc.toml``, so the netlist runs take them too.
 
 Every run uses frames of eight whole subframes of 4x4 tiles (one slot per tile at 2 units as well), one tile per cycle, with ``AMBIENT_GATE`` = 15, ``FRAME_LENGTH`` = 0 and ``HOT_LIMIT`` = 40. The frame's last ambient tile is then tile 1023 of its last subframe, and its build ends while gates 16 to 31 or the cycles after them pass.
 
@@ -18,7 +18,7 @@ The bench's own build tracking (``track_tile``) follows the same frame-end rule.
 Swap pending one cycle late
 ---------------------------
 
-On main the swap became pending one cycle after the build took its results. A ``STATUS`` read in the end cycle showed the new ``HOT_BIN`` but no swap pending. The next subframe's first tile, offered from cycle e+1 on, was accepted in e+1 with the old page's words, and the swap waited for the following ``pix_sof``, so that whole subframe went unmasked.
+On 2d91c65 the swap became pending one cycle after the build took its results. A ``STATUS`` read in the end cycle showed the new ``HOT_BIN`` but no swap pending. The next subframe's first tile, offered from cycle e+1 on, was accepted in e+1 with the old page's words, and the swap waited for the following ``pix_sof``, so that whole subframe went unmasked.
 
 A beat can only be placed in e+1 if e is known in advance, and the model leaves the end open from 1,030 to 1,200 cycles after the build's start. Each ``swap_*`` run therefore first sends a calibration frame with the same traffic after its trigger as the frame under test, with ``HOT_BIN`` read in every cycle from the last tile on until the replies give its end. The frame under test repeats that traffic, and the model takes the calibrated end. The reads in cycles e-2 to e must then agree with it, and a build that ended one cycle earlier or later fails on those replies. In every run, in both frames, at 8 and 2 units and on all three RTL versions, the build ended 1,076 cycles after the acceptance of the frame's last ambient tile.
 
@@ -28,7 +28,7 @@ A beat can only be placed in e+1 if e is known in advance, and the model leaves 
 - ``swap_ready`` does the same, and once the first tile is accepted every later tile must be accepted in the cycle after the one before it.
 - ``swap_ready_one_left`` and ``swap_ready_two_left`` leave one or two tiles of the last subframe until e+1, so that the next tile expected at the end is not the first of a subframe.
 
-pix_ready on ``map-pages``, the same on fd0d7eb and 8fc0652 and at 8 and 2 units:
+pix_ready on the mended RTL, the same on fd0d7eb and 8fc0652 and at 8 and 2 units:
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +50,9 @@ pix_ready on ``map-pages``, the same on fd0d7eb and 8fc0652 and at 8 and 2 units
      - e+3 to e+4
      - e+5
 
-On main the first case shows no cycle of pix_ready low up to e+24, because the tile is taken in e+1 with stale words, and the refetch check fails there (``pix_ready 1 in cycle e+1, expected 0 in e+1 to e+4 alone``) after the masking errors. The other two cases show pix_ready low in e+2 to e+5 and in e+3 to e+5, and the first tile in e+6. Those tiles are masked by the new page on main as well, so ``swap_ready_one_left`` and ``swap_ready_two_left`` pass there too.
+On 2d91c65 the first case shows no cycle of pix_ready low up to e+24, because the tile is taken in e+1 with stale words, and the refetch check fails there (``pix_ready 1 in cycle e+1, expected 0 in e+1 to e+4 alone``) after the masking errors. The other two cases show pix_ready low in e+2 to e+5 and in e+3 to e+5, and the first tile in e+6. Those tiles are masked by the new page on 2d91c65 as well, so ``swap_ready_one_left`` and ``swap_ready_two_left`` pass there too.
 
-``swap_ready`` never showed pix_ready low in the middle of the new subframe on main, with a valid or an invalid map before the swap (the latter in a version of the testbench that resets between the two frames), nor with the tile offered one to five cycles later. It fails on main through the masking of the tile in e+1, as ``swap_sof`` does. Its steady-rate check was seen to fail on a copy of the ``map-pages`` RTL outside the repository that drops pix_ready once, four cycles after the tile that takes the swap:
+``swap_ready`` never showed pix_ready low in the middle of the new subframe on 2d91c65, with a valid or an invalid map before the swap (the latter in a version of the testbench that resets between the two frames), nor with the tile offered one to five cycles later. It fails on 2d91c65 through the masking of the tile in e+1, as ``swap_sof`` does. Its steady-rate check was seen to fail on a copy of the mended RTL outside the repository that drops pix_ready once, four cycles after the tile that takes the swap:
 
 .. code-block:: text
 
@@ -62,7 +62,7 @@ On main the first case shows no cycle of pix_ready low up to e+24, because the t
 A tile without pix_sof at the boundary
 --------------------------------------
 
-On main, a tile accepted without ``pix_sof`` after a subframe's last tile, while the swap was pending, took word 0 of the new page. The count wraps to gate 0, tile 0 of the same subframe (Tiles), and the page changes only with ``pix_sof``. Each ``boundary_*`` run sends a frame, idles 1,200 cycles, reads ``STATUS`` (swap pending, no build) and sends 40 tiles without ``pix_sof``.
+On 2d91c65, a tile accepted without ``pix_sof`` after a subframe's last tile, while the swap was pending, took word 0 of the new page. The count wraps to gate 0, tile 0 of the same subframe (Tiles), and the page changes only with ``pix_sof``. Each ``boundary_*`` run sends a frame, idles 1,200 cycles, reads ``STATUS`` (swap pending, no build) and sends 40 tiles without ``pix_sof``.
 
 - ``boundary_no_sof``: the first frame after reset, with both pages of random words, so no map is valid and every pixel must be enabled.
 - ``boundary_old_page``: a second frame, so the old page holds the first frame's map and the new page a different one.
@@ -77,9 +77,9 @@ On main, a tile accepted without ``pix_sof`` after a subframe's last tile, while
 A last subframe that wraps past its ambient gate
 ------------------------------------------------
 
-On main, a frame's last subframe that ran on without ``pix_sof`` passed its ambient gate again and started a second build while the swap was pending. ``wrap_last_subframe`` writes both pages with 0x0F0F0F0F. It sends a frame with 32 hot pixels at 200 (column 0 of tiles 40 to 43) and then 1,032 more tiles without ``pix_sof``, through gate 15 again. It then sends a misplaced ``pix_sof`` tile and 3 more, reads ``STATUS`` until no build is busy, and sends a second misplaced ``pix_sof`` tile with 63 more. At the end it reads ``STATUS`` and all 256 words of the active page. The hot pixels lie outside tiles 0 to 23, because the misplaced tiles may take words fetched ahead of them, and the model leaves those tiles open where the two words differ.
+On 2d91c65, a frame's last subframe that ran on without ``pix_sof`` passed its ambient gate again and started a second build while the swap was pending. ``wrap_last_subframe`` writes both pages with 0x0F0F0F0F. It sends a frame with 32 hot pixels at 200 (column 0 of tiles 40 to 43) and then 1,032 more tiles without ``pix_sof``, through gate 15 again. It then sends a misplaced ``pix_sof`` tile and 3 more, reads ``STATUS`` until no build is busy, and sends a second misplaced ``pix_sof`` tile with 63 more. At the end it reads ``STATUS`` and all 256 words of the active page. The hot pixels lie outside tiles 0 to 23, because the misplaced tiles may take words fetched ahead of them, and the model leaves those tiles open where the two words differ.
 
-The run must see no build after the wrapped frame end, and no map write from the first build's end up to the latest end of a build that the wrapped frame end could have started. The active page must hold the first build's map, with exactly the 32 hot pixels disabled. On main, ``STATUS`` after the wrap shows the second build (0x00000F0C, where 0x00000F04 is expected). After the misplaced ``pix_sof`` it shows page 1 active while that build runs (0x00000F0B). In a copy of the testbench that runs on for 20,000 cycles after the first error, the later checks fail as well:
+The run must see no build after the wrapped frame end, and no map write from the first build's end up to the latest end of a build that the wrapped frame end could have started. The active page must hold the first build's map, with exactly the 32 hot pixels disabled. On 2d91c65, ``STATUS`` after the wrap shows the second build (0x00000F0C, where 0x00000F04 is expected). After the misplaced ``pix_sof`` it shows page 1 active while that build runs (0x00000F0B). In a copy of the testbench that runs on for 20,000 cycles after the first error, the later checks fail as well:
 
 .. code-block:: text
 
@@ -97,10 +97,10 @@ Each run was built with Verilator as the project builds the top's testbench, wit
    :header-rows: 1
 
    * - Run
-     - main, 2d91c65
+     - 2d91c65
      - fd0d7eb
      - 8fc0652
-     - First error on main
+     - First error on 2d91c65
    * - ``swap_status``
      - fail
      - pass
@@ -153,7 +153,7 @@ The existing runs with the corrected model:
    :header-rows: 1
 
    * - Runs
-     - main, 2d91c65
+     - 2d91c65
      - fd0d7eb and 8fc0652
    * - the design file's 12 runs, 8 units
      - 12 pass
@@ -168,7 +168,7 @@ The existing runs with the corrected model:
      - not run
      - 2 pass
 
-``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench with ``map-pages`` at 8fc0652 passed design, bench, coverage and mutants, with the same figures at d3bf3b0 and at 6f1e5e1, which adds the refetch check and main's reset-edge checks. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
+``make bench-top SIGNOFF_OUT=...`` on a merge of this testbench with the RTL of 8fc0652 passed design, bench, coverage and mutants, with the same figures at d3bf3b0 and at 6f1e5e1, which adds the refetch check and the reset-edge checks. The merge's own folder has no locked copies beside it, so lock had nothing to compare there, and ``signoff lock`` in this branch's working tree gives LOCK PASS.
 
 .. code-block:: text
 
@@ -187,7 +187,7 @@ In fd0d7eb each map column's copy of word 0 had a clock gate of its own. The top
 What went unchecked
 -------------------
 
-- pix_ready low in the middle of the subframe that the swap starts was not seen on main, so ``swap_ready`` shows that fault only on the mutated copy above.
+- pix_ready low in the middle of the subframe that the swap starts was not seen on 2d91c65, so ``swap_ready`` shows that fault only on the mutated copy above.
 - No run offers a ``pix_sof`` tile in the build's end cycle or in the window before it, which the model leaves open.
 - The model still places a build's end 1,030 to 1,200 cycles after its start, five cycles after the last ambient tile, where the interface note now counts from the tile itself. The runs here pin the end, so they do not depend on it, and 1,076 lies in both ranges.
 - The calibration holds only for a build with the same traffic. No run stretches a build by memory commands or runs an ambient gate during it while a swap is placed.

@@ -494,7 +494,7 @@ One row for each run that decided something. Slack is in ns, setup at ss_100C_1v
      - 
      - 
      - 7 of the 9 new runs fail at 8 units, the two with tiles of the last subframe left pass; the design file's 12 runs pass, the 23 extra runs fail on the corrected model
-   * - `map_pages <map_pages.rst>`_, the same runs on the RTL of map-pages, fd0d7eb and 8fc0652 (fix)
+   * - `map_pages <map_pages.rst>`_, the same runs on the mended RTL, fd0d7eb and 8fc0652 (fix)
      - RTL simulation
      - 
      - 
