@@ -373,7 +373,7 @@ In each subframe, every tile of the ambient gate adds the raw counts (taken befo
 
 The statistics assume subframes of 2,048 tiles. Where an early ``pix_sof`` cuts a subframe short, an ambient gate can come while a map build runs, or a frame can end before a phase's ambient gate. The accumulators and the next map are then undefined.
 
-After the last ambient tile of a frame's last subframe has been written, the map build starts. A build is pending from the cycle after its frame's last ambient tile is accepted until it starts. A frame's last ambient tile starts no build while a build is pending or running or a swap is pending, as when the count of a last subframe wraps past its ambient gate without ``pix_sof``. That gate's tiles still accumulate. The build reads every accumulator twice and ends 1,030 to 1,200 cycles after its frame's last ambient tile is accepted, after the same number whenever no memory command or ambient gate comes while it runs, plus up to 2 cycles for each memory command accepted while it runs. It therefore ends before the same gate of the next subframe at full rate, whatever the ambient gate. It takes ``HOT_LIMIT`` as written by commands accepted up to 4 cycles after its frame's last ambient tile, and that frame's frame length. ``HISTOGRAM`` and ``HOT_BIN`` change only when a build ends, and a build that is abandoned leaves them as they were.
+After the last ambient tile of a frame's last subframe has been written, the map build starts. A build is pending from the cycle after its frame's last ambient tile is accepted until it starts. A frame's last ambient tile starts no build while a build is pending or running or a swap is pending, as when the count of a last subframe wraps past its ambient gate without ``pix_sof``. That gate's tiles still accumulate. The build reads every accumulator twice and ends 1,030 to 1,200 cycles after its frame's last ambient tile is accepted, after the same number whenever no memory command or ambient gate comes while it runs, plus up to 2 cycles for each memory command accepted while it runs, and up to one cycle for each cycle of an ambient gate that comes while it runs (only a subframe cut short brings one). It therefore ends before the same gate of the next subframe at full rate, whatever the ambient gate. It takes ``HOT_LIMIT`` as written by commands accepted up to 4 cycles after its frame's last ambient tile, and that frame's frame length. ``HISTOGRAM`` and ``HOT_BIN`` change only when a build ends, and a build that is abandoned leaves them as they were.
 
 1. Histogram: bin b of an accumulator value a is 0 for a = 0, and otherwise the bit length of a (b = 1 for a = 1, b = 16 for a of 32,768 or more). ``HISTOGRAM0`` to ``HISTOGRAM16`` take the counts of all 8,192 pixels.
 2. Hot bin: the smallest h from 1 to 17 for which the pixels in bins h to 16 number at most ``HOT_LIMIT`` (h = 17 when none is allowed). It is kept in ``HOT_BIN``.

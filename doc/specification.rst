@@ -203,7 +203,7 @@ Because slot-owned accesses of one port happen at one depth, two slots never mee
 Map build timing
 ----------------
 
-The build reads each of the 512 words of the eight accumulator macros twice (histogram, then map and clears). It starts once the write of the frame's last ambient tile has landed, and ends 1,030 to 1,200 cycles after that tile was accepted, plus up to 2 cycles for each memory command accepted while it runs. The next ambient gate of the same index comes 2,048 - 64 = 1,984 cycles later at full rate, so in subframes of 2,048 tiles the build ends before it. A new ``AMBIENT_GATE`` is applied only when no build is running or pending, because a lower index could otherwise bring the next gate forward into the build. A frame end that comes while a build is pending or running, or while a swap is pending, starts no build, because the builder writes the page that is inactive at its start and a pending swap makes that page active.
+The build reads each of the 512 words of the eight accumulator macros twice (histogram, then map and clears). It starts once the write of the frame's last ambient tile has landed, and ends 1,030 to 1,200 cycles after that tile was accepted, plus up to 2 cycles for each memory command accepted while it runs, and up to one cycle for each cycle of an ambient gate that comes while it runs (only a subframe cut short brings one). The next ambient gate of the same index comes 2,048 - 64 = 1,984 cycles later at full rate, so in subframes of 2,048 tiles the build ends before it. A new ``AMBIENT_GATE`` is applied only when no build is running or pending, because a lower index could otherwise bring the next gate forward into the build. A frame end that comes while a build is pending or running, or while a swap is pending, starts no build, because the builder writes the page that is inactive at its start and a pending swap makes that page active.
 
 The columns stream their partial histograms to the sequencer twice, after the histogram pass for the hot bin and after the map pass for the result registers. The second stream fills a staging register with bins 16 to 1, and ``HISTOGRAM`` and ``HOT_BIN`` take the staged bins, bin 0 and the hot bin together in the cycle that the build ends, the edge at which the swap becomes pending and the next subframe's prefetched words are dropped. A build that a BIST run or a reset abandons in any stage, RESULTS included, therefore leaves them as they were, and a read during a build never sees a mix of two builds. The staging register holds 224 flops without reset, which takes the top from 7,535 to 7,759 of the 8,000 flops that its eight chains hold. The staging register stands in ``rtl/`` from release 1.2; releases 1.1 and 1.1.1 added it by an ECO on the routed layout (RTL freeze).
 
